@@ -1,0 +1,23 @@
+// ============================================================================
+// ifm_flag_ram.v  Flag memory, 128 x 64 single-port SRAM
+// ============================================================================
+
+module ifm_flag_ram (
+  input  wire        clk,
+  input  wire        ce,
+  input  wire        we,
+  input  wire [6:0]  addr,
+  input  wire [63:0] wdata,
+  output wire [63:0] rdata
+);
+
+  fakeram7_128x64 u_sram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
