@@ -1,0 +1,96 @@
+========================
+Dibang-IFM Design Review
+========================
+
+1 Findings
+==========
+
+The plan of Dibang-IFM was reviewed once before design work, against the
+requirements only, for faults in normal operation, at limits, on errors and
+mode changes, and against its budgets. A second reading of the plan found six
+more cases (rows 10 to 15), and row 16 is a later change that alters the plan.
+Where the requirements and the design differ, the row gives the reason. A
+finding is closed when the test or run named for it passes. The findings are
+listed below.
+
+===  ============================================  ========  ============================================  ==========================
+Row  Failing case                                  Severity  Fix or reason for none                        Covered by
+===  ============================================  ========  ============================================  ==========================
+1    ``tile_frame_start`` comes before detection   high      Flag memory states (EMPTY, DETECTING,         test=frames,
+     has written chirp 511 of the same frame, or             COMPLETE, REPAIRING). Repair waits for its    test=reset_core
+     right after reset when no frame exists, and             own frame's memory (row 10).
+     the frame is repaired with wrong or random
+     flags.
+2    A cut-short frame or long ``rep_``            high      Detection takes only an EMPTY memory and      test=frames
+     back-pressure lets detection overwrite flags            otherwise sets the sticky overrun bit. The
+     that repair has not fetched yet.                        dealer frees a memory after the frame's last
+                                                             tile.
+3    With both slots spread over all eight banks,  high      Each slot owns four banks with skewed         test=workload,
+     writes and reads collide. Port to bank write            addresses, so writes and reads never meet.    test=repair
+     stretches to about 250 cycles, and                      Tiles are dealt in strict rotation.
+     ``u_lane0`` can reach about 2,048 cycles per
+     tile.
+4    A word of 64 chirps cannot end the chain in   medium    A word holds 4 chirps by 16 segments. The     test=detect
+     12 cycles, and one chirp touches 16 words of            combiner writes its whole word register
+     a memory without a bit mask.                            after every chirp, at cycle 10. Two flags
+                                                             travel with each tile beat.
+5    Chirps per frame from 2 to 512 do not fit     medium    A frame is always 512 chirps. S and R are     test=frames,
+     the fixed tile and flag format, and short               latched at each frame start.                  test=regs
+     frames leave stale flags.
+6    Reset released through a two-flop             medium    The synchronized reset gates the three        test=reset_core,
+     synchronizer lets ``tile_ready``,                       outputs directly. The asynchronous assertion  test=reset_reg,
+     ``rep_valid`` and ``reg_ack`` complete                  first chosen for this was replaced (row 16).  test=reset_both
+     transfers after the pin falls and leaves
+     them random at power-up.
+7    A bank clock advance of 50 ps uses half the   medium    No advance. Delay cells on the bank inputs    first routed partition,
+     skew budget and leaves about 26 ps of hold              that miss at FF, about 1% of cell area.       FF hold at bank pins and
+     at FF, where bank hold binds.                                                                         hold-buffer share
+                                                                                                           (not yet run)
+8    An H-tree centred between the rows gives the  medium    Centre at the taps' mid-height, centre bar    tap report at SS and FF
+     lower legs 85 um more unbuffered M7, about 9            in the spine, arms along the band's top edge  (not yet run)
+     ps of tap spread.                                       and the middle channel.
+9    A budget of 870 ps leaves out clock OCV and   low       Budgets by class, about 855 ps inside a       first routed partition,
+     tap spread on crossings.                                partition and 820 ps across levels.           flat timing at SS
+                                                                                                           (not yet run)
+10   After a detection overrun, taking the oldest  high      Frame numbers D and P at both frame starts,   test=frames
+     complete memory repairs every later frame               stored with each memory. A frame that
+     with another frame's flags.                             overran passes unrepaired.
+11   Repair counts a frame's tiles with the        high      A geometry copy is stored with each memory.   test=frames
+     geometry latched at the next frame start.               It travels in the chain's frame-start
+                                                             marker.
+12   A core reset in the middle of a repair frame  high      After ``rst_n`` the dealer takes and          test=reset_core
+     can hang the tile port or misalign it.                  discards beats until ``tile_frame_start``.
+                                                             The first tile frame after reset must be the
+                                                             first frame whose range-FFT stream began
+                                                             after it.
+13   Asynchronous reset assertion reaches the      high      The reset synchronizers synchronize           test=reset_core,
+     neighbours' synchronous inputs through                  assertion as well as release (row 16).        test=reset_reg,
+     ``tile_ready``, ``rep_valid`` and                       ``reg_ack`` is gated only by ``reg_clk``      test=reset_both,
+     ``reg_ack``.                                            signals.                                      crossing check at
+                                                                                                           sign-off
+                                                                                                           (not yet run)
+14   The first frame after reset has no reference  high      A valid bit per segment reference, set only   test=detect,
+     and can be zeroed completely.                           by a complete frame that included the         test=reset_both
+                                                             segment. A frame cut short leaves the
+                                                             reference. The requirements' "previous
+                                                             frame" is read as the previous complete
+                                                             frame, because a cut-short frame has no mean
+                                                             over all chirps.
+15   A run touching chirp 0 or 511 has only one    medium    Runs of up to 31 chirps copy their single     test=repair
+     anchor, so the interpolation of runs up to              anchor and longer runs are zeroed. Anchors
+     31 chirps that the requirements ask for is              never come from another bin or tile.
+     undefined there.
+16   Change. The plan's reset synchronizer         change    Two ``DFFHQNx1`` flops (``ifm_sync``)         test=reset_core,
+     asserted at once (``DFFASRHQNx1``). Its                 synchronize assertion and release. A          test=reset_reg,
+     output reached port gates and neighbours                transfer in the 2 or 3 cycles before the      test=reset_both
+     between clock edges (row 13).                           synchronized reset is an ordinary one that
+                                                             the reset then clears. The minimum length is
+                                                             4 cycles of the reset's own clock, not of
+                                                             both clocks as the plan had, because each
+                                                             reset clears only its own domain and the
+                                                             register crossing recovers through its
+                                                             handshake.
+===  ============================================  ========  ============================================  ==========================
+
+Rows 1 and 2 are now carried by the frame numbers of row 10, and row 6 by the
+synchronizer of row 16.

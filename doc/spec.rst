@@ -1,0 +1,638 @@
+========================
+Dibang-IFM Specification
+========================
+
+1 Design
+========
+
+Dibang-IFM is the slow-time interference mitigation block of a 4D imaging
+radar SoC, built in ASAP7 for a 1.0625 GHz clock. Interference from another
+radar lifts the noise floor of whole chirps. The block finds those chirps in
+the range-FFT stream of four receive lanes and repairs them in the radar cube
+before the Doppler FFT.
+
+Detection forms the log magnitude of each range sample, takes a running median
+along range and compares the mean of each 64-bin segment with the mean of the
+same segment in the previous complete frame. A chirp is flagged in a segment
+when any record of that chirp exceeds the reference by a programmable
+threshold. The flags of the four lanes are OR'ed along a chain, and all
+channels are repaired on the same chirps and stay phase-coherent. Repair reads
+the cube in tiles of 4 bins by 512 chirps, turns each tile into slow-time
+order, fills flagged runs of up to 31 chirps by linear interpolation and
+zeroes longer runs.
+
+The block has two levels. The partition ``ifm_lane`` serves one receive lane.
+It is hardened once and placed four times as ``u_lane0`` to ``u_lane3``. The
+top ``ifm_top`` holds the partitions, the range-FFT capture, the tile dealer,
+the output collector, the flag combiner with its two flag memories, the
+register port and the clock tree. The planned sizes are listed below.
+
+=========  ======================================  ========  ===========================
+Level      Contents                                Cells     SRAM macros
+=========  ======================================  ========  ===========================
+ifm_lane   detection, chain stage, tile store,     25,000    8 x ``fakeram_256x64``
+           slow-time read, repair
+ifm_top    capture, dealer, collector, combiner,   14,000    2 x ``fakeram7_128x64``
+           register port, registers
+Block      four partitions and the top             114,000   34
+=========  ======================================  ========  ===========================
+
+The median window is set by the partition parameter ``MEDIAN_TAPS`` (odd, 11
+to 21, default 15). It is chosen at synthesis to bring the partition nearest
+25,000 cells and is not overridden at instantiation.
+
+2 Data formats
+==============
+
+A sample is 32 bits with I in bits 31:16 and Q in bits 15:0, both two's
+complement. A record is the range profile of one channel for one chirp and
+holds 64·S bins, where S is the number of segments per record. Segment s is
+bins 64s to 64s+63. A chirp carries R records on each lane, and a frame is
+exactly 512 chirps. The geometry is listed below.
+
+======================  ======  =====  =========  =================================
+Quantity                Symbol  Range  Full size  Notes
+======================  ======  =====  =========  =================================
+Segments per record     S       1-16   16         1,024 bins per record
+Records per chirp       R       1-64   48         per lane, 192 channels in all
+Chirps per frame                512    512        fixed
+Tiles per frame                        49,152     64·R·S over all four lanes
+Samples per frame                      100.7 M    192 x 1,024 x 512 at full size
+======================  ======  =====  =========  =================================
+
+A tile is 4 bins by 512 chirps (2,048 samples in 256 beats of 256 bits). Its
+bins are 4·``tile_bin`` to 4·``tile_bin``\+3 of the record, and its segment is
+``tile_bin[7:4]``.
+
+3 Detection
+===========
+
+3.1 Input stream
+----------------
+
+Each lane receives one 32-bit sample stream (``rf_data``). A sample is taken
+in each cycle with ``rf_valid`` = 1, and the markers are read only on such
+cycles. ``rf_frame_start`` marks the first sample of a frame, which is also
+the first sample of a record whatever ``rf_record_start`` says.
+``rf_record_start`` marks the first sample of each record. Because the stream
+has no ready signal, detection takes one sample per cycle without stalling.
+
+The lane samples ``cfg_segments``, ``cfg_records`` and ``cfg_threshold`` with
+the frame-start sample and holds them for the frame. After a reset it ignores
+samples until the first frame start.
+
+The record index advances on each record start that is not a frame start.
+After R records the chirp index (0 to 511) advances. The bin index counts
+samples from the record start, and bins from 64·S on are ignored. When chirp
+511 has been decided the frame is complete, and samples are ignored until the
+next frame start.
+
+3.2 Log magnitude
+-----------------
+
+The power is x = I² + Q² as a 32-bit unsigned number. For x = 0 the log
+magnitude is 0. Otherwise p = floor(log2 x) (0 to 31) and the fraction is the
+7 bits directly below the leading one, zero-filled when p < 7::
+
+    frac = ((x << (31 - p)) >> 24) & 0x7F
+    lm   = {p[4:0], frac[6:0]}
+
+The result has 12 bits, 5 integer and 7 fraction bits. One unit (0x080) is a
+factor of 2 in power. The largest power, 2³¹ for I = Q = -32768, gives 0xF80.
+
+3.3 Running median
+------------------
+
+The median window holds N = ``MEDIAN_TAPS`` entries in sorted order. On the
+first sample of a record it is loaded with N copies of the log magnitude of
+that sample. On each later sample of the record the oldest entry is evicted
+and the new one inserted, in one cycle. The median med(k) of bin k is the
+entry of rank (N-1)/2, counted from 0 in ascending order, after bin k has been
+inserted. The window therefore trails the current bin and does not span two
+records. Near the start of a record the missing bins count as copies of bin 0.
+
+3.4 Segment floor
+-----------------
+
+The floor of segment s (s < S) in one record is the mean of the medians over
+its 64 bins, truncated to 12 bits::
+
+    floor(s) = (med(64s) + ... + med(64s + 63)) >> 6
+
+A record cut short by the next record start has no floor for its missing
+segments.
+
+3.5 Frame reference
+-------------------
+
+An accumulator acc[s] of 27 bits sums the floor of segment s over all records
+and chirps of the frame. When a frame completes (chirp 511 decided) the lane
+stores, for each segment, ref_sum[s] = acc[s], ref_records = that frame's R
+and ref_valid[s] = (s < that frame's S). A frame cut short by the next frame
+start leaves the stored reference unchanged. A reset clears all ref_valid
+bits, so the first frame after reset raises no flag. The largest sum, 4,095 x
+512 chirps x 64 records = 134,184,960, fits in 27 bits.
+
+3.6 Threshold compare
+---------------------
+
+The threshold T is ``cfg_threshold``, 12 bits in the log magnitude format. The
+flag of chirp c, record r and segment s is::
+
+    flag = ref_valid[s] and floor > T
+           and (floor - T) * ref_records * 512 > ref_sum[s]
+
+This is floor > mean + T without rounding, where the mean is the mean floor of
+that segment in the reference frame.
+
+3.7 Chirp decision
+------------------
+
+The chirp flags are the OR over the records of the chirp, flags_c[s] = OR of
+flag(c, r, s) over r. Bits for s ≥ S are 0. A chirp is decided when its last
+record (record R-1) ends. A record ends after the compare of segment S-1, or
+at the record start that cuts it short. When the cut record was the chirp's
+last, that record start begins record 0 of the next chirp. A frame start
+discards a partly received chirp without a decision. Test frames use complete
+records, and the cut-short rules exist for robustness.
+
+4 Flag chain
+============
+
+Detection in each lane sends messages of 16 flags with a valid and a ``first``
+bit. The two message kinds are listed below.
+
+==========  ==============================  ============================================
+``first``   Sent                            ``flags``
+==========  ==============================  ============================================
+1           when detection takes the frame  S in [4:0] and R in [11:5] as latched at
+            start (frame-start marker)      this frame start, [15:12] = 0
+0           when a chirp is decided         flags_c[15:0], chirps numbered from 0 after
+                                            the last marker
+==========  ==============================  ============================================
+
+Messages leave detection at least one cycle apart and in stream order. The
+head lane (``chain_head`` = 1, ``u_lane0``) sends its own messages. Each other
+lane registers ``chain_in`` on entry, forwards a marker unchanged and forwards
+a chirp message OR'ed with its decision for the same chirp. All lanes see the
+stream in the same cycle and have the same latency. A lane therefore holds its
+decision ready 2 cycles per hop before the message arrives. The decision is
+held in a register that only the next decision overwrites, at least 64 cycles
+later. The chain has no ready. Each partition boundary is registered on both
+sides.
+
+The chain latency is counted below from the cycle in which ``u_lane0`` holds a
+decision. It must not exceed 12 cycles.
+
+=====  =========================================
+Cycle  Register
+=====  =========================================
+0      ``u_lane0`` decision register
+1      ``u_lane0`` out register
+2, 3   ``u_lane1`` in and out registers
+4, 5   ``u_lane2`` in and out registers
+6, 7   ``u_lane3`` in and out registers
+8      combiner entry register
+9      combiner word register
+10     flag memory write
+=====  =========================================
+
+5 Flag memories and frame hand-over
+===================================
+
+5.1 Flag memory word
+--------------------
+
+Each flag memory (128 words of 64 bits) holds one frame. Word k holds chirps
+4k to 4k+3, and the flag of chirp 4k+j in segment s is bit 16j+s. The combiner
+keeps the word being filled in a register. On chirp c it clears the register
+to {48'b0, flags} when c mod 4 = 0 and otherwise sets bits 16·(c mod 4) to
+16·(c mod 4)+15. After each chirp it writes the whole word to address c/4,
+because the memory has no bit mask. A complete frame writes all 128 words.
+
+5.2 States
+----------
+
+Each memory has a state, a frame number of 8 bits and a copy of its frame's
+geometry (S and R). The transitions are listed below. Only the combiner moves
+a memory out of EMPTY or DETECTING, and only the dealer moves it out of
+COMPLETE or REPAIRING.
+
+==========  ==========  ====================================================  =========
+From        To          Event                                                 Unit
+==========  ==========  ====================================================  =========
+EMPTY       DETECTING   frame-start marker, first EMPTY memory (memory 0       combiner
+                        first), takes number D and the marker's geometry
+DETECTING   EMPTY       next frame-start marker before chirp 511 (cut short)   combiner
+DETECTING   COMPLETE    word of chirp 511 written                              combiner
+COMPLETE    REPAIRING   ``tile_frame_start`` for the memory's frame number     dealer
+REPAIRING   EMPTY       tile count reaches 64·R·S of the geometry copy         dealer
+REPAIRING   EMPTY       next ``tile_frame_start`` before that (frame ended)    dealer
+any         EMPTY       core reset                                             both
+==========  ==========  ====================================================  =========
+
+The state encoding is 0 EMPTY, 1 DETECTING, 2 COMPLETE and 3 REPAIRING.
+
+5.3 Frame numbering
+-------------------
+
+Detection counts frames in D and repair in P, both 8 bits and cleared by the
+core reset. D is the number that the next frame-start marker will get, and P
+the number of the next tile frame. Frame F has been started by detection when
+((D - 1 - F) mod 256) < 128. Repair must therefore stay less than 128 frames
+behind detection.
+
+5.4 Detection side
+------------------
+
+On a frame-start marker the combiner does the following, in order:
+
+1. A memory still DETECTING was cut short and becomes EMPTY.
+2. If a memory is EMPTY, the lower-numbered one becomes DETECTING with number
+   D and the marker's geometry, and its chirp count starts at 0. If none is
+   EMPTY, the frame gets no memory, the sticky overrun bit is set and chirp
+   messages are ignored until the next marker.
+3. D is incremented.
+
+Each chirp message is written as described in section 5.1. After chirp 511 the
+memory becomes COMPLETE.
+
+5.5 Repair side
+---------------
+
+A beat with ``tile_frame_start`` = 1 is the first beat of a frame's first
+tile. When such a beat reaches the dealer, it does the following, in order:
+
+1. A memory still REPAIRING belongs to a frame that ended early and becomes
+   EMPTY.
+2. If a memory is numbered P and is COMPLETE, it becomes REPAIRING. Its tile
+   count starts at 0 and its tile limit is 64·R·S of its geometry copy. If it
+   is still DETECTING, the beat is held until the memory
+   is COMPLETE, or until it is discarded, in which case step 3 applies.
+3. If no memory is numbered P and frame P has been started by detection (it
+   overran or was cut short), the frame passes unrepaired without waiting.
+   If frame P has not been started, the beat is held until detection starts
+   it, and step 2 is repeated.
+4. P is incremented when the frame's first beat is taken.
+
+During repair each tile takes its flags from the REPAIRING memory. When the
+tile count reaches the limit the memory becomes EMPTY, and further tiles up to
+the next ``tile_frame_start`` pass unrepaired. A tile that passes unrepaired
+is turned into slow-time order with all flags 0.
+
+After a core reset the dealer takes and discards beats until one carries
+``tile_frame_start``. The first tile frame after a reset must be the first
+frame whose range-FFT stream began after that reset.
+
+6 Tile path
+===========
+
+6.1 Tile formats
+----------------
+
+The tile arrives in chirp order. In-beat p (0 to 255) holds chirps 2p and 2p+1
+of bins 0 to 3, and the sample of bin b and chirp 2p+j is ``data[64b + 32j +:
+32]``. On the broadcast lane to the partitions, ``tin_flags[j]`` carries the
+flag of chirp 2p+j with the beat.
+
+The tile leaves in slow-time order. Out-beat o = 64b + q (bin b from 0 to 3, q
+from 0 to 63) holds chirps 8q to 8q+7 of bin b, with the repaired sample of
+chirp 8q+i in ``data[32i +: 32]``. Bins leave in order 0 to 3 and q ascends
+within a bin. ``rep_last`` marks out-beat 255, and ``rep_bin`` carries the
+tile's ``tile_bin``.
+
+6.2 Dealing and collection
+--------------------------
+
+Tile n, counted from reset and not from the frame start, goes whole to
+``u_lane(n mod 4)`` in strict rotation. The dealer sends the beats on one
+256-bit broadcast lane to all partitions, with a valid and a ready for each.
+Beat p of a tile with segment s needs the flags of chirps 2p and 2p+1, which
+are bits 16·(2·(p mod 2)+j)+s of word p/2. The dealer reads one word for every
+two beats and fetches it ahead of the beats. Each partition returns its tiles
+on a 256-bit lane of its own, and the collector sends them on ``rep_`` whole
+and in the order dealt. ``tile_bin`` is taken from the first beat of a tile
+and kept in a deal-order queue for ``rep_bin``.
+
+6.3 Bank mapping and slot use
+-----------------------------
+
+Each partition stores two tiles in eight banks of 256 words by 64 bits, in two
+slots of four. One word holds chirps 2p and 2p+1 of bin b. Word (b, p) of slot
+t lies in bank 4t + ((b + p) mod 4) at address {b[1:0], p[7:2]}. A write beat
+(pair p, four bins) touches each bank of its slot once, and so does a read
+beat (bin b, pairs 4q to 4q+3, address {b, q}).
+
+Writes fill one slot while reads empty the other, and a write and a read never
+share a slot. The write slot is free while ``tin_ready`` is high. At
+``tin_last`` it is full and its 512 flags, collected two with each beat in a
+flag register of the slot, are frozen. The read side reads a full slot in 256
+out-beats with a lookahead of four beats. A bank read passes through the 8:1
+read mux into a register in one cycle (about 240 ps of bank access at SS with
+the derate). A slot is written again only after its tile has been read out.
+
+A beat taken at the tile port is written into its bank within 5 cycles when
+the dealing lane is ready and its flags are fetched.
+
+7 Interpolation arithmetic
+==========================
+
+Repair works on each bin of a tile separately, on 512 samples x[c] with the
+tile's flags f[c], the same for all four bins. A run is a maximal set of
+consecutive flagged chirps a+1 to e-1. The anchor a is the last clean chirp
+before the run and e the first clean chirp after it, where either may not
+exist. The run length is L = e - a - 1. I and Q are repaired separately as
+16-bit signed values, and anchors never come from another bin or tile. The
+cases are listed below.
+
+=========================  ============================================
+Run                        Repaired value for k = 1 to L
+=========================  ============================================
+L ≥ 32 (all 512 included)  I = Q = 0
+L ≤ 31, both anchors       linear interpolation, given below
+L ≤ 31, left anchor only   x[a] (the run reaches chirp 511)
+L ≤ 31, right anchor only  x[e] (the run starts at chirp 0)
+clean chirp                unchanged
+=========================  ============================================
+
+The interpolation is exact in fixed point::
+
+    d  = x[e] - x[a]                          17-bit signed
+    n  = L + 1
+    Rn = floor((65536 + floor(n / 2)) / n)
+    w  = k * Rn                               less than 65536
+    y  = x[a] + ((d * w + 32768) >>> 16)      arithmetic shift (floor)
+    y  saturated to [-32768, 32767]
+
+Both products (k·Rn and d·w) are pipelined over two stages. The largest w is
+63,488 (n = 32, k = 31). Because w < 65,536, y lies between the two anchors
+and the saturation does not act on valid inputs. It stays in as a guard.
+
+8 Throughput
+============
+
+A partition writes a tile in 256 beats and reads the other slot at the same
+time. Alone it could take a tile in 256 cycles. The four partitions share one
+broadcast lane at the top and one ``rep_`` port, each carrying one beat per
+cycle. The best steady state is therefore 4 x 256 = 1,024 cycles per tile per
+partition. The limit is 1,700 cycles, which the derivation below turns into
+the frame time.
+
+================================  =========================================
+Quantity                          Value
+================================  =========================================
+Samples per tile                  2,048
+Tiles per partition per frame     49,152 / 4 = 12,288
+Throughput at 1,700 cycles        4 x 2,048 / 1,700 x 1.0625 GHz = 5.1 GS/s
+Frame time at 1,700 cycles        12,288 x 1,700 x 0.941 ns = 19.7 ms
+Frame time at 1,024 cycles        11.8 ms
+Frame period                      50 ms
+================================  =========================================
+
+The testbench workload measures the mean cycles per tile per partition in the
+steady state with ``rep_ready`` high and prints it as ``FIGURE tile_cycles
+N``. It must not exceed 1,700.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+The clocks are listed below.
+
+===========  ==========  ========  =======  =====================================
+Clock        func        Period    shift    Domain
+===========  ==========  ========  =======  =====================================
+``clk``      1.0625 GHz  941 ps    100 MHz  everything but the register front end
+``reg_clk``  125 MHz     8 ns      100 MHz  register port front end
+===========  ==========  ========  =======  =====================================
+
+The clocks are asynchronous to each other. Only the register port crosses
+between them, as levels through two-flop synchronizers (``ifm_sync``) with the
+address and data held stable beside them.
+
+9.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
+Both are active low and asynchronous at the pins. Each passes through a reset
+synchronizer (``ifm_reset_sync``) of two flops that synchronizes assertion as
+well as release, and the synchronized reset changes only at clock edges. Each
+register with a reset takes it synchronously from that output, because no scan
+flop in ASAP7 has an asynchronous reset. The synchronized core reset gates
+``tile_ready`` and ``rep_valid`` directly, and the synchronized ``reg_clk``
+reset gates ``reg_ack``. A port therefore does not accept or offer a transfer
+while the logic behind it is in reset. The top passes the synchronized core
+reset to each partition from a flop, and the partition registers it once on
+entry and gates ``tin_ready``, ``tout_valid`` and ``chain_out_valid`` with it.
+
+Each reset must be held for at least 4 cycles of its own clock, with that
+clock running. A pulse of that length is sampled low at no fewer than three
+edges of the synchronizer, and a register is cleared by one synchronous edge.
+Pipelines are cleared through their valid bits, and the length does not grow
+with their depth. The register crossing recovers through its handshake and
+needs no cycles of the other clock. The effect of each reset is listed below.
+
+=============  ===========================================================  =================
+Reset          Clears                                                       Keeps
+=============  ===========================================================  =================
+``rst_n``      flag memory states, frame numbers and geometry copies, D,    SRAM contents,
+               P, overrun, segment references, lane slots and queues, the   ``reg_clk``
+               chain, configuration and flag registers, the core side of    front end
+               the register crossing
+``reg_rst_n``  the ``reg_clk`` front end of the register port               all core state
+both           all of the above                                             SRAM contents
+=============  ===========================================================  =================
+
+The synchronized core reset asserts 2 or 3 clock edges after ``rst_n`` falls
+and the partitions follow 2 cycles later. A tile beat or a repaired beat
+transferred before that is an ordinary transfer that the reset then clears. A
+tile on ``rep_`` that is cut off by the reset gets no ``rep_last``. After
+``rst_n`` rises the first ``rfft_frame_start`` must come at least 8 cycles
+later, because the partitions leave reset up to 5 cycles after the pin.
+Register accesses across the resets are covered in the Dibang-IFM Interface,
+section 6.6.
+
+9.3 Modes
+---------
+
+The block has two modes. In ``func`` the clocks run as in section 9.1 and
+``scan_en`` is 0. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is
+1. The reset synchronizers are then held released, and each clock gate
+(``ifm_clock_gate``, test enable on ``scan_en``) is open.
+
+9.4 Scan
+--------
+
+Scan is full scan with muxed flops, inserted and stitched by the flow. The RTL
+declares the scan ports and ties the scan outputs low. The synchronizer flops
+of ``ifm_sync`` are kit flops placed directly and are not scan-replaced. The
+chain assignment is listed below.
+
+===============================  ==============================  ============
+Top port                         Chain                           Clock
+===============================  ==============================  ============
+``scan_in/out[4k+j]``, k, j 0-3  chain j of ``u_lane<k>``        ``clk``
+``scan_in/out[16]``              top chain                       ``clk``
+``scan_in/out[17]``              top chain                       ``reg_clk``
+===============================  ==============================  ============
+
+``scan_en`` goes to all partitions and clock gates.
+
+10 Floorplan
+============
+
+The die is about 1.5:1, with its southeast corner notched a fifth of the width
+by a quarter of the height for the cube-memory controller. The partitions sit
+in mirrored pairs about a vertical spine. Their placement is listed below.
+
+==========  =========  ===========
+Instance    Place      Orientation
+==========  =========  ===========
+u_lane0     northwest  MY
+u_lane1     northeast  R0
+u_lane2     southwest  MY
+u_lane3     southeast  R0
+==========  =========  ===========
+
+The partition size follows from 54% utilization of its cells and banks, with
+cells taken at about 0.12 um² each. The derivation is given below.
+
+===========================  ====================================  ===============
+Item                         Arithmetic                            Result
+===========================  ====================================  ===============
+Partition cells              25,000 x 0.12 um²                     3,000 um²
+Partition banks              8 x 16.72 x 42 um                     5,618 um²
+Partition area at 54%        (3,000 + 5,618) / 0.54                15,960 um²
+Partition outline            bank row sets the width               188 x 85 um
+Top cells and memories       14,000 x 0.12 + 2 x 16.72 x 21.6 um   2,402 um²
+Top area needed at 54%       2,402 / 0.54                          4,450 um²
+Die width                    2 + 188 + 12 (spine) + 188 + 2        392 um
+Die height                   392 / 1.5                             261 um
+Notch                        392 / 5 by 261 / 4                    78 x 65 um
+Height stack                 65 + 85 + 12 (channel) + 85 + 14      261 um
+Die area                     392 x 261 - 78 x 65                   97,242 um²
+===========================  ====================================  ===============
+
+Inside a partition the eight banks stand in a row along the north edge, in
+four pairs whose pin edges face each other across a 10 um channel. The row is
+8 x 16.72 + 4 x 10 + 3 x 2 = 180 um wide, which sets the width of 188 um. The
+logic fills the band of about 40 um between the banks and the south edge,
+which with the 42 um banks sets the height of 85 um. The tile lanes and
+``cfg_`` enter on the south edge in the half next to the spine, ``clk`` at the
+middle of the south edge, and ``rf_``, the chain, ``rst_n`` and scan on the
+spine-facing edge. A partition routes on M1 to M5, and its supply straps end
+on M5.
+
+A strip of 2 um at the east and west edges keeps the top pins clear of the
+partitions. The lower pair sits above the band and the notch. West of the
+notch, the band (314 x 65 um) is the service area of the top. It holds the
+dealer and collector at the notch, the flag combiner and flag memories at the
+south end of the spine and the register port at the south pins of the spine.
+The top needs about 4,450 um² of it, and the rest takes decap cells. The
+range-FFT capture registers stand at the north end of the spine, in the 14 um
+strip along the north edge. Channels are 12 um at most. The top routes on M1
+to M7 with only M6 and M7 over the partitions, and M8 and M9 carry power.
+
+11 Clock tree
+=============
+
+The top clock is a scripted H-tree on M6 and M7 from the ``clk`` pin to one
+tap per partition. The taps are the partitions' clock pins at the middle of
+their south edges. With the floorplan of section 10 they lie at x = 96 um and
+296 um and at y = 65 um and 162 um, 200 um apart in width and 97 um in height.
+The tree is centred on the taps, not on the die, at (196, 113.5) um.
+
+The trunk runs up the spine on M7 from the south pin to the centre. The centre
+bar runs along the spine down to the band's top edge and up to the middle
+channel, and the arms run east and west on M6 along those two channels to the
+taps. Each path from the centre is then 48.5 um up or down and 100 um across.
+The buffers stand in the spine, a channel or the band, not over a partition.
+The top registers hang on a conventional tree from the trunk whose latency
+matches the tap arrival plus the insertion delay inside a partition.
+
+The targets are listed below. They are measured over all clock sinks of both
+levels, at SS and FF.
+
+==========================  ===========
+Target                      Limit
+==========================  ===========
+Tap arrival spread          20 ps
+Insertion delay             595 ps
+Skew                        100 ps
+==========================  ===========
+
+The banks need 55 ps of hold (50 ps plus the 10% derate of their typical-only
+view). Their clock is not advanced, because an advance built from buffers
+shrinks at FF while the hold requirement does not. Delay cells close the bank
+inputs that miss at FF, for about 1% of cell area.
+
+12 Timing budget
+================
+
+The cycle of 941 ps is divided as derived below. The data path carries the 5%
+OCV derate, and the usable time is the remainder divided by 1.05.
+
+=================================  ==========================  =========
+Step                               Arithmetic                  Remaining
+=================================  ==========================  =========
+Period                             1 / 1.0625 GHz              941 ps
+Setup uncertainty                  941 - 28                    913 ps
+Data path OCV, 5%                  913 / 1.05                  870 ps
+Inside a partition                 870 - 15 (local spread)     855 ps
+Across levels                      870 - 30 (tree OCV) - 20    820 ps
+                                   (tap spread)
+=================================  ==========================  =========
+
+Across levels the launch and capture clocks part at the H-tree centre and see
+over 300 ps of uncommon tree, which at 5% OCV on each side costs about 30 ps.
+Of the 820 ps of a crossing, the partition keeps 280 ps from pin to register
+or register to pin and the top keeps 540 ps. Hold margin of a crossing goes to
+the receiving register. Hold uses 10 ps of uncertainty and is checked at SS
+and FF.
+
+The paths that are fixed by the architecture are the median's insert-and-evict
+loop and the bank read through the 8:1 mux, each in one cycle, the chain in 12
+cycles and the tile port to bank write in 5 cycles. Both repair multipliers
+take two stages. There is no path from a top input port to a top output port,
+and no false or multicycle path inside ``clk``.
+
+13 Power and IR drop
+====================
+
+The power estimate at the typical corner is listed below. Each active 256 x 64
+bank draws 3 mW and each 128 x 64 flag memory 2 mW. A write beat and a read
+beat each keep four banks active, and all eight banks of a working partition
+count.
+
+=============  =========  ============  =========
+Level          Total      SRAM share    IR share
+=============  =========  ============  =========
+ifm_lane       55 mW      24 mW         1.0%
+ifm_top        30 mW      4 mW          1.5%
+Block          250 mW     100 mW        2.5%
+=============  =========  ============  =========
+
+The static IR drop of 2.5% per rail is split between the levels because their
+drops add. At most 28% of cells are SLVT, and hold buffers stay under 10% of
+cell area.
+
+14 Margins
+==========
+
+The main margins are listed below.
+
+==============================  ============  ===========  ============
+Item                            Design value  Limit        Margin
+==============================  ============  ===========  ============
+Cycles per tile per partition   1,024 best    1,700        676 cycles
+Frame time                      19.7 ms       20 ms        0.3 ms
+Flag chain latency              10 cycles     12 cycles    2 cycles
+Frame accumulator               134,184,960   2²⁷          32,768
+Interpolation weight w          63,488        65,536       2,048
+Repair lag behind detection     1 frame       127 frames   126 frames
+==============================  ============  ===========  ============
+
+The frame time at 1,700 cycles leaves 30 ms of the 50 ms frame period. Every
+figure that rests on the typical-only SRAM views is an estimate.
