@@ -66,13 +66,17 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=workload"
+      "+test=workload",
+      "+test=repair +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_reg +seed=4"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ifm_model.py",
   "macros": [
+    "ifm_lane",
     "fakeram_256x64",
     "fakeram7_128x64"
   ],

@@ -54,7 +54,10 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=workload"
+      "+test=workload",
+      "+test=repair +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_reg +seed=4"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

@@ -1,0 +1,696 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py  Test case generator for the top-level testbench
+# =============================================================================
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'model'))
+
+import ifm_model as model
+
+COMMAND = 'python3 tests/gen_cases.py'
+CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'cases')
+
+# -----------------------------------------------------------------------------
+# Events the testbench waits for
+# -----------------------------------------------------------------------------
+
+NONE = 0
+RFFT_STARTED = 1
+RFFT_ENDED = 2
+TILE_FRAMES = 3
+TILES_TAKEN = 4
+TILES_OUT = 5
+REGS_DONE = 6
+RESETS_DONE = 7
+REGS_STARTED = 9
+
+RFFT_FRAME = 0
+RFFT_LOOSE = 1
+SEGMENT_END = 2
+
+REG_WRITE = 0
+REG_CHECK = 1
+
+RESET_CORE = 1
+RESET_REG = 2
+RESET_BOTH = 3
+
+# bench limits, matched by the array sizes in tb/ifm_top_tb.sv
+MAX_RFFT = 64
+MAX_GAIN_FRAMES = 16
+MAX_FIXES = 1 << 18
+MAX_TILES = 1024
+MAX_REGS = 4096
+MAX_RESETS = 128
+MAX_STALLS = 16
+
+
+# -----------------------------------------------------------------------------
+# Stimulus common to the testbench
+# -----------------------------------------------------------------------------
+
+def make_table(generator):
+    table = [generator.getrandbits(32) for _ in range(4096)]
+    extremes = [0x7FFF7FFF, 0x80008000, 0x7FFF8000, 0x80007FFF, 0x00000000, 0x00010001]
+    for index, value in enumerate(extremes):
+        table[97 * index + 13] = value
+    return table
+
+
+def rfft_sample(table, seed, lane, chirp, record, bin_index, gain):
+    raw = table[(seed + 1021 * lane + 67 * chirp + 263 * record + 5 * bin_index) & 4095]
+    i = model.signed16(raw >> 16) >> 4
+    q = model.signed16(raw) >> 4
+    return model.join_sample(i << gain, q << gain)
+
+
+def tile_sample(table, seed, bin_index, chirp):
+    # the tag makes every sample of every tile distinct
+    tag = (seed & 0xFFF) << 16 | bin_index << 9 | chirp
+    return table[(seed + 1031 * bin_index + 7 * chirp) & 4095] ^ tag
+
+
+# -----------------------------------------------------------------------------
+# Case builder
+# -----------------------------------------------------------------------------
+
+class Case:
+    """Keeps the model in step with the bench schedule, in the bench's own order."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.table = make_table(self.random)
+        self.block = model.Block()
+        self.rfft_items = []
+        self.gains = []
+        self.tile_items = []
+        self.expects = []
+        self.masks = []
+        self.fixes = []
+        self.reg_items = []
+        self.reset_items = []
+        self.stall_items = []
+        self.paused = None
+        self.paused_at = None
+        self.tiles_out = 0
+        self.params = {
+            'watchdog': 400000, 'rep_stall': 10, 'tile_gap': 3, 'rfft_gap': 2,
+            'window_first': 0, 'window_last': 0, 'tile_cycles_limit': 1700,
+            'core_reset': 8, 'reg_reset': 4,
+        }
+
+    # register port
+    def reg_write(self, address, value, wait=(NONE, 0), delay=0):
+        self.block.write_register(address, value)
+        self.reg_items.append((wait, delay, REG_WRITE, address, value, 0, 0))
+        return len(self.reg_items)
+
+    def reg_read(self, address, wait=(NONE, 0), delay=0, mask=0xFFFFFFFF):
+        expect = self.block.read_register(address) & mask
+        self.reg_items.append((wait, delay, REG_CHECK, address, 0, expect, mask))
+        return len(self.reg_items)
+
+    def flag_write(self, memory, words, wait=(NONE, 0), delay=0):
+        for index, (address, word) in enumerate(sorted(words.items())):
+            first = wait if index == 0 else (NONE, 0)
+            self.reg_write(model.ADDR_FLAG_ADDR, address | memory << 8, first, delay if index == 0 else 0)
+            self.reg_write(model.ADDR_FLAG_WDATA_LO, word & 0xFFFFFFFF)
+            self.reg_write(model.ADDR_FLAG_WDATA_HI, word >> 32)
+            self.reg_write(model.ADDR_FLAG_CMD, 1)
+        return len(self.reg_items)
+
+    def flag_read(self, memory, addresses, wait=(NONE, 0), delay=0):
+        for index, address in enumerate(addresses):
+            first = wait if index == 0 else (NONE, 0)
+            self.reg_write(model.ADDR_FLAG_ADDR, address | memory << 8, first, delay if index == 0 else 0)
+            self.reg_write(model.ADDR_FLAG_CMD, 2)
+            self.reg_read(model.ADDR_FLAG_RDATA_LO)
+            self.reg_read(model.ADDR_FLAG_RDATA_HI)
+        return len(self.reg_items)
+
+    # range-FFT stream
+    def rfft_frame(self, seed, gains=None, chirps=512, wait=(NONE, 0), delay=0, pause=None):
+        """A frame with per-chirp gains {chirp: (lane0, lane1, lane2, lane3)}.
+
+        With pause, the model stops after that many chirps until rfft_resume(),
+        so that events the bench places inside the frame see the right state.
+        """
+        segments = self.block.registers.segments
+        records = self.block.registers.records
+        gain_list = [0] * 512
+        for chirp, lane_gains in (gains or {}).items():
+            gain_list[chirp] = sum(gain << (2 * lane) for lane, gain in enumerate(lane_gains))
+        self.gains.append(gain_list)
+        self.rfft_items.append((wait, delay, RFFT_FRAME, chirps, segments | records << 8, seed,
+                                len(self.gains) - 1))
+        self.paused = (seed, gain_list, segments, records, chirps)
+        self.feed_chirps(0, chirps if pause is None else pause)
+        self.paused_at = pause
+
+    def rfft_resume(self):
+        chirps = self.paused[4]
+        self.feed_chirps(self.paused_at, chirps)
+
+    def feed_chirps(self, first, last):
+        seed, gain_list, segments, records, _ = self.paused
+        for chirp in range(first, last):
+            for record in range(records):
+                lane_samples = []
+                for lane in range(4):
+                    gain = (gain_list[chirp] >> (2 * lane)) & 3
+                    lane_samples.append([rfft_sample(self.table, seed, lane, chirp, record, k, gain)
+                                         for k in range(64 * segments)])
+                self.block.rfft_record(lane_samples, chirp == 0 and record == 0)
+
+    def rfft_loose(self, count, wait=(NONE, 0), delay=0):
+        assert not any(lane.active for lane in self.block.lanes)
+        self.rfft_items.append((wait, delay, RFFT_LOOSE, count, 0, 0, 0))
+
+    # tile stream
+    def tile_frame(self, tiles, wait=(NONE, 0), delay=0, hold_check=(NONE, 0), frame_start=True):
+        """Tiles [(tile_bin, seed)]; the first carries tile_frame_start.
+
+        Without frame_start the tiles continue the current tile frame, or are
+        discarded when no frame has started since reset.
+        """
+        if frame_start:
+            assert self.block.tile_frame_start() == 'taken', 'tile frame would be held'
+        for index, (tile_bin, seed) in enumerate(tiles):
+            first = index == 0
+            self.tile_items.append((wait if first else (NONE, 0), delay if first else 0, 0,
+                                    int(first and frame_start), tile_bin, seed))
+            bins = [[tile_sample(self.table, seed, b, c) for c in range(512)] for b in range(4)]
+            repaired, flags = self.block.tile(bins, tile_bin)
+            if repaired is None:
+                continue
+            self.expects.append((0, tile_bin, seed, len(self.fixes), hold_check if first else (NONE, 0)))
+            self.masks.append(flags)
+            for b in range(4):
+                for c in range(512):
+                    if (flags >> c) & 1:
+                        self.fixes.append(repaired[b][c])
+                    else:
+                        assert repaired[b][c] == bins[b][c]
+            self.tiles_out += 1
+
+    def tile_frame_offer(self):
+        """A frame start that the dealer sees now but holds for detection."""
+        assert self.block.tile_frame_start() == 'hold'
+
+    def random_tiles(self, count, segments=1):
+        return [(self.random.randrange(16 * segments), self.random.getrandbits(12)) for _ in range(count)]
+
+    # rep_ready held low
+    def stall(self, start, start_delay, end, end_delay):
+        self.stall_items.append((start, start_delay, end, end_delay))
+
+    # resets
+    def reset(self, which, wait=(NONE, 0), delay=0, core_cycles=4, reg_cycles=4):
+        """Event counters of the bench restart from 0 after a core reset."""
+        self.reset_items.append((wait, delay, which, core_cycles | reg_cycles << 16))
+        if which & RESET_CORE:
+            for memory in self.block.store.memories:
+                if memory.state == model.DETECTING:
+                    memory.words = [None] * model.WORDS
+            self.block.reset_core()
+            self.rfft_items.append(((NONE, 0), 0, SEGMENT_END, 0, 0, 0, 0))
+            self.tile_items.append(((NONE, 0), 0, SEGMENT_END, 0, 0, 0))
+            self.expects.append((2, 0, 0, len(self.fixes), (NONE, 0)))
+            self.masks.append(0)
+
+    def reg_write_late(self, address, value, wait=(NONE, 0), delay=0):
+        """A write the bench starts now but the block carries out after a core reset."""
+        self.reg_items.append((wait, delay, REG_WRITE, address, value, 0, 0))
+        return len(self.reg_items), lambda: self.block.write_register(address, value)
+
+    # output files
+    def write(self):
+        directory = os.path.join(CASES_DIRECTORY, self.name)
+        os.makedirs(directory, exist_ok=True)
+        assert len(self.fixes) < MAX_FIXES and len(self.expects) < MAX_TILES
+        assert len(self.tile_items) < MAX_TILES and len(self.reg_items) < MAX_REGS
+        assert len(self.rfft_items) < MAX_RFFT and len(self.gains) <= MAX_GAIN_FRAMES
+        assert len(self.reset_items) < MAX_RESETS and len(self.stall_items) < MAX_STALLS
+
+        def event(wait):
+            return wait[0] << 24 | wait[1]
+
+        words = {
+            'rfft': [w for item in self.rfft_items
+                     for w in (event(item[0]), item[1], item[2] << 28 | item[3]) + item[4:]],
+            'gain': [g for frame in self.gains for g in frame],
+            'tiles': [w for item in self.tile_items
+                      for w in (event(item[0]), item[1], item[2] << 28 | item[3] << 16 | item[4], item[5])],
+            'expect': [w for item in self.expects
+                       for w in (item[0] << 28 | item[1], item[2], item[3], event(item[4]))],
+            'fix': self.fixes,
+            'regs': [w for item in self.reg_items
+                     for w in (event(item[0]), item[1], item[2] << 28 | item[3]) + item[4:]],
+            'resets': [w for item in self.reset_items for w in (event(item[0]),) + item[1:]],
+            'stalls': [w for item in self.stall_items
+                       for w in (event(item[0]), item[1], event(item[2]), item[3])],
+        }
+        params = self.params
+        param_words = [
+            params['watchdog'], len(self.rfft_items), len(self.tile_items), len(self.expects),
+            len(self.reg_items), len(self.reset_items), len(self.stall_items), params['rep_stall'],
+            params['tile_gap'], params['rfft_gap'], len(self.fixes), params['window_first'],
+            params['window_last'], params['tile_cycles_limit'], params['core_reset'], params['reg_reset'],
+        ]
+        write_hex(os.path.join(directory, 'param.hex'), param_words, 8)
+        write_hex(os.path.join(directory, 'table.hex'), self.table, 8)
+        write_hex(os.path.join(directory, 'mask.hex'), self.masks or [0], 128)
+        for name, values in words.items():
+            write_hex(os.path.join(directory, name + '.hex'), values or [0], 2 if name == 'gain' else 8)
+
+
+def write_hex(path, values, digits):
+    with open(path, 'w') as handle:
+        handle.write('// Generated by %s, do not edit\n' % COMMAND)
+        for value in values:
+            handle.write('%0*x\n' % (digits, value))
+
+
+# -----------------------------------------------------------------------------
+# Helpers for scenarios
+# -----------------------------------------------------------------------------
+
+def setup_geometry(case, geometry=0x0101, threshold=0x080):
+    case.reg_write(model.ADDR_GEOMETRY, geometry)
+    return case.reg_write(model.ADDR_THRESHOLD, threshold)
+
+
+def interference(chirps, lanes, gain=1):
+    return {chirp: tuple(gain if lane in lanes else 0 for lane in range(4)) for chirp in chirps}
+
+
+def flagged_words(case, memory_index):
+    words = case.block.store.memories[memory_index].words
+    flagged = [address for address, word in enumerate(words) if word]
+    clean = [address for address, word in enumerate(words) if word == 0]
+    return flagged, clean
+
+
+def pick_words(case, memory_index, count):
+    flagged, clean = flagged_words(case, memory_index)
+    chosen = flagged[:count - 4] + clean[:2] + clean[-2:]
+    return sorted(set(chosen + [0, 127]))
+
+
+def run_flags(runs):
+    flags = 0
+    for first, length in runs:
+        for chirp in range(first, min(first + length, 512)):
+            flags |= 1 << chirp
+    return flags
+
+
+# -----------------------------------------------------------------------------
+# detect
+# -----------------------------------------------------------------------------
+
+def case_detect():
+    case = Case('detect', 101)
+    done = setup_geometry(case)
+    case.reg_read(model.ADDR_STATUS)
+
+    # frame 0 raises no flag whatever its data
+    case.rfft_frame(0x111, interference(range(40, 60), {0, 1, 2, 3}, 2), wait=(REGS_DONE, done), delay=20)
+    case.tile_frame(case.random_tiles(4), hold_check=(RFFT_ENDED, 1))
+
+    # frame 1 with interference in single lanes and in all lanes
+    gains = {}
+    gains.update(interference([0, 1, 2, 100, 101, 255, 256], {0}))
+    gains.update(interference(range(300, 331), {2}, 2))
+    gains.update(interference(range(400, 440), {3}))
+    gains.update(interference([480, 482, 484, 511], {0, 1, 2, 3}, 3))
+    case.rfft_frame(0x222, gains, wait=(TILE_FRAMES, 1), delay=200, pause=1)
+    case.tile_frame_offer()
+    case.reg_read(model.ADDR_STATUS, wait=(RFFT_STARTED, 2), delay=1000)
+    case.rfft_resume()
+    case.tile_frame(case.random_tiles(12), wait=(TILES_TAKEN, 4), hold_check=(RFFT_ENDED, 2))
+    case.flag_read(1, pick_words(case, 1, 24), wait=(RFFT_ENDED, 2), delay=400)
+
+    # frame 2 clears the flags, frame 3 takes a low threshold so that noise alone raises flags
+    case.rfft_frame(0x333, wait=(TILE_FRAMES, 2), delay=200)
+    case.reg_write(model.ADDR_THRESHOLD, 0x040, wait=(RFFT_STARTED, 3), delay=100)
+    case.reg_read(model.ADDR_THRESHOLD)
+    case.tile_frame(case.random_tiles(6), hold_check=(RFFT_ENDED, 3))
+    case.flag_read(0, pick_words(case, 0, 8), wait=(RFFT_ENDED, 3), delay=400)
+    case.rfft_frame(0x444, interference(range(200, 210), {1}), wait=(TILE_FRAMES, 3), delay=200)
+    case.tile_frame(case.random_tiles(10), hold_check=(RFFT_ENDED, 4))
+    case.flag_read(1, pick_words(case, 1, 24), wait=(RFFT_ENDED, 4), delay=400)
+    case.reg_read(model.ADDR_STATUS, wait=(TILES_OUT, case.tiles_out), delay=100)
+    case.params['watchdog'] = 250000
+    return case
+
+
+# -----------------------------------------------------------------------------
+# repair
+# -----------------------------------------------------------------------------
+
+def repair_patterns(generator):
+    patterns = [0] * 16
+    patterns[1] = run_flags([(0, 1), (3, 1), (7, 1), (8, 1), (127, 1), (255, 2), (511, 1)])
+    patterns[2] = run_flags([(0, 31), (100, 31), (481, 31)])
+    patterns[3] = run_flags([(0, 32), (100, 32), (200, 33), (480, 32)])
+    patterns[4] = (1 << 512) - 1
+    patterns[5] = run_flags([(c, 1) for c in range(1, 512, 2)])
+    chirp = 1
+    runs = []
+    for length in range(1, 32):
+        runs.append((chirp, length))
+        chirp += length + 1 + length % 3
+    patterns[6] = run_flags(runs)
+    patterns[7] = ((1 << 512) - 1) & ~1
+    patterns[8] = sum(1 << c for c in range(512) if generator.random() < 0.3)
+    chirp = 0
+    runs = []
+    while chirp < 512:
+        length = generator.randint(25, 40)
+        runs.append((chirp + generator.randint(1, 6), length))
+        chirp += length + 8
+    patterns[9] = run_flags(runs)
+    patterns[10] = run_flags([(1, 2), (4, 3), (62, 4), (66, 2), (509, 2)])
+    patterns[11] = sum(1 << c for c in range(512) if generator.random() < 0.05)
+    patterns[12] = run_flags([(0, 511)])
+    patterns[13] = run_flags([(1, 511)])
+    patterns[14] = run_flags([(15, 17), (47, 18), (95, 30), (159, 31), (223, 32)])
+    patterns[15] = sum(1 << c for c in range(512) if generator.random() < 0.6)
+    return patterns
+
+
+def case_repair():
+    case = Case('repair', 202)
+    done = setup_geometry(case)
+    case.rfft_frame(0x515, wait=(REGS_DONE, done), delay=20)
+
+    # segment s of flag memory 0 holds pattern s
+    patterns = repair_patterns(case.random)
+    words = {}
+    for address in range(128):
+        word = 0
+        for j in range(4):
+            for segment, pattern in enumerate(patterns):
+                if (pattern >> (4 * address + j)) & 1:
+                    word |= 1 << (16 * j + segment)
+        words[address] = word
+    written = case.flag_write(0, words, wait=(RFFT_ENDED, 1), delay=400)
+    case.flag_read(0, [0, 1, 63, 127])
+
+    # frame 1 runs while the words are written
+    case.rfft_frame(0x626, interference([0, 1, 2, 3, 200, 201, 350, 511], {1}, 2), wait=(RFFT_ENDED, 1),
+                    delay=100)
+
+    # four tiles per segment use the whole limit, then two pass unrepaired
+    tiles = [((segment << 4) | k, case.random.getrandbits(12)) for segment in range(16) for k in range(4)]
+    case.random.shuffle(tiles)
+    case.tile_frame(tiles + case.random_tiles(2, 16), wait=(REGS_DONE, written + 16), delay=50)
+    case.tile_frame(case.random_tiles(8), hold_check=(RFFT_ENDED, 2))
+    case.params['watchdog'] = 200000
+    return case
+
+
+# -----------------------------------------------------------------------------
+# frames
+# -----------------------------------------------------------------------------
+
+def case_frames():
+    case = Case('frames', 303)
+    done = setup_geometry(case)
+
+    # beats ahead of the first frame start are discarded
+    case.rfft_frame(0x101, wait=(REGS_DONE, done), delay=20)
+    case.tile_frame(case.random_tiles(1), frame_start=False)
+    case.tile_frame(case.random_tiles(6), hold_check=(RFFT_ENDED, 1))
+    case.rfft_frame(0x202, interference(range(10, 20), {0}) | interference([300], {3}),
+                    wait=(TILE_FRAMES, 1), delay=200)
+
+    # tile frame 1 stalls across frame 2, so frame 3 overruns
+    tiles = case.random_tiles(64)
+    case.tile_frame(tiles[:1], wait=(TILES_TAKEN, 7), hold_check=(RFFT_ENDED, 2))
+    case.stall((RFFT_STARTED, 3), 0, (RFFT_STARTED, 4), 4000)
+    case.rfft_frame(0x303, interference(range(50, 53), {1}) | interference(range(400, 431), {2}),
+                    wait=(TILE_FRAMES, 2), delay=200)
+    case.rfft_frame(0x404, interference(range(0, 512, 5), {0, 1, 2, 3}, 2))
+    case.reg_read(model.ADDR_STATUS, wait=(RFFT_STARTED, 4), delay=600)
+    case.reg_write(model.ADDR_STATUS, 0xFFFFFFFE)
+    case.reg_read(model.ADDR_STATUS)
+    case.reg_write(model.ADDR_STATUS, 0x00000001)
+    case.reg_read(model.ADDR_STATUS)
+    case.flag_read(1, pick_words(case, 1, 8))
+    case.tile_frame(tiles[1:], frame_start=False)
+
+    # frame 2 is repaired, frame 3 passes unrepaired, frame 4 uses its own flags
+    case.tile_frame(case.random_tiles(8))
+    case.rfft_frame(0x505, interference(range(60, 70), {3}), wait=(TILE_FRAMES, 3), delay=200)
+    case.tile_frame(case.random_tiles(8), wait=(RFFT_STARTED, 5), delay=300)
+    case.tile_frame(case.random_tiles(8), hold_check=(RFFT_ENDED, 5))
+    case.flag_read(1, pick_words(case, 1, 8), wait=(RFFT_ENDED, 5), delay=400)
+
+    # frame 5 is cut short while tile frame 5 waits for it
+    case.rfft_frame(0x606, interference(range(10, 30), {0, 1, 2, 3}), chirps=100,
+                    wait=(TILE_FRAMES, 5), delay=200)
+    case.rfft_frame(0x707, interference(range(100, 110), {2}))
+    case.tile_frame(case.random_tiles(6), wait=(RFFT_STARTED, 6), delay=500,
+                    hold_check=(RFFT_STARTED, 7))
+
+    # geometry changes while frame 6 is repaired
+    case.reg_write(model.ADDR_GEOMETRY, 0x0102, wait=(RFFT_STARTED, 7), delay=300)
+    tiles = case.random_tiles(66)
+    case.tile_frame(tiles[:1], hold_check=(RFFT_ENDED, 7))
+    case.rfft_frame(0x808, interference(range(20, 40), {1}), wait=(TILE_FRAMES, 7), delay=200, pause=1)
+    case.tile_frame(tiles[1:], frame_start=False)
+    case.rfft_resume()
+    case.tile_frame(case.random_tiles(12, 2), hold_check=(RFFT_ENDED, 8))
+    case.flag_read(1, pick_words(case, 1, 8), wait=(RFFT_ENDED, 8), delay=400)
+    case.reg_read(model.ADDR_GEOMETRY)
+    case.reg_read(model.ADDR_STATUS, wait=(TILES_OUT, case.tiles_out), delay=100)
+    case.params['watchdog'] = 420000
+    return case
+
+
+# -----------------------------------------------------------------------------
+# regs
+# -----------------------------------------------------------------------------
+
+def case_regs():
+    case = Case('regs', 404)
+    case.params['rep_stall'] = 0
+
+    # reset values
+    for address in (model.ADDR_ID, model.ADDR_GEOMETRY, model.ADDR_THRESHOLD, model.ADDR_STATUS,
+                    model.ADDR_FLAG_CMD):
+        case.reg_read(address)
+
+    # clamping and reserved bits
+    for value in (0x00000000, 0xFFFFFFFF, 0x00002A07, 0x00000011, 0x00004105, 0x00007F1F,
+                  0xFFFF8010, 0x00000100, 0x00000001):
+        case.reg_write(model.ADDR_GEOMETRY, value)
+        case.reg_read(model.ADDR_GEOMETRY)
+    for value in (0xFFFFFFFF, 0x00000123, 0x00001000):
+        case.reg_write(model.ADDR_THRESHOLD, value)
+        case.reg_read(model.ADDR_THRESHOLD)
+    for address, value in ((model.ADDR_FLAG_ADDR, 0xFFFFFFFF), (model.ADDR_FLAG_ADDR, 0x00000055),
+                           (model.ADDR_FLAG_WDATA_LO, 0xA5A5C3C3), (model.ADDR_FLAG_WDATA_HI, 0x5A5A3C3C),
+                           (model.ADDR_STATUS, 0xFFFFFFFF), (model.ADDR_ID, 0x12345678)):
+        case.reg_write(address, value)
+        case.reg_read(address)
+
+    # unmapped addresses
+    for address in (0x0A, 0x0F, 0x10, 0x55, 0x80, 0xFF):
+        case.reg_write(address, 0xFFFFFFFF)
+        case.reg_read(address)
+
+    # flag memories, then read data is read-only
+    addresses = [0, 1, 2, 63, 64, 100, 126, 127]
+    words = [{a: case.random.getrandbits(64) for a in addresses} for _ in range(2)]
+    case.flag_write(0, words[0])
+    case.flag_write(1, words[1])
+    case.flag_read(0, addresses)
+    case.flag_read(1, list(reversed(addresses)))
+    case.reg_write(model.ADDR_FLAG_RDATA_LO, 0)
+    case.reg_write(model.ADDR_FLAG_RDATA_HI, 0)
+    case.reg_write(model.ADDR_FLAG_CMD, 0)
+    case.reg_read(model.ADDR_FLAG_RDATA_LO)
+    case.reg_read(model.ADDR_FLAG_RDATA_HI)
+
+    # status follows frame markers and tile frames
+    done = setup_geometry(case)
+    case.rfft_loose(300, wait=(REGS_DONE, done))
+    case.rfft_frame(0x121, chirps=3)
+    marker = case.reg_read(model.ADDR_STATUS, wait=(RFFT_ENDED, 1), delay=300)
+    case.rfft_frame(0x131, chirps=40, wait=(REGS_DONE, marker))
+    status = case.reg_read(model.ADDR_STATUS, wait=(RFFT_ENDED, 2), delay=300)
+    case.tile_frame(case.random_tiles(4), wait=(REGS_DONE, status), delay=100)
+    case.reg_read(model.ADDR_STATUS, wait=(TILES_OUT, 4), delay=100)
+    case.flag_read(0, [0, 1, 2, 9, 63])
+    case.params['watchdog'] = 150000
+    return case
+
+
+# -----------------------------------------------------------------------------
+# reset_core
+# -----------------------------------------------------------------------------
+
+def case_reset_core():
+    case = Case('reset_core', 505)
+    case.params['rep_stall'] = 5
+    done = setup_geometry(case)
+
+    # tiles pass unrepaired while frame 1 runs
+    case.rfft_frame(0x141, chirps=8, wait=(REGS_DONE, done), delay=20)
+    case.rfft_frame(0x151, interference(range(0, 512, 7), {0}), pause=1)
+    case.tile_frame(case.random_tiles(40), wait=(RFFT_STARTED, 2), delay=100)
+
+    # reset of 4 cycles with a read in flight
+    in_flight = case.reg_read(model.ADDR_ID, wait=(TILES_OUT, 6))
+    case.reset(RESET_CORE, wait=(REGS_STARTED, in_flight), delay=3)
+    case.reg_read(model.ADDR_STATUS)
+    case.reg_read(model.ADDR_GEOMETRY)
+    done = setup_geometry(case)
+
+    # first-cycle access on each port, then traffic again
+    case.rfft_loose(200)
+    case.tile_frame(case.random_tiles(3), frame_start=False)
+    case.rfft_frame(0x161, chirps=6, wait=(REGS_DONE, done), delay=20)
+    case.rfft_frame(0x171, chirps=30)
+    case.tile_frame(case.random_tiles(10), hold_check=(RFFT_STARTED, 2))
+    case.reg_read(model.ADDR_STATUS, wait=(TILES_OUT, 10), delay=100)
+
+    # long reset with a write in flight, carried out after the reset
+    in_flight, carry_out = case.reg_write_late(model.ADDR_THRESHOLD, 0x0AB, wait=(RFFT_ENDED, 2), delay=100)
+    case.reset(RESET_CORE, wait=(REGS_STARTED, in_flight), delay=0, core_cycles=300)
+    carry_out()
+    case.reg_read(model.ADDR_THRESHOLD)
+    case.reg_read(model.ADDR_GEOMETRY)
+    case.reg_read(model.ADDR_STATUS)
+    case.rfft_loose(100)
+    case.tile_frame(case.random_tiles(2), frame_start=False)
+    case.params['watchdog'] = 100000
+    return case
+
+
+# -----------------------------------------------------------------------------
+# reset_reg
+# -----------------------------------------------------------------------------
+
+def case_reset_reg():
+    case = Case('reset_reg', 606)
+    done = setup_geometry(case)
+    case.rfft_frame(0x181, chirps=4, wait=(REGS_DONE, done), delay=20)
+    case.rfft_frame(0x191, interference(range(0, 200, 3), {2}), chirps=240)
+    case.tile_frame(case.random_tiles(48), wait=(RFFT_STARTED, 2), delay=100)
+
+    # reset in every reg_clk cycle of a write and of a read
+    for point in range(14):
+        item = case.reg_write(model.ADDR_THRESHOLD, 0x100 + point,
+                              wait=(TILES_OUT, 2) if point == 0 else (NONE, 0))
+        case.reset(RESET_REG, wait=(REGS_STARTED, item), delay=point)
+        item = case.reg_read(model.ADDR_THRESHOLD)
+        case.reset(RESET_REG, wait=(REGS_STARTED, item), delay=point)
+        case.reg_read(model.ADDR_ID)
+    for point in range(14):
+        case.reg_write(model.ADDR_FLAG_ADDR, 0x105)
+        case.reg_write(model.ADDR_FLAG_WDATA_LO, 0x1000 + point)
+        case.reg_write(model.ADDR_FLAG_WDATA_HI, 0x2000 + point)
+        item = case.reg_write(model.ADDR_FLAG_CMD, 1)
+        case.reset(RESET_REG, wait=(REGS_STARTED, item), delay=point)
+        case.reg_write(model.ADDR_FLAG_CMD, 2)
+        case.reg_read(model.ADDR_FLAG_RDATA_LO)
+
+    # core registers keep their values
+    case.reg_read(model.ADDR_GEOMETRY)
+    case.reg_read(model.ADDR_STATUS, mask=0xFF00)
+    case.params['watchdog'] = 100000
+    return case
+
+
+# -----------------------------------------------------------------------------
+# reset_both
+# -----------------------------------------------------------------------------
+
+def case_reset_both():
+    case = Case('reset_both', 707)
+    case.params['core_reset'] = 4
+    case.params['reg_reset'] = 4
+    done = setup_geometry(case)
+
+    # frame 0 sets a reference, frame 1 is cut by the reset
+    case.rfft_frame(0x1A1, wait=(REGS_DONE, done), delay=20)
+    case.tile_frame(case.random_tiles(40), hold_check=(RFFT_ENDED, 1))
+    case.rfft_frame(0x1B1, interference(range(0, 512, 3), {1}, 2), pause=1)
+    in_flight = case.reg_read(model.ADDR_ID, wait=(TILES_OUT, 8))
+    case.reset(RESET_BOTH, wait=(REGS_STARTED, in_flight), delay=2)
+
+    # the reference is gone, so interference raises no flag
+    case.reg_read(model.ADDR_STATUS)
+    done = setup_geometry(case)
+    case.rfft_loose(100)
+    case.tile_frame(case.random_tiles(2), frame_start=False)
+    case.rfft_frame(0x1C1, interference(range(0, 512, 3), {1}, 2), wait=(REGS_DONE, done), delay=20)
+    case.tile_frame(case.random_tiles(10), hold_check=(RFFT_ENDED, 1))
+    case.flag_read(0, [0, 1, 50, 127], wait=(RFFT_ENDED, 1), delay=400)
+
+    # both released together
+    case.reset(RESET_BOTH, wait=(TILES_OUT, 10), delay=10, core_cycles=34, reg_cycles=4)
+    case.reg_read(model.ADDR_THRESHOLD, wait=(RESETS_DONE, 1))
+    case.reg_read(model.ADDR_GEOMETRY)
+    case.reg_read(model.ADDR_STATUS)
+    case.params['watchdog'] = 150000
+    return case
+
+
+# -----------------------------------------------------------------------------
+# workload
+# -----------------------------------------------------------------------------
+
+def case_workload():
+    case = Case('workload', 808)
+    case.params['tile_gap'] = 0
+    case.params['rfft_gap'] = 0
+    case.params['rep_stall'] = 10
+    done = setup_geometry(case)
+    case.rfft_frame(0x1D1, interference(range(100, 140), {0, 1, 2, 3}), wait=(REGS_DONE, done), delay=20)
+    first = case.random_tiles(128)
+    case.tile_frame(first[:1], hold_check=(RFFT_ENDED, 1))
+    case.rfft_frame(0x1E1, interference(list(range(5, 9)) + list(range(300, 340, 3)), {0, 2}))
+    case.tile_frame(first[1:], frame_start=False)
+    second = case.random_tiles(128)
+    case.tile_frame(second[:1], hold_check=(RFFT_ENDED, 2))
+    case.rfft_frame(0x1F1, interference(range(0, 512, 17), {3}, 2), wait=(TILES_TAKEN, 64))
+    case.tile_frame(second[1:], frame_start=False)
+    case.tile_frame(case.random_tiles(64), hold_check=(RFFT_ENDED, 3))
+    case.params['window_first'] = 16
+    case.params['window_last'] = 300
+    case.params['watchdog'] = 300000
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+CASES = [case_detect, case_repair, case_frames, case_regs, case_reset_core, case_reset_reg,
+         case_reset_both, case_workload]
+
+
+def main():
+    names = sys.argv[1:]
+    for builder in CASES:
+        name = builder.__name__[len('case_'):]
+        if names and name not in names:
+            continue
+        case = builder()
+        case.write()
+        print('%-11s %4d tiles out  %6d repaired samples  %4d register transfers'
+              % (name, case.tiles_out, len(case.fixes), len(case.reg_items)))
+
+
+if __name__ == '__main__':
+    main()
