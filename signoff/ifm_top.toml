@@ -18,7 +18,7 @@ model = ["tb/models/fakeram7_128x64.v"]
 name = "ifm_lane"
 lef  = "build/ifm_lane/abstract/ifm_lane.lef"
 gds  = "build/ifm_lane/final/ifm_lane.gds"
-lib  = { slow = "build/ifm_lane/abstract/ifm_lane_SS.lib", typical = "build/ifm_lane/abstract/ifm_lane_TT.lib", fast = "build/ifm_lane/abstract/ifm_lane_FF.lib" }
+lib  = { slow = "build/ifm_lane/abstract/ifm_lane_ss.lib", typical = "build/ifm_lane/abstract/ifm_lane_tt.lib", fast = "build/ifm_lane/abstract/ifm_lane_ff.lib" }
 
 [[mode]]
 name = "func"

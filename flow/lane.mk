@@ -1,0 +1,107 @@
+# ============================================================================
+# lane.mk  Lane partition stages, from synthesis to abstract
+# ============================================================================
+
+LANE_DIR       := $(BUILD)/ifm_lane
+LANE_HASH      := $(LANE_DIR)/hash
+LANE_SDC       := constraints/ifm_lane.sdc
+
+# Modules of the top level stay out of the lane build.
+LANE_TOP_ONLY  := ifm_top ifm_rfft_input ifm_tile_dealer ifm_collector ifm_flag_combiner ifm_flag_ram \
+                  ifm_reg_port ifm_regs
+LANE_RTL       ?= $(filter-out $(foreach module,$(LANE_TOP_ONLY),rtl/$(module).v),$(sort $(wildcard rtl/*.v)))
+LANE_PARAMS    ?=
+
+LANE_NETLIST   := $(LANE_DIR)/1_synth.v
+LANE_LEF       := $(LANE_DIR)/abstract/ifm_lane.lef
+LANE_LIB_SS    := $(LANE_DIR)/abstract/ifm_lane_ss.lib
+LANE_LIB_FF    := $(LANE_DIR)/abstract/ifm_lane_ff.lib
+LANE_LIB_TT    := $(LANE_DIR)/abstract/ifm_lane_tt.lib
+
+LANE_VIEWS     := $(VT_TAGS) $(DONT_USE) $(LIBS_SS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS)
+
+LANE_STAGES    := flow/lane/read_views.tcl flow/lane/floorplan.tcl flow/lane/scan_swap.tcl flow/lane/power_grid.tcl
+LANE_PLACE     := $(LANE_SDC) flow/lane/read_views.tcl flow/lane/place.tcl flow/lane/scan_stitch.tcl flow/lane/reports.tcl
+
+.PHONY: synth-lane floorplan-lane place-lane dplace-lane abstract-lane ci-lane picture-lane equiv-lane
+
+synth-lane:     $(LANE_NETLIST)
+floorplan-lane: $(LANE_DIR)/2_floorplan.odb
+place-lane:     $(LANE_DIR)/3_place.odb
+dplace-lane:    $(LANE_DIR)/4_dplace.odb
+abstract-lane:  $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) $(LANE_LIB_TT)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(LANE_HASH)/synth.sha: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl FORCE
+	$(call stage_hash,$(LANE_PARAMS) $(LANE_VIEWS))
+
+$(LANE_NETLIST): $(LANE_HASH)/synth.sha
+	$(call synthesize,ifm_lane,$(LANE_RTL),$(LANE_SDC),$(LANE_DIR),$(LANE_PARAMS))
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan flops and power grid
+# ----------------------------------------------------------------------------
+$(LANE_HASH)/floorplan.sha: $(LANE_NETLIST) $(LANE_SDC) $(LANE_STAGES) FORCE
+	$(call stage_hash,$(LANE_VIEWS))
+
+$(LANE_DIR)/2_floorplan.odb: $(LANE_HASH)/floorplan.sha
+	$(call layout,flow/lane/floorplan.tcl,$(LANE_DIR),2_floorplan)
+
+# ----------------------------------------------------------------------------
+# Global placement and scan chains
+# ----------------------------------------------------------------------------
+$(LANE_HASH)/place.sha: $(LANE_DIR)/2_floorplan.odb $(LANE_PLACE) FORCE
+	$(call stage_hash,$(LANE_VIEWS))
+
+$(LANE_DIR)/3_place.odb: $(LANE_HASH)/place.sha
+	$(call layout,flow/lane/place.tcl,$(LANE_DIR),3_place)
+
+# ----------------------------------------------------------------------------
+# Detailed placement and repair
+# ----------------------------------------------------------------------------
+$(LANE_HASH)/dplace.sha: $(LANE_DIR)/3_place.odb $(LANE_SDC) flow/lane/read_views.tcl flow/lane/dplace.tcl \
+                         flow/lane/reports.tcl FORCE
+	$(call stage_hash,$(LIBS_FF) $(LANE_VIEWS))
+
+$(LANE_DIR)/4_dplace.odb: $(LANE_HASH)/dplace.sha
+	$(call layout,flow/lane/dplace.tcl,$(LANE_DIR),4_dplace)
+
+# ----------------------------------------------------------------------------
+# Abstract of the placed partition, one session a corner
+# ----------------------------------------------------------------------------
+$(LANE_DIR)/abstract/ifm_lane_abstract.sdc: $(LANE_SDC)
+	@mkdir -p $(@D)
+	sed -e '/set_driving_cell/d' $< > $@
+
+$(LANE_HASH)/abstract.sha: $(LANE_DIR)/4_dplace.odb $(LANE_DIR)/abstract/ifm_lane_abstract.sdc \
+                           flow/lane/read_views.tcl flow/lane/abstract.tcl FORCE
+	$(call stage_hash,$(LIBS_FF) $(LIBS_TT) $(LANE_VIEWS))
+
+# The slow session writes the LEF as well.
+$(LANE_LEF): $(LANE_LIB_SS)
+	@test -f $@
+
+$(LANE_DIR)/abstract/ifm_lane_%.lib: $(LANE_HASH)/abstract.sha
+	$(call layout,flow/lane/abstract.tcl,$(LANE_DIR),5_abstract_$*,CORNER=$*)
+
+# ----------------------------------------------------------------------------
+# Continuous integration: through global placement
+# ----------------------------------------------------------------------------
+ci-lane: $(LANE_DIR)/3_place.odb
+	$(call layout,flow/lane/ci_checks.tcl,$(LANE_DIR),ci_checks)
+
+# ----------------------------------------------------------------------------
+# Picture of the placed partition
+# ----------------------------------------------------------------------------
+picture-lane: runs/img/ifm_lane_placed.png
+
+runs/img/ifm_lane_placed.png: $(LANE_DIR)/4_dplace.def flow/lane/picture.tcl
+	$(call picture,$<,$@,$(LANE_DIR)/logs/picture.log)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+equiv-lane: $(LANE_DIR)/3_place.odb
+	$(call equivalence,ifm_lane,$(LANE_RTL),$(LANE_DIR)/3_place.v,$(LANE_DIR)/synth_stages,$(LANE_DIR)/equivalence)
