@@ -80,9 +80,9 @@ set_input_delay  {*}$outside -min $input_min  [get_ports {rst_n scan_en scan_in[
 set_output_delay {*}$outside -max $output_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]
 
-# scan_en switches only between shift and capture, over at least the ten
-# functional cycles that one shift cycle lasts. Its setup is checked against
-# that, which spares a 7,800-load tree from settling within one cycle. Hold
-# stays at the launch edge, so shift paths are still repaired for hold.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold   9 -from [get_ports scan_en]
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Functional mode: scan multiplexers select the functional path and every
+# clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]

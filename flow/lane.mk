@@ -4,7 +4,8 @@
 
 LANE_DIR       := $(BUILD)/ifm_lane
 LANE_HASH      := $(LANE_DIR)/hash
-LANE_SDC       := constraints/ifm_lane.sdc
+LANE_SDC       := constraints/ifm_lane_flow.sdc
+LANE_MODE_SDC  := constraints/ifm_lane.sdc
 
 # Modules of the top level stay out of the lane build.
 LANE_TOP_ONLY  := ifm_top ifm_rfft_input ifm_tile_dealer ifm_collector ifm_flag_combiner ifm_flag_ram \
@@ -21,7 +22,7 @@ LANE_LIB_TT    := $(LANE_DIR)/abstract/ifm_lane_tt.lib
 LANE_VIEWS     := $(VT_TAGS) $(DONT_USE) $(LIBS_SS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS)
 
 LANE_STAGES    := flow/lane/read_views.tcl flow/lane/floorplan.tcl flow/lane/scan_swap.tcl flow/lane/power_grid.tcl
-LANE_PLACE     := $(LANE_SDC) flow/lane/read_views.tcl flow/lane/place.tcl flow/lane/scan_stitch.tcl flow/lane/reports.tcl
+LANE_PLACE     := $(LANE_SDC) $(LANE_MODE_SDC) flow/lane/read_views.tcl flow/lane/place.tcl flow/lane/scan_stitch.tcl flow/lane/reports.tcl
 
 .PHONY: synth-lane floorplan-lane place-lane dplace-lane abstract-lane ci-lane picture-lane equiv-lane
 
@@ -71,9 +72,9 @@ $(LANE_DIR)/4_dplace.odb: $(LANE_HASH)/dplace.sha
 # ----------------------------------------------------------------------------
 # Abstract of the placed partition, one session a corner
 # ----------------------------------------------------------------------------
-$(LANE_DIR)/abstract/ifm_lane_abstract.sdc: $(LANE_SDC)
+$(LANE_DIR)/abstract/ifm_lane_abstract.sdc: $(LANE_MODE_SDC)
 	@mkdir -p $(@D)
-	sed -e '/set_driving_cell/d' $< > $@
+	sed -e '/set_driving_cell/d' -e '/set_case_analysis/d' $< > $@
 
 $(LANE_HASH)/abstract.sha: $(LANE_DIR)/4_dplace.odb $(LANE_DIR)/abstract/ifm_lane_abstract.sdc \
                            flow/lane/read_views.tcl flow/lane/abstract.tcl FORCE

@@ -12,4 +12,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 102,2026-12-25,ifm_top,dplace,-266.4,-50581.7,5.2,,,3692.6,23598,1c06631-dirty,stand-in abstract; regions for the spine units only
 102,2026-12-25,ifm_top,dplace,0.0,0.0,5.0,,,3148.9,20353,1c06631-dirty,stand-in abstract; no unit regions; worst setup slack +69.6; chosen
 103,2026-12-25,ifm_top,place,0.0,0.0,-12.4,,,3017.8,20026,1c06631-dirty,partition abstract of the placed lane; worst setup slack +33.5
-103,2026-12-25,ifm_top,dplace,0.0,0.0,5.2,0,,3031.6,19667,1c06631-dirty,repair at SS with ideal clocks; worst setup slack +92.1; early sign-off of constraints and taps passes
+103,2026-12-25,ifm_top,dplace,0.0,0.0,5.2,0,,3031.6,19667,1c06631-dirty,repair at SS with ideal clocks; worst setup slack +92.1; early sign-off of constraints and taps passes once scan and shift port budgets are listed
+104,2026-12-25,ifm_top,place,0.0,0.0,-13.4,,,3140.1,21188,1c06631-dirty,partition abstract 210 x 100.44 um; die 436 x 303 um; notch 87.2 x 75.75 um; worst setup slack +21.1
+104,2026-12-25,ifm_top,dplace,0.0,0.0,5.0,0,,3091.5,20614,1c06631-dirty,repair at SS with ideal clocks; worst setup slack +92.8
+005,2026-12-25,ifm_lane,dplace,0.0,0.0,5.4,0,,6432.2,40283,9b49399-dirty,outline 210 x 100.44 um for a die of about 1.5 to 1; sign-off func mode holds scan_en at 0; worst setup slack +47.8

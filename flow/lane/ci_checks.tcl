@@ -23,7 +23,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         return $found
     }]
 }
-read_sdc constraints/ifm_lane.sdc
+read_sdc constraints/ifm_lane_flow.sdc
 foreach query $unmatched {
     lappend failures "constraint matches nothing: $query"
 }

@@ -7,7 +7,7 @@
 set db_in   3_place.odb
 set corners {ss ff}
 source flow/lane/read_views.tcl
-read_sdc constraints/ifm_lane.sdc
+read_sdc constraints/ifm_lane_flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-M5 -clock M2-M5

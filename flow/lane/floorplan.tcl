@@ -6,7 +6,7 @@ source flow/lane/read_views.tcl
 
 read_verilog $level/1_synth.v
 link_design ifm_lane
-read_sdc constraints/ifm_lane.sdc
+read_sdc constraints/ifm_lane_flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ----------------------------------------------------------------------------
