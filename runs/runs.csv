@@ -16,3 +16,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 104,2026-12-25,ifm_top,place,0.0,0.0,-13.4,,,3140.1,21188,1c06631-dirty,partition abstract 210 x 100.44 um; die 436 x 303 um; notch 87.2 x 75.75 um; worst setup slack +21.1
 104,2026-12-25,ifm_top,dplace,0.0,0.0,5.0,0,,3091.5,20614,1c06631-dirty,repair at SS with ideal clocks; worst setup slack +92.8
 005,2026-12-25,ifm_lane,dplace,0.0,0.0,5.4,0,,6432.2,40283,9b49399-dirty,outline 210 x 100.44 um for a die of about 1.5 to 1; sign-off func mode holds scan_en at 0; worst setup slack +47.8
+105,2026-12-25,ifm_top,dplace,0.0,0.0,5.0,0,,2914.2,19529,1c06631-dirty,hold repaired at SS and FF (FF hold before -5.6 ps at tile_ and reg_ inputs); worst setup slack +79.0; FF hold +5.0

@@ -1,0 +1,17 @@
+# ============================================================================
+# place.tcl  Top global placement at the slow corner
+# ============================================================================
+
+set db_in 2_floorplan.odb
+source flow/top/read_views.tcl
+
+# The top's cells fill under a tenth of its rows. A local density of 0.55
+# keeps each unit gathered near its pins rather than spread over the band.
+global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+set stage 3_place
+source flow/top/reports.tcl
+
+write_db  $level/3_place.odb
+write_def $level/3_place.def
