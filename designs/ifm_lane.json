@@ -57,7 +57,8 @@
       "+test=workload",
       "+test=repair +seed=2",
       "+test=reset_core +seed=3",
-      "+test=reset_reg +seed=4"
+      "+test=reset_reg +seed=4",
+      "+test=lanes"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

@@ -2,7 +2,7 @@
 # ifm_model.py  Bit-exact reference model of ifm_top
 # =============================================================================
 
-TAPS = 15
+TAPS = 11
 CHIRPS = 512
 WORDS = 128
 LANES = 4

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ifm_lane #(
-  parameter MEDIAN_TAPS = 15
+  parameter MEDIAN_TAPS = 11
 ) (
   input  wire         clk,
   input  wire         rst_n,

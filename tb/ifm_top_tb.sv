@@ -19,6 +19,7 @@ module ifm_top_tb;
   localparam int REGS_DONE    = 6;
   localparam int RESETS_DONE  = 7;
   localparam int REGS_STARTED = 9;
+  localparam int REP_BEATS    = 10;
 
   localparam int RFFT_FRAME  = 0;
   localparam int RFFT_LOOSE  = 1;
@@ -157,6 +158,7 @@ module ifm_top_tb;
   int  tile_frames = 0;
   int  tiles_taken = 0;
   int  tiles_out = 0;
+  int  rep_beats = 0;
   int  regs_done = 0;
   int  regs_started = 0;
   int  resets_done = 0;
@@ -258,6 +260,7 @@ module ifm_top_tb;
       REGS_DONE:    return regs_done;
       RESETS_DONE:  return resets_done;
       REGS_STARTED: return regs_started;
+      REP_BEATS:    return rep_beats;
       default:      return 32'h7FFFFFFF;
     endcase
   endfunction
@@ -620,6 +623,7 @@ module ifm_top_tb;
       end
     end
     rep_beat++;
+    rep_beats++;
     if (rep_beat == 256) begin
       rep_beat = 0;
       tile_done_cycle[expect_index] = cycle;
@@ -749,6 +753,7 @@ module ifm_top_tb;
     tile_frames = 0;
     tiles_taken = 0;
     tiles_out = 0;
+    rep_beats = 0;
     rep_jump = 1'b1;
     core_in_reset = 1'b0;
     core_resets++;

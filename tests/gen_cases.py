@@ -27,6 +27,7 @@ TILES_OUT = 5
 REGS_DONE = 6
 RESETS_DONE = 7
 REGS_STARTED = 9
+REP_BEATS = 10
 
 RFFT_FRAME = 0
 RFFT_LOOSE = 1
@@ -145,9 +146,10 @@ class Case:
         gain_list = [0] * 512
         for chirp, lane_gains in (gains or {}).items():
             gain_list[chirp] = sum(gain << (2 * lane) for lane, gain in enumerate(lane_gains))
-        self.gains.append(gain_list)
+        if gain_list not in self.gains:
+            self.gains.append(gain_list)
         self.rfft_items.append((wait, delay, RFFT_FRAME, chirps, segments | records << 8, seed,
-                                len(self.gains) - 1))
+                                self.gains.index(gain_list)))
         self.paused = (seed, gain_list, segments, records, chirps)
         self.feed_chirps(0, chirps if pause is None else pause)
         self.paused_at = pause
@@ -410,7 +412,18 @@ def case_repair():
     # four tiles per segment use the whole limit, then two pass unrepaired
     tiles = [((segment << 4) | k, case.random.getrandbits(12)) for segment in range(16) for k in range(4)]
     case.random.shuffle(tiles)
-    case.tile_frame(tiles + case.random_tiles(2, 16), wait=(REGS_DONE, written + 16), delay=50)
+    tiles += case.random_tiles(2, 16)
+    case.tile_frame(tiles[:6], wait=(REGS_DONE, written + 16), delay=50)
+
+    # Stop the output a few beats before the end of a tile of lane 1 and deal
+    # the next four tiles, so that the lane holds the tail of one tile while
+    # its next tile starts behind a gap. The beats held depend on the output
+    # queues, so the stop point moves by one beat from tile to tile.
+    for step, held in enumerate(range(6, 58, 8)):
+        stop = 256 * held - 6 - step
+        case.stall((REP_BEATS, stop), 0, (TILES_TAKEN, held + 4), 100)
+        case.tile_frame(tiles[held:held + 8], wait=(REP_BEATS, stop), delay=20, frame_start=False)
+    case.tile_frame(tiles[62:], frame_start=False)
     case.tile_frame(case.random_tiles(8), hold_check=(RFFT_ENDED, 2))
     case.params['watchdog'] = 200000
     return case
@@ -673,11 +686,60 @@ def case_workload():
 
 
 # -----------------------------------------------------------------------------
+# lanes
+# -----------------------------------------------------------------------------
+
+def case_lanes():
+    case = Case('lanes', 909)
+    case.params['rfft_gap'] = 0
+    done = setup_geometry(case)
+
+    # frame numbers past 32
+    short_frames = 40
+    for index in range(short_frames):
+        case.rfft_frame(0x300 + index, chirps=1, wait=(REGS_DONE, done) if index == 0 else (NONE, 0))
+    for index in range(short_frames - 1):
+        case.tile_frame(case.random_tiles(1), wait=(RFFT_STARTED, short_frames) if index == 0 else (NONE, 0))
+    case.reg_read(model.ADDR_STATUS, wait=(TILES_OUT, short_frames - 1), delay=100)
+
+    # frame 40 sets the references, loud in lanes 0, 1 and 3
+    done = setup_geometry(case, 0x010D, 0x010)
+    case.tile_frame_offer()
+    loud = interference(range(512), {0, 1, 3}, 3)
+    case.rfft_frame(0x5A5, loud, wait=(REGS_DONE, done), delay=20)
+    case.tile_frame(case.random_tiles(1), hold_check=(RFFT_STARTED, short_frames + 1))
+
+    # frame 40 repaired with flags written over its own
+    runs = {12: [(3, 2), (40, 9), (130, 31), (300, 32)], 2: [(0, 5), (77, 1), (500, 12)]}
+    words = {}
+    for segment, segment_runs in runs.items():
+        flags = run_flags(segment_runs)
+        for address in range(128):
+            for j in range(4):
+                if (flags >> (4 * address + j)) & 1:
+                    words[address] = words.get(address, 0) | 1 << (16 * j + segment)
+    written = case.flag_write(0, words, wait=(RFFT_ENDED, short_frames + 1), delay=400)
+    status = case.reg_read(model.ADDR_STATUS)
+
+    # frame 41, quiet in lanes 0, 1 and 3
+    # The low threshold lets noise alone flag about a fifth of the segments in
+    # lane 2, so its flags depend on the median window of every record.
+    case.rfft_frame(0x6B6, chirps=64, wait=(REGS_DONE, status))
+    tiles = [(0xC0 | case.random.randrange(16), case.random.getrandbits(12)) for _ in range(6)]
+    tiles += [(0x20 | case.random.randrange(16), case.random.getrandbits(12)) for _ in range(2)]
+    case.tile_frame(tiles, wait=(REGS_DONE, written), delay=50)
+    case.flag_read(1, range(16), wait=(RFFT_ENDED, short_frames + 2), delay=400)
+    case.reg_read(model.ADDR_STATUS, wait=(TILES_OUT, case.tiles_out), delay=100)
+    case.params['watchdog'] = 900000
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
 CASES = [case_detect, case_repair, case_frames, case_regs, case_reset_core, case_reset_reg,
-         case_reset_both, case_workload]
+         case_reset_both, case_workload, case_lanes]
 
 
 def main():
