@@ -24,6 +24,7 @@ endef
 include tools/tools.mk
 include flow/lane.mk
 -include flow/top.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

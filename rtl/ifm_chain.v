@@ -71,14 +71,21 @@ module ifm_chain (
   end
 
   always @(posedge clk) begin
-    if (chain_head) begin
+    if (!rst_n) begin
+      out_first <= 1'b0;
+    end else if (chain_head) begin
       out_first <= own_first;
+    end else begin
+      out_first <= entry_first;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (chain_head) begin
       out_flags <= own_flags;
     end else if (entry_first) begin
-      out_first <= 1'b1;
       out_flags <= entry_flags;
     end else begin
-      out_first <= 1'b0;
       out_flags <= entry_flags | own_decision;
     end
   end

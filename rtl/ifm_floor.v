@@ -302,13 +302,14 @@ module ifm_floor (
   always @(posedge clk) begin
     if (!rst_n) begin
       decision_valid <= 1'b0;
+      decision_first <= 1'b0;
     end else begin
       decision_valid <= product_valid & (product_marker | product_chirp_end);
+      decision_first <= product_valid & product_marker;
     end
   end
 
   always @(posedge clk) begin
-    decision_first <= product_marker;
     if (product_marker) begin
       decision_flags <= {4'd0, product[11:0]};
     end else begin

@@ -582,7 +582,7 @@ module ifm_repair (
 
   assign advance    = advance_reg;
   assign tout_data  = head_data;
-  assign tout_last  = head_last;
+  assign tout_last  = head_last & send;
   assign tout_valid = send & rst_n;
 
 endmodule

@@ -1,0 +1,171 @@
+# ============================================================================
+# checks.mk  Own checks and the full sign-off run
+# ============================================================================
+
+CHECK_DIR          := $(BUILD)/checks
+CELL_MODEL_DIR     := $(PLATFORM_DIR)/verilog/stdcell
+CHECK_CELL_DIR     := $(CHECK_DIR)/cells
+
+# Latest database and netlist of each level
+TOP_FINAL_DB       := $(TOP_DIR)/6_final.odb
+LANE_CHECK_DB      ?= $(firstword $(wildcard $(LANE_DIR)/6_final.odb $(LANE_DIR)/5_cts.odb $(LANE_DIR)/4_dplace.odb) \
+                        $(LANE_DIR)/3_place.odb)
+TOP_CHECK_DB       ?= $(firstword $(wildcard $(TOP_DIR)/6_final.odb $(TOP_DIR)/5_cts.odb $(TOP_DIR)/4_dplace.odb) \
+                        $(TOP_DIR)/3_place.odb)
+SCAN_LANE_NETLIST  ?= $(firstword $(wildcard $(LANE_DIR)/6_final.v) $(LANE_DIR)/3_place.v)
+SCAN_TOP_NETLIST   ?= $(TOP_DIR)/6_final.v
+
+X_RESET_RTL        ?= $(sort $(wildcard rtl/*.v))
+
+.PHONY: checks x-after-reset scan-shift scan-shift-lane scan-shift-top layout-shares layout-shares-one \
+        clock-targets flat-timing flat-views flat-level signoff signoff-build signoff-lane signoff-top
+
+checks: x-after-reset scan-shift layout-shares clock-targets flat-timing
+
+# ----------------------------------------------------------------------------
+# Cell models for netlist simulation
+# ----------------------------------------------------------------------------
+# The kit ships behavioural models for RVT only. Copies for the other Vts are
+# made here by renaming the cells, and the primitives they share are guarded
+# in the originals, so all copies can be compiled together.
+CELL_MODELS        := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
+CHECK_CELL_MODELS  := $(foreach vt,R L SL,$(foreach model,$(CELL_MODELS),$(CHECK_CELL_DIR)/$(vt)/$(notdir $(model))))
+
+$(CHECK_CELL_DIR)/%.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$(patsubst %/,%,$(dir $*))/g' $(CELL_MODEL_DIR)/$(notdir $@) > $@
+
+# ----------------------------------------------------------------------------
+# Four-state simulation after reset
+# ----------------------------------------------------------------------------
+x-after-reset:
+	@mkdir -p $(CHECK_DIR)/x_after_reset
+	printf '%s\n' $(X_RESET_RTL) tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/x_after_reset_tb.v > $(CHECK_DIR)/x_after_reset/files.f
+	$(call simulate,$(CHECK_DIR)/x_after_reset/files.f,x_after_reset_tb,1,$(CHECK_DIR)/x_after_reset/sim.log)
+	@grep -E '^(PASS|FAIL) ' $(CHECK_DIR)/x_after_reset/sim.log
+	@grep -q '^PASS  x_after_reset' $(CHECK_DIR)/x_after_reset/sim.log
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+# scan_shift: 1 level, 2 top module, 3 chains, 4 netlists, 5 blocks
+define scan_shift
+	@mkdir -p $(CHECK_DIR)/scan_$(1)
+	@for netlist in $(4); do test -f $$netlist || { echo "FAIL  scan_shift    no $(1) netlist: $$netlist"; exit 1; }; done
+	python3 scripts/scan_chains.py --top $(2) --chains $(3) $(5) --table $(CHECK_DIR)/scan_$(1)/chains.hex $(4) \
+	  | tee $(CHECK_DIR)/scan_$(1)/chains.log
+	{ echo '`define SCAN_CHAINS $(3)'; echo '`define SCAN_TABLE "$(CHECK_DIR)/scan_$(1)/chains.hex"'; \
+	  $(if $(filter ifm_top,$(2)),echo '`define SCAN_TOP';) } > $(CHECK_DIR)/scan_$(1)/settings.v
+	printf '%s\n' $(CHECK_DIR)/scan_$(1)/settings.v $(CHECK_CELL_MODELS) tb/models/fakeram_256x64.v \
+	  tb/models/fakeram7_128x64.v $(4) tests/scan_shift_tb.v > $(CHECK_DIR)/scan_$(1)/files.f
+	$(call simulate,$(CHECK_DIR)/scan_$(1)/files.f,scan_shift_tb,1,$(CHECK_DIR)/scan_$(1)/sim.log)
+	@grep -E '^(PASS|FAIL) ' $(CHECK_DIR)/scan_$(1)/sim.log
+	@test $$(grep -c '^PASS  scan_shift' $(CHECK_DIR)/scan_$(1)/sim.log) -eq $(3)
+endef
+
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane: $(CHECK_CELL_MODELS)
+	$(call scan_shift,lane,ifm_lane,4,$(SCAN_LANE_NETLIST),)
+
+# The top's chains run through the partitions, so the lane's final netlist
+# is simulated inside it.
+scan-shift-top: $(CHECK_CELL_MODELS)
+	@test -f $(SCAN_TOP_NETLIST) || { echo "FAIL  scan_shift    no top netlist: $(SCAN_TOP_NETLIST)"; exit 1; }
+	$(call scan_shift,top,ifm_top,18,$(SCAN_TOP_NETLIST) $(LANE_DIR)/6_final.v,--block ifm_lane 4)
+
+# ----------------------------------------------------------------------------
+# Hold buffer, SLVT and utilization shares
+# ----------------------------------------------------------------------------
+# make layout-shares SHARES_DB=path checks one database, else the latest of
+# each level is checked.
+SHARES_DBS         ?= $(or $(SHARES_DB),$(LANE_CHECK_DB) $(TOP_CHECK_DB))
+shares_log          = layout_shares_$(notdir $(patsubst %/,%,$(dir $(1))))_$(basename $(notdir $(1)))
+
+layout-shares:
+	@status=0; \
+	for database in $(SHARES_DBS); do \
+	  $(MAKE) --no-print-directory layout-shares-one SHARES_DB=$$database || status=1; \
+	done; exit $$status
+
+layout-shares-one:
+	$(call layout,scripts/layout_shares.tcl,$(CHECK_DIR),$(call shares_log,$(SHARES_DB)),SHARES_DB=$(SHARES_DB))
+	@grep -E '^(PASS|FAIL|INFO) ' $(CHECK_DIR)/logs/$(call shares_log,$(SHARES_DB)).log
+
+# ----------------------------------------------------------------------------
+# Flat views: netlist and parasitics of each level
+# ----------------------------------------------------------------------------
+FLAT_DIR           := $(CHECK_DIR)/flat
+
+# The checks read what the flow has built and never ask make to rebuild a
+# level, so the databases are not prerequisites here. A level's views are
+# written again when its database is newer than them.
+# flat_level: 1 level, 2 database, 3 further Liberty
+define flat_level
+	@test -f $(2) || { echo "FAIL  flat views    no database $(2)"; exit 1; }
+	@if [ ! -f $(FLAT_DIR)/$(1).spef -o $(2) -nt $(FLAT_DIR)/$(1).spef ]; then \
+	  $(MAKE) --no-print-directory flat-level FLAT_LEVEL=$(1) FLAT_DB=$(2) FLAT_LIBS="$(3)"; \
+	fi
+endef
+
+flat-level:
+	$(call layout,scripts/level_parasitics.tcl,$(CHECK_DIR),parasitics_$(FLAT_LEVEL), \
+	  LEVEL_DB=$(FLAT_DB) LEVEL_OUT=$(FLAT_DIR)/$(FLAT_LEVEL) LEVEL_LIBS="$(FLAT_LIBS)")
+
+# Until the top is routed the flat checks stop here with a failure.
+flat-views:
+	@mkdir -p $(FLAT_DIR)
+	@test -f $(TOP_FINAL_DB) || { echo "FAIL  flat views    no routed top: $(TOP_FINAL_DB)"; exit 1; }
+	$(call flat_level,ifm_lane,$(LANE_CHECK_DB),)
+	$(call flat_level,ifm_top,$(TOP_FINAL_DB),$(LANE_LIB_SS))
+
+# ----------------------------------------------------------------------------
+# Clock targets and flat timing across both levels
+# ----------------------------------------------------------------------------
+# One session for each corner, and for each mode of the flat timing
+clock-targets: clock-targets-ss clock-targets-ff
+
+flat-timing: flat-timing-func-ss flat-timing-func-ff flat-timing-shift-ss flat-timing-shift-ff
+
+clock-targets-%: flat-views
+	$(call layout,scripts/clock_targets.tcl,$(CHECK_DIR),clock_targets_$*,FLAT_DIR=$(FLAT_DIR) FLAT_MODE=func CORNER=$*)
+	@grep -E '^(PASS|FAIL|INFO) ' $(CHECK_DIR)/logs/clock_targets_$*.log
+
+flat-timing-%: flat-views
+	$(call layout,scripts/flat_timing.tcl,$(CHECK_DIR),flat_timing_$*,FLAT_DIR=$(FLAT_DIR) \
+	  FLAT_MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)))
+	@grep -E '^(PASS|FAIL|INFO) ' $(CHECK_DIR)/logs/flat_timing_$*.log
+
+# ----------------------------------------------------------------------------
+# Full sign-off from a clean build
+# ----------------------------------------------------------------------------
+# Every level is rebuilt to GDS, the partition first. The sign-off command
+# then judges each level, and the own checks follow. Every step runs even
+# after a failure, and the target fails if any of them did. Only a verdict
+# of PASS counts, because OPEN still has failures on the pending list. A step
+# that runs past its time limit fails like any other.
+SIGNOFF_LANE_FINAL ?= final-lane
+SIGNOFF_TOP_FINAL  ?= final-top
+SIGNOFF_STEPS      := signoff-lane signoff-top x-after-reset scan-shift-lane scan-shift-top layout-shares \
+                      clock-targets flat-timing
+SIGNOFF_STEP_LIMIT ?= 2h
+
+signoff-build:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory $(SIGNOFF_LANE_FINAL)
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP_FINAL)
+
+signoff-lane signoff-top: signoff-%:
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/ifm_$*.toml -j $(THREADS) --out $(BUILD)/signoff/ifm_$* 2>&1 | tee $(BUILD)/signoff/ifm_$*.log
+	@tail -n 1 $(BUILD)/signoff/ifm_$*.log | grep -q '^SIGNOFF PASS'
+
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  timeout $(SIGNOFF_STEP_LIMIT) $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
