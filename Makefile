@@ -24,6 +24,7 @@ endef
 include tools/tools.mk
 include flow/lane.mk
 -include flow/top.mk
+include ci.mk
 include scripts/checks.mk
 
 clean:

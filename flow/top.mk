@@ -30,7 +30,7 @@ image-top:     $(TOP_IMAGE)
 $(TOP_HASH)/synth.sha: $(TOP_RTL) $(TOP_SDC_FILES) $(LANE_LIB_SS) tools/synth.tcl FORCE
 	$(call stage_hash,$(VT_TAGS) $(DONT_USE))
 
-$(TOP_NETLIST): MACRO_LIBS += $(LANE_LIB_SS)
+$(TOP_NETLIST): private MACRO_LIBS += $(LANE_LIB_SS)
 $(TOP_NETLIST): $(TOP_HASH)/synth.sha
 	$(call synthesize,ifm_top,$(TOP_RTL),$(TOP_SDC),$(TOP_DIR),)
 
