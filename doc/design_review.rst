@@ -9,20 +9,20 @@ The plan of Dibang-IFM was reviewed once before design work, against the
 requirements only, for faults in normal operation, at limits, on errors and
 mode changes, and against its budgets. A second reading of the plan found six
 more cases (rows 10 to 15), and row 16 is a later change that alters the plan.
-Where the requirements and the design differ, the row gives the reason. A
-finding is closed when the test or run named for it passes. The findings are
-listed below.
+Rows 17 to 19 were found during implementation. Where the requirements and the
+design differ, the row gives the reason. A finding is closed when the test or
+run named for it passes. The findings are listed below.
 
 ===  ============================================  ========  ============================================  ==========================
 Row  Failing case                                  Severity  Fix or reason for none                        Covered by
 ===  ============================================  ========  ============================================  ==========================
 1    ``tile_frame_start`` comes before detection   high      Flag memory states (EMPTY, DETECTING,         test=frames,
-     has written chirp 511 of the same frame, or             COMPLETE, REPAIRING). Repair waits for its    test=reset_core
-     right after reset when no frame exists, and             own frame's memory (row 10).
+     has written chirp 511 of the same frame, or             COMPLETE, REPAIRING). Repair waits for its    test=reset_core,
+     right after reset when no frame exists, and             own frame's memory (row 10).                  test=lanes
      the frame is repaired with wrong or random
      flags.
-2    A cut-short frame or long ``rep_``            high      Detection takes only an EMPTY memory and      test=frames
-     back-pressure lets detection overwrite flags            otherwise sets the sticky overrun bit. The
+2    A cut-short frame or long ``rep_``            high      Detection takes only an EMPTY memory and      test=frames,
+     back-pressure lets detection overwrite flags            otherwise sets the sticky overrun bit. The    test=lanes
      that repair has not fetched yet.                        dealer frees a memory after the frame's last
                                                              tile.
 3    With both slots spread over all eight banks,  high      Each slot owns four banks with skewed         test=workload,
@@ -30,8 +30,8 @@ Row  Failing case                                  Severity  Fix or reason for n
      stretches to about 250 cycles, and                      Tiles are dealt in strict rotation.
      ``u_lane0`` can reach about 2,048 cycles per
      tile.
-4    A word of 64 chirps cannot end the chain in   medium    A word holds 4 chirps by 16 segments. The     test=detect
-     12 cycles, and one chirp touches 16 words of            combiner writes its whole word register
+4    A word of 64 chirps cannot end the chain in   medium    A word holds 4 chirps by 16 segments. The     test=detect,
+     12 cycles, and one chirp touches 16 words of            combiner writes its whole word register       test=lanes
      a memory without a bit mask.                            after every chirp, at cycle 10. Two flags
                                                              travel with each tile beat.
 5    Chirps per frame from 2 to 512 do not fit     medium    A frame is always 512 chirps. S and R are     test=frames,
@@ -42,18 +42,17 @@ Row  Failing case                                  Severity  Fix or reason for n
      ``rep_valid`` and ``reg_ack`` complete                  first chosen for this was replaced (row 16).  test=reset_both
      transfers after the pin falls and leaves
      them random at power-up.
-7    A bank clock advance of 50 ps uses half the   medium    No advance. Delay cells on the bank inputs    first routed partition,
-     skew budget and leaves about 26 ps of hold              that miss at FF, about 1% of cell area.       FF hold at bank pins and
-     at FF, where bank hold binds.                                                                         hold-buffer share
-                                                                                                           (not yet run)
+7    A bank clock advance of 50 ps uses half the   medium    No advance. Delay cells on the bank inputs    run 006, run 007
+     skew budget and leaves about 26 ps of hold              that miss at FF, within the limit on hold
+     at FF, where bank hold binds.                           buffers.
 8    An H-tree centred between the rows gives the  medium    Centre at the taps' mid-height, centre bar    tap report at SS and FF
-     lower legs 85 um more unbuffered M7, about 9            in the spine, arms along the band's top edge  (not yet run)
-     ps of tap spread.                                       and the middle channel.
-9    A budget of 870 ps leaves out clock OCV and   low       Budgets by class, about 855 ps inside a       first routed partition,
-     tap spread on crossings.                                partition and 820 ps across levels.           flat timing at SS
+     lower legs 85 um more unbuffered M7, about 9            in the spine, arms in the middle of the       (not yet run)
+     ps of tap spread.                                       channel below each pair of taps.
+9    A budget of 870 ps leaves out clock OCV and   low       Budgets by class, about 855 ps inside a       run 007, flat timing at SS
+     tap spread on crossings.                                partition and 820 ps across levels.           with the top's clock tree
                                                                                                            (not yet run)
-10   After a detection overrun, taking the oldest  high      Frame numbers D and P at both frame starts,   test=frames
-     complete memory repairs every later frame               stored with each memory. A frame that
+10   After a detection overrun, taking the oldest  high      Frame numbers D and P at both frame starts,   test=frames,
+     complete memory repairs every later frame               stored with each memory. A frame that         test=lanes
      with another frame's flags.                             overran passes unrepaired.
 11   Repair counts a frame's tiles with the        high      A geometry copy is stored with each memory.   test=frames
      geometry latched at the next frame start.               It travels in the chain's frame-start
@@ -70,8 +69,8 @@ Row  Failing case                                  Severity  Fix or reason for n
                                                                                                            sign-off
                                                                                                            (not yet run)
 14   The first frame after reset has no reference  high      A valid bit per segment reference, set only   test=detect,
-     and can be zeroed completely.                           by a complete frame that included the         test=reset_both
-                                                             segment. A frame cut short leaves the
+     and can be zeroed completely.                           by a complete frame that included the         test=reset_both,
+                                                             segment. A frame cut short leaves the         test=lanes
                                                              reference. The requirements' "previous
                                                              frame" is read as the previous complete
                                                              frame, because a cut-short frame has no mean
@@ -90,6 +89,21 @@ Row  Failing case                                  Severity  Fix or reason for n
                                                              reset clears only its own domain and the
                                                              register crossing recovers through its
                                                              handshake.
+17   The partition synthesizes to 36,015 cells,    medium    ``MEDIAN_TAPS`` is 11, the allowed value      run 001,
+     44% over the planned 25,000, and no allowed             nearest the plan. The outline is derived      run 005
+     median window brings it near. Kept at the               again from the synthesized area and the die
+     planned width of 188 um, it grows to 112 um             shape, 210 x 100.44 um (Dibang-IFM
+     in height and the die comes out at about                Specification, section 10).
+     1.2:1 instead of 1.5:1.
+18   In a four-state simulation ``rep_last``,      low       ``rep_last`` and ``tout_last`` are qualified  x_after_reset check
+     ``tout_last`` and ``chain_out_first`` are               by their valid flops, and the reset clears
+     unknown after reset until their first beat              ``chain_out_first``.
+     or message.
+19   Timed within one cycle, ``scan_en`` misses    medium    The functional constraints hold ``scan_en``   run 002,
+     setup by 79 ps at the 7,800 scan-enable pins            at 0 and the shift constraints at 1. The      run 005
+     of the placed partition, because it arrives             layout flow checks its setup over ten
+     633 ps into the cycle.                                  cycles, the settling time that the tester
+                                                             gives it.
 ===  ============================================  ========  ============================================  ==========================
 
 Rows 1 and 2 are now carried by the frame numbers of row 10, and row 6 by the

@@ -5,13 +5,13 @@ Dibang-IFM Integration Notes
 1 Block
 =======
 
-Dibang-IFM is delivered as one hard block of about 392 x 261 um with its
-southeast corner notched by 78 x 65 um for the cube-memory controller. It
-takes the range-FFT stream at the north edge, reads cube tiles and returns
-them repaired at the inner edges of the notch, and has its register port,
-clocks, resets and scan at the south end of the spine. Its ports, transfer
-rules and registers are given in the Dibang-IFM Interface, and its behaviour
-in the Dibang-IFM Specification.
+Dibang-IFM is delivered as one hard block of 436 x 303 um with its southeast
+corner notched by 87.2 x 75.75 um for the cube-memory controller. It takes the
+range-FFT stream at the north edge, reads cube tiles and returns them repaired
+at the inner edges of the notch, and has its register port, clocks, resets and
+scan at the south end of the spine. The spine runs up the middle of the block
+at x = 218 um. Its ports, transfer rules and registers are given in the
+Dibang-IFM Interface, and its behaviour in the Dibang-IFM Specification.
 
 2 Hand-off views
 ================
@@ -31,36 +31,42 @@ SPEF           block, partition           extracted parasitics of the routed lay
 SDC            block, partition           ``func`` and ``shift`` constraints, port budgets
 =============  =========================  ==================================================
 
+The layout flow's own constraints, which time both modes at once, are not a
+hand-off view.
+
 The partition is placed four times in the block. Its views are needed only to
 read the block netlist and SPEF hierarchically.
 
 3 Pin sides
 ===========
 
-The pins are grouped by neighbour. Their sides are listed below.
+The pins are grouped by neighbour. Their sides are listed below, with x and y
+measured from the lower left corner of the die.
 
-=========================================  ===============================  =====================
-Group                                      Edge                             Neighbour
-=========================================  ===============================  =====================
-``rfft_``                                  north, at the spine              range-FFT
-``tile_``                                  notch, west-facing inner edge    cube-memory controller
-``rep_``                                   notch, north-facing inner edge   Doppler FFT
-``reg_``                                   south, at the spine              register master
-``clk``, ``reg_clk``, ``rst_n``,           south, at the spine              clock and reset
-``reg_rst_n``
-``scan_``                                  south, at the spine              scan controller
-VDD, VSS                                   M8 and M9 straps over the block  chip power grid
-=========================================  ===============================  =====================
+=========================================  ======================================  ==========  =====================
+Group                                      Edge and span                           Layers      Neighbour
+=========================================  ======================================  ==========  =====================
+``rfft_``                                  north, x = 202 to 234 um                M7          range-FFT
+``tile_``                                  notch, west-facing edge, x = 348.8 um,  M4, M6      cube-memory controller
+                                           y = 2 to 73.75 um
+``rep_``                                   notch, north-facing edge, y = 75.75     M5, M7      Doppler FFT
+                                           um, x = 350.8 to 434 um
+``clk``                                    south, x = 218 um                       M7          clock
+``reg_``, ``reg_clk``, ``rst_n``,          south, x = 188 to 248 um                M7          register master, clock
+``reg_rst_n``                                                                                  and reset
+``scan_``                                  south, x = 188 to 248 um                M7          scan controller
+VDD, VSS                                   M8 and M9 straps over the block         M8, M9      chip power grid
+=========================================  ======================================  ==========  =====================
 
 4 Clock and reset hook-up
 =========================
 
 ``clk`` runs at 1.0625 GHz and ``reg_clk`` at 125 MHz, asynchronous to each
-other. In ``shift`` both run at 100 MHz. The clock tree of the block reaches
-all sinks within 595 ps of the ``clk`` pin. The port budgets count from the
-mean clock arrival at the port registers, and the block Liberty model carries
-that latency. The chip tree can then balance the pin against the port
-registers of the neighbours.
+other. In ``shift`` both run at 100 MHz. The clock tree of the block is
+designed to reach all sinks within 595 ps of the ``clk`` pin. The port budgets
+count from the mean clock arrival at the port registers, and the block Liberty
+model carries that latency. The chip tree can then balance the pin against the
+port registers of the neighbours.
 
 ``rst_n`` and ``reg_rst_n`` are active low and may be asserted and released at
 any time, together or apart. Each must last at least 4 cycles of its own clock
@@ -78,6 +84,11 @@ The block has 18 scan chains with muxed scan flops. ``scan_in[4k+j]`` and
 All chains shift at 100 MHz with ``scan_en`` = 1, which also opens the clock
 gates. The chain lengths come from the routed design. The synchronizer flops
 are not in any chain.
+
+``scan_en`` changes only between shift and capture. After each change it must
+settle for at least ten ``clk`` cycles (9.41 ns) before the next clock edge,
+because the block times it over ten cycles. A shift cycle at 100 MHz gives
+that time.
 
 6 Power hook-up
 ===============
@@ -141,5 +152,6 @@ The banks (``fakeram_256x64``) and the flag memories (``fakeram7_128x64``)
 have typical-only views. Their timing carries a 10% derate at each corner, and
 any figure across them is an estimate. That covers bank reads and writes, flag
 memory accesses, hold at the SRAM pins and the partition Liberty arcs that
-pass through a bank. The power figures are typical-corner estimates, and the
-sizes of section 1 are the floorplan's first estimate.
+pass through a bank. The power figures are typical-corner estimates made for
+the planned cell counts. The outline of section 1 is that of the placed top,
+which is not yet routed.

@@ -54,20 +54,19 @@ Specification, sections 2 and 6.1.
 2 Partition ports
 =================
 
-The partition ``ifm_lane`` has the ports listed below. Each output is driven
-directly by a flop and each input other than ``clk`` goes directly into a
-flop. The data ports have one budget, which holds in all four instances. The
-partition keeps 280 ps from pin to register or register to pin. Its
-constraints therefore place the inputs at 633 ps after the mean clock edge and
-require the outputs 633 ps before the next edge. An input may change 20 ps
-before the mean clock edge at the earliest.
+The partition ``ifm_lane`` has the ports listed below. Each output comes from
+a flop, gated at most by its valid or by the reset, and each input other than
+``clk`` goes directly into a flop. The data ports have one budget, which holds
+in all four instances. The partition keeps 280 ps from pin to register or
+register to pin, and the budgets count from the mean clock arrival at the
+port registers.
 
 =======================  =====  ===  =======  =======  ============================================
 Port                     Width  Dir  Clock    Budget   Meaning
 =======================  =====  ===  =======  =======  ============================================
 ``clk``                  1      in                     clock, tap at the middle of the south edge
 ``rst_n``                1      in   ``clk``  280 ps   synchronized core reset from a top flop
-``scan_en``              1      in   ``clk``  280 ps   scan enable
+``scan_en``              1      in   ``clk``  280 ps   scan enable, constant in each mode
 ``scan_in``              4      in   ``clk``  280 ps   scan chain inputs
 ``scan_out``             4      out  ``clk``  280 ps   scan chain outputs
 ``rf_data``              32     in   ``clk``  280 ps   range sample of this lane
@@ -95,8 +94,31 @@ Port                     Width  Dir  Clock    Budget   Meaning
 ``tout_ready``           1      in   ``clk``  280 ps   collector may take beats
 =======================  =====  ===  =======  =======  ============================================
 
-The partition has the parameter ``MEDIAN_TAPS`` (default 15), which is never
+The partition has the parameter ``MEDIAN_TAPS`` (default 11), which is never
 overridden at instantiation.
+
+The port constraints of the partition are derived below from the crossing
+between the levels (Dibang-IFM Specification, section 12).
+
+=============================  ==================================  ========
+Item                           Arithmetic                          Value
+=============================  ==================================  ========
+Crossing                       941 - 28 (setup uncertainty)        913 ps
+Kept inside the partition      pin to register, register to pin    280 ps
+Input delay, max               913 - 280                           633 ps
+Output delay, max              913 - 280                           633 ps
+Top share of the 633 ps        633 - 43 (data path OCV) - 30       540 ps
+                               (tree OCV) - 20 (tap spread)
+Input delay, min               hold margin for the uncommon tree   -20 ps
+Output delay, min              hold uncertainty only               0 ps
+=============================  ==================================  ========
+
+An input may therefore change 20 ps before the mean clock edge at the
+earliest, which gives the partition's input registers the hold margin of the
+crossing. The inputs are driven by a ``BUFx4_ASAP7_75t_R`` and the outputs
+see 3 fF. The functional and shift constraints of the partition hold
+``scan_en`` constant, so its budget applies only in the layout flow, which
+checks its setup over ten cycles (Dibang-IFM Specification, section 9.3).
 
 3 Transfer rules
 ================
@@ -110,9 +132,9 @@ at a rising edge of ``clk`` where valid and ready are both 1 at the pins.
 from flops. ``tile_ready`` does not depend on ``tile_valid`` in the same cycle
 and ``rep_valid`` does not depend on ``rep_ready``. Once ``rep_valid`` is high
 it stays high, with ``rep_data``, ``rep_last`` and ``rep_bin`` unchanged,
-until the beat is taken. The block does not require ``tile_valid`` to be held.
-``tile_ready`` can stay low for a long time while the dealer waits for
-detection (Dibang-IFM Specification, section 5.5).
+until the beat is taken. ``rep_last`` is 0 whenever ``rep_valid`` is 0. The block does not require ``tile_valid`` to be held. ``tile_ready`` can
+stay low for a long time while the dealer waits for detection (Dibang-IFM
+Specification, section 5.5).
 
 The range-FFT stream has no ready. A sample is taken on each cycle with
 ``rfft_valid`` = 1, and the markers are read only on such cycles. The four
@@ -133,6 +155,8 @@ the following rule instead:
 - Up to 2 beats can still arrive after the receiver drops ready. The
   receiver therefore drops it while it has room for at least 2 more beats
   (an entry queue of 4 or more).
+
+``tout_last`` is 0 whenever ``tout_valid`` is 0.
 
 The chain has no ready, and a message is taken in each cycle with valid = 1.
 The ``cfg_`` ports carry the registered GEOMETRY and THRESHOLD values.

@@ -25,21 +25,42 @@ The block has two levels. The partition ``ifm_lane`` serves one receive lane.
 It is hardened once and placed four times as ``u_lane0`` to ``u_lane3``. The
 top ``ifm_top`` holds the partitions, the range-FFT capture, the tile dealer,
 the output collector, the flag combiner with its two flag memories, the
-register port and the clock tree. The planned sizes are listed below.
+register port and the clock tree. The cell counts of the plan and of
+synthesis are listed below.
 
-=========  ======================================  ========  ===========================
-Level      Contents                                Cells     SRAM macros
-=========  ======================================  ========  ===========================
-ifm_lane   detection, chain stage, tile store,     25,000    8 x ``fakeram_256x64``
+=========  ====================================  ========  =========  ===========================
+Level      Contents                              Planned   Synthesis  SRAM macros
+=========  ====================================  ========  =========  ===========================
+ifm_lane   detection, chain stage, tile store,   25,000    36,015     8 x ``fakeram_256x64``
            slow-time read, repair
-ifm_top    capture, dealer, collector, combiner,   14,000    2 x ``fakeram7_128x64``
-           register port, registers
-Block      four partitions and the top             114,000   34
-=========  ======================================  ========  ===========================
+ifm_top    capture, dealer, collector,           14,000    13,700     2 x ``fakeram7_128x64``
+           combiner, register port, registers
+Block      four partitions and the top           114,000   157,800    34
+=========  ====================================  ========  =========  ===========================
+
+The partition came out 44% over its plan. The excess comes from the repair
+path, which holds sixteen 17 x 16 interpolation multipliers (I and Q of the
+eight chirps of an out-beat) and the wide registers that pipeline them, and
+from the flops of the tile store. Of the 7,757 registers of the partition,
+3,602 are in repair, 1,390 in the slow-time read and 1,296 in the tile write.
+No function was padded or cut to bring either count toward the plan.
 
 The median window is set by the partition parameter ``MEDIAN_TAPS`` (odd, 11
-to 21, default 15). It is chosen at synthesis to bring the partition nearest
-25,000 cells and is not overridden at instantiation.
+to 21). It is chosen at synthesis to bring the partition nearest 25,000 cells
+and is not overridden at instantiation. The synthesized sizes for three
+windows are listed below.
+
+===========  =======  ==========
+Window       Cells    Cell area
+===========  =======  ==========
+11           36,015   5,348 um²
+15           36,549   5,408 um²
+21           37,656   5,539 um²
+===========  =======  ==========
+
+The window moves the partition by about 1,640 cells over its whole range, so
+no allowed value comes near 25,000. The default is 11, the value nearest the
+plan.
 
 2 Data formats
 ==============
@@ -462,6 +483,17 @@ The block has two modes. In ``func`` the clocks run as in section 9.1 and
 1. The reset synchronizers are then held released, and each clock gate
 (``ifm_clock_gate``, test enable on ``scan_en``) is open.
 
+The constraints of both levels follow the modes. The functional constraints
+hold ``scan_en`` at 0 by case analysis and the shift constraints hold it at 1,
+so each mode is timed with the scan multiplexers and clock gates fixed. The
+layout flow reads constraints of its own for each level, which time both
+modes at once. They leave ``scan_en`` free, so that shift paths are repaired
+for hold together with the functional ones, and check its setup over ten
+``clk`` cycles with hold at the launch edge. Timed in one cycle, the
+scan-enable tree of about 7,800 pins in a partition missed setup by 79 ps.
+``scan_en`` changes only between shift and capture, and the ten cycles are
+the settling time given in the Dibang-IFM Integration Notes, section 5.
+
 9.4 Scan
 --------
 
@@ -485,72 +517,94 @@ Top port                         Chain                           Clock
 
 The die is about 1.5:1, with its southeast corner notched a fifth of the width
 by a quarter of the height for the cube-memory controller. The partitions sit
-in mirrored pairs about a vertical spine. Their placement is listed below.
+in mirrored pairs about a vertical spine, above the service band of the top.
+Their placement is listed below, with the lower left corner of each outline.
 
-==========  =========  ===========
-Instance    Place      Orientation
-==========  =========  ===========
-u_lane0     northwest  MY
-u_lane1     northeast  R0
-u_lane2     southwest  MY
-u_lane3     southeast  R0
-==========  =========  ===========
+==========  =========  ===========  =================
+Instance    Place      Orientation  Origin (um)
+==========  =========  ===========  =================
+u_lane0     northwest  MY           1.992, 200.160
+u_lane1     northeast  R0           223.968, 200.160
+u_lane2     southwest  MY           1.992, 87.744
+u_lane3     southeast  R0           223.968, 87.744
+==========  =========  ===========  =================
 
-The partition size follows from 54% utilization of its cells and banks, with
-cells taken at about 0.12 um² each. The derivation is given below.
+The partition outline follows from the synthesized area at 54% utilization
+and from the shape of the die. Two partitions, the spine and two edge strips
+set the die width. Two rows of partitions with their channels and a strip take
+the three quarters of the die height above the notch. At this area a partition
+width of W = 1.5 H + 60 um keeps the die near 1.5:1. The derivation is given
+below.
 
-===========================  ====================================  ===============
-Item                         Arithmetic                            Result
-===========================  ====================================  ===============
-Partition cells              25,000 x 0.12 um²                     3,000 um²
-Partition banks              8 x 16.72 x 42 um                     5,618 um²
-Partition area at 54%        (3,000 + 5,618) / 0.54                15,960 um²
-Partition outline            bank row sets the width               188 x 85 um
-Top cells and memories       14,000 x 0.12 + 2 x 16.72 x 21.6 um   2,402 um²
-Top area needed at 54%       2,402 / 0.54                          4,450 um²
-Die width                    2 + 188 + 12 (spine) + 188 + 2        392 um
-Die height                   392 / 1.5                             261 um
-Notch                        392 / 5 by 261 / 4                    78 x 65 um
-Height stack                 65 + 85 + 12 (channel) + 85 + 14      261 um
-Die area                     392 x 261 - 78 x 65                   97,242 um²
-===========================  ====================================  ===============
+===========================  ==========================================  ==================
+Item                         Arithmetic                                  Result
+===========================  ==========================================  ==================
+Partition cells              synthesized cell area                       5,410 um²
+Partition banks              8 x 16.72 x 42 um                           5,620 um²
+Partition core at 54%        (5,410 + 5,620) / 0.54                      20,420 um²
+Partition outline            W = 1.5 H + 60 um, core 1.08 um inside      210 x 100.44 um
+                             each edge and at least 20,420 um²
+Partition core               364 rows of 0.27 um by 207.84 um            207.84 x 98.28 um
+Partition utilization        11,030 / 20,426                             54.0%
+Die width                    2 + 210 + 12 (spine) + 210 + 2              436 um
+Die height                   (2 x 100.44 + 2 x 12 + 2) / 0.75, rounded   303 um
+                             up
+Notch                        436 / 5 by 303 / 4                          87.2 x 75.75 um
+Height stack                 75.75 + 11.99 + 100.44 + 11.98 + 100.44     303 um
+                             + 2.4
+Die area                     436 x 303 - 87.2 x 75.75                    125,500 um²
+Die aspect                   436 / 303                                   1.44:1
+Top cells and memories       2,390 + 2 x 16.72 x 21.6 um                 3,110 um²
+Top area needed at 54%       3,110 / 0.54                                5,760 um²
+===========================  ==========================================  ==================
+
+The cell area is that of the synthesis at a window of 15, 60 um² above the
+chosen window of 11. The channels come out at 11.976 um (spine and middle)
+and 11.994 um (between the notch and the lower pair), because the partition
+origins are snapped to the 48 nm pitch of the M4 and M5 tracks.
 
 Inside a partition the eight banks stand in a row along the north edge, in
 four pairs whose pin edges face each other across a 10 um channel. The row is
-8 x 16.72 + 4 x 10 + 3 x 2 = 180 um wide, which sets the width of 188 um. The
-logic fills the band of about 40 um between the banks and the south edge,
-which with the 42 um banks sets the height of 85 um. The tile lanes and
+8 x 16.72 + 4 x 10 + 3 x 2 = 179.76 um wide and is centred on the core, with
+14 um to spare on each side. The banks occupy the core from y = 57.36 um to
+its top edge at 99.36 um. The logic fills the band of about 55 um below them,
+whose rows stop at least 1.08 um short of the banks. The tile lanes and
 ``cfg_`` enter on the south edge in the half next to the spine, ``clk`` at the
 middle of the south edge, and ``rf_``, the chain, ``rst_n`` and scan on the
-spine-facing edge. A partition routes on M1 to M5, and its supply straps end
-on M5.
+spine-facing edge beside the logic band. A partition routes its signals on M2
+to M5, and its supply straps end on M5.
 
-A strip of 2 um at the east and west edges keeps the top pins clear of the
-partitions. The lower pair sits above the band and the notch. West of the
-notch, the band (314 x 65 um) is the service area of the top. It holds the
+A strip of about 2 um at the east and west edges keeps the top pins clear of
+the partitions, and 2.4 um remain along the north edge. West of the notch,
+the band (348.8 x 75.75 um) is the service area of the top. It holds the
 dealer and collector at the notch, the flag combiner and flag memories at the
 south end of the spine and the register port at the south pins of the spine.
-The top needs about 4,450 um² of it, and the rest takes decap cells. The
-range-FFT capture registers stand at the north end of the spine, in the 14 um
-strip along the north edge. Channels are 12 um at most. The top routes on M1
-to M7 with only M6 and M7 over the partitions, and M8 and M9 carry power.
+The top needs about 5,760 um² of it, and the rest takes fillers. The
+range-FFT capture registers stand in the spine below the north pins. The top
+routes its signals on M2 to M7 with only M6 and M7 over the partitions, and
+M8 and M9 carry power.
 
 11 Clock tree
 =============
 
 The top clock is a scripted H-tree on M6 and M7 from the ``clk`` pin to one
 tap per partition. The taps are the partitions' clock pins at the middle of
-their south edges. With the floorplan of section 10 they lie at x = 96 um and
-296 um and at y = 65 um and 162 um, 200 um apart in width and 97 um in height.
-The tree is centred on the taps, not on the die, at (196, 113.5) um.
+their south edges. With the floorplan of section 10 they lie at x = 107.0 um
+and 329.0 um and at y = 87.7 um and 200.2 um, 222.0 um apart in width and
+112.4 um in height. The tree is centred on the taps, not on the die, at
+(218.0, 144.0) um in the spine.
 
 The trunk runs up the spine on M7 from the south pin to the centre. The centre
-bar runs along the spine down to the band's top edge and up to the middle
-channel, and the arms run east and west on M6 along those two channels to the
-taps. Each path from the centre is then 48.5 um up or down and 100 um across.
-The buffers stand in the spine, a channel or the band, not over a partition.
-The top registers hang on a conventional tree from the trunk whose latency
-matches the tap arrival plus the insertion delay inside a partition.
+bar runs along the spine to the middle of the channel below each pair of
+partitions, at y = 81.8 um (between the notch and the lower pair) and y =
+194.2 um (the middle channel). The arms run east and west on M6 along those
+two channels, and each tap has its own buffer on the arm, 6.0 um below its
+pin. A path from the centre is therefore 50.2 um up or 62.2 um down, 111.0 um
+across and 6.0 um up to the tap. The lower legs are 12 um longer because both
+arms run below their taps. The buffers stand in the spine, a channel or the
+band, not over a partition. The top registers and flag memories hang on a
+conventional tree from the centre, whose latency is matched to the tap arrival
+plus the insertion delay inside a partition.
 
 The targets are listed below. They are measured over all clock sinks of both
 levels, at SS and FF.
@@ -565,8 +619,11 @@ Skew                        100 ps
 
 The banks need 55 ps of hold (50 ps plus the 10% derate of their typical-only
 view). Their clock is not advanced, because an advance built from buffers
-shrinks at FF while the hold requirement does not. Delay cells close the bank
-inputs that miss at FF, for about 1% of cell area.
+shrinks at FF while the hold requirement does not. Each bank has a clock
+buffer of its own at the foot of its channel, level with the leaves of the
+partition tree, so the banks see their clock about 40 ps after the mean of
+the flops. Delay cells close the bank inputs that miss at FF, within the
+limit on hold buffers of section 13.
 
 12 Timing budget
 ================
@@ -590,13 +647,16 @@ over 300 ps of uncommon tree, which at 5% OCV on each side costs about 30 ps.
 Of the 820 ps of a crossing, the partition keeps 280 ps from pin to register
 or register to pin and the top keeps 540 ps. Hold margin of a crossing goes to
 the receiving register. Hold uses 10 ps of uncertainty and is checked at SS
-and FF.
+and FF. The port constraints of the partition that follow from this split are
+derived in the Dibang-IFM Interface, section 2.
 
 The paths that are fixed by the architecture are the median's insert-and-evict
 loop and the bank read through the 8:1 mux, each in one cycle, the chain in 12
 cycles and the tile port to bank write in 5 cycles. Both repair multipliers
-take two stages. There is no path from a top input port to a top output port,
-and no false or multicycle path inside ``clk``.
+take two stages. There is no path from a top input port to a top output port.
+The constraints of both modes have no false or multicycle path inside
+``clk``, and the ten-cycle check on ``scan_en`` of section 9.3 exists only in
+the layout flow's own constraints.
 
 13 Power and IR drop
 ====================
@@ -614,9 +674,10 @@ ifm_top        30 mW      4 mW          1.5%
 Block          250 mW     100 mW        2.5%
 =============  =========  ============  =========
 
-The static IR drop of 2.5% per rail is split between the levels because their
-drops add. At most 28% of cells are SLVT, and hold buffers stay under 10% of
-cell area.
+The estimate was made for the planned cell counts of section 1 and has not
+been repeated for the synthesized ones. The static IR drop of 2.5% per rail is
+split between the levels because their drops add. At most 28% of cells are
+SLVT, and hold buffers stay under 10% of cell area.
 
 14 Margins
 ==========

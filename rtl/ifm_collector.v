@@ -209,7 +209,7 @@ module ifm_collector (
   assign order_full = order_full_level;
   assign rep_data   = output_data;
   assign rep_valid  = output_valid & port_reset_n;
-  assign rep_last   = output_last & output_valid;
+  assign rep_last   = output_last & rep_valid;
   assign rep_bin    = output_bin;
 
 endmodule
