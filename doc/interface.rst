@@ -156,7 +156,9 @@ the following rule instead:
   receiver therefore drops it while it has room for at least 2 more beats
   (an entry queue of 4 or more).
 
-``tout_last`` is 0 whenever ``tout_valid`` is 0.
+``tout_last`` is 0 whenever ``tout_valid`` is 0, except in the first cycle of
+a partition reset, in which ``tout_valid`` is already held low. The top reads
+``tout_last`` only with ``tout_valid``.
 
 The chain has no ready, and a message is taken in each cycle with valid = 1.
 The ``cfg_`` ports carry the registered GEOMETRY and THRESHOLD values.

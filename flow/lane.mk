@@ -1,5 +1,5 @@
 # ============================================================================
-# lane.mk  Lane partition stages, from synthesis to abstract
+# lane.mk  Lane partition stages, from synthesis to GDS and abstract
 # ============================================================================
 
 LANE_DIR       := $(BUILD)/ifm_lane
@@ -18,18 +18,27 @@ LANE_LEF       := $(LANE_DIR)/abstract/ifm_lane.lef
 LANE_LIB_SS    := $(LANE_DIR)/abstract/ifm_lane_ss.lib
 LANE_LIB_FF    := $(LANE_DIR)/abstract/ifm_lane_ff.lib
 LANE_LIB_TT    := $(LANE_DIR)/abstract/ifm_lane_tt.lib
+LANE_FINAL     := $(foreach kind,odb def v gds,$(LANE_DIR)/6_final.$(kind))
 
 LANE_VIEWS     := $(VT_TAGS) $(DONT_USE) $(LIBS_SS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS)
 
 LANE_STAGES    := flow/lane/read_views.tcl flow/lane/floorplan.tcl flow/lane/scan_swap.tcl flow/lane/power_grid.tcl
 LANE_PLACE     := $(LANE_SDC) $(LANE_MODE_SDC) flow/lane/read_views.tcl flow/lane/place.tcl flow/lane/scan_stitch.tcl flow/lane/reports.tcl
+LANE_ROUTED    := $(LANE_SDC) $(LANE_MODE_SDC) flow/lane/read_views.tcl flow/lane/reports.tcl flow/lane/clock_report.tcl
+LANE_CELL_GDS  := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE     ?= python3
 
-.PHONY: synth-lane floorplan-lane place-lane dplace-lane abstract-lane ci-lane picture-lane equiv-lane
+.PHONY: synth-lane floorplan-lane place-lane dplace-lane cts-lane route-lane eco-lane final-lane abstract-lane ci-lane \
+        picture-lane picture-routed-lane equiv-lane
 
 synth-lane:     $(LANE_NETLIST)
 floorplan-lane: $(LANE_DIR)/2_floorplan.odb
 place-lane:     $(LANE_DIR)/3_place.odb
 dplace-lane:    $(LANE_DIR)/4_dplace.odb
+cts-lane:       $(LANE_DIR)/5_cts.odb
+route-lane:     $(LANE_DIR)/6_route.odb
+eco-lane:       $(LANE_DIR)/6_eco.odb
+final-lane:     $(LANE_FINAL)
 abstract-lane:  $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) $(LANE_LIB_TT)
 
 # ----------------------------------------------------------------------------
@@ -70,13 +79,58 @@ $(LANE_DIR)/4_dplace.odb: $(LANE_HASH)/dplace.sha
 	$(call layout,flow/lane/dplace.tcl,$(LANE_DIR),4_dplace)
 
 # ----------------------------------------------------------------------------
-# Abstract of the placed partition, one session a corner
+# Clock tree and repair with propagated clocks
+# ----------------------------------------------------------------------------
+$(LANE_HASH)/cts.sha: $(LANE_DIR)/4_dplace.odb $(LANE_ROUTED) flow/lane/cts.tcl FORCE
+	$(call stage_hash,$(LIBS_FF) $(LANE_VIEWS))
+
+$(LANE_DIR)/5_cts.odb: $(LANE_HASH)/cts.sha
+	$(call layout,flow/lane/cts.tcl,$(LANE_DIR),5_cts)
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing, fillers
+# ----------------------------------------------------------------------------
+$(LANE_HASH)/route.sha: $(LANE_DIR)/5_cts.odb $(LANE_ROUTED) flow/lane/route.tcl FORCE
+	$(call stage_hash,$(LIBS_FF) $(LANE_VIEWS))
+
+$(LANE_DIR)/6_route.odb: $(LANE_HASH)/route.sha
+	$(call layout,flow/lane/route.tcl,$(LANE_DIR),6_route)
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routed database
+# ----------------------------------------------------------------------------
+$(LANE_HASH)/eco.sha: $(LANE_DIR)/6_route.odb $(LANE_ROUTED) flow/lane/eco.tcl FORCE
+	$(call stage_hash,$(LIBS_FF) $(LANE_VIEWS))
+
+$(LANE_DIR)/6_eco.odb: $(LANE_HASH)/eco.sha
+	$(call layout,flow/lane/eco.tcl,$(LANE_DIR),6_eco)
+
+# ----------------------------------------------------------------------------
+# Final database, DEF, netlist and GDS
+# ----------------------------------------------------------------------------
+$(LANE_HASH)/final.sha: $(LANE_DIR)/6_eco.odb $(LANE_ROUTED) flow/lane/final.tcl FORCE
+	$(call stage_hash,$(LIBS_FF) $(LANE_VIEWS))
+
+$(LANE_DIR)/6_final.odb: $(LANE_HASH)/final.sha
+	$(call layout,flow/lane/final.tcl,$(LANE_DIR),6_final)
+
+$(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v: $(LANE_DIR)/6_final.odb
+	@test -f $@
+
+# Cells are kept as instances and take their layout from the kit's GDS.
+# The banks have none and stay empty.
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def flow/lane/stream.py
+	$(PYTHON_EXE) flow/lane/stream.py $< $@ $(LANE_CELL_GDS) > $(LANE_DIR)/logs/6_stream.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/6_stream.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Abstract of the final partition, one session a corner
 # ----------------------------------------------------------------------------
 $(LANE_DIR)/abstract/ifm_lane_abstract.sdc: $(LANE_MODE_SDC)
 	@mkdir -p $(@D)
 	sed -e '/set_driving_cell/d' -e '/set_case_analysis/d' $< > $@
 
-$(LANE_HASH)/abstract.sha: $(LANE_DIR)/4_dplace.odb $(LANE_DIR)/abstract/ifm_lane_abstract.sdc \
+$(LANE_HASH)/abstract.sha: $(LANE_DIR)/6_final.odb $(LANE_DIR)/abstract/ifm_lane_abstract.sdc \
                            flow/lane/read_views.tcl flow/lane/abstract.tcl FORCE
 	$(call stage_hash,$(LIBS_FF) $(LIBS_TT) $(LANE_VIEWS))
 
@@ -94,12 +148,17 @@ ci-lane: $(LANE_DIR)/3_place.odb
 	$(call layout,flow/lane/ci_checks.tcl,$(LANE_DIR),ci_checks)
 
 # ----------------------------------------------------------------------------
-# Picture of the placed partition
+# Pictures of the placed and routed partition
 # ----------------------------------------------------------------------------
 picture-lane: runs/img/ifm_lane_placed.png
 
 runs/img/ifm_lane_placed.png: $(LANE_DIR)/4_dplace.def flow/lane/picture.tcl
 	$(call picture,$<,$@,$(LANE_DIR)/logs/picture.log)
+
+picture-routed-lane: runs/img/ifm_lane_routed.png
+
+runs/img/ifm_lane_routed.png: $(LANE_DIR)/6_final.def flow/lane/picture.tcl
+	$(call picture,$<,$@,$(LANE_DIR)/logs/picture_routed.log)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

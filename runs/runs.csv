@@ -17,3 +17,15 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 104,2026-12-25,ifm_top,dplace,0.0,0.0,5.0,0,,3091.5,20614,1c06631-dirty,repair at SS with ideal clocks; worst setup slack +92.8
 005,2026-12-25,ifm_lane,dplace,0.0,0.0,5.4,0,,6432.2,40283,9b49399-dirty,outline 210 x 100.44 um for a die of about 1.5 to 1; sign-off func mode holds scan_en at 0; worst setup slack +47.8
 105,2026-12-25,ifm_top,dplace,0.0,0.0,5.0,0,,2914.2,19529,1c06631-dirty,hold repaired at SS and FF (FF hold before -5.6 ps at tile_ and reg_ inputs); worst setup slack +79.0; FF hold +5.0
+006,2026-12-25,ifm_lane,cts,0.0,0.0,0.5,,,6629.5,42304,fda97f1-dirty,MEDIAN_TAPS=15; BUFx24 root and BUFx16f to BUFx8 LVT tree; banks on own BUFx12 off the ungated leaves; SS insertion mean 238.7 ps spread 68.1 ps; hold buffers 3.0% of area
+007,2026-12-25,ifm_lane,route,0.0,0.0,3.9,0,0,6636.7,42766,7f25913-dirty,MEDIAN_TAPS=11; extracted for timing; SDC read after extraction; 8 port buffers; worst setup slack +0.8
+007,2026-12-25,ifm_lane,final,0.0,0.0,3.9,0,0,6644.5,42866,7f25913-dirty,after routed repair; SS insertion mean 240.4 ps spread 75.5 ps; clock slew 51.5 ps flops 65.0 ps banks at SS; hold buffers 4.4% of area; no SLVT
+106,2026-12-25,ifm_top,dplace,-3557.0,-3557.0,5.0,,,3246.3,18696,fda97f1-dirty,scan flops and chains 16 and 17; flow SDC with scan_en free timed scan_en to reg_ack against the reg_clk crossing bound
+106,2026-12-25,ifm_top,dplace,0.0,0.0,5.0,0,,3278.8,18894,fda97f1-dirty,scan_en to reg_clk out of the flow SDC; chain 16 4981 flops (clk); chain 17 75 flops (reg_clk); worst setup slack +70.8
+107,2026-12-25,ifm_top,cts,0.0,0.0,5.2,,,3364.8,20525,7f25913-dirty,H-tree of 12 BUFx16f; tap spread 1.4/1.3 ps SS/FF; top tree without delay chain 295 ps mean against 401 target; skew 134 ps; chosen: 4 BUFx4 chain; skew 50.2/46.8 ps; insertion 437/283 ps; worst setup slack +28.3
+108,2026-12-25,ifm_top,groute,0.0,0.0,5.1,0,,3523.5,21410,7f25913-dirty,global-route wires; worst setup slack +80.6 SS; hold +27.4 SS +5.1 FF
+108,2026-12-25,ifm_top,route,0.0,0.0,2.5,0,0,3523.5,21410,7f25913-dirty,extracted; worst setup slack +88.5 SS; FF hold +2.5 below the 5 ps margin
+108,2026-12-25,ifm_top,final,0.0,0.0,5.0,0,0,3532.7,21521,7f25913-dirty,after routed repair of 111 hold buffers; tap spread 9.9/6.7 ps; insertion 452/297 ps; skew 58.3/60.8 ps SS/FF; GDS with the routed partition
+109,2026-12-25,ifm_top,final,0.0,0.0,6.2,0,0,3615.1,22538,7b048d1-dirty,port buffers; M5 and M6 grid at 5.4 um; flow slew limit 280 ps; absolute LEF paths in the GDS merge; FF setup +269.4 hold +6.2; tap spread 11.2/7.1 ps; insertion 453/297 ps; skew 59.7/55.9 ps SS/FF
+008,2026-12-25,ifm_lane,signoff,-0.1,-0.1,6.1,0,0,6644.5,42866,7f25913-dirty,full sign-off: only setup/func/SS failed (tin_data[149] 0.15 ps short); clock latency 240 ps skew 25.3 ps slew 35.4 ps at TT
+008,2026-12-25,ifm_lane,signoff,0.0,0.0,6.1,0,0,6644.5,42866,7f25913-dirty,LVT swaps on paths under 10 ps in the repair stage (34 cells); timing layout and decks pass; setup SS +6.4 ps; pending row removed

@@ -1,5 +1,6 @@
 include = "signoff/ifm_lane.limits.toml"
 design  = "designs/ifm_lane.json"
+patience = 2
 
 [files]
 synth = "build/ifm_lane/1_synth.v"
@@ -8,6 +9,11 @@ gds   = "build/ifm_lane/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# The bench is the top's, whose flag memories have no model in the kit.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
 
 [[mode]]
 name = "func"

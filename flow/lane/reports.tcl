@@ -13,13 +13,24 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators            
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set cells 0
 set cell_area 0.0
+set hold_buffers 0
+set hold_area 0.0
+set slvt_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP}} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP CORE_SPACER}} {
         continue
     }
     incr cells
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+        set hold_area [expr {$hold_area + $area}]
+    }
+    if {[string match *_SL [$master getName]]} {
+        set slvt_area [expr {$slvt_area + $area}]
+    }
 }
 
 set file [open $report w]
@@ -30,6 +41,9 @@ puts $file [format "%-16s %12.1f" tns_ps         [total_negative_slack -max]]
 puts $file [format "%-16s %12.1f" hold_ps        $worst_hold]
 puts $file [format "%-16s %12d"   cells          $cells]
 puts $file [format "%-16s %12.1f" cell_area_um2  $cell_area]
+puts $file [format "%-16s %12d"   hold_buffers   $hold_buffers]
+puts $file [format "%-16s %12.1f" hold_area_pct  [expr {100.0 * $hold_area / $cell_area}]]
+puts $file [format "%-16s %12.1f" slvt_area_pct  [expr {100.0 * $slvt_area / $cell_area}]]
 close $file
 
 report_design_area

@@ -1,0 +1,14 @@
+name,figure,value
+ifm_lane,bench_tile_cycles,1151
+ifm_lane,cell_area_um2,6644.53
+ifm_lane,core_area_um2,11445.2
+ifm_lane,die_area_um2,21092.4
+ifm_lane,excepted_endpoints,0
+ifm_lane,exceptions,2
+ifm_lane,hold_slack_ns,0.006119
+ifm_lane,period_ns,0.941
+ifm_lane,power_mw,60.0207
+ifm_lane,setup_slack_ns,0.006407
+ifm_lane,synth_cells,36291
+ifm_lane,timed_endpoints,32740
+ifm_lane,wire_length_um,317412
