@@ -26,6 +26,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 108,2026-12-25,ifm_top,groute,0.0,0.0,5.1,0,,3523.5,21410,7f25913-dirty,global-route wires; worst setup slack +80.6 SS; hold +27.4 SS +5.1 FF
 108,2026-12-25,ifm_top,route,0.0,0.0,2.5,0,0,3523.5,21410,7f25913-dirty,extracted; worst setup slack +88.5 SS; FF hold +2.5 below the 5 ps margin
 108,2026-12-25,ifm_top,final,0.0,0.0,5.0,0,0,3532.7,21521,7f25913-dirty,after routed repair of 111 hold buffers; tap spread 9.9/6.7 ps; insertion 452/297 ps; skew 58.3/60.8 ps SS/FF; GDS with the routed partition
-109,2026-12-25,ifm_top,final,0.0,0.0,6.2,0,0,3615.1,22538,7b048d1-dirty,port buffers; M5 and M6 grid at 5.4 um; flow slew limit 280 ps; absolute LEF paths in the GDS merge; FF setup +269.4 hold +6.2; tap spread 11.2/7.1 ps; insertion 453/297 ps; skew 59.7/55.9 ps SS/FF
+109,2026-12-25,ifm_top,final,0.0,0.0,6.2,0,0,3615.2,22539,7b048d1-dirty,port buffers (rep_ready again after repair); M5 and M6 grid at 5.4 um; flow slew limit 280 ps; absolute LEF paths in the GDS merge; FF setup +269.4 hold +6.2; tap spread 11.2/7.1 ps; insertion 453/297 ps; skew 59.7/55.9 ps SS/FF
 008,2026-12-25,ifm_lane,signoff,-0.1,-0.1,6.1,0,0,6644.5,42866,7f25913-dirty,full sign-off: only setup/func/SS failed (tin_data[149] 0.15 ps short); clock latency 240 ps skew 25.3 ps slew 35.4 ps at TT
 008,2026-12-25,ifm_lane,signoff,0.0,0.0,6.1,0,0,6644.5,42866,7f25913-dirty,LVT swaps on paths under 10 ps in the repair stage (34 cells); timing layout and decks pass; setup SS +6.4 ps; pending row removed
+009,2026-12-25,ifm_lane,signoff,0.0,0.0,6.1,0,0,6644.5,42866,fe25480,whole sign-off run: SIGNOFF PASS; setup +6.4 ps SS; hold +6.1 ps FF; IR drop within 1.0%; DRC and LVS pass

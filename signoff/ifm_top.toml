@@ -59,3 +59,35 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow"
+
+# Clock-domain crossings of the register port and the resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.u_sync.g_stage[*].u_flop"]
+modes  = ["func"]
+reason = "asynchronous core reset pin into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset_sync.u_sync.g_stage[*].u_flop"]
+modes  = ["func"]
+reason = "asynchronous register-port reset pin into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request", "u_reg_port.core_ack"]
+reason = "four-phase request and acknowledge levels between reg_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.request_we", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
+to     = ["u_reg_port.access_we", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+reason = "access fields held in reg_clk registers while the request level is high; the core loads them after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.core_read_data"]
+to     = ["u_reg_port.read_data"]
+reason = "read data held in clk registers while the acknowledge level is high; the reg_clk side loads it after its synchronized acknowledge rises"
