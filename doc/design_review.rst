@@ -45,12 +45,12 @@ Row  Failing case                                  Severity  Fix or reason for n
 7    A bank clock advance of 50 ps uses half the   medium    No advance. Delay cells on the bank inputs    run 006, run 007
      skew budget and leaves about 26 ps of hold              that miss at FF, within the limit on hold
      at FF, where bank hold binds.                           buffers.
-8    An H-tree centred between the rows gives the  medium    Centre at the taps' mid-height, centre bar    tap report at SS and FF
-     lower legs 85 um more unbuffered M7, about 9            in the spine, arms in the middle of the       (not yet run)
+8    An H-tree centred between the rows gives the  medium    Centre at the taps' mid-height, centre bar    tap report at SS and FF,
+     lower legs 85 um more unbuffered M7, about 9            in the spine, arms in the middle of the       runs 107 to 110
      ps of tap spread.                                       channel below each pair of taps.
 9    A budget of 870 ps leaves out clock OCV and   low       Budgets by class, about 855 ps inside a       run 007, flat timing at SS
-     tap spread on crossings.                                partition and 820 ps across levels.           with the top's clock tree
-                                                                                                           (not yet run)
+     tap spread on crossings.                                partition and 820 ps across levels.           and FF with the top's
+                                                                                                           clock tree (run 110)
 10   After a detection overrun, taking the oldest  high      Frame numbers D and P at both frame starts,   test=frames,
      complete memory repairs every later frame               stored with each memory. A frame that         test=lanes
      with another frame's flags.                             overran passes unrepaired.
@@ -66,8 +66,7 @@ Row  Failing case                                  Severity  Fix or reason for n
      neighbours' synchronous inputs through                  assertion as well as release (row 16).        test=reset_reg,
      ``tile_ready``, ``rep_valid`` and                       ``reg_ack`` is gated only by ``reg_clk``      test=reset_both,
      ``reg_ack``.                                            signals.                                      crossing check at
-                                                                                                           sign-off
-                                                                                                           (not yet run)
+                                                                                                           sign-off (run 110)
 14   The first frame after reset has no reference  high      A valid bit per segment reference, set only   test=detect,
      and can be zeroed completely.                           by a complete frame that included the         test=reset_both,
                                                              segment. A frame cut short leaves the         test=lanes

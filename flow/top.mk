@@ -1,11 +1,12 @@
 # ============================================================================
-# top.mk  Top level stages, from synthesis to placement
+# top.mk  Top level stages, from synthesis to GDS
 # ============================================================================
 
 TOP_DIR       := $(BUILD)/ifm_top
 TOP_HASH      := $(TOP_DIR)/hash
 TOP_SDC       := constraints/ifm_top.sdc
-TOP_SDC_FILES := constraints/ifm_top.sdc constraints/ifm_top_shift.sdc constraints/ifm_top_common.sdc
+TOP_SDC_FILES := constraints/ifm_top.sdc constraints/ifm_top_shift.sdc constraints/ifm_top_common.sdc \
+                 constraints/ifm_top_flow.sdc
 
 # The partitions enter as their abstract, so the lane RTL stays out. The
 # wrappers that both levels use stay in.
@@ -15,14 +16,25 @@ TOP_NETLIST   := $(TOP_DIR)/1_synth.v
 TOP_VIEWS     := LANE_LEF=$(LANE_LEF) LANE_LIB_SS=$(LANE_LIB_SS) LANE_LIB_FF=$(LANE_LIB_FF)
 TOP_COMMON    := flow/top/read_views.tcl flow/top/reports.tcl
 TOP_IMAGE     := runs/img/ifm_top_placed.png
+TOP_ROUTED    := $(TOP_SDC_FILES) $(TOP_COMMON) $(LANE_LIB_FF) flow/top/tap_report.tcl
+TOP_FINAL     := $(foreach kind,odb def v gds,$(TOP_DIR)/6_final.$(kind))
+TOP_CELL_GDS  := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_LANE_GDS  := $(wildcard $(LANE_DIR)/6_final.gds)
 
-.PHONY: synth-top floorplan-top place-top dplace-top image-top
+.PHONY: synth-top floorplan-top place-top dplace-top cts-top groute-top route-top eco-top final-top \
+        image-top image-routed-top
 
 synth-top:     $(TOP_NETLIST)
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 place-top:     $(TOP_DIR)/3_place.odb
 dplace-top:    $(TOP_DIR)/4_dplace.odb
+cts-top:       $(TOP_DIR)/5_cts.odb
+groute-top:    $(TOP_DIR)/5_groute.odb
+route-top:     $(TOP_DIR)/6_route.odb
+eco-top:       $(TOP_DIR)/6_eco.odb
+final-top:     $(TOP_FINAL)
 image-top:     $(TOP_IMAGE)
+image-routed-top: runs/img/ifm_top_routed.png
 
 # ----------------------------------------------------------------------------
 # Synthesis against the partition's slow view
@@ -38,7 +50,7 @@ $(TOP_NETLIST): $(TOP_HASH)/synth.sha
 # Floorplan and power grid
 # ----------------------------------------------------------------------------
 $(TOP_HASH)/floorplan.sha: $(TOP_NETLIST) $(TOP_SDC_FILES) $(LANE_LEF) $(LANE_LIB_SS) \
-                           flow/top/floorplan.tcl flow/top/power.tcl FORCE
+                           flow/top/floorplan.tcl flow/top/power.tcl flow/top/scan_swap.tcl FORCE
 	$(call stage_hash,$(VT_TAGS))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_HASH)/floorplan.sha
@@ -47,7 +59,8 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_HASH)/floorplan.sha
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-$(TOP_HASH)/place.sha: $(TOP_DIR)/2_floorplan.odb flow/top/place.tcl $(TOP_COMMON) FORCE
+$(TOP_HASH)/place.sha: $(TOP_DIR)/2_floorplan.odb $(TOP_SDC_FILES) flow/top/place.tcl flow/top/scan_stitch.tcl \
+                       $(TOP_COMMON) FORCE
 	$(call stage_hash,)
 
 $(TOP_DIR)/3_place.odb: $(TOP_HASH)/place.sha
@@ -56,7 +69,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_HASH)/place.sha
 # ----------------------------------------------------------------------------
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
-$(TOP_HASH)/dplace.sha: $(TOP_DIR)/3_place.odb $(LANE_LIB_FF) flow/top/dplace.tcl $(TOP_COMMON) FORCE
+$(TOP_HASH)/dplace.sha: $(TOP_DIR)/3_place.odb $(LANE_LIB_FF) $(TOP_SDC_FILES) flow/top/dplace.tcl $(TOP_COMMON) FORCE
 	$(call stage_hash,)
 
 $(TOP_DIR)/4_dplace.odb: $(TOP_HASH)/dplace.sha
@@ -70,3 +83,67 @@ $(TOP_IMAGE): $(TOP_DIR)/4_dplace.odb flow/top/image.tcl
 	$(TOP_VIEWS) IMAGE_DEF=$(TOP_DIR)/4_dplace.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_splash flow/top/image.tcl > $(TOP_DIR)/logs/image.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# H-tree, register trees and repair with propagated clocks
+# ----------------------------------------------------------------------------
+$(TOP_HASH)/cts.sha: $(TOP_DIR)/4_dplace.odb flow/top/cts.tcl flow/top/htree.tcl $(TOP_ROUTED) FORCE
+	$(call stage_hash,)
+
+$(TOP_DIR)/5_cts.odb: $(TOP_HASH)/cts.sha
+	$(call layout,flow/top/cts.tcl,$(TOP_DIR),5_cts,$(TOP_VIEWS))
+
+# ----------------------------------------------------------------------------
+# Global route and repair
+# ----------------------------------------------------------------------------
+$(TOP_HASH)/groute.sha: $(TOP_DIR)/5_cts.odb flow/top/groute.tcl $(TOP_ROUTED) FORCE
+	$(call stage_hash,)
+
+$(TOP_DIR)/5_groute.odb: $(TOP_HASH)/groute.sha
+	$(call layout,flow/top/groute.tcl,$(TOP_DIR),5_groute,$(TOP_VIEWS))
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+$(TOP_HASH)/route.sha: $(TOP_DIR)/5_groute.odb flow/top/route.tcl flow/top/drc_count.tcl $(TOP_ROUTED) FORCE
+	$(call stage_hash,)
+
+$(TOP_DIR)/6_route.odb: $(TOP_HASH)/route.sha
+	$(call layout,flow/top/route.tcl,$(TOP_DIR),6_route,$(TOP_VIEWS))
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routed database
+# ----------------------------------------------------------------------------
+$(TOP_HASH)/eco.sha: $(TOP_DIR)/6_route.odb flow/top/eco.tcl flow/top/drc_count.tcl $(TOP_ROUTED) FORCE
+	$(call stage_hash,)
+
+$(TOP_DIR)/6_eco.odb: $(TOP_HASH)/eco.sha
+	$(call layout,flow/top/eco.tcl,$(TOP_DIR),6_eco,$(TOP_VIEWS))
+
+# ----------------------------------------------------------------------------
+# Fillers, final database, DEF and netlist
+# ----------------------------------------------------------------------------
+$(TOP_HASH)/final.sha: $(TOP_DIR)/6_eco.odb flow/top/final.tcl flow/top/drc_count.tcl $(TOP_ROUTED) FORCE
+	$(call stage_hash,)
+
+$(TOP_DIR)/6_final.odb: $(TOP_HASH)/final.sha
+	$(call layout,flow/top/final.tcl,$(TOP_DIR),6_final,$(TOP_VIEWS))
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
+	@test -f $@
+
+# Cells take their layout from the kit's GDS and the partitions from the
+# partition's GDS. Until that exists they stay empty, and the log says so.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def flow/top/stream.py $(TOP_LANE_GDS)
+	$(if $(TOP_LANE_GDS),,@echo "$@: no partition GDS yet, ifm_lane stays empty")
+	LANE_LEF=$(LANE_LEF) $(PYTHON_EXE) flow/top/stream.py $< $@ $(TOP_CELL_GDS) $(TOP_LANE_GDS) \
+	  > $(TOP_DIR)/logs/6_stream.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_stream.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout picture of the routed top
+# ----------------------------------------------------------------------------
+runs/img/ifm_top_routed.png: $(TOP_DIR)/6_final.def flow/top/image_routed.tcl
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	$(TOP_VIEWS) IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_splash flow/top/image_routed.tcl > $(TOP_DIR)/logs/image_routed.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/image_routed.log; exit 1; }

@@ -30,3 +30,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 008,2026-12-25,ifm_lane,signoff,-0.1,-0.1,6.1,0,0,6644.5,42866,7f25913-dirty,full sign-off: only setup/func/SS failed (tin_data[149] 0.15 ps short); clock latency 240 ps skew 25.3 ps slew 35.4 ps at TT
 008,2026-12-25,ifm_lane,signoff,0.0,0.0,6.1,0,0,6644.5,42866,7f25913-dirty,LVT swaps on paths under 10 ps in the repair stage (34 cells); timing layout and decks pass; setup SS +6.4 ps; pending row removed
 009,2026-12-25,ifm_lane,signoff,0.0,0.0,6.1,0,0,6644.5,42866,fe25480,whole sign-off run: SIGNOFF PASS; setup +6.4 ps SS; hold +6.1 ps FF; IR drop within 1.0%; DRC and LVS pass
+110,2026-12-25,ifm_top,final,0.0,0.0,6.1,0,0,,22322,c0158bf-dirty,M8 over partitions and M8/M9 of the core grid at 5.4 um; VSS drop 3.69% to 1.64% at M9 10.8 um; setup +80.2 ps SS; hold +6.1 ps FF

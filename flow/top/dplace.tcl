@@ -12,7 +12,10 @@ source flow/top/read_views.tcl
 # Electrical repair
 # ----------------------------------------------------------------------------
 
+# Every port gets a buffer of its own, which sign-off asks for even where
+# the port goes straight to a flop
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 improve_placement

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl  Top die, notch, partitions, pins and supply grid
+# floorplan.tcl  Top die, partitions, scan flops, pins and grid
 # ============================================================================
 
 set_thread_count $::env(THREADS)
@@ -131,6 +131,12 @@ place_macro -macro_name [get_full_name $memory_west] -orientation MY \
   -location [list [snap [expr {$spine_x - $memory_gap / 2 - $memory_width}] $track_pitch] $memory_y]
 place_macro -macro_name [get_full_name $memory_east] -orientation R0 \
   -location [list [snap [expr {$spine_x + $memory_gap / 2}] $track_pitch] $memory_y]
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+source flow/top/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
 # Taps

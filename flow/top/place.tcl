@@ -1,9 +1,22 @@
 # ============================================================================
-# place.tcl  Top global placement at the slow corner
+# place.tcl  Top global placement and scan chains
 # ============================================================================
 
 set db_in 2_floorplan.odb
 source flow/top/read_views.tcl
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+
+# Chains are ordered by where the flops land, then placement is redone with
+# the chains in the netlist
+global_placement -skip_io -density 0.55
+source flow/top/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
 
 # The top's cells fill under a tenth of its rows. A local density of 0.55
 # keeps each unit gathered near its pins rather than spread over the band.

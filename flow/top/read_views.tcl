@@ -27,7 +27,7 @@ if {[llength $corners] == 1} {
 }
 read_db $level/$db_in
 
-read_sdc constraints/ifm_top.sdc
+read_sdc constraints/ifm_top_flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Supply layers, resistance from the extraction rules
@@ -35,4 +35,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -fitted
 set_layer_rc -layer M9 -resistance 8.9e-3 -fitted
 
 set_dont_use $::env(DONT_USE)
-set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Clock nets that reach no register or macro pin, the H-tree and the upper
+# levels of the register trees, stay on M6 and M7
+set_routing_layers -signal M2-M7 -clock M6-M7

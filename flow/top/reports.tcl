@@ -56,6 +56,13 @@ puts $summary [format "%-18s %12.1f" wns_ps         [expr {min(0.0, [worst_slack
 puts $summary [format "%-18s %12.1f" worst_setup_ps [worst_slack -max]]
 puts $summary [format "%-18s %12.1f" tns_ps         [total_negative_slack -max]]
 puts $summary [format "%-18s %12.1f" hold_ps        [worst_slack -min]]
+if {[llength $corners] > 1} {
+  foreach scene $corners {
+    puts $summary [format "%-18s %12.1f" setup_${scene}_ps [worst_slack -max -scene $scene]]
+    puts $summary [format "%-18s %12.1f" tns_${scene}_ps   [total_negative_slack -max -scene $scene]]
+    puts $summary [format "%-18s %12.1f" hold_${scene}_ps  [worst_slack -min -scene $scene]]
+  }
+}
 puts $summary [format "%-18s %12d"   cells          $cells]
 puts $summary [format "%-18s %12.1f" cell_area_um2  $cell_area]
 puts $summary [format "%-18s %12.1f" row_area_um2   $row_area]

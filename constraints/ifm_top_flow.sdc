@@ -1,0 +1,37 @@
+# ============================================================================
+# ifm_top_flow.sdc  Top constraints read by the layout flow
+# ============================================================================
+# The flow times both modes at once. scan_en is left free, so shift paths get
+# hold repair together with the functional ones.
+
+source [file join [file dirname [info script]] ifm_top.sdc]
+
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# clk: scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en switches only between shift and capture, with at least ten
+# functional cycles of settling from the tester. Its setup is checked over
+# ten cycles, which spares the tree to 5,000 scan flops and four partitions
+# from settling within one. Hold stays at the launch edge. Sign-off holds
+# scan_en constant in each mode and does not read this file.
+set scan_outside [at_mean_arrival clk]
+set_input_delay {*}$scan_outside -max 420 [get_ports scan_en]
+set_input_delay {*}$scan_outside -min   0 [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold   9 -from [get_ports scan_en]
+
+# scan_en also gates reg_ack through the register-port reset, where the
+# crossing bound to reg_clk would time it against a 4 ns output budget
+set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+
+# ----------------------------------------------------------------------------
+# Slew margin
+# ----------------------------------------------------------------------------
+
+# The partitions' outputs allow 320 ps. Their long wires to the collector
+# were estimated under that and came out at 333 ps on extracted wires, so
+# the flow repairs to 280 ps.
+set_max_transition 280 [current_design]

@@ -1,0 +1,101 @@
+# ============================================================================
+# cts.tcl  H-tree, top register tree and repair with propagated clocks
+# ============================================================================
+
+set db_in   4_dplace.odb
+set corners {ss ff}
+source flow/top/read_views.tcl
+
+# Clock wires are estimated on M5, near the M6 and M7 of the tree
+set_wire_rc -clock -layer M5
+
+source flow/top/htree.tcl
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+# Only the top's own nets get a tree. The H-tree stays as placed, and the
+# flag memories are sinks of the register tree like the flops.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -clk_nets             {clock_top_net reg_clk} \
+  -root_buf             BUFx16f_ASAP7_75t_L \
+  -buf_list             {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+  -sink_clustering_size 30 \
+  -max_slew             50 \
+  -max_skew             25
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints again, against the built tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc constraints/ifm_top_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Delay chain to the register tree
+# ----------------------------------------------------------------------------
+
+# The top's registers must see the clock when the partition flops do, at the
+# tap arrival plus the partition's own insertion. Buffers go in ahead of the
+# register tree, down the spine from the centre, until the mean arrival at
+# the slow corner is within half a buffer of that. They go in behind the
+# head buffer, whose input net belongs to the H-tree.
+set stage 5_cts
+source flow/top/tap_report.tcl
+set tap_mean   [dict get $summary ss tap_mean_ps]
+set lane_inner [expr {([dict get $summary ss lane_inner_min_ps] + [dict get $summary ss lane_inner_max_ps]) / 2}]
+set target     [expr {$tap_mean + $lane_inner}]
+set head_pins  [lmap pin [[[ord::get_db_block] findNet clock_top_net] getITerms] {
+  if {[$pin isOutputSignal]} continue
+  string cat [[$pin getInst] getName]/[[$pin getMTerm] getName]
+}]
+set chain_x    [expr {$centre_x - 3.0}]
+set chain_y    [expr {$centre_y - 3.0}]
+set step       15.0
+set delay_buffers {}
+
+for {set count 0} {$count < 40} {incr count} {
+  set mean [mean_clock_arrival clk ss]
+  puts [format "delay chain: %d buffers, mean arrival %.1f ps, target %.1f ps" $count $mean $target]
+  if {$mean >= $target - $step / 2} break
+  set chain_y [expr {$chain_y - 2.7}]
+  set buffer  [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $head_pins] \
+                 -location [list $chain_x $chain_y] -buffer_name clock_top_delay -net_name clock_top_delay]
+  lappend delay_buffers [get_full_name $buffer]
+  set head_pins [list [get_full_name $buffer]/A]
+  estimate_parasitics -placement
+  set step [expr {max(5.0, [mean_clock_arrival clk ss] - $mean)}]
+}
+if {[llength $delay_buffers]} {
+  set_dont_touch [get_cells $delay_buffers]
+}
+detailed_placement
+
+# The port budgets count from the new mean arrival
+read_sdc constraints/ifm_top_flow.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Setup at the slow corner, hold at both. The partition outputs change up to
+# 20 ps early, which the receiving top registers absorb.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+source flow/top/reports.tcl
+source flow/top/tap_report.tcl
+
+write_db  $level/5_cts.odb
+write_def $level/5_cts.def
