@@ -31,3 +31,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 008,2026-12-25,ifm_lane,signoff,0.0,0.0,6.1,0,0,6644.5,42866,7f25913-dirty,LVT swaps on paths under 10 ps in the repair stage (34 cells); timing layout and decks pass; setup SS +6.4 ps; pending row removed
 009,2026-12-25,ifm_lane,signoff,0.0,0.0,6.1,0,0,6644.5,42866,fe25480,whole sign-off run: SIGNOFF PASS; setup +6.4 ps SS; hold +6.1 ps FF; IR drop within 1.0%; DRC and LVS pass
 110,2026-12-25,ifm_top,final,0.0,0.0,6.1,0,0,,22322,c0158bf-dirty,M8 over partitions and M8/M9 of the core grid at 5.4 um; VSS drop 3.69% to 1.64% at M9 10.8 um; setup +80.2 ps SS; hold +6.1 ps FF
+112,2026-12-25,ifm_top,signoff,0.0,0.0,6.3,0,892,3610.8,22322,b1c863b,whole sign-off run: FAIL on drc (M6.W.2 753 and V7.M7.EN.1 139 at the partition supply via stacks); ir open at 1.59% VSS; 27 checks pass incl. levels, crossings, slack, clocks, lvs
