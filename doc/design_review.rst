@@ -10,7 +10,9 @@ requirements only, for faults in normal operation, at limits, on errors and
 mode changes, and against its budgets. A second reading of the plan found six
 more cases (rows 10 to 15), and row 16 is a later change that alters the plan.
 Rows 17 to 24 were found during implementation, rows 20 to 24 in the layout
-runs after the first full pass. Where the requirements and the
+runs after the first full pass. Rows 25 to 31 come from the review of the
+area-recovery plan of release 1.1 (specification, section 15), which also
+covered rows 20 to 24. Where the requirements and the
 design differ, the row gives the reason. A finding is closed when the test or
 run named for it passes. The findings are listed below.
 
@@ -106,8 +108,11 @@ Row  Failing case                                  Severity  Fix or reason for n
                                                              gives it.
 20   The top's 4,981 clk flops stand in one scan   medium    The top's clk flops are split over three      scan-shift check, run 114
      chain, 2.5 times a partition chain, so every            chains of 1,660, 1,660 and 1,661 flops, and
-     pattern load takes 4,981 shift cycles.                  the scan ports are 20 wide. The longest
-                                                             chain is a partition chain of 1,946 flops.
+     pattern load takes 4,981 shift cycles.                  the scan ports are 20 wide. In release 1.0
+                                                             the longest chain is a partition chain of
+                                                             1,946 flops. In release 1.1 the partition
+                                                             chains are shorter, and the top's chains of
+                                                             1,661 are the longest.
 21   Each M5 to M8 via stack over a partition      high      Each stack lands on three M6 pads of 444 nm   runs 113, 116
      lands on one M6 pad 1.5 um tall, against a              with two columns of cuts (36 a level) and a
      maximum M6 width of 640 nm (753 DRC                     120 nm M7 landing.
@@ -123,6 +128,37 @@ Row  Failing case                                  Severity  Fix or reason for n
 24   Scan outputs of u_lane0 routed to the south   low       The scan ports of chains 0 to 7 leave at the  budget table, run 114
      edge use 15 ps more than the partition's                north edge, 60 um from their scan pins.
      output budget leaves the top.
+25   The floorplan of section 10 gave 1.0's        high      The scripts place the partitions, taps,       targets-top check (fault
+     partition origins with the 1.1 outline:                 arms, straps and pins from the partition      lane_shift), tap report,
+     channels of 16.0 and 17.9 um and the north              outline by query. The specification gives     run 119
+     pair 7.7 um outside the 287 um die.                     the 1.1 figures from the layout, and a new
+                                                             own check holds the top's die, notch,
+                                                             partitions and channels to their targets.
+26   The plan's anchor chains and first clean      high      None needed in the design. The base mode is   test=repair, bench-extra
+     sample ahead are not bounded by the bin, so             decided as in 1.0, with chirps past 511       (edges_bins)
+     a run reaching chirp 511 would take bin 1's             counted clean, so a run reaching the end of
+     chirp 0 as its right anchor (y = 2,000 for              a bin has no right anchor and a sample of
+     1,000 at k = 1).                                        another bin only meets a weight of zero.
+                                                             Section 15.2 now says so.
+27   Run analysis two beats before the current     high      None needed in the design. The 40 clean bits  test=repair, bench-extra
+     beat would see only to chirp 8q+23 and                  are those of the beat's own window (its       (edges_reach)
+     could not tell a run of 31 from one of 32.              chirps and the 32 after them), taken when
+                                                             the beat is read and carried with it.
+                                                             Section 15.2 now says so.
+28   Without the skid register a bank read in      high      None needed in the design. A read is issued   test=workload, bench-extra
+     flight when ``tout_ready`` falls would be               only when the next cycle is known to advance  (ready_pulses)
+     lost, so a tile would have 255 beats.                   the whole pipeline, and the head-only rule
+                                                             keeps that. Section 15.3 now says so.
+29   The rate check passes any figure up to        medium    The check also fails above 1,151 cycles,      throughput-worst (fault
+     1,700, so a slowdown of one cycle per run               the locked workload's figure of 1.0.          slow_repair)
+     start (about 1,400 cycles) goes unseen.
+30   Baseline figures disagree (36,015 and         low       Section 1 names the first synthesis and       specification, sections 1
+     36,291 cells, products of 12,100 and                    release 1.0 apart, section 15.1 gives logic   and 15
+     11,100 cells, 87 beats of storage that                  and registers apart, and the storage figure
+     cannot be reproduced).                                  is dropped.
+31   The rule for ``MEDIAN_TAPS`` (nearest the     low       The window of 11 is part of the released      specification, section 1
+     plan) would pick 21 taps for the smaller                function, and the rule now says that it
+     1.1 partition.                                          stays.
 ===  ============================================  ========  ============================================  ==========================
 
 Rows 1 and 2 are now carried by the frame numbers of row 10, and row 6 by the

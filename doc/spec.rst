@@ -50,9 +50,9 @@ section 10 is sized for it. No function was padded or cut to bring either
 count toward the first estimate.
 
 The median window is set by the partition parameter ``MEDIAN_TAPS`` (odd, 11
-to 21). It is chosen at synthesis to bring the partition nearest its plan and
-is not overridden at instantiation. The synthesized sizes for three windows
-are listed below.
+to 21) and is not overridden at instantiation. It was chosen at the first
+synthesis of release 1.0, whose sizes for three windows are listed below. The
+window of 11 is part of the released function and stays in later releases.
 
 ===========  =======  ==========
 Window       Cells    Cell area
@@ -389,7 +389,8 @@ The interpolation is exact in fixed point::
     y  = x[a] + ((d * w + 32768) >>> 16)      arithmetic shift (floor)
     y  saturated to [-32768, 32767]
 
-Both products (k·Rn and d·w) are pipelined over two stages. The largest w is
+The weight k·Rn is formed in a stage of its own, and the product d·w with its
+rounding and saturation in the stage before the output register. The largest w is
 63,488 (n = 32, k = 31). Because w < 65,536, y lies between the two anchors
 and the saturation does not act on valid inputs. It stays in as a guard.
 
@@ -535,46 +536,45 @@ u_lane2     southwest  MY           1.992, 87.744
 u_lane3     southeast  R0           223.968, 87.744
 ==========  =========  ===========  =================
 
-The partition outline is sized for the corrected plan of about 36,000 cells,
-not for the first estimate of 25,000. It follows from the synthesized cell
-area at 54% utilization and from the shape of the die. Two partitions, the
-spine and two edge strips set the die width. Two rows of partitions with their
-channels and a strip take the three quarters of the die height above the
-notch. At this area a partition width of W = 1.5 H + 60 um keeps the die near
-1.5:1. The derivation is given below.
+The partition outline follows from the synthesized cell area at 54%
+utilization and from the shape of the die. The floorplan script measures the
+cell area of the netlist and takes the smallest whole number of rows that
+brings the core to 54%, so the outline follows the netlist. The width is kept
+at 210 um, which puts the eight banks in one row with 14 um to spare and keeps
+the die near 1.5:1. Two partitions, the spine and two edge strips set the die
+width. Two rows of partitions with their channels and a strip take the three
+quarters of the die height above the notch. The derivation for release 1.1
+is given below, beside that of release 1.0.
 
-===========================  ==========================================  ==================
-Item                         Arithmetic                                  Result
-===========================  ==========================================  ==================
-Partition cells              synthesized cell area                       5,410 um²
-Partition banks              8 x 16.72 x 42 um                           5,620 um²
-Partition core at 54%        (5,410 + 5,620) / 0.54                      20,420 um²
-Partition outline            W = 1.5 H + 60 um, core 1.08 um inside      210 x 100.44 um
-                             each edge and at least 20,420 um²
-Partition core               364 rows of 0.27 um by 207.84 um            207.84 x 98.28 um
-Partition utilization        11,030 / 20,426                             54.0%
-Die width                    2 + 210 + 12 (spine) + 210 + 2              436 um
-Die height                   (2 x 100.44 + 2 x 12 + 2) / 0.75, rounded   303 um
+===========================  ==========================================  ==============  ==============
+Item                         Arithmetic                                  1.0             1.1
+===========================  ==========================================  ==============  ==============
+Partition cells              synthesized cell area                       5,410 um²       4,745 um²
+Partition banks              8 x 16.72 x 42 um                           5,618 um²       5,618 um²
+Partition core at 54%        (cells + banks) / 0.54                      20,420 um²      19,190 um²
+Core rows                    core area / 207.84 um / 0.27 um, rounded    364             342
                              up
-Notch                        436 / 5 by 303 / 4                          87.2 x 75.75 um
-Height stack                 75.75 + 11.99 + 100.44 + 11.98 + 100.44     303 um
-                             + 2.4
-Die area                     436 x 303 - 87.2 x 75.75                    125,500 um²
-Die aspect                   436 / 303                                   1.44:1
-Top cells and memories       2,390 + 2 x 16.72 x 21.6 um                 3,110 um²
-Top area needed at 54%       3,110 / 0.54                                5,760 um²
-===========================  ==========================================  ==================
+Partition outline            core + 1.08 um at each edge                 210 x 100.44    210 x 94.5
+                                                                         um              um
+Partition utilization        (cells + banks) / core                      54.0%           54.0%
+Die width                    2 + 210 + 12 (spine) + 210 + 2              436 um          436 um
+Die height                   (2 x H + 2 x 12 + 2) / 0.75, rounded up     303 um          287 um
+Notch                        width / 5 by height / 4                     87.2 x 75.75    87.2 x 71.75
+                                                                         um              um
+Die area                     width x height - notch                      125,500 um²     118,900 um²
+Die aspect                   width / height                              1.44:1          1.52:1
+===========================  ==========================================  ==============  ==============
 
-The cell area is that of the synthesis at a window of 15, 60 um² above the
-chosen window of 11. The channels come out at 11.976 um (spine and middle)
-and 11.994 um (between the notch and the lower pair), because the partition
-origins are snapped to the 48 nm pitch of the M4 and M5 tracks.
+The locked die-area goal of 132,500 um² and the partition goal of 21,200 um²
+are upper bounds. Release 1.1 uses 118,900 um² and 19,845 um² of them. The
+channels come out just under 12 um, because the partition origins are snapped
+to the 48 nm pitch of the M4 and M5 tracks.
 
 Inside a partition the eight banks stand in a row along the north edge, in
 four pairs whose pin edges face each other across a 10 um channel. The row is
 8 x 16.72 + 4 x 10 + 3 x 2 = 179.76 um wide and is centred on the core, with
-14 um to spare on each side. The banks occupy the core from y = 57.36 um to
-its top edge at 99.36 um. The logic fills the band of about 55 um below them,
+14 um to spare on each side. The banks stand against the top edge of the core.
+The logic fills the band of about 49 um below them,
 whose rows stop at least 1.08 um short of the banks. The tile lanes and
 ``cfg_`` enter on the south edge in the half next to the spine, ``clk`` at the
 middle of the south edge, and ``rf_``, the chain, ``rst_n`` and scan on the
@@ -659,8 +659,8 @@ derived in the Dibang-IFM Interface, section 2.
 
 The paths that are fixed by the architecture are the median's insert-and-evict
 loop and the bank read through the 8:1 mux, each in one cycle, the chain in 12
-cycles and the tile port to bank write in 5 cycles. Both repair multipliers
-take two stages. There is no path from a top input port to a top output port.
+cycles and the tile port to bank write in 5 cycles. The repair's product d·w
+takes one stage with its rounding and saturation. There is no path from a top input port to a top output port.
 The constraints of both modes have no false or multicycle path inside
 ``clk``, and the ten-cycle check on ``scan_en`` of section 9.3 exists only in
 the layout flow's own constraints.
@@ -732,3 +732,168 @@ Repair lag behind detection     1 frame       127 frames   126 frames
 
 The frame time at 1,700 cycles leaves 30 ms of the 50 ms frame period. Every
 figure that rests on the typical-only SRAM views is an estimate.
+
+15 Area recovery
+================
+
+15.1 Where the cells go
+-----------------------
+
+Release 1.0 synthesizes the partition to 36,291 cells against the first
+estimate of 25,000. Each unit of the partition was also synthesized alone, at
+the same period and with the same settings (``make unit-sizes``), and the
+figures below come from those runs. The units alone add up to more than the
+flat partition, because flat synthesis shares logic across their boundaries.
+
+==================  =======  =========  =====================================
+Unit                Cells    Registers  Main contents
+==================  =======  =========  =====================================
+``ifm_repair``      22,900   3,602      products, anchor selection, analysis
+                                        pipeline, output buffer
+``ifm_tile_write``  4,215    1,296      two 512-bit slot flag registers,
+                                        entry register, bank write rotation
+``ifm_floor``       3,805    1,003      segment sums, frame reference
+``ifm_tile_read``   3,677    1,390      five-beat window, 8:1 read mux
+``ifm_median``      1,516    258        sorted window of 11
+``ifm_logmag``      1,466    226        squares, sum, logarithm
+``ifm_chain``       143      52         chain stage
+``ifm_bank_array``  80       0          bank wrappers
+Sum of units        37,802   7,827
+Flat partition      36,291   7,757
+==================  =======  =========  =====================================
+
+The repair unit holds most of the excess. Its cells are divided by kind as
+listed below. Register counts are exact. The logic of each kind was measured
+by synthesizing that part alone, for one chirp or one component, and
+multiplied out.
+
+==============================================  ========  =========
+Kind                                            Logic     Registers
+==============================================  ========  =========
+Sixteen 17 x 16 products with rounding and      11,100    960
+saturation, over two stages
+Anchor selection (10:1 and 9:1 of 32 bits for   3,500     656
+each chirp, 32:1 lookahead select, difference)
+Run analysis and its one-hot selects, carried   about     1,466
+through four stages                             1,500
+Output head and skid                            about     520
+                                                300
+==============================================  ========  =========
+
+15.2 Changes
+------------
+
+The function, the rate and the fixed paths of section 12 stay. The changes
+are listed below, and each removes cells that carry no function of their own.
+
+=====================================  ==========================================
+Change                                 Effect
+=====================================  ==========================================
+Anchors by prefix chains               The left anchor of each chirp is the last
+                                       clean sample before it, passed from chirp
+                                       to chirp and seeded with the sample
+                                       carried from earlier beats of the bin.
+                                       The right anchor is passed the other way,
+                                       seeded with the first clean sample ahead.
+                                       Two 2:1 selects per chirp and bit replace
+                                       the 10:1 and 9:1 selects.
+First clean sample per beat            Each beat in the lookahead window keeps
+                                       its first clean sample beside it. The
+                                       right anchor ahead is then a 4:1 priority
+                                       select, not a 32:1 select over the
+                                       window.
+Compact run analysis                   The 40 clean bits of a beat (its own
+                                       eight chirps and the 32 after them, taken
+                                       from the slot's flag register when the
+                                       beat is read) travel with the beat, and
+                                       the analysis runs two beats before the
+                                       beat is current. It keeps a base mode (2
+                                       bits), the distance k and the span of
+                                       each chirp, then the weight, in place of
+                                       one-hot selects over four stages.
+Products in one stage                  d·w, the rounding and the saturation of
+                                       each component take one stage, and the
+                                       704 partial-product and 256 base
+                                       registers go.
+Output head only                       The skid register goes. A beat leaves the
+                                       product stage only when the head will be
+                                       free, which the registered ready already
+                                       decides one cycle ahead.
+=====================================  ==========================================
+
+The base mode of each chirp is decided from the clean bits as in release 1.0.
+Chirps past 511 count as clean in the analysis, so a run that reaches the end
+of its bin has no right anchor, and a bin's first beat starts without a left
+anchor. The base mode selects the chirp itself, its left anchor, its right
+anchor or zero, and only interpolation has a nonzero weight. The anchor chains
+and the priority select therefore only feed an output when the anchor lies in
+the same bin, and a sample from another bin or tile, or from a beat that is
+not valid, is multiplied by a weight of zero and never chosen as a base.
+
+The estimate by unit after the changes is listed below. Only the repair unit
+and the slow-time read change.
+
+==================  ========  ========
+Unit                1.0       1.1
+==================  ========  ========
+``ifm_repair``      22,900    17,000
+``ifm_tile_read``   3,677     4,100
+Other units         11,225    11,225
+Sum of units        37,802    32,300
+Flat partition      36,291    31,600
+==================  ========  ========
+
+15.3 Rate
+---------
+
+The collector serves one partition at a time and holds six beats, so a
+partition must keep up with ``rep_`` while it is served. With the 127 cycles
+of overhead that release 1.0 measures above 1,024, a served partition must
+deliver at least 1,024 / (1,700 - 127) = 0.65 out-beats a cycle. A repair at
+half rate would take about 2,175 cycles a tile.
+
+The register port can write any flag pattern, so the rate must hold for every
+pattern. One out-beat holds at most four runs (a flagged chirp after each of
+four clean ones), and a run of up to 31 chirps can end as far as 32 chirps
+past the beat. Each of the sixteen product lanes takes the difference and
+the weight of its own chirp, so a beat with four runs costs the same cycle as
+a clean beat. The bank reads cannot conflict, because a read beat touches the
+four banks of its slot once and writes use the other slot. A read is issued
+only in a cycle whose next cycle is known to advance the whole pipeline, so no
+read is lost while ``tout_ready`` is low. The rate is therefore one out-beat a
+cycle for every flag pattern, and the best steady state stays at 4 x 256 =
+1,024 cycles a tile. The worst patterns (runs of one and of two chirps between
+single clean chirps, and runs of 31 and 32) are measured by an own check. It
+fails above 1,700 cycles, the limit, and above 1,151 cycles, the figure of the
+locked workload in release 1.0, which the claim of one out-beat a cycle must
+meet.
+
+15.4 Alternatives not taken
+---------------------------
+
+Two other structures were sized before the changes above were chosen. Their
+figures come from trial synthesis of their main parts.
+
+Products by run. Since w = k x Rn is exact, d x w = k x (d x Rn), and the
+products of one run step by d x Rn (33 bits signed). One product d x Rn for
+each run and one small step unit for each chirp would replace the sixteen
+products. A beat can hold four runs, so the rate bound needs four run products
+for I and Q (8 x 610 cells), and each chirp still needs its step, rounding and
+saturation (16 x 446 cells). That is about 12,000 cells against 10,500 for the
+sixteen products in one stage, so the structure saves nothing.
+
+Two beats in three cycles. Twelve product lanes would serve 16 chirps in three
+cycles, 0.67 out-beats a cycle. The lanes save about 2,600 cells, and the
+gearbox that feeds them and packs the results takes back about 1,800. The rate
+gives about 4 x 384 + 127 = 1,663 cycles a tile, 2% under the limit for every
+tile of the worst pattern, which leaves no margin for the collector.
+
+15.5 Ports
+----------
+
+No top port changes. Samples, their order, the register map and the reset
+behaviour are those of release 1.0, and ``MEDIAN_TAPS`` stays at 11. The
+repair pipeline is one stage shorter, so a tile leaves ``rep_`` one cycle
+earlier. The partition's ``tout_`` port keeps its protocol. It sends only in
+cycles that its registered ready allows, with or without the skid register, so
+the collector sees the same transfers in the same order.
