@@ -215,7 +215,7 @@ module ifm_lane #(
   wire          advance;
   wire          advance_next;
   wire [255:0]  beat_current;
-  wire [1023:0] beat_ahead;
+  wire [31:0]   ahead_value;
   wire          newest_valid;
   wire          newest_last;
   wire [5:0]    newest_position;
@@ -237,7 +237,7 @@ module ifm_lane #(
     .advance         (advance),
     .advance_next    (advance_next),
     .beat_current    (beat_current),
-    .beat_ahead      (beat_ahead),
+    .ahead_value     (ahead_value),
     .newest_valid    (newest_valid),
     .newest_last     (newest_last),
     .newest_position (newest_position),
@@ -251,7 +251,7 @@ module ifm_lane #(
     .advance         (advance),
     .advance_next    (advance_next),
     .beat_current    (beat_current),
-    .beat_ahead      (beat_ahead),
+    .ahead_value     (ahead_value),
     .newest_valid    (newest_valid),
     .newest_last     (newest_last),
     .newest_position (newest_position),

@@ -22,7 +22,7 @@ module ifm_tile_read (
   input  wire          advance_next,
 
   output wire [255:0]  beat_current,
-  output wire [1023:0] beat_ahead,
+  output wire [31:0]   ahead_value,
   output wire          newest_valid,
   output wire          newest_last,
   output wire [5:0]    newest_position,
@@ -177,8 +177,48 @@ module ifm_tile_read (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // First clean sample ahead
+  // --------------------------------------------------------------------------
+
+  // The right anchor of the current beat's last run is the first clean
+  // sample of the first beat ahead that has one, so each beat keeps its own
+  // first clean sample beside it in the window.
+  reg [31:0] newest_first;
+  reg        newest_has_clean;
+  integer    chirp;
+
+  always @(*) begin
+    newest_first     = 32'd0;
+    newest_has_clean = 1'b0;
+    for (chirp = 7; chirp >= 0; chirp = chirp - 1) begin
+      if (newest_step_clean[chirp]) begin
+        newest_first     = newest_beat[32*chirp +: 32];
+        newest_has_clean = 1'b1;
+      end
+    end
+  end
+
+  reg [31:0] ahead3_first;
+  reg [31:0] ahead2_first;
+  reg [31:0] ahead1_first;
+  reg        ahead3_has_clean;
+  reg        ahead2_has_clean;
+  reg        ahead1_has_clean;
+
+  always @(posedge window_clock) begin
+    ahead3_first     <= newest_first;
+    ahead2_first     <= ahead3_first;
+    ahead1_first     <= ahead2_first;
+    ahead3_has_clean <= newest_has_clean;
+    ahead2_has_clean <= ahead3_has_clean;
+    ahead1_has_clean <= ahead2_has_clean;
+  end
+
   assign beat_current    = current_beat;
-  assign beat_ahead      = {newest_beat, ahead3_beat, ahead2_beat, ahead1_beat};
+  assign ahead_value     = ahead1_has_clean ? ahead1_first :
+                           ahead2_has_clean ? ahead2_first :
+                           ahead3_has_clean ? ahead3_first : newest_first;
   assign newest_valid    = newest_step_valid;
   assign newest_last     = newest_last_step;
   assign newest_position = newest_step_position;
