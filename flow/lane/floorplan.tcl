@@ -12,12 +12,32 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The synthesized cells (5,410 um2) and the eight banks (5,620 um2) fill a
-# core of 207.84 x 98.28 um to 54%. The width is chosen so that four lanes,
-# the spine and the service band give a die of about 1.5 to 1. The core keeps
-# four rows (1.08 um) from each edge, and its height is a whole number of rows.
-set die_width  210.0
-set die_height 100.44
+# The core holds the synthesized cells and the eight banks at 54%. Its width
+# is kept at 207.84 um, so that four lanes, the spine and the service band
+# give a die of about 1.5 to 1, and its height is the whole number of rows
+# that first reaches that area. The core keeps four rows (1.08 um) from each
+# edge.
+set block        [ord::get_db_block]
+set dbu          [$block getDefUnits]
+set cell_area    0.0
+set bank_area    0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set bank_area [expr {$bank_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization  0.54
+set row_height   0.27
+set die_width    210.0
+set core_width   [expr {$die_width - 2 * 1.08}]
+set core_rows    [expr {int(ceil(($cell_area + $bank_area) / $utilization / $core_width / $row_height - 1e-6))}]
+set die_height   [expr {$core_rows * $row_height + 2 * 1.08}]
+puts [format "outline %.2f x %.2f um, %d rows, cells %.1f um2, banks %.1f um2" \
+          $die_width $die_height $core_rows $cell_area $bank_area]
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]]

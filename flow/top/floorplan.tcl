@@ -37,7 +37,7 @@ proc snap   {value pitch} { return [expr {floor($value / $pitch + 1e-9) * $pitch
 
 # The die follows from the partition: two partitions side by side about the
 # spine channel, and two rows of them above the notch, which takes a quarter
-# of the die height. With 188 x 85 um partitions this gives 392 x 261 um.
+# of the die height. With 210 x 94.5 um partitions this gives 436 x 287 um.
 set lane_master    [[ord::get_db] findMaster ifm_lane]
 set lane_width     [expr {[$lane_master getWidth]  / 1000.0}]
 set lane_height    [expr {[$lane_master getHeight] / 1000.0}]

@@ -45,9 +45,14 @@ add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
 # offset puts a VDD and a VSS strap 1.35 um either side of that row, so both
 # rails reach their stacks over the same 0.55 um of M5. At 4.0 um the VDD
 # strap lay on the row and VSS ran 1.65 um of M5 to its stacks (1.59% against
-# 0.61% on VDD).
+# 0.61% on VDD). The grid puts the centre of the first VDD strap 2.71 um above
+# the offset, so the offset is taken 4.06 um below the centre row, modulo the
+# 5.4 um pitch.
+set lane_master [[ord::get_db] findMaster ifm_lane]
+set lane_middle [expr {[$lane_master getHeight] / 2000.0}]
+set lane_offset [expr {fmod($lane_middle - 4.06, 5.40)}]
 define_pdn_grid -name partitions -macro -cells ifm_lane
-add_pdn_stripe -layer M8 -width 1.600 -spacing 1.100 -pitch 5.40 -offset 2.96
+add_pdn_stripe -layer M8 -width 1.600 -spacing 1.100 -pitch 5.40 -offset $lane_offset
 add_pdn_connect -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
 
