@@ -23,7 +23,8 @@ LANE_FINAL     := $(foreach kind,odb def v gds,$(LANE_DIR)/6_final.$(kind))
 LANE_VIEWS     := $(VT_TAGS) $(DONT_USE) $(LIBS_SS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS)
 
 LANE_STAGES    := flow/lane/read_views.tcl flow/lane/floorplan.tcl flow/lane/scan_swap.tcl flow/lane/power_grid.tcl
-LANE_PLACE     := $(LANE_SDC) $(LANE_MODE_SDC) flow/lane/read_views.tcl flow/lane/place.tcl flow/lane/scan_stitch.tcl flow/lane/reports.tcl
+LANE_PLACE     := $(LANE_SDC) $(LANE_MODE_SDC) flow/lane/read_views.tcl flow/lane/place.tcl flow/lane/scan_stitch.tcl flow/lane/reports.tcl \
+                  flow/scan_enable_hold.tcl
 LANE_ROUTED    := $(LANE_SDC) $(LANE_MODE_SDC) flow/lane/read_views.tcl flow/lane/reports.tcl flow/lane/clock_report.tcl
 LANE_CELL_GDS  := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE     ?= python3
@@ -72,7 +73,7 @@ $(LANE_DIR)/3_place.odb: $(LANE_HASH)/place.sha
 # Detailed placement and repair
 # ----------------------------------------------------------------------------
 $(LANE_HASH)/dplace.sha: $(LANE_DIR)/3_place.odb $(LANE_SDC) flow/lane/read_views.tcl flow/lane/dplace.tcl \
-                         flow/lane/reports.tcl FORCE
+                         flow/lane/reports.tcl flow/scan_enable_hold.tcl FORCE
 	$(call stage_hash,$(LIBS_FF) $(LANE_VIEWS))
 
 $(LANE_DIR)/4_dplace.odb: $(LANE_HASH)/dplace.sha

@@ -14,7 +14,7 @@ TOP_RTL       := $(foreach module,$(LANE_TOP_ONLY),rtl/$(module).v) \
                  rtl/ifm_sync.v rtl/ifm_reset_sync.v rtl/ifm_clock_gate.v
 TOP_NETLIST   := $(TOP_DIR)/1_synth.v
 TOP_VIEWS     := LANE_LEF=$(LANE_LEF) LANE_LIB_SS=$(LANE_LIB_SS) LANE_LIB_FF=$(LANE_LIB_FF)
-TOP_COMMON    := flow/top/read_views.tcl flow/top/reports.tcl
+TOP_COMMON    := flow/top/read_views.tcl flow/top/reports.tcl flow/scan_enable_hold.tcl
 TOP_ROUTED    := $(TOP_SDC_FILES) $(TOP_COMMON) $(LANE_LIB_FF) flow/top/tap_report.tcl
 TOP_FINAL     := $(foreach kind,odb def v gds,$(TOP_DIR)/6_final.$(kind))
 TOP_CELL_GDS  := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -15,19 +15,24 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
+# The scan enable tree is built here by electrical repair alone and then
+# kept out of setup repair.
+source flow/scan_enable_hold.tcl
+hold_scan_enable 0
 estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
 
 # ----------------------------------------------------------------------------
-# Timing repair, ideal clocks
+# Setup repair, ideal clocks
 # ----------------------------------------------------------------------------
-# Clocks are ideal until the tree is built, so hold is repaired only with a
-# small margin here. Scan shift paths are timed because scan_en is free.
+# Hold waits for the tree. Repaired against ideal clocks, it added about 700
+# buffers that the propagated clocks did not need.
 estimate_parasitics -placement
+hold_scan_enable 1
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+hold_scan_enable 0
 detailed_placement
 check_placement -verbose
 

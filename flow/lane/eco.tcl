@@ -27,10 +27,13 @@ puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" [worst_slack -max
 # always the one that the final stage reads.
 # Setup is aimed 10 ps past zero, because sign-off extracts and times the
 # layout afresh and found the first routed lane only 0.3 ps inside setup.
+# Hold is aimed 10 ps past zero at the ends that miss that, and nothing is
+# kept in hand at the others. The padding of every end cost about 700
+# buffers, and sign-off reads hold about 3 ps below the flow's figure.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin 10
-repair_timing -hold -hold_margin 2 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -hold_missed_only
 
 # ----------------------------------------------------------------------------
 # Threshold swaps on near misses

@@ -20,6 +20,8 @@ source flow/lane/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
+source flow/scan_enable_hold.tcl
+hold_scan_enable 1
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement

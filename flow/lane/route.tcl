@@ -25,7 +25,9 @@ estimate_parasitics -global_routing
 read_sdc constraints/ifm_lane_flow.sdc
 set_propagated_clock [all_clocks]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+# Ends that meet the margin get no padding here. The last repair sets the
+# final margin.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $level/reports/6_route_congestion.rpt

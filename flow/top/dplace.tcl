@@ -13,7 +13,10 @@ source flow/top/read_views.tcl
 # ----------------------------------------------------------------------------
 
 # Every port gets a buffer of its own, which sign-off asks for even where
-# the port goes straight to a flop
+# the port goes straight to a flop. The scan enable tree is built here by
+# electrical repair alone and then kept out of setup repair.
+source flow/scan_enable_hold.tcl
+hold_scan_enable 0
 estimate_parasitics -placement
 buffer_ports
 repair_design
@@ -26,7 +29,9 @@ improve_placement
 
 # Hold is repaired only to a small margin until the clock tree exists
 estimate_parasitics -placement
+hold_scan_enable 1
 repair_timing -setup -repair_tns 100
+hold_scan_enable 0
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

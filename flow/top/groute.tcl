@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 read_sdc constraints/ifm_top_flow.sdc
 set_propagated_clock [all_clocks]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_connect

@@ -20,6 +20,8 @@ source flow/top/scan_stitch.tcl
 
 # The top's cells fill under a tenth of its rows. A local density of 0.55
 # keeps each unit gathered near its pins rather than spread over the band.
+source flow/scan_enable_hold.tcl
+hold_scan_enable 1
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
