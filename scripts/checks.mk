@@ -17,10 +17,10 @@ SCAN_TOP_NETLIST   ?= $(TOP_DIR)/6_final.v
 
 X_RESET_RTL        ?= $(sort $(wildcard rtl/*.v))
 
-.PHONY: checks x-after-reset scan-shift scan-shift-lane scan-shift-top layout-shares layout-shares-one \
+.PHONY: checks x-after-reset throughput-worst scan-shift scan-shift-lane scan-shift-top layout-shares layout-shares-one \
         clock-targets flat-timing flat-views flat-level signoff signoff-build signoff-lane signoff-top
 
-checks: x-after-reset scan-shift layout-shares clock-targets flat-timing
+checks: x-after-reset throughput-worst scan-shift layout-shares clock-targets flat-timing
 
 # ----------------------------------------------------------------------------
 # Cell models for netlist simulation
@@ -45,6 +45,45 @@ x-after-reset:
 	$(call simulate,$(CHECK_DIR)/x_after_reset/files.f,x_after_reset_tb,1,$(CHECK_DIR)/x_after_reset/sim.log)
 	@grep -E '^(PASS|FAIL) ' $(CHECK_DIR)/x_after_reset/sim.log
 	@grep -q '^PASS  x_after_reset' $(CHECK_DIR)/x_after_reset/sim.log
+
+# ----------------------------------------------------------------------------
+# Worst-case throughput
+# ----------------------------------------------------------------------------
+# Each case fills every segment of the repaired frame with runs of one length
+# between single clean chirps, and the worst figure of the cases is judged.
+# Every case runs even after a failure, and a case without BENCH PASS or
+# without a figure fails the check.
+THROUGHPUT_DIR     := $(CHECK_DIR)/throughput_worst
+THROUGHPUT_CASES   := worst_single worst_double worst_run31 worst_run32
+THROUGHPUT_LIMIT   := 1700
+THROUGHPUT_RTL      = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+
+throughput-worst:
+	@rm -rf $(THROUGHPUT_DIR)
+	@for name in $(THROUGHPUT_CASES); do \
+	  $(MAKE) --no-print-directory throughput-case-$$name || true; \
+	done
+	@worst=0; missing="$(if $(strip $(THROUGHPUT_CASES)),,$(comma) no case)"; \
+	for name in $(THROUGHPUT_CASES); do \
+	  log=$(THROUGHPUT_DIR)/$$name/sim.log; \
+	  figure=$$(sed -n 's/^FIGURE tile_cycles \([0-9][0-9]*\)$$/\1/p' $$log 2>/dev/null | tail -n 1); \
+	  grep -q '^BENCH PASS$$' $$log 2>/dev/null || missing="$$missing, $$name without BENCH PASS"; \
+	  if [ -z "$$figure" ]; then missing="$$missing, $$name without figure"; continue; fi; \
+	  echo "INFO  throughput_worst  $$name tile_cycles $$figure"; \
+	  if [ $$figure -gt $$worst ]; then worst=$$figure; fi; \
+	done; \
+	if [ -z "$$missing" ] && [ $$worst -le $(THROUGHPUT_LIMIT) ]; then \
+	  echo "PASS  throughput_worst  tile_cycles $$worst (limit $(THROUGHPUT_LIMIT))"; \
+	else \
+	  echo "FAIL  throughput_worst  tile_cycles $$worst (limit $(THROUGHPUT_LIMIT))$$missing"; exit 1; \
+	fi
+
+throughput-case-%:
+	@mkdir -p $(THROUGHPUT_DIR)/$*
+	@printf '%s\n' $(THROUGHPUT_RTL) tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/ifm_top_tb.sv +test=$* +period_ns=0.941 \
+	  > $(THROUGHPUT_DIR)/$*/files.f
+	$(call simulate,$(THROUGHPUT_DIR)/$*/files.f,ifm_top_tb,1,$(THROUGHPUT_DIR)/$*/sim.log)
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -193,8 +232,8 @@ tap-report: clock-session-ss clock-session-ff
 # applies the release bars.
 SIGNOFF_LANE_FINAL ?= final-lane
 SIGNOFF_TOP_FINAL  ?= final-top
-SIGNOFF_STEPS      := signoff-lane signoff-top x-after-reset scan-shift-lane scan-shift-top layout-shares \
-                      clock-targets flat-timing budgets tap-report
+SIGNOFF_STEPS      := signoff-lane signoff-top x-after-reset throughput-worst scan-shift-lane scan-shift-top \
+                      layout-shares clock-targets flat-timing budgets tap-report
 SIGNOFF_STEP_LIMIT ?= 2h
 SIGNOFF_FLAGS      ?=
 

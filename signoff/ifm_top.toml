@@ -175,3 +175,10 @@ says    = "FAIL  budget"
 needs   = ["build/ifm_top/6_final.odb", "build/ifm_lane/6_final.odb", "build/ifm_lane/abstract/ifm_lane_ss.lib",
            "build/ifm_lane/abstract/ifm_lane_ff.lib", "build/checks/flat/ifm_top.v", "build/checks/flat/ifm_top.spef",
            "build/checks/flat/ifm_lane.v", "build/checks/flat/ifm_lane.spef"]
+
+# Worst-case throughput, slowed only by dense flags
+[[fault]]
+name    = "slow_repair"
+patch   = "tests/faults/slow_repair.patch"
+command = "make throughput-worst"
+says    = "FAIL  throughput_worst"

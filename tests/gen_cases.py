@@ -735,11 +735,56 @@ def case_lanes():
 
 
 # -----------------------------------------------------------------------------
+# worst_single, worst_double, worst_run31, worst_run32
+# -----------------------------------------------------------------------------
+
+def case_worst(name, seed, length):
+    case = Case(name, seed)
+    case.params['rep_stall'] = 0
+    case.params['tile_gap'] = 0
+    case.params['rfft_gap'] = 0
+    done = setup_geometry(case)
+    case.rfft_frame(0x2C2, wait=(REGS_DONE, done), delay=20)
+
+    # runs of one length between single clean chirps, in every segment
+    words = {}
+    for address in range(128):
+        words[address] = 0
+        for j in range(4):
+            if (4 * address + j) % (length + 1) != 0:
+                words[address] |= 0xFFFF << (16 * j)
+    written = case.flag_write(0, words, wait=(RFFT_ENDED, 1), delay=400)
+
+    case.tile_frame(case.random_tiles(20, 16), wait=(REGS_DONE, written), delay=50)
+    case.params['window_first'] = 8
+    case.params['window_last'] = 16
+    case.params['watchdog'] = 200000
+    return case
+
+
+def case_worst_single():
+    return case_worst('worst_single', 1010, 1)
+
+
+def case_worst_double():
+    return case_worst('worst_double', 1020, 2)
+
+
+def case_worst_run31():
+    return case_worst('worst_run31', 1030, 31)
+
+
+def case_worst_run32():
+    return case_worst('worst_run32', 1040, 32)
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
 CASES = [case_detect, case_repair, case_frames, case_regs, case_reset_core, case_reset_reg,
-         case_reset_both, case_workload, case_lanes]
+         case_reset_both, case_workload, case_lanes, case_worst_single, case_worst_double,
+         case_worst_run31, case_worst_run32]
 
 
 def main():
@@ -750,7 +795,7 @@ def main():
             continue
         case = builder()
         case.write()
-        print('%-11s %4d tiles out  %6d repaired samples  %4d register transfers'
+        print('%-12s %4d tiles out  %6d repaired samples  %4d register transfers'
               % (name, case.tiles_out, len(case.fixes), len(case.reg_items)))
 
 
