@@ -28,6 +28,7 @@ include ci.mk
 include scripts/checks.mk
 include flow/pictures.mk
 include flow/handoff.mk
+include flow/units.mk
 
 clean:
 	rm -rf $(BUILD)/*
