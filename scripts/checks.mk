@@ -258,3 +258,34 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
+
+# ----------------------------------------------------------------------------
+# Cells added by layout, by cause
+# ----------------------------------------------------------------------------
+# Reads each level's final database and writes a report and a table of the
+# added cells. The placement stage's DEF tells the repair within placement
+# from the later ones. Hold buffers are counted spare beyond the margin of
+# each level's last hold repair. BUFFER_DIR may point outside the build, so
+# that a copied build is read without writing into it.
+BUFFER_DIR         ?= $(CHECK_DIR)/buffers
+BUFFER_LANE_DB     ?= $(LANE_DIR)/6_final.odb
+BUFFER_TOP_DB      ?= $(TOP_DIR)/6_final.odb
+BUFFER_LANE_MARGIN ?= 2
+BUFFER_TOP_MARGIN  ?= 7
+
+.PHONY: buffer-causes buffer-causes-lane buffer-causes-top
+
+buffer-causes: buffer-causes-lane buffer-causes-top
+
+buffer-causes-lane:
+	$(call layout,scripts/buffer_causes.tcl,$(BUFFER_DIR),buffer_causes_lane, \
+	  BUFFER_DB=$(BUFFER_LANE_DB) BUFFER_NETLIST=$(LANE_NETLIST) BUFFER_PLACED=$(LANE_DIR)/3_place.def \
+	  BUFFER_SDC=$(LANE_SDC) BUFFER_HOLD_MARGIN=$(BUFFER_LANE_MARGIN) BUFFER_REPORT=$(BUFFER_DIR)/ifm_lane_buffers)
+	@grep -E '^(INFO|FAIL) ' $(BUFFER_DIR)/logs/buffer_causes_lane.log
+
+buffer-causes-top:
+	$(call layout,scripts/buffer_causes.tcl,$(BUFFER_DIR),buffer_causes_top, \
+	  BUFFER_DB=$(BUFFER_TOP_DB) BUFFER_NETLIST=$(TOP_NETLIST) BUFFER_PLACED=$(TOP_DIR)/3_place.def \
+	  BUFFER_SDC=constraints/ifm_top_flow.sdc BUFFER_LIBS_SS=$(LANE_LIB_SS) BUFFER_LIBS_FF=$(LANE_LIB_FF) \
+	  BUFFER_HOLD_MARGIN=$(BUFFER_TOP_MARGIN) BUFFER_REPORT=$(BUFFER_DIR)/ifm_top_buffers)
+	@grep -E '^(INFO|FAIL) ' $(BUFFER_DIR)/logs/buffer_causes_top.log
