@@ -17,10 +17,10 @@ SCAN_TOP_NETLIST   ?= $(TOP_DIR)/6_final.v
 
 X_RESET_RTL        ?= $(sort $(wildcard rtl/*.v))
 
-.PHONY: checks x-after-reset throughput-worst scan-shift scan-shift-lane scan-shift-top layout-shares layout-shares-one \
-        clock-targets flat-timing flat-views flat-level signoff signoff-build signoff-lane signoff-top
+.PHONY: checks x-after-reset throughput-worst bench-extra scan-shift scan-shift-lane scan-shift-top layout-shares \
+        layout-shares-one clock-targets flat-timing flat-views flat-level signoff signoff-build signoff-lane signoff-top
 
-checks: x-after-reset throughput-worst scan-shift layout-shares clock-targets flat-timing
+checks: x-after-reset throughput-worst bench-extra scan-shift layout-shares clock-targets flat-timing
 
 # ----------------------------------------------------------------------------
 # Cell models for netlist simulation
@@ -84,6 +84,43 @@ throughput-case-%:
 	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/ifm_top_tb.sv +test=$* +period_ns=0.941 \
 	  > $(THROUGHPUT_DIR)/$*/files.f
 	$(call simulate,$(THROUGHPUT_DIR)/$*/files.f,ifm_top_tb,1,$(THROUGHPUT_DIR)/$*/sim.log)
+
+# ----------------------------------------------------------------------------
+# Directed cases of the repair path
+# ----------------------------------------------------------------------------
+# Runs at the bin and tile ends, runs at the reach of the lookahead, and
+# rep_ready held low while the flags are dense. Every case runs even after a
+# failure, and a case passes only if its log ends with BENCH PASS.
+BENCH_EXTRA_DIR    := $(CHECK_DIR)/bench_extra
+BENCH_EXTRA_CASES  := edges_bins edges_reach ready_pulses
+
+bench-extra:
+	@rm -rf $(BENCH_EXTRA_DIR)
+	@for name in $(BENCH_EXTRA_CASES); do \
+	  $(MAKE) --no-print-directory bench-extra-case-$$name || true; \
+	done
+	@failed="$(if $(strip $(BENCH_EXTRA_CASES)),, no case)"; \
+	for name in $(BENCH_EXTRA_CASES); do \
+	  log=$(BENCH_EXTRA_DIR)/$$name/sim.log; \
+	  if [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ]; then \
+	    echo "PASS  bench_extra_case  $$name  $$(sed -n 's/^CHECK rep: //p' $$log)"; \
+	  else \
+	    echo "FAIL  bench_extra_case  $$name  $$(grep -m 1 '^BENCH FAIL' $$log 2>/dev/null || echo 'no BENCH PASS')"; \
+	    failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -z "$$failed" ]; then \
+	  echo "PASS  bench_extra  $(words $(BENCH_EXTRA_CASES)) cases"; \
+	else \
+	  echo "FAIL  bench_extra  failed:$$failed"; exit 1; \
+	fi
+
+bench-extra-case-%:
+	@mkdir -p $(BENCH_EXTRA_DIR)/$*
+	@printf '%s\n' $(THROUGHPUT_RTL) tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/ifm_top_tb.sv +test=$* +period_ns=0.941 \
+	  > $(BENCH_EXTRA_DIR)/$*/files.f
+	$(call simulate,$(BENCH_EXTRA_DIR)/$*/files.f,ifm_top_tb,1,$(BENCH_EXTRA_DIR)/$*/sim.log)
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -232,8 +269,8 @@ tap-report: clock-session-ss clock-session-ff
 # applies the release bars.
 SIGNOFF_LANE_FINAL ?= final-lane
 SIGNOFF_TOP_FINAL  ?= final-top
-SIGNOFF_STEPS      := signoff-lane signoff-top x-after-reset throughput-worst scan-shift-lane scan-shift-top \
-                      layout-shares clock-targets flat-timing budgets tap-report
+SIGNOFF_STEPS      := signoff-lane signoff-top x-after-reset throughput-worst bench-extra scan-shift-lane \
+                      scan-shift-top layout-shares clock-targets flat-timing budgets tap-report
 SIGNOFF_STEP_LIMIT ?= 2h
 SIGNOFF_FLAGS      ?=
 

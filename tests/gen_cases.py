@@ -779,12 +779,198 @@ def case_worst_run32():
 
 
 # -----------------------------------------------------------------------------
+# edges_bins, edges_reach, ready_pulses
+# -----------------------------------------------------------------------------
+
+# levels of the four bins in bin_table
+BIN_I = (-16384, -4096, 8192, 20480)
+BIN_Q = (18432, 6144, -6144, -18432)
+
+END_LENGTHS = (1, 2, 7, 8, 9, 31, 32)
+
+
+def bin_table(generator):
+    """Table in which every bin of a tile with a seed from bin_seed() keeps its own level."""
+    # Seed s, bin b and chirp c read entry x = s + 1031b + 7c, so that
+    # 3511x = 3511s - 1023b + c (mod 4096), 3511 being the inverse of 7. An
+    # entry is given to the bin whose window of 512 lies nearest in that order.
+    table = []
+    for entry in range(4096):
+        order = 3511 * entry % 4096
+        owner = min(range(4), key=lambda b: abs((2 * order + 2046 * b - 511 + 4096) % 8192 - 4096))
+        table.append(model.join_sample(BIN_I[owner] + generator.getrandbits(12),
+                                       BIN_Q[owner] + generator.getrandbits(11)))
+    return table
+
+
+def bin_seed(generator):
+    return 7 * generator.randint(-255, 255) % 4096
+
+
+def check_bin_levels(case, tiles):
+    for _, seed in tiles:
+        for b in range(4):
+            for c in range(512):
+                i, q = model.split_sample(tile_sample(case.table, seed, b, c))
+                assert BIN_I[b] <= i < BIN_I[b] + 4096 and BIN_Q[b] <= q < BIN_Q[b] + 2048
+
+
+def pattern_words(patterns):
+    """Flag memory words that hold pattern s in segment s."""
+    words = {}
+    for address in range(128):
+        words[address] = 0
+        for j in range(4):
+            for segment, pattern in enumerate(patterns):
+                if (pattern >> (4 * address + j)) & 1:
+                    words[address] |= 1 << (16 * j + segment)
+    return words
+
+
+def lane_tiles(case, count, draw_seed=None):
+    """Tiles from lane 0 on, so that each lane meets every segment once in 64 tiles."""
+    orders = [case.random.sample(range(16), 16) for _ in range(4)]
+    tiles = []
+    for index in range(count):
+        tile_bin = orders[index % 4][index // 4 % 16] << 4 | case.random.randrange(16)
+        tiles.append((tile_bin, draw_seed(case.random) if draw_seed else case.random.getrandbits(12)))
+    return tiles
+
+
+def end_patterns(first_gap, last_gap):
+    """Runs of each end length, first_gap chirps after chirp 0 and last_gap before chirp 511."""
+    return [run_flags([(first_gap, length), (512 - last_gap - length, length)]) for length in END_LENGTHS]
+
+
+def two_frames(case, patterns):
+    """Frames 0 and 1 detected, then memory m written with patterns[m]."""
+    done = setup_geometry(case)
+    case.rfft_frame(0x3C3, wait=(REGS_DONE, done), delay=20)
+    case.rfft_frame(0x4D4)
+    case.flag_write(0, pattern_words(patterns[0]), wait=(RFFT_ENDED, 1), delay=400)
+    return case.flag_write(1, pattern_words(patterns[1]), wait=(RFFT_ENDED, 2), delay=400)
+
+
+def case_edges_bins():
+    case = Case('edges_bins', 1110)
+    case.params['tile_gap'] = 0
+    case.table = bin_table(case.random)
+
+    # runs at both ends of the bins, with chirps 0 and 511 flagged or clean
+    first = end_patterns(0, 1) + end_patterns(1, 0)
+    first += [run_flags([(0, 10), (490, 22)]), run_flags([(0, 1), (511, 1)])]
+    second = end_patterns(0, 0) + end_patterns(1, 1)
+    second += [run_flags([(0, 32), (490, 22)]), run_flags([(0, 10), (480, 32)])]
+    written = two_frames(case, [first, second])
+
+    # frame 1 follows frame 0 without a gap
+    tiles = [lane_tiles(case, 64, bin_seed), lane_tiles(case, 64, bin_seed)]
+    case.tile_frame(tiles[0], wait=(REGS_DONE, written), delay=50)
+    case.tile_frame(tiles[1])
+
+    # Start frame 2 only after frame 0 has left, because a frame start near
+    # the release of frame 0's memory may take that memory or overrun.
+    case.rfft_frame(0x5E5, wait=(TILES_OUT, 64), delay=100)
+
+    # frame 2 after a long gap, with random runs at the ends, then four tiles unrepaired
+    third = []
+    for _ in range(16):
+        first_length, last_length = case.random.choice(END_LENGTHS), case.random.choice(END_LENGTHS)
+        runs = [(case.random.randrange(3), first_length),
+                (512 - case.random.randrange(3) - last_length, last_length),
+                (case.random.randrange(40, 440), case.random.randint(1, 33))]
+        third.append(run_flags(runs))
+    written = case.flag_write(0, pattern_words(third), wait=(RFFT_ENDED, 3), delay=400)
+    tiles.append(lane_tiles(case, 68, bin_seed))
+    case.tile_frame(tiles[2], wait=(REGS_DONE, written), delay=50)
+
+    for frame_tiles in tiles:
+        check_bin_levels(case, frame_tiles)
+    case.params['watchdog'] = 300000
+    return case
+
+
+def reach_pattern(position, lengths, last_length):
+    """Runs that start at one position of an out-beat, then a run up to chirp 511."""
+    runs = []
+    chirp = 8 + position
+    for length in lengths:
+        runs.append((chirp, length))
+        chirp += (length + 8) // 8 * 8
+    assert chirp < 512 - last_length
+    return run_flags(runs + [(512 - last_length, last_length)])
+
+
+def case_edges_reach():
+    case = Case('edges_reach', 1120)
+    case.params['tile_gap'] = 0
+    done = setup_geometry(case)
+    case.rfft_frame(0x6F6, wait=(REGS_DONE, done), delay=20)
+
+    # runs of 17 to 33, 63 and 64 from each position of an out-beat, and
+    # runs of 17 to 32 that end at chirp 511
+    patterns = []
+    for position in range(8):
+        for half, lengths in enumerate((list(range(17, 26)) + [64], list(range(26, 34)) + [63])):
+            case.random.shuffle(lengths)
+            patterns.append(reach_pattern(position, lengths, 17 + 2 * position + half))
+    written = case.flag_write(0, pattern_words(patterns), wait=(RFFT_ENDED, 1), delay=400)
+
+    case.tile_frame(lane_tiles(case, 64), wait=(REGS_DONE, written), delay=50)
+    case.params['watchdog'] = 200000
+    return case
+
+
+def dense_patterns(generator):
+    def random_runs(shortest, longest, clean_longest):
+        runs = []
+        chirp = generator.randint(0, 1)
+        while chirp < 512:
+            length = generator.randint(shortest, longest)
+            runs.append((chirp, length))
+            chirp += length + generator.randint(1, clean_longest)
+        return run_flags(runs)
+
+    def random_flags(share):
+        return sum(1 << c for c in range(512) if generator.random() < share)
+
+    patterns = [run_flags([(c, 1) for c in range(1, 512, 2)]),
+                run_flags([(c, 2) for c in range(0, 512, 3)]),
+                run_flags([(c, 31) for c in range(1, 512, 32)]),
+                run_flags([(c, 32) for c in range(0, 512, 33)]),
+                (1 << 512) - 1,
+                run_flags([(c, 7) for c in range(generator.randrange(8), 512, 8)])]
+    patterns += [random_flags(share) for share in (0.5, 0.6, 0.7, 0.8, 0.9)]
+    patterns += [random_runs(1, 3, 1), random_runs(1, 9, 2), random_runs(8, 33, 1), random_runs(20, 40, 2),
+                 random_runs(1, 33, 1)]
+    return patterns
+
+
+def case_ready_pulses():
+    case = Case('ready_pulses', 1130)
+    case.params['tile_gap'] = 0
+    case.params['rep_stall'] = 30
+    written = two_frames(case, [dense_patterns(case.random), dense_patterns(case.random)])
+    case.tile_frame(lane_tiles(case, 64), wait=(REGS_DONE, written), delay=50)
+    case.tile_frame(lane_tiles(case, 64))
+
+    # long holds at bin and tile ends and across the change of frame
+    for beat, cycles in ((3 * 256 - 1, 120), (6 * 256 - 2, 150), (9 * 256 - 3, 101), (12 * 256, 130),
+                         (15 * 256 + 1, 200), (18 * 256 + 63, 110), (21 * 256 + 64, 140), (24 * 256 + 127, 400),
+                         (27 * 256 + 192, 250), (31 * 256 - 5, 3000), (40 * 256 + 200, 105), (52 * 256 + 33, 170),
+                         (64 * 256 - 2, 500), (64 * 256 + 3, 2000), (100 * 256 - 1, 300)):
+        case.stall((REP_BEATS, beat), 0, (NONE, 0), cycles)
+    case.params['watchdog'] = 300000
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
 CASES = [case_detect, case_repair, case_frames, case_regs, case_reset_core, case_reset_reg,
          case_reset_both, case_workload, case_lanes, case_worst_single, case_worst_double,
-         case_worst_run31, case_worst_run32]
+         case_worst_run31, case_worst_run32, case_edges_bins, case_edges_reach, case_ready_pulses]
 
 
 def main():
