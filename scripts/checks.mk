@@ -51,11 +51,14 @@ x-after-reset:
 # ----------------------------------------------------------------------------
 # Each case fills every segment of the repaired frame with runs of one length
 # between single clean chirps, and the worst figure of the cases is judged.
+# It must meet the limit and the claim of one out-beat a cycle for every flag
+# pattern, which the locked workload's figure of release 1.0 stands for.
 # Every case runs even after a failure, and a case without BENCH PASS or
 # without a figure fails the check.
 THROUGHPUT_DIR     := $(CHECK_DIR)/throughput_worst
 THROUGHPUT_CASES   := worst_single worst_double worst_run31 worst_run32
 THROUGHPUT_LIMIT   := 1700
+THROUGHPUT_CLAIM   := 1151
 THROUGHPUT_RTL      = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
 throughput-worst:
@@ -72,10 +75,10 @@ throughput-worst:
 	  echo "INFO  throughput_worst  $$name tile_cycles $$figure"; \
 	  if [ $$figure -gt $$worst ]; then worst=$$figure; fi; \
 	done; \
-	if [ -z "$$missing" ] && [ $$worst -le $(THROUGHPUT_LIMIT) ]; then \
-	  echo "PASS  throughput_worst  tile_cycles $$worst (limit $(THROUGHPUT_LIMIT))"; \
+	if [ -z "$$missing" ] && [ $$worst -le $(THROUGHPUT_LIMIT) ] && [ $$worst -le $(THROUGHPUT_CLAIM) ]; then \
+	  echo "PASS  throughput_worst  tile_cycles $$worst (limit $(THROUGHPUT_LIMIT), claim $(THROUGHPUT_CLAIM))"; \
 	else \
-	  echo "FAIL  throughput_worst  tile_cycles $$worst (limit $(THROUGHPUT_LIMIT))$$missing"; exit 1; \
+	  echo "FAIL  throughput_worst  tile_cycles $$worst (limit $(THROUGHPUT_LIMIT), claim $(THROUGHPUT_CLAIM))$$missing"; exit 1; \
 	fi
 
 throughput-case-%:
