@@ -18,9 +18,10 @@ SCAN_TOP_NETLIST   ?= $(TOP_DIR)/6_final.v
 X_RESET_RTL        ?= $(sort $(wildcard rtl/*.v))
 
 .PHONY: checks x-after-reset throughput-worst bench-extra scan-shift scan-shift-lane scan-shift-top layout-shares \
-        layout-shares-one clock-targets flat-timing flat-views flat-level signoff signoff-build signoff-lane signoff-top
+        layout-shares-one clock-targets flat-timing flat-views flat-level signoff signoff-build signoff-lane signoff-top \
+        targets-top
 
-checks: x-after-reset throughput-worst bench-extra scan-shift layout-shares clock-targets flat-timing
+checks: x-after-reset throughput-worst bench-extra targets-top scan-shift layout-shares clock-targets flat-timing
 
 # ----------------------------------------------------------------------------
 # Cell models for netlist simulation
@@ -124,6 +125,16 @@ bench-extra-case-%:
 	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/ifm_top_tb.sv +test=$* +period_ns=0.941 \
 	  > $(BENCH_EXTRA_DIR)/$*/files.f
 	$(call simulate,$(BENCH_EXTRA_DIR)/$*/files.f,ifm_top_tb,1,$(BENCH_EXTRA_DIR)/$*/sim.log)
+
+# ----------------------------------------------------------------------------
+# Top floorplan targets
+# ----------------------------------------------------------------------------
+# Die shape and area, the notch, the partitions' places, orientations and
+# area, and the channels, read from the top's latest database.
+targets-top:
+	$(call layout,scripts/check_floorplan_top.tcl,$(CHECK_DIR),floorplan_top,CHECK_DESIGN=$(TOP_CHECK_DB))
+	@grep -E '^(PASS|FAIL) ' $(CHECK_DIR)/logs/floorplan_top.log
+	@grep -q '^PASS  floorplan_top$$' $(CHECK_DIR)/logs/floorplan_top.log
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -272,8 +283,8 @@ tap-report: clock-session-ss clock-session-ff
 # applies the release bars.
 SIGNOFF_LANE_FINAL ?= final-lane
 SIGNOFF_TOP_FINAL  ?= final-top
-SIGNOFF_STEPS      := signoff-lane signoff-top x-after-reset throughput-worst bench-extra scan-shift-lane \
-                      scan-shift-top layout-shares clock-targets flat-timing budgets tap-report
+SIGNOFF_STEPS      := signoff-lane signoff-top x-after-reset throughput-worst bench-extra targets-top \
+                      scan-shift-lane scan-shift-top layout-shares clock-targets flat-timing budgets tap-report
 SIGNOFF_STEP_LIMIT ?= 2h
 SIGNOFF_FLAGS      ?=
 

@@ -176,6 +176,14 @@ needs   = ["build/ifm_top/6_final.odb", "build/ifm_lane/6_final.odb", "build/ifm
            "build/ifm_lane/abstract/ifm_lane_ff.lib", "build/checks/flat/ifm_top.v", "build/checks/flat/ifm_top.spef",
            "build/checks/flat/ifm_lane.v", "build/checks/flat/ifm_lane.spef"]
 
+# Top floorplan targets
+[[fault]]
+name    = "lane_shift"
+build   = "make -f tests/faults/faults.mk fault-lane-shift"
+command = "make targets-top"
+says    = "FAIL  floorplan_top"
+needs   = ["build/ifm_top/6_final.odb"]
+
 # Worst-case throughput, slowed only by dense flags
 [[fault]]
 name    = "slow_repair"
