@@ -17,10 +17,11 @@ SCAN_TOP_NETLIST   ?= $(TOP_DIR)/6_final.v
 
 X_RESET_RTL        ?= $(sort $(wildcard rtl/*.v))
 
-.PHONY: checks x-after-reset scan-shift scan-shift-lane scan-shift-top layout-shares layout-shares-one \
-        clock-targets flat-timing flat-views flat-level signoff signoff-build signoff-lane signoff-top
+.PHONY: checks x-after-reset throughput-worst bench-extra scan-shift scan-shift-lane scan-shift-top layout-shares \
+        layout-shares-one clock-targets flat-timing flat-views flat-level signoff signoff-build signoff-lane signoff-top \
+        targets-top
 
-checks: x-after-reset scan-shift layout-shares clock-targets flat-timing
+checks: x-after-reset throughput-worst bench-extra targets-top scan-shift layout-shares clock-targets flat-timing
 
 # ----------------------------------------------------------------------------
 # Cell models for netlist simulation
@@ -45,6 +46,95 @@ x-after-reset:
 	$(call simulate,$(CHECK_DIR)/x_after_reset/files.f,x_after_reset_tb,1,$(CHECK_DIR)/x_after_reset/sim.log)
 	@grep -E '^(PASS|FAIL) ' $(CHECK_DIR)/x_after_reset/sim.log
 	@grep -q '^PASS  x_after_reset' $(CHECK_DIR)/x_after_reset/sim.log
+
+# ----------------------------------------------------------------------------
+# Worst-case throughput
+# ----------------------------------------------------------------------------
+# Each case fills every segment of the repaired frame with runs of one length
+# between single clean chirps, and the worst figure of the cases is judged.
+# It must meet the limit and the claim of one out-beat a cycle for every flag
+# pattern, which the locked workload's figure of release 1.0 stands for.
+# Every case runs even after a failure, and a case without BENCH PASS or
+# without a figure fails the check.
+THROUGHPUT_DIR     := $(CHECK_DIR)/throughput_worst
+THROUGHPUT_CASES   := worst_single worst_double worst_run31 worst_run32
+THROUGHPUT_LIMIT   := 1700
+THROUGHPUT_CLAIM   := 1151
+THROUGHPUT_RTL      = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+
+throughput-worst:
+	@rm -rf $(THROUGHPUT_DIR)
+	@for name in $(THROUGHPUT_CASES); do \
+	  $(MAKE) --no-print-directory throughput-case-$$name || true; \
+	done
+	@worst=0; missing="$(if $(strip $(THROUGHPUT_CASES)),,$(comma) no case)"; \
+	for name in $(THROUGHPUT_CASES); do \
+	  log=$(THROUGHPUT_DIR)/$$name/sim.log; \
+	  figure=$$(sed -n 's/^FIGURE tile_cycles \([0-9][0-9]*\)$$/\1/p' $$log 2>/dev/null | tail -n 1); \
+	  grep -q '^BENCH PASS$$' $$log 2>/dev/null || missing="$$missing, $$name without BENCH PASS"; \
+	  if [ -z "$$figure" ]; then missing="$$missing, $$name without figure"; continue; fi; \
+	  echo "INFO  throughput_worst  $$name tile_cycles $$figure"; \
+	  if [ $$figure -gt $$worst ]; then worst=$$figure; fi; \
+	done; \
+	if [ -z "$$missing" ] && [ $$worst -le $(THROUGHPUT_LIMIT) ] && [ $$worst -le $(THROUGHPUT_CLAIM) ]; then \
+	  echo "PASS  throughput_worst  tile_cycles $$worst (limit $(THROUGHPUT_LIMIT), claim $(THROUGHPUT_CLAIM))"; \
+	else \
+	  echo "FAIL  throughput_worst  tile_cycles $$worst (limit $(THROUGHPUT_LIMIT), claim $(THROUGHPUT_CLAIM))$$missing"; exit 1; \
+	fi
+
+throughput-case-%:
+	@mkdir -p $(THROUGHPUT_DIR)/$*
+	@printf '%s\n' $(THROUGHPUT_RTL) tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/ifm_top_tb.sv +test=$* +period_ns=0.941 \
+	  > $(THROUGHPUT_DIR)/$*/files.f
+	$(call simulate,$(THROUGHPUT_DIR)/$*/files.f,ifm_top_tb,1,$(THROUGHPUT_DIR)/$*/sim.log)
+
+# ----------------------------------------------------------------------------
+# Directed cases of the repair path
+# ----------------------------------------------------------------------------
+# Runs at the bin and tile ends, runs at the reach of the lookahead, and
+# rep_ready held low while the flags are dense. Every case runs even after a
+# failure, and a case passes only if its log ends with BENCH PASS.
+BENCH_EXTRA_DIR    := $(CHECK_DIR)/bench_extra
+BENCH_EXTRA_CASES  := edges_bins edges_reach ready_pulses
+
+bench-extra:
+	@rm -rf $(BENCH_EXTRA_DIR)
+	@for name in $(BENCH_EXTRA_CASES); do \
+	  $(MAKE) --no-print-directory bench-extra-case-$$name || true; \
+	done
+	@failed="$(if $(strip $(BENCH_EXTRA_CASES)),, no case)"; \
+	for name in $(BENCH_EXTRA_CASES); do \
+	  log=$(BENCH_EXTRA_DIR)/$$name/sim.log; \
+	  if [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ]; then \
+	    echo "PASS  bench_extra_case  $$name  $$(sed -n 's/^CHECK rep: //p' $$log)"; \
+	  else \
+	    echo "FAIL  bench_extra_case  $$name  $$(grep -m 1 '^BENCH FAIL' $$log 2>/dev/null || echo 'no BENCH PASS')"; \
+	    failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -z "$$failed" ]; then \
+	  echo "PASS  bench_extra  $(words $(BENCH_EXTRA_CASES)) cases"; \
+	else \
+	  echo "FAIL  bench_extra  failed:$$failed"; exit 1; \
+	fi
+
+bench-extra-case-%:
+	@mkdir -p $(BENCH_EXTRA_DIR)/$*
+	@printf '%s\n' $(THROUGHPUT_RTL) tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/ifm_top_tb.sv +test=$* +period_ns=0.941 \
+	  > $(BENCH_EXTRA_DIR)/$*/files.f
+	$(call simulate,$(BENCH_EXTRA_DIR)/$*/files.f,ifm_top_tb,1,$(BENCH_EXTRA_DIR)/$*/sim.log)
+
+# ----------------------------------------------------------------------------
+# Top floorplan targets
+# ----------------------------------------------------------------------------
+# Die shape and area, the notch, the partitions' places, orientations and
+# area, and the channels, read from the top's latest database.
+targets-top:
+	$(call layout,scripts/check_floorplan_top.tcl,$(CHECK_DIR),floorplan_top,CHECK_DESIGN=$(TOP_CHECK_DB))
+	@grep -E '^(PASS|FAIL) ' $(CHECK_DIR)/logs/floorplan_top.log
+	@grep -q '^PASS  floorplan_top$$' $(CHECK_DIR)/logs/floorplan_top.log
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -193,8 +283,8 @@ tap-report: clock-session-ss clock-session-ff
 # applies the release bars.
 SIGNOFF_LANE_FINAL ?= final-lane
 SIGNOFF_TOP_FINAL  ?= final-top
-SIGNOFF_STEPS      := signoff-lane signoff-top x-after-reset scan-shift-lane scan-shift-top layout-shares \
-                      clock-targets flat-timing budgets tap-report
+SIGNOFF_STEPS      := signoff-lane signoff-top x-after-reset throughput-worst bench-extra targets-top \
+                      scan-shift-lane scan-shift-top layout-shares clock-targets flat-timing budgets tap-report
 SIGNOFF_STEP_LIMIT ?= 2h
 SIGNOFF_FLAGS      ?=
 
@@ -219,3 +309,34 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
+
+# ----------------------------------------------------------------------------
+# Cells added by layout, by cause
+# ----------------------------------------------------------------------------
+# Reads each level's final database and writes a report and a table of the
+# added cells. The placement stage's DEF tells the repair within placement
+# from the later ones. Hold buffers are counted spare beyond the margin of
+# each level's last hold repair. BUFFER_DIR may point outside the build, so
+# that a copied build is read without writing into it.
+BUFFER_DIR         ?= $(CHECK_DIR)/buffers
+BUFFER_LANE_DB     ?= $(LANE_DIR)/6_final.odb
+BUFFER_TOP_DB      ?= $(TOP_DIR)/6_final.odb
+BUFFER_LANE_MARGIN ?= 2
+BUFFER_TOP_MARGIN  ?= 7
+
+.PHONY: buffer-causes buffer-causes-lane buffer-causes-top
+
+buffer-causes: buffer-causes-lane buffer-causes-top
+
+buffer-causes-lane:
+	$(call layout,scripts/buffer_causes.tcl,$(BUFFER_DIR),buffer_causes_lane, \
+	  BUFFER_DB=$(BUFFER_LANE_DB) BUFFER_NETLIST=$(LANE_NETLIST) BUFFER_PLACED=$(LANE_DIR)/3_place.def \
+	  BUFFER_SDC=$(LANE_SDC) BUFFER_HOLD_MARGIN=$(BUFFER_LANE_MARGIN) BUFFER_REPORT=$(BUFFER_DIR)/ifm_lane_buffers)
+	@grep -E '^(INFO|FAIL) ' $(BUFFER_DIR)/logs/buffer_causes_lane.log
+
+buffer-causes-top:
+	$(call layout,scripts/buffer_causes.tcl,$(BUFFER_DIR),buffer_causes_top, \
+	  BUFFER_DB=$(BUFFER_TOP_DB) BUFFER_NETLIST=$(TOP_NETLIST) BUFFER_PLACED=$(TOP_DIR)/3_place.def \
+	  BUFFER_SDC=constraints/ifm_top_flow.sdc BUFFER_LIBS_SS=$(LANE_LIB_SS) BUFFER_LIBS_FF=$(LANE_LIB_FF) \
+	  BUFFER_HOLD_MARGIN=$(BUFFER_TOP_MARGIN) BUFFER_REPORT=$(BUFFER_DIR)/ifm_top_buffers)
+	@grep -E '^(INFO|FAIL) ' $(BUFFER_DIR)/logs/buffer_causes_top.log
