@@ -184,6 +184,13 @@ command = "make targets-top"
 says    = "FAIL  floorplan_top"
 needs   = ["build/ifm_top/6_final.odb"]
 
+# Directed cases of the repair path
+[[fault]]
+name    = "next_bin_anchor"
+patch   = "tests/faults/next_bin_anchor.patch"
+command = "make bench-extra"
+says    = "FAIL  bench_extra"
+
 # Worst-case throughput, slowed only by dense flags
 [[fault]]
 name    = "slow_repair"
