@@ -214,6 +214,7 @@ module ifm_repair (
   // ==========================================================================
 
   wire [127:0] chirp_weight;
+  wire [7:0]   interpolated;
 
   generate
     for (chirp = 0; chirp < 8; chirp = chirp + 1) begin : g_weight
@@ -259,17 +260,20 @@ module ifm_repair (
       wire [20:0] product = first_step[5*chirp +: 5] * reciprocal;
 
       assign chirp_weight[16*chirp +: 16] = product[15:0];
+      assign interpolated[chirp]           = (first_span[6*chirp +: 6] != 6'd0);
     end
   endgenerate
 
   reg [15:0]  second_base;
   reg [127:0] second_weight;
+  reg [7:0]   second_interpolated;
   reg         second_last;
 
   always @(posedge stage_clock) begin
-    second_base   <= first_base;
-    second_weight <= chirp_weight;
-    second_last   <= first_last;
+    second_base         <= first_base;
+    second_weight       <= chirp_weight;
+    second_interpolated <= interpolated;
+    second_last         <= first_last;
   end
 
   // ==========================================================================
@@ -332,8 +336,12 @@ module ifm_repair (
                          (base_mode == BASE_LEFT)  ? left  :
                          (base_mode == BASE_RIGHT) ? right : 32'd0;
 
-      wire signed [16:0] difference_i = $signed({right[31], right[31:16]}) - $signed({left[31], left[31:16]});
-      wire signed [16:0] difference_q = $signed({right[15], right[15:0]}) - $signed({left[15], left[15:0]});
+      // The difference is held at zero outside interpolation. Its weight is
+      // zero there anyway, but an anchor register that was never loaded
+      // would otherwise carry an unknown value into a four-state simulation.
+      wire               interpolate  = second_interpolated[chirp];
+      wire signed [16:0] difference_i = interpolate ? $signed({right[31], right[31:16]}) - $signed({left[31], left[31:16]}) : 17'sd0;
+      wire signed [16:0] difference_q = interpolate ? $signed({right[15], right[15:0]}) - $signed({left[15], left[15:0]}) : 17'sd0;
 
       assign anchor_base[32*chirp +: 32]       = base;
       assign anchor_difference[34*chirp +: 34] = {difference_i, difference_q};
