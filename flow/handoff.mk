@@ -9,7 +9,11 @@ HANDOFF_LANE_INPUTS := $(foreach kind,odb def v,$(LANE_DIR)/6_final.$(kind)) \
                        $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) $(LANE_LIB_TT)
 HANDOFF_TOP_INPUTS  := $(foreach kind,odb def v,$(TOP_DIR)/6_final.$(kind))
 
-HANDOFF_SDC         := ifm_lane.sdc ifm_lane_shift.sdc ifm_top.sdc ifm_top_shift.sdc ifm_top_common.sdc
+HANDOFF_SDC         := ifm_lane.sdc ifm_lane_shift.sdc ifm_top.sdc ifm_top_shift.sdc
+HANDOFF_LANE_SDC    := $(addprefix $(HANDOFF_DIR)/sdc/,ifm_lane.sdc ifm_lane_shift.sdc)
+HANDOFF_TOP_SDC     := $(addprefix $(HANDOFF_DIR)/sdc/,ifm_top.sdc ifm_top_shift.sdc)
+HANDOFF_LANE_CHECK  := $(addprefix $(HANDOFF_DIR)/sdc_check/,ifm_lane.log ifm_lane_shift.log)
+HANDOFF_TOP_CHECK   := $(addprefix $(HANDOFF_DIR)/sdc_check/,ifm_top.log ifm_top_shift.log)
 HANDOFF_VIEWS       := ifm_lane.lef ifm_lane_ss.lib ifm_lane_ff.lib ifm_lane_tt.lib \
                        ifm_lane.gds ifm_top.gds ifm_lane_gds_manifest.txt ifm_top_gds_manifest.txt \
                        ifm_lane.v ifm_top.v ifm_lane.spef ifm_top.spef \
@@ -19,9 +23,9 @@ HANDOFF_VIEWS       := ifm_lane.lef ifm_lane_ss.lib ifm_lane_ff.lib ifm_lane_tt.
 HANDOFF_COMMIT      := ifm_lane.lef ifm_lane_ss.lib ifm_lane_ff.lib ifm_lane_gds_manifest.txt \
                        ifm_top_gds_manifest.txt ifm_top_tap_report.txt ifm_lane_budgets.txt
 
-.PHONY: handoff handoff-commit
+.PHONY: handoff handoff-commit handoff-sdc-check
 
-handoff: tap-report budgets $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+handoff: tap-report budgets $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff-sdc-check
 
 # ----------------------------------------------------------------------------
 # Final databases by content
@@ -109,9 +113,61 @@ $(HANDOFF_DIR)/ifm_top.spef: $(HANDOFF_HASH)/ifm_top.sha $(HANDOFF_HASH)/ifm_lan
 # ----------------------------------------------------------------------------
 # Constraints by mode
 # ----------------------------------------------------------------------------
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+# Each mode's constraints are read on the final layout with the tree built,
+# and the timer writes them back with every figure resolved, so a file
+# needs neither the sign-off's SDC script nor the top's common file.
+$(HANDOFF_LANE_SDC): $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc $(HANDOFF_HASH)/ifm_lane.sha flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR),$*_sdc, \
+	  LEVEL=ifm_lane LEVEL_DB=$(LANE_DIR)/6_final.odb SDC_IN=$< SDC_OUT=$@.new \
+	  LEVEL_LIBS_SS= LEVEL_LIBS_FF= LEVEL_LIBS_TT=)
+	mv -f $@.new $@
+
+# A common file left in the folder by an older build is removed, because it
+# still sources the sign-off's SDC script.
+$(HANDOFF_TOP_SDC): $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc constraints/ifm_top_common.sdc \
+                    $(HANDOFF_HASH)/ifm_top.sha $(HANDOFF_HASH)/ifm_lane.sha flow/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	rm -f $(@D)/ifm_top_common.sdc
+	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR),$*_sdc, \
+	  LEVEL=ifm_top LEVEL_DB=$(TOP_DIR)/6_final.odb SDC_IN=$< SDC_OUT=$@.new \
+	  LEVEL_LIBS_SS=$(LANE_LIB_SS) LEVEL_LIBS_FF=$(LANE_LIB_FF) LEVEL_LIBS_TT=$(LANE_LIB_TT))
+	mv -f $@.new $@
+
+# ----------------------------------------------------------------------------
+# Written constraints in a plain timing session
+# ----------------------------------------------------------------------------
+# The project's constraints and the written file are each read with the
+# hand-off netlist, slow Liberty and SPEF of their level. The written file
+# passes when it reads without error or warning, needs no other file and
+# adds no check_setup finding, unconstrained endpoints among them.
+handoff-sdc-check: $(HANDOFF_LANE_CHECK) $(HANDOFF_TOP_CHECK)
+
+# sdc_check: 1 level, 2 further Liberty
+define sdc_check
+	@mkdir -p $(@D)
+	CHECK_LEVEL=$(1) CHECK_LIBS="$(LIBS_SS) $(MACRO_LIBS) $(2)" CHECK_NETLIST=$(HANDOFF_DIR)/$(1).v \
+	  CHECK_SPEF=$(HANDOFF_DIR)/$(1).spef CHECK_SDC=constraints/$*.sdc CHECK_FINDINGS=$(@D)/$*_project.txt \
+	  sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc_check.tcl > $(@D)/$*_project.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL|INFO) ' $(@D)/$*_project.log; tail -5 $(@D)/$*_project.log; exit 1; }
+	CHECK_LEVEL=$(1) CHECK_LIBS="$(LIBS_SS) $(MACRO_LIBS) $(2)" CHECK_NETLIST=$(HANDOFF_DIR)/$(1).v \
+	  CHECK_SPEF=$(HANDOFF_DIR)/$(1).spef CHECK_SDC=$< CHECK_FINDINGS=$(@D)/$*_handoff.txt \
+	  CHECK_AGAINST=$(@D)/$*_project.txt \
+	  sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc_check.tcl > $@.new 2>&1 \
+	  || { grep -E '^(PASS|FAIL|INFO) ' $@.new; tail -5 $@.new; exit 1; }
+	@grep -E '^(PASS|FAIL|INFO) ' $@.new
+	@grep -q '^PASS  handoff_sdc ' $@.new && ! grep -q '^FAIL' $@.new
+	mv -f $@.new $@
+endef
+
+$(HANDOFF_LANE_CHECK): $(HANDOFF_DIR)/sdc_check/%.log: $(HANDOFF_DIR)/sdc/%.sdc constraints/%.sdc \
+                       $(HANDOFF_DIR)/ifm_lane.v $(HANDOFF_DIR)/ifm_lane.spef flow/handoff_sdc_check.tcl
+	$(call sdc_check,ifm_lane,)
+
+$(HANDOFF_TOP_CHECK): $(HANDOFF_DIR)/sdc_check/%.log: $(HANDOFF_DIR)/sdc/%.sdc constraints/%.sdc \
+                      constraints/ifm_top_common.sdc $(HANDOFF_DIR)/ifm_top.v $(HANDOFF_DIR)/ifm_top.spef \
+                      $(HANDOFF_DIR)/ifm_lane_ss.lib flow/handoff_sdc_check.tcl
+	$(call sdc_check,ifm_top,$(HANDOFF_DIR)/ifm_lane_ss.lib)
 
 # ----------------------------------------------------------------------------
 # Committed copies of the text views
