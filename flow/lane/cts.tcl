@@ -22,7 +22,9 @@ set clock [$block findNet clk]
 # ----------------------------------------------------------------------------
 # Every port that switches must face a buffer or an inverter. A port whose
 # net reaches any other cell gets a buffer next to its pin, kept out of
-# later repairs.
+# later repairs. An output's buffer drives the port alone, so that loads
+# inside the partition, such as a scan chain's last flop's own logic, do not
+# wait behind it.
 set port_buffers {}
 foreach port [$block getBTerms] {
     set net [$port getNet]
@@ -38,7 +40,12 @@ foreach port [$block getBTerms] {
     }
     lassign [$port getFirstPinLocation] found x y
     set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
-    lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location $location \
+    if {[$port getIoType] eq "OUTPUT"} {
+        set loads [list -load_pins [get_ports [$port getName]]]
+    } else {
+        set loads [list -net [$net getName]]
+    }
+    lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R {*}$loads -location $location \
                               -buffer_name port_buffer -net_name port_net]
 }
 puts "port buffers: [llength $port_buffers] inserted"
