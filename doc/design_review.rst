@@ -12,7 +12,9 @@ more cases (rows 10 to 15), and row 16 is a later change that alters the plan.
 Rows 17 to 24 were found during implementation, rows 20 to 24 in the layout
 runs after the first full pass. Rows 25 to 31 come from the review of the
 area-recovery plan of release 1.1 (specification, section 15), which also
-covered rows 20 to 24. Where the requirements and the
+covered rows 20 to 24. The plan then added the product in one stage, and a
+second review of the whole of section 15 and rows 25 to 31 gave rows 32 to
+36. Where the requirements and the
 design differ, the row gives the reason. A finding is closed when the test or
 run named for it passes. The findings are listed below.
 
@@ -159,6 +161,26 @@ Row  Failing case                                  Severity  Fix or reason for n
 31   The rule for ``MEDIAN_TAPS`` (nearest the     low       The window of 11 is part of the released      specification, section 1
      plan) would pick 21 taps for the smaller                function, and the rule now says that it
      1.1 partition.                                          stays.
+32   Without the skid register, a read issued in   high      None needed in the design. The send of cycle  bench-extra (ready_pulses),
+     the cycle before ``tout_ready`` falls seems             n is itself registered from the ready that    test=workload
+     to need the ready of that same cycle, so a              was registered in cycle n-1, so in cycle n-1
+     beat would be lost or the rate halved.                  the partition knows whether cycle n
+                                                             advances, and a read is issued only then.
+                                                             The interface document's boundary rule
+                                                             (section 3.2) lets two beats arrive after
+                                                             ready falls.
+33   A clean chirp's output is unknown in a        medium    The difference is held at zero outside        throughput-worst,
+     four-state simulation after power-up,                   interpolation.                                bench-extra, four-state
+     because its never-loaded left anchor makes                                                            simulator
+     d unknown and X times zero is X.
+34   Section 15.2 said chirps past 511 count as    low       The text says that the search for a right     specification, section 15.2
+     clean, which under section 7 would make                 anchor stops at chirp 511 and such a run has
+     chirp 512 an anchor (y = 1,154 for 1,000).              none.
+35   Section 9.4 still gave the reason for three   low       Section 9.4 gives the longest chain and its   scan-shift check
+     top chains as no top chain longer than a                release.
+     partition chain, which 1.1 no longer meets.
+36   The product in one stage has no delay         low       The sign-off's setup report of the routed     run 011
+     figure.                                                 partition gives it (section 15.6).
 ===  ============================================  ========  ============================================  ==========================
 
 Rows 1 and 2 are now carried by the frame numbers of row 10, and row 6 by the

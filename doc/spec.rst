@@ -25,29 +25,31 @@ The block has two levels. The partition ``ifm_lane`` serves one receive lane.
 It is hardened once and placed four times as ``u_lane0`` to ``u_lane3``. The
 top ``ifm_top`` holds the partitions, the range-FFT capture, the tile dealer,
 the output collector, the flag combiner with its two flag memories, the
-register port and the clock tree. The cell counts of the first estimate, of
-the corrected plan and of synthesis are listed below.
+register port and the clock tree. The synthesized cell counts of releases
+1.0 and 1.1 (standard cells, SRAMs apart) are listed below beside the first
+estimate and the first synthesis.
 
-=========  ==================================  ========  =========  =========  =========================
-Level      Contents                            First     Corrected  Synthesis  SRAM macros
-                                               estimate  plan
-=========  ==================================  ========  =========  =========  =========================
-ifm_lane   detection, chain stage, tile        25,000    36,000     36,015     8 x ``fakeram_256x64``
+=========  ==================================  ========  =========  =======  =======  ========================
+Level      Contents                            First     First      Release  Release  SRAM macros
+                                               estimate  synthesis  1.0      1.1
+=========  ==================================  ========  =========  =======  =======  ========================
+ifm_lane   detection, chain stage, tile        25,000    36,015     36,291   31,976   8 x ``fakeram_256x64``
            store, slow-time read, repair
-ifm_top    capture, dealer, collector,         14,000    14,000     13,700     2 x ``fakeram7_128x64``
+ifm_top    capture, dealer, collector,         14,000    13,700     13,727   13,728   2 x ``fakeram7_128x64``
            combiner, register port, registers
-Block      four partitions and the top         114,000   158,000    157,800    34
-=========  ==================================  ========  =========  =========  =========================
+Block      four partitions and the top         114,000   157,800    158,891  141,632  34
+=========  ==================================  ========  =========  =======  =======  ========================
 
-The first estimate of the partition was 25,000 cells, and synthesis came out
-44% above it. The excess comes from the repair path, which holds sixteen
-17 x 16 interpolation multipliers (I and Q of the eight chirps of an out-beat)
-and the wide registers that pipeline them, and from the flops of the tile
-store. Of the 7,757 registers of the partition, 3,602 are in repair, 1,390 in
-the slow-time read and 1,296 in the tile write. The plan was therefore
-corrected to about 36,000 cells for the partition, and the floorplan of
-section 10 is sized for it. No function was padded or cut to bring either
-count toward the first estimate.
+The first synthesis came out 44% above the first estimate of the partition.
+The excess comes from the repair path, which holds sixteen 17 x 16
+interpolation multipliers (I and Q of the eight chirps of an out-beat), and
+from the flops of the tile store. Release 1.0 was sized for about 36,000
+cells. Release 1.1 recovers 4,315 cells of the partition (12%) without
+changing the function or the rate, as section 15 describes, and its outline
+follows the smaller cell area. The remaining excess over 25,000 is the
+sixteen products and the tile store, which the rate and the two tiles in
+flight need. No function was padded or cut to bring either count toward the
+first estimate.
 
 The median window is set by the partition parameter ``MEDIAN_TAPS`` (odd, 11
 to 21) and is not overridden at instantiation. It was chosen at the first
@@ -506,8 +508,10 @@ Scan is full scan with muxed flops, inserted and stitched by the flow. The RTL
 declares the scan ports and ties the scan outputs low. The synchronizer flops
 of ``ifm_sync`` are kit flops placed directly and are not scan-replaced. The
 top's flops on ``clk`` are divided over three chains whose lengths differ by
-at most one flop, so that no chain of the top is longer than a partition
-chain. The chain assignment is listed below.
+at most one flop (1,660, 1,660 and 1,661). In release 1.0 a partition chain of
+1,946 flops was the longest. In release 1.1 the partition chains hold about
+1,400 flops, and the top's chain of 1,661 flops sets the shift cycles of a
+pattern load. The chain assignment is listed below.
 
 ===============================  ==============================  ============
 Top port                         Chain                           Clock
@@ -525,15 +529,17 @@ Top port                         Chain                           Clock
 The die is about 1.5:1, with its southeast corner notched a fifth of the width
 by a quarter of the height for the cube-memory controller. The partitions sit
 in mirrored pairs about a vertical spine, above the service band of the top.
-Their placement is listed below, with the lower left corner of each outline.
+Their placement in release 1.1 is listed below, with the lower left corner of
+each outline. The floorplan script computes every origin from the partition
+outline.
 
 ==========  =========  ===========  =================
 Instance    Place      Orientation  Origin (um)
 ==========  =========  ===========  =================
-u_lane0     northwest  MY           1.992, 200.160
-u_lane1     northeast  R0           223.968, 200.160
-u_lane2     southwest  MY           1.992, 87.744
-u_lane3     southeast  R0           223.968, 87.744
+u_lane0     northwest  MY           1.992, 187.056
+u_lane1     northeast  R0           223.968, 187.056
+u_lane2     southwest  MY           1.992, 82.464
+u_lane3     southeast  R0           223.968, 82.464
 ==========  =========  ===========  =================
 
 The partition outline follows from the synthesized cell area at 54%
@@ -549,26 +555,28 @@ is given below, beside that of release 1.0.
 ===========================  ==========================================  ==============  ==============
 Item                         Arithmetic                                  1.0             1.1
 ===========================  ==========================================  ==============  ==============
-Partition cells              synthesized cell area                       5,410 um²       4,745 um²
+Partition cells              synthesized cell area                       5,410 um²       4,528 um²
 Partition banks              8 x 16.72 x 42 um                           5,618 um²       5,618 um²
-Partition core at 54%        (cells + banks) / 0.54                      20,420 um²      19,190 um²
-Core rows                    core area / 207.84 um / 0.27 um, rounded    364             342
+Partition core at 54%        (cells + banks) / 0.54                      20,420 um²      18,789 um²
+Core rows                    core area / 207.84 um / 0.27 um, rounded    364             335
                              up
-Partition outline            core + 1.08 um at each edge                 210 x 100.44    210 x 94.5
+Partition outline            core + 1.08 um at each edge                 210 x 100.44    210 x 92.61
                                                                          um              um
 Partition utilization        (cells + banks) / core                      54.0%           54.0%
 Die width                    2 + 210 + 12 (spine) + 210 + 2              436 um          436 um
-Die height                   (2 x H + 2 x 12 + 2) / 0.75, rounded up     303 um          287 um
-Notch                        width / 5 by height / 4                     87.2 x 75.75    87.2 x 71.75
+Die height                   (2 x H + 2 x 12 + 2) / 0.75, rounded up     303 um          282 um
+Notch                        width / 5 by height / 4                     87.2 x 75.75    87.2 x 70.5
                                                                          um              um
-Die area                     width x height - notch                      125,500 um²     118,900 um²
-Die aspect                   width / height                              1.44:1          1.52:1
+Die area                     width x height - notch                      125,500 um²     116,800 um²
+Die aspect                   width / height                              1.44:1          1.55:1
 ===========================  ==========================================  ==============  ==============
 
 The locked die-area goal of 132,500 um² and the partition goal of 21,200 um²
-are upper bounds. Release 1.1 uses 118,900 um² and 19,845 um² of them. The
-channels come out just under 12 um, because the partition origins are snapped
-to the 48 nm pitch of the M4 and M5 tracks.
+are upper bounds. Release 1.1 uses 116,800 um² and 19,448 um² of them. The
+channels come out just under 12 um (11.976 um at the spine, 11.982 um between
+the rows and 11.964 um above the notch), because the partition origins are
+snapped to the 48 nm pitch of the M4 and M5 tracks, and 2.33 um remain along
+the north edge.
 
 Inside a partition the eight banks stand in a row along the north edge, in
 four pairs whose pin edges face each other across a 10 um channel. The row is
@@ -582,8 +590,8 @@ spine-facing edge beside the logic band. A partition routes its signals on M2
 to M5, and its supply straps end on M5.
 
 A strip of about 2 um at the east and west edges keeps the top pins clear of
-the partitions, and 2.4 um remain along the north edge. West of the notch,
-the band (348.8 x 75.75 um) is the service area of the top. It holds the
+the partitions, and 2.33 um remain along the north edge. West of the notch,
+the band (348.8 x 70.5 um) is the service area of the top. It holds the
 dealer and collector at the notch, the flag combiner and flag memories at the
 south end of the spine and the register port at the south pins of the spine.
 The top needs about 5,760 um² of it, and the rest takes fillers. The
@@ -596,17 +604,18 @@ M8 and M9 carry power.
 
 The top clock is a scripted H-tree on M6 and M7 from the ``clk`` pin to one
 tap per partition. The taps are the partitions' clock pins at the middle of
-their south edges. With the floorplan of section 10 they lie at x = 107.0 um
-and 329.0 um and at y = 87.7 um and 200.2 um, 222.0 um apart in width and
-112.4 um in height. The tree is centred on the taps, not on the die, at
-(218.0, 144.0) um in the spine.
+their south edges. With the floorplan of section 10 (release 1.1) they lie at
+x = 107.0 um and 329.0 um and at y = 82.5 um and 187.1 um, 222.0 um apart in
+width and 104.6 um in height. The tree is centred on the taps, not on the die,
+at (218.0, 134.8) um in the spine. The script takes every position from the
+placed partitions.
 
 The trunk runs up the spine on M7 from the south pin to the centre. The centre
 bar runs along the spine to the middle of the channel below each pair of
-partitions, at y = 81.8 um (between the notch and the lower pair) and y =
-194.2 um (the middle channel). The arms run east and west on M6 along those
+partitions, at y = 76.5 um (between the notch and the lower pair) and y =
+181.1 um (the middle channel). The arms run east and west on M6 along those
 two channels, and each tap has its own buffer on the arm, 6.0 um below its
-pin. A path from the centre is therefore 50.2 um up or 62.2 um down, 111.0 um
+pin. A path from the centre is therefore 46.3 um up or 58.3 um down, 111.0 um
 across and 6.0 um up to the tap. The lower legs are 12 um longer because both
 arms run below their taps. The buffers stand in the spine, a channel or the
 band, not over a partition. The top registers and flag memories hang on a
@@ -822,13 +831,15 @@ Output head only                       The skid register goes. A beat leaves the
 =====================================  ==========================================
 
 The base mode of each chirp is decided from the clean bits as in release 1.0.
-Chirps past 511 count as clean in the analysis, so a run that reaches the end
-of its bin has no right anchor, and a bin's first beat starts without a left
-anchor. The base mode selects the chirp itself, its left anchor, its right
+The search for a right anchor stops at chirp 511, and a run that reaches it
+ends there without a right anchor, as section 7 requires. A bin's first beat
+starts without a left anchor. The base mode selects the chirp itself, its left anchor, its right
 anchor or zero, and only interpolation has a nonzero weight. The anchor chains
 and the priority select therefore only feed an output when the anchor lies in
 the same bin, and a sample from another bin or tile, or from a beat that is
-not valid, is multiplied by a weight of zero and never chosen as a base.
+not valid, is never chosen as a base. The difference d is also held at zero
+outside interpolation, so that a sample register never loaded since power-up
+gives no unknown value in a four-state simulation.
 
 The estimate by unit after the changes is listed below. Only the repair unit
 and the slow-time read change.

@@ -49,3 +49,32 @@ With three chains of 1,660 or 1,661 flops at the top, the longest chain of
 the block is a partition chain of 1,946 flops, and a pattern load takes 1,946
 shift cycles instead of 4,981. The bench passes with the wider ports, and the
 scan shift check passes on all 20 chains of the routed top.
+
+Release 1.1
+===========
+
+Release 1.1 changes the RTL after the freeze for the area recovery that the
+specification (section 15) plans and that its review covers (design review,
+rows 25 to 36). The changes are listed below.
+
+==============================================  ===================================
+Change                                          Reason
+==============================================  ===================================
+Repair anchors by prefix chains, a first clean  area recovery: the partition
+sample per beat in the lookahead window, the    synthesized to 36,291 cells
+run analysis two beats early in compact form,   against the first estimate of
+d·w with rounding and saturation in one stage,  25,000, and the repair unit held
+and the output head without a skid register     22,900 of them when synthesized
+(commit 3f6458e)                                alone
+Repair difference held at zero outside          second review of the plan: an
+interpolation (commit 9400864)                  anchor register never loaded since
+                                                power-up made a clean chirp's
+                                                output unknown in four-state
+                                                simulation
+==============================================  ===================================
+
+The top ports keep their samples, order, registers and reset behaviour, and
+``MEDIAN_TAPS`` stays at 11. The locked bench passes all twelve runs with a
+workload figure of 1,152 cycles a tile (1,151 in release 1.0), the directed
+cases and the worst-case throughput cases pass in the four-state simulator,
+and the partition synthesizes to 31,976 cells (36,291 in release 1.0).
