@@ -35,3 +35,14 @@ set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
 # were estimated under that and came out at 333 ps on extracted wires, so
 # the flow repairs to 280 ps.
 set_max_transition 280 [current_design]
+
+# ----------------------------------------------------------------------------
+# clk: partition scan outputs
+# ----------------------------------------------------------------------------
+
+# A partition keeps 280 ps of a scan output's crossing but uses about 200 ps
+# of it, so the flow would leave the top's wires to the die edge longer than
+# the top's share. The flow times them as if the partition used its whole
+# share, which holds the budget in all four instances.
+set partition_scan_outputs [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {string cat scan_out\[$chain\]}]]
+set_output_delay {*}[at_mean_arrival clk] -max [expr {380 + 80}] $partition_scan_outputs

@@ -25,14 +25,16 @@ puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" [worst_slack -max
 # ----------------------------------------------------------------------------
 # The stage runs whole even with nothing to mend, so that its database is
 # always the one that the final stage reads.
-# Setup is aimed 10 ps past zero, because sign-off extracts and times the
-# layout afresh and found the first routed lane only 0.3 ps inside setup.
+# Setup is aimed 20 ps past zero, because sign-off extracts and times the
+# layout afresh and found the first routed lane only 0.3 ps inside setup, and
+# flat timing reads the product path of release 1.1 about 8 ps below the
+# partition alone.
 # Hold is aimed 10 ps past zero at the ends that miss that, and nothing is
 # kept in hand at the others. The padding of every end cost about 700
 # buffers, and sign-off reads hold about 3 ps below the flow's figure.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -hold_missed_only
 
 # ----------------------------------------------------------------------------
@@ -41,8 +43,9 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -hold_missed_only
 # The repair leaves paths a few picoseconds short of the margin when it
 # prices the next move above its gain. Along each such path, RVT cells are
 # swapped for their LVT twins one at a time until the end meets the margin.
-# A swap that leaves the end under 2 ps of hold is undone.
-set setup_margin 10.0
+# A swap that leaves the end under 2 ps of hold is undone, and port buffers
+# are kept as they are.
+set setup_margin 20.0
 set swapped 0
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $setup_margin] {
     set endpoint [get_property $path endpoint]
@@ -56,7 +59,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max
         }
         set inst   [$pin instance]
         set master [get_property $inst ref_name]
-        if {![regexp {^(.*)_R$} $master -> stem]} {
+        if {![regexp {^(.*)_R$} $master -> stem] || [[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} {
             continue
         }
         replace_cell $inst ${stem}_L

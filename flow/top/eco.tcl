@@ -43,10 +43,10 @@ foreach port [all_inputs] {
     puts "eco: buffer on [get_full_name $port]"
   }
 }
-# Hold is repaired to 7 ps, and only at ends that miss it. With 2 ps the
+# Hold is repaired to 9 ps, and only at ends that miss it. With 2 ps the
 # routed top kept 3.8 ps at FF, below the 6 ps that the first full pass left
-# for the flat paths.
-repair_timing -hold -hold_margin 7 -max_buffer_percent 10 -hold_missed_only
+# for the flat paths, and with 7 ps and no padding flat hold was 7.2 ps.
+repair_timing -hold -hold_margin 9 -max_buffer_percent 10 -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_connect
