@@ -85,17 +85,24 @@ set banks [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [li
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+# The width is set in the floorplan script and the height follows from the
+# cell area as a whole number of rows with four rows (1.08 um) above and below.
 check outline {
     set floorplan [read_text $settings/floorplan.tcl]
-    if {![regexp -line {^\s*set\s+die_width\s+([0-9.]+)} $floorplan -> width] ||
-        ![regexp -line {^\s*set\s+die_height\s+([0-9.]+)} $floorplan -> height]} {
-        error "no die_width or die_height in $settings/floorplan.tcl"
+    if {![regexp -line {^\s*set\s+die_width\s+([0-9.]+)} $floorplan -> width]} {
+        error "no die_width in $settings/floorplan.tcl"
     }
+    set core        [$block getCoreArea]
+    set core_bottom [um [$core yMin]]
+    set core_top    [um [$core yMax]]
+    set rows        [expr {($core_top - $core_bottom) / 0.27}]
     set actual [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
     set passed [expr {[lindex $actual 0] == 0 && [lindex $actual 1] == 0 &&
-                      abs([lindex $actual 2] - $width) < 0.001 && abs([lindex $actual 3] - $height) < 0.001}]
-    report outline $passed [format "die %.3f x %.3f um, floorplan sets %.3f x %.3f um" \
-        [lindex $actual 2] [lindex $actual 3] $width $height]
+                      abs([lindex $actual 2] - $width) < 0.001 &&
+                      abs($rows - round($rows)) < 0.001 &&
+                      abs($core_bottom - 1.08) < 0.001 && abs([lindex $actual 3] - $core_top - 1.08) < 0.001}]
+    report outline $passed [format "die %.3f x %.3f um, floorplan sets the width %.3f um, %.2f rows from %.3f to %.3f um" \
+        [lindex $actual 2] [lindex $actual 3] $width $rows $core_bottom $core_top]
 }
 
 # ----------------------------------------------------------------------------
