@@ -31,7 +31,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 008,2026-12-25,ifm_lane,signoff,0.0,0.0,6.1,0,0,6644.5,42866,7f25913-dirty,LVT swaps on paths under 10 ps in the repair stage (34 cells); timing layout and decks pass; setup SS +6.4 ps; pending row removed
 009,2026-12-25,ifm_lane,signoff,0.0,0.0,6.1,0,0,6644.5,42866,fe25480,whole sign-off run: SIGNOFF PASS; setup +6.4 ps SS; hold +6.1 ps FF; IR drop within 1.0%; DRC and LVS pass
 110,2026-12-25,ifm_top,final,0.0,0.0,6.1,0,0,,22322,c0158bf-dirty,M8 over partitions and M8/M9 of the core grid at 5.4 um; VSS drop 3.69% to 1.64% at M9 10.8 um; setup +80.2 ps SS; hold +6.1 ps FF
-112,2026-12-25,ifm_top,signoff,0.0,0.0,6.3,0,892,3610.8,22322,b1c863b,whole sign-off run: FAIL on drc (M6.W.2 753 and V7.M7.EN.1 139 at the partition supply via stacks); ir open at 1.59% VSS; 27 checks pass incl. levels, crossings, slack, clocks, lvs
+112,2026-12-25,ifm_top,signoff,0.0,0.0,6.3,0,892,3610.8,22322,b1c863b,whole sign-off run: FAIL on drc (M6.W.2 753 and V7.M7.EN.1 139 at the partition supply via stacks); ir open at 1.59% VSS; 27 checks pass incl. levels; crossings; slack; clocks; lvs
 113,2026-12-25,ifm_top,final,0.0,0.0,6.7,0,50544,3598.3,22135,27570d2-dirty,four M6 pads of 366 nm 40 nm apart per partition via stack; router check 50544 (M6 end-of-line keep-out and 72 nm spacing); setup +57.2 ps SS
 113,2026-12-25,ifm_top,final,0.0,0.0,6.0,0,0,4332.5,31279,27570d2-dirty,three M6 pads of 522 nm 72 nm apart (1.71 um); M6 tracks over the partitions closed in places; 7068 buffers at global route; setup +3.7 ps SS
 113,2026-12-25,ifm_top,final,0.0,0.0,7.0,0,0,,21787,27570d2-dirty,chosen: three M6 pads of 444 nm with two cut columns (36 cuts a level) and 120 nm M7 landing; grid offset 2.96 um; setup +39.9 ps SS
@@ -42,3 +42,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 117,2026-12-26,ifm_lane,signoff,0.0,0.0,6.1,0,0,6644.5,42866,5b9b6f0,release: make signoff SIGNOFF_FLAGS=--release from a fresh clone; SIGNOFF PASS (31 checks incl. record); same layout as run 010
 117,2026-12-26,ifm_top,signoff,0.0,0.0,8.6,0,0,3598.9,22153,5b9b6f0,release: same make signoff; SIGNOFF PASS (32 checks incl. record); own checks pass; 58 min on 8 threads; same layout and GDS bytes as run 116
 118,2026-12-26,ifm_top,drc,,,,,0,3598.9,22153,2905ec5,second draw of DRC windows (--seed 2): 273 more windows of the final top judged; 0 markers beyond the stock classes
+011,2026-12-26,ifm_lane,synth,,,,,,4528.0,31976,7b3d854,release 1.1 RTL: prefix-chain anchors; compact run analysis; product in one stage; head only; units alone 31903 (37802 in 1.0); outline 210 x 92.61 um from the netlist's cell area
+011,2026-12-26,ifm_lane,final,0.0,0.0,6.7,0,0,5399.5,36804,7b3d854,flow figures; hold repair only at ends that miss; scan enable tree kept out of setup repair; output port buffers drive the port alone; 6010 cells added by layout (7133 in 1.0)
+011,2026-12-26,ifm_lane,signoff,0.0,0.0,7.5,0,0,5399.5,36804,22701ef,whole sign-off run --record: SIGNOFF PASS (30 checks); setup +19.6 ps SS; hold +7.5 ps FF; IR 0.29% VDD 0.36% VSS against 0.7%; power 58.1 mW TT; faults 5 of 5
+119,2026-12-26,ifm_top,final,0.0,0.0,9.1,0,0,3527.7,20365,7b3d854,flow figures; die 436 x 282 um from the partition outline; hold repair only at ends that miss (9 ps at the ECO); scan outputs timed with the partition's whole share; 6686 cells added by layout (8430 in 1.0)
+119,2026-12-26,ifm_top,signoff,0.0,0.0,5.4,0,0,3527.7,20365,22701ef,whole sign-off run --record after run 011: SIGNOFF PASS (31 checks); setup +87.2 ps SS; hold +5.4 ps FF; IR 1.18% VDD 1.13% VSS against 1.8%; block power 259.1 mW TT; drc 0 beyond stock classes; faults 12 of 12; a first run started with run 011 failed only its levels check
