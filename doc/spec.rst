@@ -717,8 +717,14 @@ memories. The measured figures are listed below.
 Level                  Power     VDD      VSS      IR       Run
                                  drop     drop     limit
 =====================  ========  =======  =======  =======  =======================================
+Release 1.1
+ifm_lane, one copy     58.1 mW   0.29%    0.36%    0.7%     partition sign-off, run 011
+ifm_top, own share     26.8 mW   1.18%    1.13%    1.8%     top sign-off, run 119
+Block                  259.1 mW  1.47%    1.49%    2.5%     power from the top's run, drop as
+                                                            the sum of the two runs
+Release 1.0
 ifm_lane, one copy     60.0 mW   0.31%    0.30%    0.7%     partition sign-off, run 010
-ifm_top, own share     27.4 mW   1.22%    1.17%    1.8%     top sign-off, run 116      
+ifm_top, own share     27.4 mW   1.22%    1.17%    1.8%     top sign-off, run 116
 Block                  267.5 mW  1.53%    1.47%    2.5%     power from the top's run, drop as
                                                             the sum of the two runs
 =====================  ========  =======  =======  =======  =======================================
@@ -908,3 +914,40 @@ repair pipeline is one stage shorter, so a tile leaves ``rep_`` one cycle
 earlier. The partition's ``tout_`` port keeps its protocol. It sends only in
 cycles that its registered ready allows, with or without the skid register, so
 the collector sees the same transfers in the same order.
+
+15.6 Result
+-----------
+
+The measured sizes of release 1.1 are listed below beside those of release
+1.0. Unit figures come from ``make unit-sizes``, the partition and top figures
+from the flow of commit 7b3d854, whose layouts are those signed off in runs
+011 and 119.
+
+=================================  ============  ============
+Item                               1.0           1.1
+=================================  ============  ============
+``ifm_repair`` alone               22,900        16,577
+``ifm_tile_read`` alone            3,677         4,101
+Sum of units                       37,802        31,903
+Partition, synthesized             36,291        31,976
+Partition registers                7,784         5,595
+Partition cell area, synthesized   5,487 um²     4,528 um²
+Partition, placed                  42,866        36,804
+Partition cell area, placed        6,644.5 um²   5,399.5 um²
+Partition outline                  210 x 100.44  210 x 92.61
+                                   um            um
+Top, placed                        22,153        20,365
+Block, placed                      193,617       167,581
+Die                                436 x 303 um  436 x 282 um
+=================================  ============  ============
+
+The product stage of the partition is its slowest path. From the clock pin
+of the difference register through d·w, the rounding and the saturation into
+the head register it takes about 845 ps at SS with the derate, inside the
+855 ps of section 12. The partition is still about 28% above the first
+estimate of 25,000 cells. Section 15.4 sizes the two other structures that
+were considered, and neither comes out smaller. What remains is the sixteen
+product lanes that the rate of section 15.3 needs for every flag pattern
+(about 10,500 cells of logic), the five-beat lookahead window and the two
+512-bit slot flag registers that two tiles in flight need, and the detection
+path.
