@@ -14,17 +14,17 @@ the middle of the block at x = 218 um. The ports, transfer rules and
 registers are given in the Dibang-IFM Interface, and the behaviour in the
 Dibang-IFM Specification.
 
-The outline of the final layout (run 116, commit d598943) is listed below.
+The outline of the final layout (commit 7b3d854) is listed below.
 Coordinates in this document are measured from the lower left corner of the
 die.
 
 ====================  ===========================================================
 Item                  Value
 ====================  ===========================================================
-Boundary              436 x 303 um rectangle, 132,108 um²
-Notch                 southeast corner, x = 348.8 to 436 um, y = 0 to 75.75 um
-Area outside notch    125,500 um²
-Partitions            210 x 100.44 um each, origins as in the Dibang-IFM
+Boundary              436 x 282 um rectangle, 122,952 um²
+Notch                 southeast corner, x = 348.8 to 436 um, y = 0 to 70.5 um
+Area outside notch    116,800 um²
+Partitions            210 x 92.61 um each, origins as in the Dibang-IFM
                       Specification, section 10
 SRAM macros           32 banks in the partitions, 2 flag memories at the top
 ====================  ===========================================================
@@ -75,11 +75,20 @@ No abstract or timing model of the whole block is built. The SoC reads the
 block netlist and SPEF with the partition's netlist and SPEF for each of the
 four instances, or with the partition Liberty in place of the partition.
 
-The top SDC is split into a file per mode and a common file, which each mode
-file reads from its own folder. The common file of the top and both partition
-files source an SDC script installed with the sign-off command, which defines
-the reference to the mean clock arrival at the port registers. That script must
-be present, at the same path, on the machine that reads the SDC. The layout flow's own constraints,
+The SDC is one file per level and mode, written by ``make handoff`` with
+every figure resolved, so that it sources no script. Each port delay counts
+from the clock pin of one fixed register, the register on an ungated branch
+that stands nearest the mean clock arrival at all corners. The
+``set_driving_cell`` lines name the slow library
+``asap7sc7p5t_INVBUF_RVT_SS_nldm_211120``, which the reader must load before
+the SDC. The kit holds that library in the file
+``asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz``, whose name carries a later
+date.
+
+In ``shift`` a plain OpenSTA session drops the rising arc of a clock gate
+whose test enable is held at 1, and so leaves the registers behind the gates
+untimed. In each partition that is 5,729 endpoints, on 3,814 registers and 260
+output ports. The sign-off times them. The layout flow's own constraints,
 which time both modes at once, are not a hand-off view.
 
 3 Pin map
@@ -89,9 +98,9 @@ which time both modes at once, are not a hand-off view.
 ---------------
 
 The signal pins are grouped by neighbour. Their edges, spans and layers are
-listed below, as placed in the final layout of the top (run 116). Pins on a
-die edge are 32 nm wide and 70 nm deep. Pins on the notch edges are 0.2 um
-deep and end on the notch boundary, inside the block's rectangle.
+listed below, as placed in the final layout of the top (commit 7b3d854). Pins
+on a die edge are 32 nm wide and 70 nm deep. Pins on the notch edges are
+0.2 um deep and end on the notch boundary, inside the block's rectangle.
 
 ===================================  ================================  =========  =====  =====================
 Group                                Edge and span                     Layers     Pins   Neighbour
@@ -100,25 +109,25 @@ Group                                Edge and span                     Layers   
 ``rfft_``                            north, x = 208.6 to 225.3 um      M7         131    range-FFT
 ``scan_in[7:4]``, ``scan_out[7:4]``  north, x = 225.4 to 226.3 um      M7         8      scan controller
 ``scan_in[19:16]``                   south, x = 188.0 to 188.5 um      M7         4      scan controller
-``scan_in[11:8]``,                   south, x = 209.9 to 211.4 um      M7         12     scan controller
+``scan_in[11:8]``,                   south, x = 211.5 to 213.1 um      M7         12     scan controller
 ``scan_out[11:8]``,
 ``scan_out[19:16]``
-``reg_``, ``reg_clk``,               south, x = 211.5 to 221.3 um      M7         77     register master,
+``scan_en``                          south, x = 212.6 um               M7         1      scan controller
+``reg_``, ``reg_clk``,               south, x = 213.3 to 223.1 um      M7         77     register master,
 ``reg_rst_n``                                                                            clock and reset
 ``clk``                              south, x = 218.0 um               M7         1      clock
 ``scan_in[15:12]``,                  south, x = 223.5 to 224.4 um      M7         8      scan controller
 ``scan_out[15:12]``
-``rst_n``                            south, x = 246.8 um               M7         1      reset
-``scan_en``                          south, x = 248.0 um               M7         1      scan controller
+``rst_n``                            south, x = 246.4 um               M7         1      reset
 ``tile_``                            notch, west-facing edge,          M4, M6     268    cube-memory controller
-                                     x = 348.8 um, y = 2.1 to 73.6 um
+                                     x = 348.8 um, y = 2.1 to 68.4 um
 ``rep_``                             notch, north-facing edge,         M5, M7     267    Doppler FFT
-                                     y = 75.75 um, x = 350.9 to
+                                     y = 70.5 um, x = 350.9 to
                                      433.8 um
 ===================================  ================================  =========  =====  =====================
 
 The scan ports of the upper partitions' chains (0 to 7) leave at the north
-edge beside the range-FFT pins, about 60 um from the partitions' scan pins.
+edge beside the range-FFT pins, 72 to 97 um from the partitions' scan pins.
 Chains 8 to 19 and ``scan_en`` leave at the south edge.
 
 3.2 Notch interface
@@ -126,7 +135,7 @@ Chains 8 to 19 and ``scan_en`` leave at the south edge.
 
 The tile and repaired ports face the cube-memory controller and the Doppler
 FFT across the notch. The ``tile_`` pins alternate between M4 and M6 along
-the west-facing edge, with ``tile_data`` from y = 2.1 um up to 70.4 um and
+the west-facing edge, with ``tile_data`` from y = 2.1 um up to 65.4 um and
 the control pins (``tile_valid``, ``tile_last``, ``tile_frame_start``,
 ``tile_bin``, ``tile_ready``) above it. The ``rep_`` pins alternate between
 M5 and M7 along the north-facing edge, with ``rep_data`` from x = 350.9 um
@@ -137,10 +146,10 @@ east of it.
 =======
 
 ``clk`` enters at the foot of the spine (x = 218.0 um, south edge, M7) and
-runs at 1.0625 GHz. ``reg_clk`` enters at x = 211.7 um on the south edge,
+runs at 1.0625 GHz. ``reg_clk`` enters at x = 221.6 um on the south edge,
 runs at 125 MHz and is asynchronous to ``clk``. In ``shift`` both run at
-100 MHz. ``reg_clk`` reaches its registers 54.1 ps after the pin at SS and
-31.2 ps at FF on average (top sign-off, run 116).
+100 MHz. ``reg_clk`` reaches its registers 57.1 ps after the pin at SS and
+32.7 ps at FF on average (top sign-off, run 119).
 
 The clock tree of the block is an H-tree from the ``clk`` pin to one tap per
 partition, with the top registers on a tree matched to the partition
@@ -148,17 +157,17 @@ registers. The port budgets of section 6 count from the mean clock arrival at
 the block's port registers, so the chip tree balances the ``clk`` pin against
 its own port registers with the arrivals listed below. The figures come from
 the tap report that ``make tap-report`` built from the final layouts of both
-levels with extracted parasitics (run 116).
+levels with extracted parasitics (layout of commit 7b3d854).
 
 ==============================  ==========  ==========  =======
 Figure                          SS          FF          Limit
 ==============================  ==========  ==========  =======
-Earliest sink arrival           422.5 ps    250.6 ps
-Latest sink arrival, insertion  472.4 ps    309.6 ps    595 ps
-Skew over all 36,155 sinks      49.9 ps     59.0 ps     100 ps
-Mean arrival at the four taps   193.6 ps    126.4 ps
-Tap spread                      11.0 ps     7.3 ps      20 ps
-Partition tap to registers      245.3 ps    147.4 ps
+Earliest sink arrival           394.4 ps    232.9 ps
+Latest sink arrival, insertion  452.2 ps    289.6 ps    595 ps
+Skew over all 27,399 sinks      57.8 ps     56.7 ps     100 ps
+Mean arrival at the four taps   190.4 ps    123.9 ps
+Tap spread                      10.0 ps     6.2 ps      20 ps
+Partition tap to registers      218.7 ps    131.0 ps
 ==============================  ==========  ==========  =======
 
 5 Resets
@@ -223,9 +232,10 @@ resets follow section 5.
 ======================
 
 The block's supply pins are VDD and VSS on M9, 80 straps of each, 1.6 um wide
-and running from y = 1.07 um to 301.87 um. Each net repeats every 5.4 um, and
-VDD and VSS alternate 2.7 um apart from x = 4.28 um to 435.18 um. The chip grid
-connects to them from above.
+and running from y = 1.07 um to 280.81 um. Two VSS straps in the spine,
+centred at x = 215.68 um and 221.08 um, reach 281.28 um instead. Each net
+repeats every 5.4 um, and VDD and VSS alternate 2.7 um apart from x = 4.28 um
+to 435.18 um. The chip grid connects to them from above.
 
 The grid of both levels is listed below. A pitch is that of one net.
 
@@ -267,10 +277,10 @@ the four copies with the partition run's power. The figures are listed below.
 =====================  ========  ==================================
 Level                  Power     Run
 =====================  ========  ==================================
-ifm_lane, one copy     60.0 mW   partition sign-off, run 010
-ifm_top, own share     27.4 mW   top sign-off, run 116,
+ifm_lane, one copy     58.1 mW   partition sign-off, run 011
+ifm_top, own share     26.8 mW   top sign-off, run 119,
                                  less four partition copies
-Block                  267.5 mW  top sign-off, run 116
+Block                  259.1 mW  top sign-off, run 119
 =====================  ========  ==================================
 
 The top's own share holds its logic, its clock tree and the two flag memories.
@@ -286,9 +296,9 @@ figures of the sign-off command's ir check are listed below.
 =====================  =======  =======  =======  =======================================
 Level                  VDD      VSS      Limit    Run
 =====================  =======  =======  =======  =======================================
-ifm_lane               0.31%    0.30%    0.7%     partition sign-off, run 010
-ifm_top                1.22%    1.17%    1.8%     top sign-off, run 116
-Both levels            1.53%    1.47%    2.5%     sum of the two runs
+ifm_lane               0.29%    0.36%    0.7%     partition sign-off, run 011
+ifm_top                1.18%    1.13%    1.8%     top sign-off, run 119
+Both levels            1.47%    1.49%    2.5%     sum of the two runs
 =====================  =======  =======  =======  =======================================
 
 9 Scan
@@ -300,15 +310,15 @@ The block has 20 scan chains of muxed scan flops. ``scan_in[4k+j]`` and
 ``reg_clk``. All chains shift at 100 MHz with ``scan_en`` = 1, which also
 opens the clock gates. The synchronizer flops are in no chain.
 
-The chains are listed below with their lengths in the final netlists, as
-traced by ``make scan-shift`` (run 116). The longest chain, 1,946 flops,
-sets the shift cycles of a pattern load.
+The chains are listed below with their lengths in the final netlists of
+commit 7b3d854. The longest chain, top chain 18 with 1,661 flops, sets the
+shift cycles of a pattern load.
 
 ========  ===========  ==============  ============================
 Chains    Clock        Flops           Port edge
 ========  ===========  ==============  ============================
-0 to 7    ``clk``      1,945 or 1,946  north edge
-8 to 15   ``clk``      1,945 or 1,946  south edge
+0 to 7    ``clk``      1,397 or 1,399  north edge
+8 to 15   ``clk``      1,397 or 1,399  south edge
 16 to 18  ``clk``      1,660, 1,660,   south edge
                        1,661
 19        ``reg_clk``  75              south edge
@@ -363,8 +373,8 @@ FFT must drop such a partial tile.
 11 Open items
 =============
 
-Both levels pass their whole sign-off runs. The partition's run (run 010)
-passed 30 checks and the top's run (run 116) passed 31, among them
+Both levels pass their whole sign-off runs. The partition's run (run 011)
+passed 30 checks and the top's run (run 119) passed 31, among them
 drc, ir, lvs, levels and the comparison of the committed hand-off views. The
 pending list of the sign-off is empty.
 
