@@ -35,9 +35,9 @@ Level      Contents                            First     First      Release  Rel
 =========  ==================================  ========  =========  =======  =======  ========================
 ifm_lane   detection, chain stage, tile        25,000    36,015     36,291   31,976   8 x ``fakeram_256x64``
            store, slow-time read, repair
-ifm_top    capture, dealer, collector,         14,000    13,700     13,727   13,728   2 x ``fakeram7_128x64``
+ifm_top    capture, dealer, collector,         14,000    13,700     13,727   13,727   2 x ``fakeram7_128x64``
            combiner, register port, registers
-Block      four partitions and the top         114,000   157,800    158,891  141,632  34
+Block      four partitions and the top         114,000   157,800    158,891  141,631  34
 =========  ==================================  ========  =========  =======  =======  ========================
 
 The first synthesis came out 44% above the first estimate of the partition.

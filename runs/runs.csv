@@ -47,3 +47,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 011,2026-12-26,ifm_lane,signoff,0.0,0.0,7.5,0,0,5399.5,36804,22701ef,whole sign-off run --record: SIGNOFF PASS (30 checks); setup +19.6 ps SS; hold +7.5 ps FF; IR 0.29% VDD 0.36% VSS against 0.7%; power 58.1 mW TT; faults 5 of 5
 119,2026-12-26,ifm_top,final,0.0,0.0,9.1,0,0,3527.7,20365,7b3d854,flow figures; die 436 x 282 um from the partition outline; hold repair only at ends that miss (9 ps at the ECO); scan outputs timed with the partition's whole share; 6686 cells added by layout (8430 in 1.0)
 119,2026-12-26,ifm_top,signoff,0.0,0.0,5.4,0,0,3527.7,20365,22701ef,whole sign-off run --record after run 011: SIGNOFF PASS (31 checks); setup +87.2 ps SS; hold +5.4 ps FF; IR 1.18% VDD 1.13% VSS against 1.8%; block power 259.1 mW TT; drc 0 beyond stock classes; faults 12 of 12; a first run started with run 011 failed only its levels check
+120,2026-12-26,ifm_lane,signoff,0.0,0.0,7.5,0,0,5399.5,36804,a29ab15,release: make signoff SIGNOFF_FLAGS=--release from a fresh clone; SIGNOFF PASS (31 checks incl. record); same layout as run 011
+120,2026-12-26,ifm_top,signoff,0.0,0.0,5.4,0,0,3527.7,20365,a29ab15,release: same make signoff; SIGNOFF PASS (32 checks incl. record); own checks pass; 55 min on 8 threads; same layouts and GDS bytes as runs 011 and 119

@@ -10,86 +10,132 @@ hardened once and placed four times (`u_lane0` to `u_lane3`), and the top
 `ifm_top` with the tile dealer, the collector, the flag combiner with its two
 flag memories, the register port and the clock tree. It holds 34 SRAM macros.
 
-**Status: signed off.** Both levels pass their whole sign-off runs, the
-partition in run 010 (SIGNOFF PASS, 30 checks) and the top in run 116
-(SIGNOFF PASS, 31 checks), and the project's own checks pass on the same
-layouts (run 116). The pending list in `signoff/pending` is empty. The RTL was
-frozen at commit 1fecca5, and the one change after the freeze (the top's scan
-chains) is recorded in `runs/rtl_freeze.rst`. The figures below come from
-the layout of commit d598943. Release 1.0 (`RELEASE.rst`) is commit 5b9b6f0,
-whose `make signoff SIGNOFF_FLAGS=--release` from a fresh clone gave SIGNOFF
-PASS on both levels with the release bars (run 117).
+**Status: release 1.1, signed off.** Release 1.1 recovers the area that the
+repair path and the layout flow took beyond the plan in release 1.0, without
+changing the function. It is commit a29ab15. Both levels pass their whole
+sign-off runs at commit 22701ef, whose design and flow are those of a29ab15,
+the partition in run 011 (SIGNOFF PASS, 30 checks) and the top in run 119
+(SIGNOFF PASS, 31 checks). `make signoff SIGNOFF_FLAGS=--release` from a
+fresh clone of a29ab15 gave SIGNOFF PASS on both levels with the release
+bars (31 and 32 checks, records within 2% of runs 011 and 119) and passed
+every own check (run 120). The pending list in `signoff/pending` is empty.
+Release 1.0 is commit 5b9b6f0 and rebuilds from it, and `RELEASE.rst`
+describes both releases.
 
 ![Top level placed, cells coloured by unit](runs/img/ifm_top_placed.png)
+
+## Release 1.0 and 1.1
+
+The table compares the two releases. Release 1.0's figures come from runs
+010 (partition) and 116 (top) on the layouts of commit d598943, and release
+1.1's from runs 011 and 119 on the layouts of commit 7b3d854, signed off at
+commit 22701ef. Flat figures come from the own checks of each release run
+(117 and 120).
+
+| Figure | Release 1.0 | Release 1.1 | Runs |
+|---|---|---|---|
+| Partition, synthesized cells | 36,291 | 31,976 (-11.9%) | 010, 011 |
+| Partition, placed cells | 42,866 | 36,804 (-14.1%) | 010, 011 |
+| Partition cell area, placed | 6,644.5 um² | 5,399.5 um² (-18.7%) | 010, 011 |
+| Top, synthesized cells | 13,727 | 13,727 | 116, 119 |
+| Top, placed cells | 22,153 | 20,365 (-8.1%) | 116, 119 |
+| Top cell area, placed | 3,598.9 um² | 3,527.7 um² | 116, 119 |
+| Block, placed cells | 193,617 | 167,581 (-13.4%) | |
+| Partition outline | 210 x 100.44 um, 21,092 um² | 210 x 92.61 um, 19,448 um² | 010, 011 |
+| Die | 436 x 303 um, 132,108 um² | 436 x 282 um, 122,952 um² | 116, 119 |
+| Die less the notch | 125,503 um² | 116,804 um² | `make targets-top` |
+| Power, block, TT, workload | 267.5 mW | 259.1 mW | 116, 119 |
+| Power, one partition | 60.0 mW | 58.1 mW | 010, 011 |
+| Setup at SS, partition alone | +6.4 ps | +19.6 ps | 010, 011 |
+| Hold at FF, partition alone | +6.1 ps | +7.5 ps | 010, 011 |
+| Setup at SS, top | +49.5 ps | +87.2 ps | 116, 119 |
+| Hold at FF, top | +8.6 ps | +5.4 ps | 116, 119 |
+| Flat setup, func SS | +12.7 ps | +15.8 ps | 117, 120 |
+| Flat hold, FF | +8.8 ps | +9.1 ps | 117, 120 |
+| Tile cycles, locked workload | 1,151 | 1,152 | 010, 011 |
+| Tile cycles, worst flag patterns | 1,040 | 1,040 | `make throughput-worst` |
+| IR drop VDD / VSS, partition | 0.31% / 0.30% | 0.29% / 0.36% | 010, 011 |
+| IR drop VDD / VSS, top | 1.22% / 1.17% | 1.18% / 1.13% | 116, 119 |
+| Cells added by layout, partition / top | 7,133 / 8,430 | 6,010 / 6,686 | `make buffer-causes` |
+
+The partition stays about 28% above the first estimate of 25,000 cells. The
+sixteen product lanes that the rate needs for every flag pattern, the
+lookahead window and the slot flag registers of the two tiles in flight are
+what remains, and the specification (section 15) gives the sizes of the two
+other structures that were considered.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure, with the run that made it (see `runs/runs.csv`). The partition's
-layout is unchanged since run 009, and the top's is that of commit d598943
-(run 116).
+figure of release 1.1, with the run that made it (see `runs/runs.csv`).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; 31 with the release bars | runs 010, 117 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; 32 with the release bars | runs 116, 117 | met |
-| Setup at SS, partition alone | slack >= 0 at 941 ps | +6.4 ps (sign-off, extracted) | run 010 | met |
-| Hold at FF, partition alone | slack >= 0 | +6.1 ps (sign-off, extracted) | run 010 | met |
-| Setup and hold, top alone | slack >= 0 in both modes, SS and FF | setup +49.5 ps SS, hold +8.6 ps FF (sign-off, extracted) | run 116 | met |
-| Flat setup across both levels, both modes | slack >= 0 | +12.7 ps func SS, +240.2 ps func FF, +459.2 ps shift SS, +649.7 ps shift FF | `make flat-timing`, run 116 | met |
-| Flat hold across both levels, both modes | slack >= 0 | +32.2 ps at SS, +8.8 ps at FF | `make flat-timing`, run 116 | met |
-| Flat timing per instance | slack >= 0 in each of u_lane0 to u_lane3 | setup +12.7 ps SS in all four; hold +9.9 ps FF in all four | `make flat-timing`, run 116 | met |
-| Flag chain hops and tile lanes across the spine, hold at FF | slack >= 0 | chain hops +64.6 ps (u_lane3 to combiner) to +120.1 ps; tile lanes +45.6 ps and more | `make flat-timing`, run 116 | met |
-| Partition port budgets in all four instances | margins >= 0 | 312 margins of 10 port groups, least +6.6 ps (out_min) | `make budgets`, run 116 | met |
-| Tap arrival spread | <= 20 ps | 11.0 ps SS, 7.3 ps FF | `make clock-targets`, run 116 | met |
-| Insertion delay | <= 595 ps | 472.4 ps SS, 309.6 ps FF | `make clock-targets`, run 116 | met |
-| Skew over every sink of both levels | <= 100 ps | 49.9 ps SS, 59.0 ps FF | `make clock-targets`, run 116 | met |
-| Hold buffers | < 10% of cell area | 4.37% partition, 5.53% top | `make layout-shares`, run 116 | met |
-| SLVT cells | <= 28% | 0% at both levels | `make layout-shares`, run 116 | met |
-| Static IR drop per rail, partition share | <= 0.7% | 0.31% VDD, 0.30% VSS | run 010 | met |
-| Static IR drop per rail, top share | <= 1.8% | 1.22% VDD, 1.17% VSS | run 116 | met |
-| Static IR drop per rail, top and partition | <= 2.5% | 1.53% VDD, 1.47% VSS | runs 010 and 116 | met |
-| Die area, partition | <= 21,200 um² | 21,092 um² (210 x 100.44 um) | run 010 | met |
-| Die area, top | <= 132,500 um² | 132,108 um² (436 x 303 um) | run 116 | met |
-| Throughput | <= 1,700 cycles per tile per partition | 1,151 | bench test=workload, run 010 | met |
-| Coverage | 90% lines and branches | 99.4% lines, 98.6% branches (partition run) | run 010 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% (partition run) | run 010 | met |
-| No unknown control output after reset | none | none over 5,996 cycles | `make x-after-reset`, run 116 | met |
-| Scan shift through every chain | 4 per partition, 20 at the top | every chain shifts; longest 1,946 flops, so 1,946 shift cycles a pattern load | `make scan-shift`, run 116 | met |
-| Partition size | about 36,000 cells (first estimate 25,000) | 36,291 synthesized, 42,866 placed | run 010 | met |
-| Top size | about 14,000 cells | 13,727 synthesized, 22,153 placed | run 116 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; 31 with the release bars | runs 011, 120 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; 32 with the release bars | runs 119, 120 | met |
+| Setup at SS, partition alone | slack >= 0 at 941 ps | +19.6 ps (sign-off, extracted) | run 011 | met |
+| Hold at FF, partition alone | slack >= 0 | +7.5 ps (sign-off, extracted) | run 011 | met |
+| Setup and hold, top alone | slack >= 0 in both modes, SS and FF | setup +87.2 ps SS, hold +5.4 ps FF (sign-off, extracted) | run 119 | met |
+| Flat setup across both levels, both modes | slack >= 0 | +15.8 ps func SS, +270.9 ps func FF, +477.1 ps shift SS, +663.3 ps shift FF | `make flat-timing`, run 120 | met |
+| Flat hold across both levels, both modes | slack >= 0 | +27.5 ps at SS, +9.1 ps at FF, in both modes | `make flat-timing`, run 120 | met |
+| Partition port budgets in all four instances | margins >= 0 | 312 margins of 10 port groups, least +8.1 ps (out_min) | `make budgets`, run 120 | met |
+| Tap arrival spread | <= 20 ps | 10.0 ps SS, 6.2 ps FF | `make clock-targets`, run 120 | met |
+| Insertion delay | <= 595 ps | 452.2 ps SS, 289.6 ps FF | `make clock-targets`, run 120 | met |
+| Skew over every sink of both levels | <= 100 ps | 57.8 ps SS, 56.7 ps FF | `make clock-targets`, run 120 | met |
+| Hold buffers | < 10% of cell area | 2.71% partition, 2.77% top | `make layout-shares`, run 120 | met |
+| SLVT cells | <= 28% | 0% at both levels | `make layout-shares`, run 120 | met |
+| Static IR drop per rail, partition share | <= 0.7% | 0.29% / 0.36% | run 011 | met |
+| Static IR drop per rail, top share | <= 1.8% | 1.18% / 1.13% | run 119 | met |
+| Static IR drop per rail, top and partition | <= 2.5% | 1.47% VDD, 1.49% VSS | runs 011 and 119 | met |
+| Die area, partition | <= 21,200 um² | 19,448 um² (210 x 92.61 um) | run 011 | met |
+| Die area, top | <= 132,500 um² | 122,952 um² (436 x 282 um) | run 119 | met |
+| Throughput, locked workload | <= 1,700 cycles per tile per partition | 1,152 | bench test=workload, run 011 | met |
+| Throughput, worst flag patterns | <= 1,700 cycles, and 1,151 for the rate claim | 1,040 on all four patterns | `make throughput-worst`, run 120 | met |
+| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches (partition run) | run 011 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% (partition run) | run 011 | met |
+| No unknown control output after reset | none | none over 5,996 cycles | `make x-after-reset`, run 120 | met |
+| Scan shift through every chain | 4 per partition, 20 at the top | every chain shifts; longest 1,661 flops (a top chain), partition chains 1,397 to 1,399 | `make scan-shift`, run 120 | met |
+| Floorplan targets, top | die 1.5:1, notch, mirrored pairs, channels <= 12 um | 1.55:1, channels 11.964 to 11.982 um | `make targets-top`, run 120 | met |
 
-The static drop of each rail is given below for each level (runs 010 and
-116) and for the path from the top's supply to a partition cell, against the
+The static drop of each rail is given below for each level (runs 011 and
+119) and for the path from the top's supply to a partition cell, against the
 2.5% of the specification.
 
 | Rail | Top (share 1.8%) | Partition (share 0.7%) | Sum (limit 2.5%) |
 |---|---|---|---|
-| VDD | 1.22% | 0.31% | 1.53% |
-| VSS | 1.17% | 0.30% | 1.47% |
+| VDD | 1.18% | 0.29% | 1.47% |
+| VSS | 1.13% | 0.36% | 1.49% |
 
-CI (`.ci/run`) passed from a clean clone with an empty HOME in 12.0 minutes
-on 4 threads at commit a1385d3.
+CI (`.ci/run`) passed from a clean clone with an empty HOME in 12.4 minutes
+on 4 threads at commit d461e18.
 
 `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of commit
-5b9b6f0 with an empty build rebuilt both levels, gave SIGNOFF PASS on both
-with the release bars and passed every own check in 58 minutes on 8 threads
-(run 117, `runs/117_release_excerpt.txt`). It built the same layouts as runs
-010 and 116, byte for byte in both GDS.
+a29ab15 with an empty build rebuilt both levels, gave SIGNOFF PASS on both
+with the release bars and passed every own check in 55 minutes on 8 threads
+(run 120, `runs/120_release_excerpt.txt`). It built the same layouts as runs
+011 and 119, byte for byte in both levels' DEF and GDS and in the hand-off
+GDS.
 
 ## Open items
 
 Every target is met and nothing is pending. These limits of what was checked
 stay open, and `RELEASE.rst` lists them with the other known weaknesses:
 
-- The sign-off's DRC judges 273 of the top's 1,364 windows, drawn by its
-  seed. A second draw (`--seed 2`, run 118) also passed, but how many windows
-  the two draws share is not reported, so part of the final layout has not
-  been judged by it.
+- The partition is about 28% above the first estimate of 25,000 cells (31,976
+  synthesized), for the reasons of the specification's section 15.6.
+- The top alone keeps +5.4 ps of hold at FF against +8.6 ps in release 1.0,
+  on an input port path of the range-FFT stream, because hold is now repaired
+  only where the flow's own figure misses its margin (run 119). Flat hold
+  across both levels is +9.1 ps, above release 1.0's +8.8 ps.
+- The sign-off's DRC judges a sample of each level's windows, drawn by its
+  seed, so part of the final layout has not been judged by it.
 - The SRAM macros have no layout in the kit and stay empty cells in both GDS.
 - The block's wires on M2 to M5 use the 0.1 um strip inside the notch's inner
   edges, which the controller in the notch must keep clear of.
-- The hand-off SDC files need the sign-off command's helper script.
+- In the shift mode a plain OpenSTA session leaves the partition's registers
+  behind clock gates untimed, with the hand-off SDC as with the project's
+  constraints, because it drops a gate's rising arc when the test enable is
+  held at 1. The sign-off times them.
 
 ## Layout of the repository
 
@@ -125,7 +171,10 @@ ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `make final-lane`, `make final-top` | each level from RTL to GDS (about 4 minutes for both on 4 threads) |
 | `make handoff` | hand-off views into `build/handoff`: LEF, Liberty, GDS and their manifests, netlists, SPEF, SDC, tap report, budgets |
 | `make signoff` | every level from a clean build to GDS, the hand-off views, the sign-off command on both levels and the own checks (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make x-after-reset scan-shift layout-shares clock-targets flat-timing budgets tap-report` | the own checks one by one |
+| `make x-after-reset throughput-worst bench-extra targets-top scan-shift layout-shares clock-targets flat-timing budgets tap-report` | the own checks one by one |
+| `make unit-sizes` | each partition unit synthesized alone, with cells, registers and area |
+| `make buffer-causes` | the cells that layout added at each level, sorted by cause |
+| `make handoff-sdc-check` | the hand-off SDC read in a plain OpenSTA session (part of `make handoff`) |
 | `make pictures` | the layout pictures in `runs/img` |
 
 ## Faults
@@ -154,3 +203,6 @@ The table gives each fault, what it damages and the check that catches it.
 | `slvt_cells` | one standard cell in three of the routed partition swapped to SLVT | `make layout-shares`, SLVT share | `ifm_lane` |
 | `pin_side` | `rst_n` of the placed partition moved to the east edge | `make targets-lane`, pin sides | `ifm_lane` |
 | `route_layer` | signal layers of the partition's route stage raised to M6 | `make targets-lane`, routing layers | `ifm_lane` |
+| `slow_repair` | the slow-time read holds back one cycle for each beat with three or more run starts (RTL patch) | `make throughput-worst` | `ifm_top` |
+| `next_bin_anchor` | a run that reaches the end of its bin takes the next bin's first clean sample as its right anchor (RTL patch) | `make bench-extra` | `ifm_top` |
+| `lane_shift` | `u_lane2` moved 5 um down in the top's final database | `make targets-top`, channels and mirroring | `ifm_top` |
