@@ -106,8 +106,8 @@ The static drop of each rail is given below for each level (runs 011 and
 | VDD | 1.18% | 0.29% | 1.47% |
 | VSS | 1.13% | 0.36% | 1.49% |
 
-CI (`.ci/run`) passed from a clean clone with an empty HOME in 12.4 minutes
-on 4 threads at commit d461e18.
+CI (`.ci/run`) passed from a clean clone with an empty HOME in 11.1 minutes
+on 4 threads at commit 12b11b8.
 
 `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of commit
 a29ab15 with an empty build rebuilt both levels, gave SIGNOFF PASS on both
