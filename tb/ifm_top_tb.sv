@@ -20,6 +20,7 @@ module ifm_top_tb;
   localparam int RESETS_DONE  = 7;
   localparam int REGS_STARTED = 9;
   localparam int REP_BEATS    = 10;
+  localparam int TILE_BEATS   = 11;
 
   localparam int RFFT_FRAME  = 0;
   localparam int RFFT_LOOSE  = 1;
@@ -38,6 +39,8 @@ module ifm_top_tb;
   localparam int MAX_REGS   = 4096;
   localparam int MAX_RESETS = 128;
   localparam int MAX_STALLS = 16;
+  localparam int MAX_READY  = 16;
+  localparam int MAX_LEVELS = 16;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -122,6 +125,8 @@ module ifm_top_tb;
   logic [31:0]  reg_mem    [0:6*MAX_REGS-1];
   logic [31:0]  reset_mem  [0:4*MAX_RESETS-1];
   logic [31:0]  stall_mem  [0:4*MAX_STALLS-1];
+  logic [31:0]  ready_mem  [0:5*MAX_READY-1];
+  logic [31:0]  level_mem  [0:16*MAX_LEVELS-1];
 
   string test_name = "detect";
   real   period_ns = 0.941;
@@ -135,6 +140,7 @@ module ifm_top_tb;
   int reg_count = 0;
   int reset_count = 0;
   int stall_count = 0;
+  int ready_count = 0;
   int rep_stall_percent = 0;
   int tile_gap_percent = 0;
   int rfft_gap_percent = 0;
@@ -159,6 +165,7 @@ module ifm_top_tb;
   int  tiles_taken = 0;
   int  tiles_out = 0;
   int  rep_beats = 0;
+  int  tile_beats = 0;
   int  regs_done = 0;
   int  regs_started = 0;
   int  resets_done = 0;
@@ -173,6 +180,7 @@ module ifm_top_tb;
   bit  regs_finished = 1'b0;
   bit  resets_finished = 1'b0;
   bit  stalls_finished = 1'b0;
+  bit  ready_finished = 1'b0;
   bit  stalled = 1'b0;
 
   int  expect_index = 0;
@@ -184,6 +192,7 @@ module ifm_top_tb;
   int  holds_checked = 0;
   int  reads_checked = 0;
   int  reset_edges_checked = 0;
+  int  ready_cycles_checked = 0;
   int  core_resets = 0;
   int  reg_resets = 0;
   int  tile_done_cycle [0:MAX_TILES-1];
@@ -219,13 +228,18 @@ module ifm_top_tb;
   // Stimulus functions, mirrored in tests/gen_cases.py
   // --------------------------------------------------------------------------
 
+  // A frame with segment levels takes one fixed sample in each segment.
   function automatic logic [31:0] rfft_sample(input int base, input int lane, input int chirp,
                                               input int record, input int bin_index,
-                                              input int gain);
+                                              input int gain, input int levels);
     logic [31:0]        raw;
     logic signed [15:0] i;
     logic signed [15:0] q;
-    raw = table_mem[(base + 1021 * lane + 67 * chirp + 263 * record + 5 * bin_index) & 4095];
+    if (levels != 0) begin
+      raw = level_mem[16 * (levels - 1) + bin_index / 64];
+    end else begin
+      raw = table_mem[(base + 1021 * lane + 67 * chirp + 263 * record + 5 * bin_index) & 4095];
+    end
     i = $signed(raw[31:16]) >>> 4;
     q = $signed(raw[15:0]) >>> 4;
     i = i <<< gain;
@@ -255,6 +269,7 @@ module ifm_top_tb;
       RFFT_STARTED: return rfft_started;
       RFFT_ENDED:   return rfft_ended;
       TILE_FRAMES:  return tile_frames;
+      TILE_BEATS:   return tile_beats;
       TILES_TAKEN:  return tiles_taken;
       TILES_OUT:    return tiles_out;
       REGS_DONE:    return regs_done;
@@ -293,6 +308,8 @@ module ifm_top_tb;
     $readmemh({directory, "regs.hex"}, reg_mem);
     $readmemh({directory, "resets.hex"}, reset_mem);
     $readmemh({directory, "stalls.hex"}, stall_mem);
+    $readmemh({directory, "ready.hex"}, ready_mem);
+    $readmemh({directory, "levels.hex"}, level_mem);
     if ($isunknown(param_mem[0])) begin
       fail({"no case data in ", directory});
     end
@@ -311,6 +328,7 @@ module ifm_top_tb;
     tile_cycles_limit = param_mem[13];
     first_core_reset  = param_mem[14];
     first_reg_reset   = param_mem[15];
+    ready_count       = param_mem[16];
     loaded = 1'b1;
     $display("CASE %s: %0d range-FFT items, %0d tiles in, %0d tiles out, %0d register transfers, %0d resets",
              test_name, rfft_count, tile_count, expect_count, reg_count, reset_count);
@@ -405,24 +423,31 @@ module ifm_top_tb;
     end
   endtask
 
+  // Every record but the frame's last can be cut short by the next record start.
   task automatic rfft_frame(input int item);
     int chirps;
+    int cut;
     int segments;
     int records;
+    int levels;
     int base;
     int gains;
+    int record_bins;
     logic [127:0] data;
     chirps = rfft_mem[6 * item + 2][15:0];
+    cut = rfft_mem[6 * item + 2][27:16];
     segments = rfft_mem[6 * item + 3][4:0];
     records = rfft_mem[6 * item + 3][14:8];
+    levels = rfft_mem[6 * item + 3][23:16];
     base = rfft_mem[6 * item + 4];
     gains = 512 * rfft_mem[6 * item + 5];
     for (int chirp = 0; chirp < chirps; chirp++) begin
       for (int record = 0; record < records; record++) begin
-        for (int bin_index = 0; bin_index < 64 * segments; bin_index++) begin
+        record_bins = chirp == chirps - 1 && record == records - 1 ? 64 * segments : 64 * segments - cut;
+        for (int bin_index = 0; bin_index < record_bins; bin_index++) begin
           for (int lane = 0; lane < 4; lane++) begin
             data[32 * lane +: 32] = rfft_sample(base, lane, chirp, record, bin_index,
-                                                (gain_mem[gains + chirp] >> (2 * lane)) & 3);
+                                                (gain_mem[gains + chirp] >> (2 * lane)) & 3, levels);
           end
           rfft_send(data, chirp == 0 && record == 0 && bin_index == 0, bin_index == 0);
           if (rfft_abort) begin
@@ -480,16 +505,19 @@ module ifm_top_tb;
   // Tile source, the cube-memory controller
   // --------------------------------------------------------------------------
 
+  // A tile sent back to back offers a beat in every cycle.
   task automatic tile_send(input int item);
     logic [31:0] control;
     int base;
     bit continuing;
     bit accepted;
+    bit back_to_back;
     control = tile_mem[4 * item + 2];
     base = tile_mem[4 * item + 3];
+    back_to_back = control[17];
     continuing = 1'b0;
     for (int pair = 0; pair < 256; pair++) begin
-      while (tile_gap_percent != 0 && int'($urandom % 100) < tile_gap_percent) begin
+      while (!back_to_back && tile_gap_percent != 0 && int'($urandom % 100) < tile_gap_percent) begin
         tile_valid = 1'b0;
         @(negedge clk);
       end
@@ -505,6 +533,7 @@ module ifm_top_tb;
         accepted = tile_ready === 1'b1;
         @(negedge clk);
         if (accepted) begin
+          tile_beats++;
           break;
         end
         if (tile_abort && !continuing) begin
@@ -663,6 +692,41 @@ module ifm_top_tb;
   end
 
   // --------------------------------------------------------------------------
+  // tile_ready over windows of the case
+  // --------------------------------------------------------------------------
+
+  // tile_ready must hold the given level in every cycle of a window. It is
+  // sampled just after the falling edge, once the tile source has counted
+  // the beats of the last rising edge, and stands for the next rising edge.
+  task automatic check_ready(input int item);
+    ready_cycles_checked++;
+    if (tile_ready !== 1'(ready_mem[5 * item + 4])) begin
+      mismatch($sformatf("tile_ready %b in window %0d, expected %0d (%0d tile beats taken, tile_valid %b)",
+                         tile_ready, item, ready_mem[5 * item + 4], tile_beats, tile_valid));
+    end
+  endtask
+
+  initial begin
+    wait (running);
+    for (int item = 0; item < ready_count; item++) begin
+      while (!reached(ready_mem[5 * item])) @(negedge clk);
+      repeat (ready_mem[5 * item + 1]) @(negedge clk);
+      #0.1;
+      while (!reached(ready_mem[5 * item + 2])) begin
+        check_ready(item);
+        @(negedge clk);
+        #0.1;
+      end
+      for (int cycles = 0; cycles < int'(ready_mem[5 * item + 3]); cycles++) begin
+        check_ready(item);
+        @(negedge clk);
+        #0.1;
+      end
+    end
+    ready_finished = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
   // Register port master, four-phase on reg_clk
   // --------------------------------------------------------------------------
 
@@ -752,6 +816,7 @@ module ifm_top_tb;
     rfft_ended = 0;
     tile_frames = 0;
     tiles_taken = 0;
+    tile_beats = 0;
     tiles_out = 0;
     rep_beats = 0;
     rep_jump = 1'b1;
@@ -858,7 +923,7 @@ module ifm_top_tb;
     int figure;
     wait (running);
     wait (rfft_finished && tiles_finished && regs_finished && resets_finished && stalls_finished
-          && expect_index >= expect_count);
+          && ready_finished && expect_index >= expect_count);
     repeat (300) @(negedge clk);
     if (rep_beat != 0) begin
       mismatch($sformatf("tile %0d stopped after %0d beats", expect_index, rep_beat));
@@ -870,6 +935,7 @@ module ifm_top_tb;
     $display("CHECK registers: %0d transfers, %0d reads compared", reg_count, reads_checked);
     $display("CHECK resets: %0d core, %0d reg_clk, %0d edges checked inside reset windows", core_resets,
              reg_resets, reset_edges_checked);
+    $display("CHECK tile_ready: %0d windows, %0d cycles checked", ready_count, ready_cycles_checked);
 
     if (window_last > window_first) begin
       figure = (tile_done_cycle[window_last] - tile_done_cycle[window_first]) * 4

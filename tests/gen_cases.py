@@ -28,6 +28,7 @@ REGS_DONE = 6
 RESETS_DONE = 7
 REGS_STARTED = 9
 REP_BEATS = 10
+TILE_BEATS = 11
 
 RFFT_FRAME = 0
 RFFT_LOOSE = 1
@@ -48,6 +49,8 @@ MAX_TILES = 1024
 MAX_REGS = 4096
 MAX_RESETS = 128
 MAX_STALLS = 16
+MAX_READY = 16
+MAX_LEVELS = 16
 
 
 # -----------------------------------------------------------------------------
@@ -62,8 +65,11 @@ def make_table(generator):
     return table
 
 
-def rfft_sample(table, seed, lane, chirp, record, bin_index, gain):
-    raw = table[(seed + 1021 * lane + 67 * chirp + 263 * record + 5 * bin_index) & 4095]
+def rfft_sample(table, seed, lane, chirp, record, bin_index, gain, levels=None):
+    if levels:
+        raw = levels[bin_index // 64]
+    else:
+        raw = table[(seed + 1021 * lane + 67 * chirp + 263 * record + 5 * bin_index) & 4095]
     i = model.signed16(raw >> 16) >> 4
     q = model.signed16(raw) >> 4
     return model.join_sample(i << gain, q << gain)
@@ -96,6 +102,9 @@ class Case:
         self.reg_items = []
         self.reset_items = []
         self.stall_items = []
+        self.ready_items = []
+        self.levels = []
+        self.tile_beats = 0
         self.paused = None
         self.paused_at = None
         self.tiles_out = 0
@@ -135,11 +144,15 @@ class Case:
         return len(self.reg_items)
 
     # range-FFT stream
-    def rfft_frame(self, seed, gains=None, chirps=512, wait=(NONE, 0), delay=0, pause=None):
+    def rfft_frame(self, seed, gains=None, chirps=512, wait=(NONE, 0), delay=0, pause=None, levels=None,
+                   cut=0):
         """A frame with per-chirp gains {chirp: (lane0, lane1, lane2, lane3)}.
 
         With pause, the model stops after that many chirps until rfft_resume(),
         so that events the bench places inside the frame see the right state.
+        With levels, segment s of every record holds the fixed sample
+        levels[s]. With cut, every record but the last of the frame is that
+        many bins short, so the next record start cuts it.
         """
         segments = self.block.registers.segments
         records = self.block.registers.records
@@ -148,9 +161,15 @@ class Case:
             gain_list[chirp] = sum(gain << (2 * lane) for lane, gain in enumerate(lane_gains))
         if gain_list not in self.gains:
             self.gains.append(gain_list)
-        self.rfft_items.append((wait, delay, RFFT_FRAME, chirps, segments | records << 8, seed,
-                                self.gains.index(gain_list)))
-        self.paused = (seed, gain_list, segments, records, chirps)
+        level_number = 0
+        if levels:
+            if levels not in self.levels:
+                self.levels.append(list(levels))
+            level_number = self.levels.index(levels) + 1
+        assert 0 <= cut < 64 * segments
+        self.rfft_items.append((wait, delay, RFFT_FRAME, chirps | cut << 16,
+                                segments | records << 8 | level_number << 16, seed, self.gains.index(gain_list)))
+        self.paused = (seed, gain_list, segments, records, chirps, levels, cut)
         self.feed_chirps(0, chirps if pause is None else pause)
         self.paused_at = pause
 
@@ -159,14 +178,15 @@ class Case:
         self.feed_chirps(self.paused_at, chirps)
 
     def feed_chirps(self, first, last):
-        seed, gain_list, segments, records, _ = self.paused
+        seed, gain_list, segments, records, chirps, levels, cut = self.paused
         for chirp in range(first, last):
             for record in range(records):
+                bins = 64 * segments if chirp == chirps - 1 and record == records - 1 else 64 * segments - cut
                 lane_samples = []
                 for lane in range(4):
                     gain = (gain_list[chirp] >> (2 * lane)) & 3
-                    lane_samples.append([rfft_sample(self.table, seed, lane, chirp, record, k, gain)
-                                         for k in range(64 * segments)])
+                    lane_samples.append([rfft_sample(self.table, seed, lane, chirp, record, k, gain, levels)
+                                         for k in range(bins)])
                 self.block.rfft_record(lane_samples, chirp == 0 and record == 0)
 
     def rfft_loose(self, count, wait=(NONE, 0), delay=0):
@@ -174,18 +194,21 @@ class Case:
         self.rfft_items.append((wait, delay, RFFT_LOOSE, count, 0, 0, 0))
 
     # tile stream
-    def tile_frame(self, tiles, wait=(NONE, 0), delay=0, hold_check=(NONE, 0), frame_start=True):
+    def tile_frame(self, tiles, wait=(NONE, 0), delay=0, hold_check=(NONE, 0), frame_start=True,
+                   back_to_back=False):
         """Tiles [(tile_bin, seed)]; the first carries tile_frame_start.
 
         Without frame_start the tiles continue the current tile frame, or are
-        discarded when no frame has started since reset.
+        discarded when no frame has started since reset. Tiles sent back to
+        back offer a beat in every cycle.
         """
         if frame_start:
             assert self.block.tile_frame_start() == 'taken', 'tile frame would be held'
         for index, (tile_bin, seed) in enumerate(tiles):
             first = index == 0
             self.tile_items.append((wait if first else (NONE, 0), delay if first else 0, 0,
-                                    int(first and frame_start), tile_bin, seed))
+                                    int(first and frame_start) | int(back_to_back) << 1, tile_bin, seed))
+            self.tile_beats += 256
             bins = [[tile_sample(self.table, seed, b, c) for c in range(512)] for b in range(4)]
             repaired, flags = self.block.tile(bins, tile_bin)
             if repaired is None:
@@ -211,6 +234,10 @@ class Case:
     def stall(self, start, start_delay, end, end_delay):
         self.stall_items.append((start, start_delay, end, end_delay))
 
+    # tile_ready at one level in every cycle of a window
+    def ready(self, start, start_delay, end, end_delay, level):
+        self.ready_items.append((start, start_delay, end, end_delay, level))
+
     # resets
     def reset(self, which, wait=(NONE, 0), delay=0, core_cycles=4, reg_cycles=4):
         """Event counters of the bench restart from 0 after a core reset."""
@@ -220,6 +247,7 @@ class Case:
                 if memory.state == model.DETECTING:
                     memory.words = [None] * model.WORDS
             self.block.reset_core()
+            self.tile_beats = 0
             self.rfft_items.append(((NONE, 0), 0, SEGMENT_END, 0, 0, 0, 0))
             self.tile_items.append(((NONE, 0), 0, SEGMENT_END, 0, 0, 0))
             self.expects.append((2, 0, 0, len(self.fixes), (NONE, 0)))
@@ -238,6 +266,7 @@ class Case:
         assert len(self.tile_items) < MAX_TILES and len(self.reg_items) < MAX_REGS
         assert len(self.rfft_items) < MAX_RFFT and len(self.gains) <= MAX_GAIN_FRAMES
         assert len(self.reset_items) < MAX_RESETS and len(self.stall_items) < MAX_STALLS
+        assert len(self.ready_items) < MAX_READY and len(self.levels) <= MAX_LEVELS
 
         def event(wait):
             return wait[0] << 24 | wait[1]
@@ -256,6 +285,9 @@ class Case:
             'resets': [w for item in self.reset_items for w in (event(item[0]),) + item[1:]],
             'stalls': [w for item in self.stall_items
                        for w in (event(item[0]), item[1], event(item[2]), item[3])],
+            'ready': [w for item in self.ready_items
+                      for w in (event(item[0]), item[1], event(item[2]), item[3], item[4])],
+            'levels': [w for levels in self.levels for w in levels],
         }
         params = self.params
         param_words = [
@@ -263,6 +295,7 @@ class Case:
             len(self.reg_items), len(self.reset_items), len(self.stall_items), params['rep_stall'],
             params['tile_gap'], params['rfft_gap'], len(self.fixes), params['window_first'],
             params['window_last'], params['tile_cycles_limit'], params['core_reset'], params['reg_reset'],
+            len(self.ready_items),
         ]
         write_hex(os.path.join(directory, 'param.hex'), param_words, 8)
         write_hex(os.path.join(directory, 'table.hex'), self.table, 8)
