@@ -337,6 +337,25 @@ def pick_words(case, memory_index, count):
     return sorted(set(chosen + [0, 127]))
 
 
+def level_sample(generator, level):
+    """A sample whose log magnitude is level after the bench's scaling at gain 1."""
+    exponent, fraction = level >> 7, level & 0x7F
+    low = (128 + fraction) << (exponent - 7)
+    high = (129 + fraction) << (exponent - 7)
+    while True:
+        i = generator.randrange(1, 2048)
+        rest = (low + 3) // 4 - i * i
+        if rest < 0:
+            continue
+        q = max(1, int(rest ** 0.5))
+        while q * q < rest:
+            q += 1
+        if q < 2048 and 4 * (i * i + q * q) < high:
+            sample = model.join_sample(i << 4, q << 4)
+            assert model.log_magnitude(model.join_sample(2 * i, 2 * q)) == level
+            return sample
+
+
 def run_flags(runs):
     flags = 0
     for first, length in runs:
@@ -381,7 +400,56 @@ def case_detect():
     case.tile_frame(case.random_tiles(10), hold_check=(RFFT_ENDED, 4))
     case.flag_read(1, pick_words(case, 1, 24), wait=(RFFT_ENDED, 4), delay=400)
     case.reg_read(model.ADDR_STATUS, wait=(TILES_OUT, case.tiles_out), delay=100)
-    case.params['watchdog'] = 250000
+
+    # Frame 4 has every record but its last cut short, so each chirp is
+    # decided at the next record start.
+    done = setup_geometry(case, 0x0102)
+    case.rfft_frame(0x555, interference(range(50, 60), {2}), wait=(REGS_DONE, done), delay=20, cut=28)
+    case.tile_frame(case.random_tiles(4, 2), wait=(REGS_DONE, done), hold_check=(RFFT_ENDED, 5))
+
+    # Frame 5 holds one level in each segment, the same in every record, so
+    # that each reference sum is exactly 1,024 times its segment's floor.
+    # Every floor is at least 0x800, which sets bit 21 of the sum, and no two
+    # are equal.
+    levels = [0x820 + 70 * k for k in range(16)]
+    case.random.shuffle(levels)
+    level_samples = [level_sample(case.random, level) for level in levels]
+    raised_samples = [level_sample(case.random, level + 1) for level in levels]
+    every_lane = interference(range(512), {0, 1, 2, 3})
+    case.reg_write(model.ADDR_GEOMETRY, 0x0210, wait=(TILE_FRAMES, 5), delay=100)
+    done = case.reg_write(model.ADDR_THRESHOLD, 0x000)
+    case.rfft_frame(0x666, every_lane, levels=level_samples, wait=(REGS_DONE, done), delay=20)
+    floors = case.block.lanes[0].record_floors([rfft_sample(case.table, 0, 0, 0, 0, k, 1, level_samples)
+                                                for k in range(1024)])
+    assert len(set(floors)) == 16 and min(floors) >= 0x800
+    for lane in case.block.lanes:
+        assert lane.reference.sums == [1024 * floor for floor in floors] and lane.reference.records == 2
+    case.tile_frame(case.random_tiles(1, 16), hold_check=(RFFT_ENDED, 6))
+
+    # With a threshold of 0, frame 6 at the levels of frame 5 raises no flag,
+    # and frame 7 one step above them raises every flag of the lane that is
+    # loud in each chirp. A reference taken from another segment or off by
+    # one changes a flag of one of the two.
+    memory = next(index for index, memory in enumerate(case.block.store.memories) if memory.state == model.EMPTY)
+    done = case.reg_write(model.ADDR_GEOMETRY, 0x0110, wait=(TILE_FRAMES, 6), delay=100)
+    case.rfft_frame(0x777, every_lane, chirps=4, levels=level_samples, wait=(REGS_DONE, done), delay=20)
+    assert case.block.store.memories[memory].words[0] == 0
+    done = case.flag_read(memory, [0], wait=(RFFT_ENDED, 7), delay=400)
+    one_lane = {chirp: tuple(int(lane == chirp // 4) for lane in range(4)) for chirp in range(16)}
+    case.rfft_frame(0x888, one_lane, chirps=16, levels=raised_samples, wait=(REGS_DONE, done), delay=20)
+    assert case.block.store.memories[memory].words[:4] == [(1 << 64) - 1] * 4
+    done = case.flag_read(memory, range(4), wait=(RFFT_ENDED, 8), delay=400)
+
+    # rep_ready is held low while nine tiles come back to back. Every lane
+    # takes two tiles into its two slots, the dealer's entry registers take
+    # two beats of the ninth, and tile_ready must fall then and not before.
+    held = case.tile_beats + 8 * 256 + 2
+    case.stall((REGS_DONE, done), 0, (TILE_BEATS, held), 200)
+    case.ready((REGS_DONE, done), 0, (TILE_BEATS, held), 0, 1)
+    case.ready((TILE_BEATS, held), 0, (NONE, 0), 200, 0)
+    case.tile_frame(case.random_tiles(9, 16), wait=(REGS_DONE, done), delay=50, frame_start=False,
+                    back_to_back=True)
+    case.params['watchdog'] = 1600000
     return case
 
 
