@@ -1,37 +1,51 @@
 # ============================================================================
-# formal.mk  Proofs of the repair unit's saturation guards
+# formal.mk  Proofs on the RTL
 # ============================================================================
 
 BUILD              ?= build
 THREADS            ?= 4
 
 PROOF_DIR          := $(BUILD)/proofs
-PROOF_SATURATION   := tests/formal/repair_guard.sby
 
-.PHONY: proof-saturation
+.PHONY: proofs proof-saturation proof-chain
+
+proofs: proof-saturation proof-chain
 
 # ----------------------------------------------------------------------------
-# Saturation guards never act
+# Proof runner
 # ----------------------------------------------------------------------------
-# Each task of the proof must end in PASS. A failed, undecided or timed-out
-# task fails the target, and so does a task list that cannot be read.
-proof-saturation:
-	@rm -rf $(PROOF_DIR)/saturation $(PROOF_DIR)/saturation_*
+# prove: 1 name, 2 .sby file. Each task of the file must end in PASS. A
+# failed, undecided or timed-out task fails the target, and so does a task
+# list that cannot be read.
+define prove
+	@rm -rf $(PROOF_DIR)/$(1)_*
 	@mkdir -p $(PROOF_DIR)
-	@tasks="$$(sby --dumptasks $(PROOF_SATURATION) 2>/dev/null)"; \
-	if [ -z "$$tasks" ]; then echo "FAIL  proof_saturation  no tasks in $(PROOF_SATURATION)"; exit 1; fi; \
-	sby -f -j $(THREADS) --prefix $(PROOF_DIR)/saturation $(PROOF_SATURATION) \
-	  > $(PROOF_DIR)/saturation.log 2>&1; \
+	@tasks="$$(sby --dumptasks $(2) 2>/dev/null)"; \
+	if [ -z "$$tasks" ]; then echo "FAIL  proof_$(1)  no tasks in $(2)"; exit 1; fi; \
+	sby -f -j $(THREADS) --prefix $(PROOF_DIR)/$(1) $(2) > $(PROOF_DIR)/$(1).log 2>&1; \
 	failed=""; \
 	for task in $$tasks; do \
-	  status=$$(cut -d ' ' -f 1 $(PROOF_DIR)/saturation_$$task/status 2>/dev/null); \
+	  status=$$(cut -d ' ' -f 1 $(PROOF_DIR)/$(1)_$$task/status 2>/dev/null); \
 	  if [ "$$status" = "PASS" ]; then \
-	    echo "PASS  proof_saturation_task  $$task"; \
+	    echo "PASS  proof_$(1)_task  $$task"; \
 	  else \
-	    echo "FAIL  proof_saturation_task  $$task $${status:-without status}"; failed="$$failed $$task"; \
+	    echo "FAIL  proof_$(1)_task  $$task $${status:-without status}"; failed="$$failed $$task"; \
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then \
-	  echo "FAIL  proof_saturation  not proved:$$failed (log $(PROOF_DIR)/saturation.log)"; exit 1; \
+	  echo "FAIL  proof_$(1)  not proved:$$failed (log $(PROOF_DIR)/$(1).log)"; exit 1; \
 	fi; \
-	echo "PASS  proof_saturation  $$(echo $$tasks | wc -w) tasks"
+	echo "PASS  proof_$(1)  $$(echo $$tasks | wc -w) tasks"
+endef
+
+# ----------------------------------------------------------------------------
+# Saturation guards of the repair product stage never act
+# ----------------------------------------------------------------------------
+proof-saturation:
+	$(call prove,saturation,tests/formal/repair_guard.sby)
+
+# ----------------------------------------------------------------------------
+# Chain fields sent with valid low never reach a valid message
+# ----------------------------------------------------------------------------
+proof-chain:
+	$(call prove,chain,tests/formal/chain_fields.sby)
