@@ -29,6 +29,7 @@ include scripts/checks.mk
 include flow/pictures.mk
 include flow/handoff.mk
 include flow/units.mk
+include tests/formal/formal.mk
 
 clean:
 	rm -rf $(BUILD)/*
