@@ -14,7 +14,9 @@ runs after the first full pass. Rows 25 to 31 come from the review of the
 area-recovery plan of release 1.1 (specification, section 15), which also
 covered rows 20 to 24. The plan then added the product in one stage, and a
 second review of the whole of section 15 and rows 25 to 31 gave rows 32 to
-36. Where the requirements and the
+36. Rows 37 to 42 come from the review of the flag count register of release
+1.2 (specification, section 16, and the interface document), by a reviewer
+who had no part in the change. Where the requirements and the
 design differ, the row gives the reason. A finding is closed when the test or
 run named for it passes. The findings are listed below.
 
@@ -181,6 +183,33 @@ Row  Failing case                                  Severity  Fix or reason for n
      partition chain, which 1.1 no longer meets.
 36   The product in one stage has no delay         low       The sign-off's setup report of the routed     run 011
      figure.                                                 partition gives it (section 15.6).
+37   The counts were said to be kept at the entry  high      None needed in the design. The memory         ECO bench, test=workload
+     register and loaded when the memory becomes             becomes COMPLETE when chirp 511 is taken at   (frames back to back,
+     COMPLETE, which section 5.2 put at the write            the entry register, and the held copy loads   counts read after each)
+     of chirp 511's word, two cycles later. A                on that edge with chirp 511 counted, so a
+     marker right after chirp 511 would then clear           marker one cycle later clears only the
+     the counts before the load (0 and 0 for a               accumulators. Section 5.2 now says when the
+     full frame), or FLAG_COUNT would change two             state moves and why the dealer still reads
+     cycles before STATUS.                                   the written word, and the interface document
+                                                             places the counting at the entry register.
+38   FRAME was defined as DETECT_FRAME read while  medium    FRAME is the frame's own number,              ECO bench (FLAG_COUNT
+     the frame was detected, one more than the               DETECT_FRAME - 1 read during detection.       reads in test=detect,
+     frame's number that section 16.2 loads (1                                                             test=workload)
+     against 0 for the first frame).
+39   56 new flops in one top chain break section   medium    Section 9.4 gives the new length of top       scan-shift check on the
+     9.4 (chains differing by at most one, 1,661             chain 1 (1,716) and section 16.4 says where   ECO'd top, run 122
+     setting the shift cycles), and section 16               the cells go, which leaf clocks the flops
+     said nothing of where the cells and flops go.           and which chain they join.
+40   The first frame after a core reset has no     low       The interface document says so. The reset     ECO bench (test=detect)
+     reference and completes with FLAG_COUNT 0,              value stays 0 as the function asks.
+     equal to the reset value.
+41   The read window at the register port was      low       The outcome is given by the rise of           no test, since the order
+     "a few reg_clk cycles", which cannot be                 ``reg_req``: after the completion the new     is free at the port
+     verified.                                               counts, before it and not yet acknowledged
+                                                             either.
+42   Outcomes were stated in several places, and   low       The interface document keeps the outcomes,    specification, section 9.2
+     the reset table of section 9.2 left out the             section 16.2 keeps the structure, and the
+     counts.                                                 reset table lists the counts.
 ===  ============================================  ========  ============================================  ==========================
 
 Rows 1 and 2 are now carried by the frame numbers of row 10, and row 6 by the

@@ -187,7 +187,7 @@ again.
 5 Register map
 ==============
 
-Registers are 32 bits at word addresses. Unmapped addresses (0x0A to 0xFF)
+Registers are 32 bits at word addresses. Unmapped addresses (0x0B to 0xFF)
 read 0 and ignore writes, reserved bits read 0 and writes to read-only fields
 are ignored. The map is listed below.
 
@@ -204,7 +204,11 @@ Address  Name               Access   Contents
 0x07     FLAG_CMD           WO       flag memory write and read commands
 0x08     FLAG_RDATA_LO      RO       flag word bits 31:0 last read
 0x09     FLAG_RDATA_HI      RO       flag word bits 63:32 last read
+0x0A     FLAG_COUNT         RO       flag counts of the last completed frame
 =======  =================  =======  =========================================
+
+Release 1.1 reads ID as 0x49464D01 and has no FLAG_COUNT, so its unmapped
+addresses start at 0x0A.
 
 5.1 ID (0x00)
 -------------
@@ -214,7 +218,7 @@ ID holds one read-only field.
 ======  =====  ======  ==========  =========================
 Bits    Field  Access  Reset       Meaning
 ======  =====  ======  ==========  =========================
-31:0    ID     RO      0x49464D01  block identifier
+31:0    ID     RO      0x49464D02  block identifier
 ======  =====  ======  ==========  =========================
 
 5.2 GEOMETRY (0x01)
@@ -308,6 +312,29 @@ Address  Bits   Access  Reset  Meaning
 0x09     31:0   RO      0      flag word bits 63:32
 =======  =====  ======  =====  ======================================
 
+5.9 FLAG_COUNT (0x0A)
+---------------------
+
+FLAG_COUNT describes the last frame whose detection completed, that is, whose
+flag memory became COMPLETE. It counts the flags that arrived through the flag
+chain for that frame's 512 chirps, after the four partitions' flags were
+combined. Flags that the register port writes into a flag memory are not
+counted. The fields take their new values in the same ``clk`` cycle in which
+the memory's state in STATUS becomes COMPLETE, and hold them until the next
+frame completes. The first frame after a core reset has no frame reference,
+so it has no flags and completes with FLAG_COUNT at 0, the reset value.
+
+======  =======  ======  =====  =============================================================
+Bits    Field    Access  Reset  Meaning
+======  =======  ======  =====  =============================================================
+9:0     CHIRPS   RO      0      chirps with at least one segment flag set, 0 to 512
+23:10   FLAGS    RO      0      segment flags set over the frame, 0 to 512 x S
+31:24   FRAME    RO      0      number of that frame, DETECT_FRAME - 1 read while it was detected
+======  =======  ======  =====  =============================================================
+
+S is the frame's own number of segments, sampled at its start, so FLAGS is at
+most 8,192.
+
 6 Common resources and order
 ============================
 
@@ -329,6 +356,8 @@ Access                                         Outcome
 write to the word that detection is filling    lost at the combiner's next write to that word,
                                                because the combiner writes its whole word register
 write to a filled word of a DETECTING memory   kept until a later frame in that memory fills the word
+write to a word of a DETECTING memory that     lost when detection reaches that word
+detection has not reached yet
 write to a COMPLETE memory                     used when that frame is repaired
 write to the REPAIRING memory                  used by the flag fetches after the write. Which tile
                                                sees it first is free, because the dealer fetches
@@ -423,3 +452,29 @@ access in the first cycle after       carried out once the core leaves reset, an
 
 The minimum length of each reset is given in the Dibang-IFM Specification,
 section 9.2.
+
+6.7 Flag counts
+---------------
+
+The counts are kept at the combiner's entry register, in chain message order.
+The outcomes where FLAG_COUNT meets other requests are listed below.
+
+=====================================================  ===========================================================
+Case                                                   Outcome
+=====================================================  ===========================================================
+read taken by the core in the cycle in which a frame   the previous frame's counts. A read taken from the next
+completes                                              cycle on returns the new ones. A read whose ``reg_req``
+                                                       rises after that cycle therefore returns the new counts,
+                                                       and one whose ``reg_req`` rose earlier and whose
+                                                       ``reg_ack`` has not risen may return either
+frame-start marker directly after chirp 511            the frame completes and is counted in full, and the new
+                                                       frame is counted from zero
+frame cut short by the next frame start, or a frame    FLAG_COUNT unchanged
+that overran
+``rst_n`` in mid-frame                                 FLAG_COUNT reads 0 from the reset on, and the frame in
+                                                       progress is never counted
+register-port write into a flag memory during          not counted, so FLAG_COUNT can differ from the flags that
+detection                                              the memory holds after the frame
+GEOMETRY written while a frame is detected             no effect on that frame's count
+write to FLAG_COUNT                                    ignored, the access completes normally
+=====================================================  ===========================================================

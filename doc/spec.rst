@@ -251,14 +251,17 @@ From        To          Event                                                 Un
 EMPTY       DETECTING   frame-start marker, first EMPTY memory (memory 0       combiner
                         first), takes number D and the marker's geometry
 DETECTING   EMPTY       next frame-start marker before chirp 511 (cut short)   combiner
-DETECTING   COMPLETE    word of chirp 511 written                              combiner
+DETECTING   COMPLETE    chirp 511 taken at the combiner's entry register       combiner
 COMPLETE    REPAIRING   ``tile_frame_start`` for the memory's frame number     dealer
 REPAIRING   EMPTY       tile count reaches 64·R·S of the geometry copy         dealer
 REPAIRING   EMPTY       next ``tile_frame_start`` before that (frame ended)    dealer
 any         EMPTY       core reset                                             both
 ==========  ==========  ====================================================  =========
 
-The state encoding is 0 EMPTY, 1 DETECTING, 2 COMPLETE and 3 REPAIRING.
+The state encoding is 0 EMPTY, 1 DETECTING, 2 COMPLETE and 3 REPAIRING. The
+word of chirp 511 is written two cycles after the memory becomes COMPLETE.
+The dealer reads that word only for beat 255 of a tile, hundreds of cycles
+after a claim, so it always reads the written word.
 
 5.3 Frame numbering
 -------------------
@@ -467,8 +470,8 @@ Reset          Clears                                                       Keep
 =============  ===========================================================  =================
 ``rst_n``      flag memory states, frame numbers and geometry copies, D,    SRAM contents,
                P, overrun, segment references, lane slots and queues, the   ``reg_clk``
-               chain, configuration and flag registers, the core side of    front end
-               the register crossing
+               chain, configuration and flag registers, flag counts, the    front end
+               core side of the register crossing
 ``reg_rst_n``  the ``reg_clk`` front end of the register port               all core state
 both           all of the above                                             SRAM contents
 =============  ===========================================================  =================
@@ -522,6 +525,10 @@ Top port                         Chain                           Clock
 ===============================  ==============================  ============
 
 ``scan_en`` goes to all partitions and clock gates.
+
+Release 1.2 adds its 56 flops to top chain 1 (``scan_in/out[17]``) as an ECO
+(section 16.4), which then holds 1,716 flops and sets the shift cycles. The
+other two top chains keep 1,660 and 1,661.
 
 10 Floorplan
 ============
@@ -951,3 +958,124 @@ product lanes that the rate of section 15.3 needs for every flag pattern
 (about 10,500 cells of logic), the five-beat lookahead window and the two
 512-bit slot flag registers that two tiles in flight need, and the detection
 path.
+
+16 Flag count register
+======================
+
+16.1 Function
+-------------
+
+Release 1.2 adds the read-only register FLAG_COUNT at word address 0x0A and
+changes the ID to 0x49464D02. For the last frame whose flag memory became
+COMPLETE, FLAG_COUNT holds the number of chirps with at least one segment
+flag, the number of segment flags set over the frame and the frame's number
+D. Its fields and the outcomes where it meets other requests are given in the
+Dibang-IFM Interface, sections 5.9 and 6.7. No port, clock or crossing is
+added, and every other register and port keeps the behaviour of release 1.1.
+
+16.2 Counting in the combiner
+-----------------------------
+
+Every chirp's combined flags pass the combiner's entry register once (cycle 8
+of the chain in section 4), and the memory states move at that register, so
+the counts are kept there in message order. For a chirp message that the
+DETECTING memory takes, the 16 flag bits are summed and OR'ed, and two
+accumulators add the sum and the OR. A frame-start marker clears both. When
+chirp 511 is taken, the accumulators' next values and the memory's number are
+loaded into a held copy on the same edge on which the memory becomes
+COMPLETE, so STATUS and FLAG_COUNT change together, and a marker that follows
+chirp 511 directly clears the accumulators only after the load. A frame that
+is cut short or overruns never takes chirp 511 with a memory and leaves the
+held copy alone.
+
+The register port's flag writes reach the flag memory through the combiner's
+port arbitration and never pass the entry register, so they are not counted.
+Bits for segments at and above the frame's S are 0 on the chain (section
+3.7), so FLAGS is at most 512 x S. The register block reads the held copy at
+0x0A through its read multiplexer, whose result is registered as for every
+other register and crosses to ``reg_clk`` through the existing handshake.
+
+=========================  ====  ==========================================
+Register                   Bits  Loaded
+=========================  ====  ==========================================
+flagged chirp accumulator  10    each chirp taken, cleared by a marker
+set flag accumulator       14    each chirp taken, cleared by a marker
+held CHIRPS                10    chirp 511 of a frame with a memory
+held FLAGS                 14    chirp 511 of a frame with a memory
+held FRAME                 8     chirp 511 of a frame with a memory
+=========================  ====  ==========================================
+
+16.3 Estimate
+-------------
+
+The change adds 56 flops. Its logic was estimated from the operators before
+the change was made, as listed below. The
+read multiplexer of the register block gains an input on all 32 bits, and its
+cone is expected to be rebuilt, so its old cells are removed and about as
+many new ones are added.
+
+=========================================  ===========  ===========
+Part                                       Cells added  Cells removed
+=========================================  ===========  ===========
+16-bit population count and OR             60
+10-bit and 14-bit accumulators with clear  110
+Held copy and frame number selection       45
+Read multiplexer of 32 bits, rebuilt       200          200
+Flops                                      56
+Repair buffers and sizing, about 20%       90
+Total                                      about 560    about 200
+=========================================  ===========  ===========
+
+The new and changed nets are about one for each new cell, and the nets that
+gain or lose pins (flag bits, frame numbers, read data, the clock leaf, the
+scan enable and the chain links) about 150 more. The router also reroutes some
+neighbours of a changed net. The ECO's own targets are bounds on these figures
+with some room: no start cell moves, at most 700 cells are added and 300
+removed, and at most 2,000 nets are routed again.
+
+16.4 ECO on the routed top
+--------------------------
+
+Release 1.1 is the frozen design. Its RTL, constraints, synthesis script and
+layout scripts stay as they are, so ``make`` rebuilds the 1.1 top and
+partition byte for byte, and the change is made on the 1.1 top's final
+database. The partition does not change.
+
+The RTL change is one patch (``eco/flag_count.patch``), which ``make
+eco-src`` applies to a copy of the sources under the build folder. The
+patched RTL is synthesized with the frozen script, and that netlist is the
+reference of the equivalence check. The ECO stage then works as follows:
+
+1. The routed 1.1 netlist and the new netlist are compared by function. Both
+   are simulated from the same 8,192 random words on every register output,
+   macro output and input port, with ``scan_en`` at 0, and a net of the new
+   netlist that carries the same words as a net of the routed one is taken
+   from the routed one. The rest of the cone of every register whose input
+   changed, and of every new register, becomes new cells, and the cells of
+   the routed netlist that only the old inputs used are removed. The
+   equivalence check proves the result afterwards, so a false match of the
+   words cannot pass.
+2. New cells start at the mean place of the placed cells on their nets and
+   are legalized with every start cell locked, in free rows beside their
+   loads. Fillers in their way are taken out and the others put back under
+   their own names.
+3. New flops are scan flops (SDFH) of the synthesized flop's drive and Vt.
+   Each takes the clock net of the nearest flop on the same clock, a leaf of
+   the top's register tree, up to a sixth of that leaf's own sinks, and that
+   flop's scan enable. They join the chain of the nearest old flop, just
+   ahead of it.
+4. Every start cell stays locked and is held against sizing, and every net
+   that the change did not touch is held. The nets into the data and scan
+   pins of old flops on a leaf that took new flops stay open to hold repair,
+   because the added load delays that leaf a little. Repair (design rules,
+   setup, then hold to 9 ps where missed) can therefore act only on the new
+   and changed paths.
+5. Only the nets whose pins changed lose their wires and are routed again,
+   globally in an incremental session and then in detail. A second round
+   repairs what the extracted wires still miss and routes again.
+6. Fill, DEF, netlist and GDS follow as in the frozen flow.
+
+The stage is ``flow/eco/top_eco.tcl`` with the netlist comparison
+``flow/eco/netlist_diff.py``. Its own targets (no start cell moved, at most
+700 cells added and 300 removed, at most 2,000 nets routed again) are
+judged by the sign-off's frozen figures, and section 16.3 derives them.
