@@ -95,21 +95,25 @@ reason = "read data held in clk registers while the acknowledge level is high; t
 # ----------------------------------------------------------------------------
 # Hand-off views, committed copies against make handoff
 # ----------------------------------------------------------------------------
+# The frozen layouts of both levels, byte for byte those of release 1.1.
+# Release 1.2 hands off the ECO'd top, whose views signoff/ifm_top_eco.toml
+# compares.
 [[rebuilt]]
-committed = "handoff/ifm_top_gds_manifest.txt"
-built     = "build/handoff/ifm_top_gds_manifest.txt"
-
-[[rebuilt]]
-committed = "handoff/ifm_top_tap_report.txt"
-built     = "build/handoff/ifm_top_tap_report.txt"
-
-[[rebuilt]]
-committed = "handoff/ifm_lane_budgets.txt"
-built     = "build/handoff/ifm_lane_budgets.txt"
+committed = "handoff/release_1.1.sha256"
+built     = "build/handoff/release_1.1.sha256"
 
 # ----------------------------------------------------------------------------
 # Faults the own checks must catch
 # ----------------------------------------------------------------------------
+# Release 1.1 record of the frozen layouts
+[[fault]]
+name    = "frozen_layout"
+build   = "sed -i '1s/^/#/' build/ifm_top/6_final.def"
+command = "make frozen-record"
+says    = "FAIL  frozen_record"
+needs   = ["build/ifm_top/6_final.def", "build/ifm_top/6_final.gds", "build/ifm_lane/6_final.def",
+           "build/ifm_lane/6_final.gds"]
+
 # Design faults, each caught by the bench
 [[fault]]
 name  = "bank_skew"

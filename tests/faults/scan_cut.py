@@ -13,12 +13,13 @@ FLOP = re.compile(r"^(\s*SDFH\w+\s+)(\\\S+|\w+)(\s*\()(.*?)(\);)", re.S | re.M)
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pin", choices=("SI", "SE"), required=True)
+    parser.add_argument("--name", default="", help="first scan flop whose name starts so")
     parser.add_argument("netlist")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
         text = handle.read()
-    match = FLOP.search(text)
+    match = next((m for m in FLOP.finditer(text) if m.group(2).lstrip("\\").startswith(args.name)), None)
     if not match:
         print(f"scan cut: no scan flop in {args.netlist}")
         return 1
