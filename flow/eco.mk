@@ -7,7 +7,8 @@ ECO_SRC       := $(ECO_DIR)/src
 ECO_TOP       := $(ECO_DIR)/ifm_top
 ECO_HASH      := $(ECO_TOP)/hash
 ECO_PATCH     := eco/flag_count.patch
-ECO_SOURCES   := $(shell git ls-files rtl model tb tests/cases tests/gen_cases.py design.json 2>/dev/null)
+ECO_SOURCES   := $(sort $(wildcard rtl/*.v model/*.py tb/*.sv tb/models/*.v tests/cases/*/*.hex) \
+                   tests/gen_cases.py design.json)
 ECO_DESIGN    := $(ECO_DIR)/design.json
 ECO_NETLIST   := $(ECO_TOP)/1_synth.v
 ECO_EDITS     := $(ECO_TOP)/edits.tsv
@@ -31,7 +32,6 @@ $(ECO_DIR)/hash/src.sha: $(ECO_SOURCES) $(ECO_PATCH) flow/eco/design_copy.py FOR
 	$(call stage_hash,)
 
 $(ECO_DESIGN): $(ECO_DIR)/hash/src.sha
-	@test -n "$(ECO_SOURCES)" || { echo "eco-src: no tracked sources found, run from a git checkout"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
