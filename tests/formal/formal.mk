@@ -7,9 +7,9 @@ THREADS            ?= 4
 
 PROOF_DIR          := $(BUILD)/proofs
 
-.PHONY: proofs proof-saturation proof-chain
+.PHONY: proofs proof-saturation proof-chain proof-collector
 
-proofs: proof-saturation proof-chain
+proofs: proof-saturation proof-chain proof-collector
 
 # ----------------------------------------------------------------------------
 # Proof runner
@@ -49,3 +49,9 @@ proof-saturation:
 # ----------------------------------------------------------------------------
 proof-chain:
 	$(call prove,chain,tests/formal/chain_fields.sby)
+
+# ----------------------------------------------------------------------------
+# The collector's beat count of a tile stays below 256
+# ----------------------------------------------------------------------------
+proof-collector:
+	$(call prove,collector,tests/formal/collector_count.sby)
