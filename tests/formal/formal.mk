@@ -7,9 +7,9 @@ THREADS            ?= 4
 
 PROOF_DIR          := $(BUILD)/proofs
 
-.PHONY: proofs proof-saturation proof-chain proof-collector
+.PHONY: proofs proof-saturation proof-chain proof-collector proof-floor
 
-proofs: proof-saturation proof-chain proof-collector
+proofs: proof-saturation proof-chain proof-collector proof-floor
 
 # ----------------------------------------------------------------------------
 # Proof runner
@@ -55,3 +55,9 @@ proof-chain:
 # ----------------------------------------------------------------------------
 proof-collector:
 	$(call prove,collector,tests/formal/collector_count.sby)
+
+# ----------------------------------------------------------------------------
+# A floor bit without valid never reaches a used accumulator
+# ----------------------------------------------------------------------------
+proof-floor:
+	$(call prove,floor,tests/formal/floor_events.sby)
