@@ -634,6 +634,19 @@ def case_regs():
     case.reg_read(model.ADDR_FLAG_RDATA_LO)
     case.reg_read(model.ADDR_FLAG_RDATA_HI)
 
+    # A command with both bits writes the word and then reads it back. Its
+    # words come from a generator of their own, so the rest of the case is
+    # unchanged.
+    words = random.Random(405)
+    for memory, address in ((0, 5), (1, 99)):
+        word = words.getrandbits(64)
+        case.reg_write(model.ADDR_FLAG_ADDR, address | memory << 8)
+        case.reg_write(model.ADDR_FLAG_WDATA_LO, word & 0xFFFFFFFF)
+        case.reg_write(model.ADDR_FLAG_WDATA_HI, word >> 32)
+        case.reg_write(model.ADDR_FLAG_CMD, 3)
+        case.reg_read(model.ADDR_FLAG_RDATA_LO)
+        case.reg_read(model.ADDR_FLAG_RDATA_HI)
+
     # status follows frame markers and tile frames
     done = setup_geometry(case)
     case.rfft_loose(300, wait=(REGS_DONE, done))
