@@ -1,5 +1,5 @@
 // ============================================================================
-// icg_model.v  Clock gate cell model for formal proofs
+// cell_models.v  Kit cell models for formal proofs
 // ============================================================================
 
 // The kit's model of this cell is built from primitives that the proof tools
