@@ -38,7 +38,7 @@ The proof (``tests/formal/repair_guard.sby``) reads ``rtl/ifm_repair.v``
 unchanged and runs on smtbmc with z3, since its sums are wider than 64 bits.
 It shows that interpolation keeps base plus difference a 16-bit sample, from
 zeros and from any start after a reset, and that no product lane then
-saturates for any weight. All 18 tasks pass. It was seen to fail on two
+saturates for any weight. All 18 tasks pass in about 45 s on 4 threads. It was seen to fail on two
 damaged copies of the repair unit, one that interpolates from the right
 anchor and one that rounds by 1.5.
 
@@ -73,18 +73,40 @@ The survivors of the second draw are answered as follows, or stay open.
   ``first`` or flag value sent with valid low, as the uncleared
   ``out_first`` is, changes nothing downstream. It failed on a copy whose
   entry takes a message on ``first`` alone.
-- ``ifm_bank.v:14`` (a bank's write enable stuck at 1), ``ifm_regs.v:221``
-  (the flag command's completion without its pending read),
-  ``ifm_reg_port.v:142`` (the core acknowledge without the abandoned
-  access), ``ifm_collector.v:151`` (bit 8 of the collector's received count
-  stuck at 0) and ``ifm_floor.v:162`` (the accumulator's event valid stuck
-  at 1): no test or proof answers them yet. They stay listed as misses of
-  the bench in ``RELEASE.rst``.
+- ``ifm_collector.v:151`` (bit 8 of the collector's received count stuck at
+  0): the proof ``make proof-collector`` shows that the count of the current
+  tile's beats never reaches 256, with the lanes modelled by their port
+  rules. It failed on a copy that grants one beat more.
+- ``ifm_floor.v:162`` (the accumulator's event valid stuck at 1): the proof
+  ``make proof-floor`` shows that a floor bit of the event stage without its
+  valid bit changes nothing once the reset has acted. It failed on a copy
+  whose ``active`` bit has no reset. The sign-off had found this mutant
+  equivalent in an earlier draw, and its own time-limited proof ran out
+  under load in this one.
+- ``ifm_bank.v:14`` (a bank's write enable stuck at 1): each read then also
+  writes back the word just read. Each slot word is read once and written
+  again before its next read, so no output should change, but a proof of
+  that on abc pdr had not converged after 31 minutes and is not in the
+  repository. It stays open.
+- ``ifm_regs.v:221`` (a flag command with both bits done without its pending
+  read) and ``ifm_reg_port.v:142`` (the core acknowledge of an abandoned
+  access): both only move the core side's acknowledge by a few ``clk``
+  cycles. The ``reg_clk`` crossing hides that from the ports, and the
+  interface does not fix the latency of ``reg_ack``, so no port test can
+  catch them. A proof would need the clock ratio modelled and was not
+  written. Both stay open. The new check in test=regs, a flag word written
+  and read back with one FLAG_CMD of both bits in each memory, covers the
+  path behind the first but does not catch it.
 
 3. Bench
 ========
 
-The twelve runs take 19.9 s together on the frozen RTL (bench check of the
-top configuration), and the coverage is 99.1% of lines and 98.7% of branches
-(``signoff run signoff/ifm_top.toml --only bench,coverage``). The ECO bench,
-which adds the FLAG_COUNT checks, takes 20.5 s on the patched RTL.
+The twelve runs take about 18 s together on the frozen RTL and 20.8 s with the
+ECO's checks on the patched RTL (bench checks of the top configuration). The
+coverage of the final bench is 99.3% of lines and 99.0% of branches for the
+top configuration and 99.8% and 99.1% for the partition's, where only the
+saturation arms that the proof shows unreachable are left. The mutant draws
+above ran on the bench before its last check in test=regs, which only adds
+checks. test=detect now runs about 1.27 million cycles (141,000 before),
+mainly for the reference frame of two records that sets bit 21 of the
+reference sums, and the gate-level and mutant runs pay for it.

@@ -49,6 +49,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 119,2026-12-26,ifm_top,signoff,0.0,0.0,5.4,0,0,3527.7,20365,22701ef,whole sign-off run --record after run 011: SIGNOFF PASS (31 checks); setup +87.2 ps SS; hold +5.4 ps FF; IR 1.18% VDD 1.13% VSS against 1.8%; block power 259.1 mW TT; drc 0 beyond stock classes; faults 12 of 12; a first run started with run 011 failed only its levels check
 120,2026-12-26,ifm_lane,signoff,0.0,0.0,7.5,0,0,5399.5,36804,a29ab15,release: make signoff SIGNOFF_FLAGS=--release from a fresh clone; SIGNOFF PASS (31 checks incl. record); same layout as run 011
 120,2026-12-26,ifm_top,signoff,0.0,0.0,5.4,0,0,3527.7,20365,a29ab15,release: same make signoff; SIGNOFF PASS (32 checks incl. record); own checks pass; 55 min on 8 threads; same layouts and GDS bytes as runs 011 and 119
-121,2026-12-26,ifm_lane+ifm_top,bench,,,,,,,,3ca121e,bench answers to the mutant survivors of run 011 (tests in test=detect; proofs of the saturation guards and the chain fields); mutants lane 29/30 20/20 and top 30/30 20/20 (default draw); seed 2: lane 28/30 19/20 and top 28/30 17/20 with five survivors unanswered; coverage 99.1% lines 98.7% branches; 12 runs 19.9 s
+121,2026-12-26,ifm_lane+ifm_top,bench,,,,,,,,7d0aa3b,bench answers to the mutant survivors of run 011 (tests in test=detect; proofs of the saturation guards and the chain fields); mutants lane 29/30 20/20 and top 30/30 20/20 (default draw); seed 2: lane 28/30 19/20 and top 28/30 17/20, survivors answered by proofs but three; coverage 99.3% lines 99.0% branches (top configuration); 12 runs about 18 s
 122,2026-12-26,ifm_top_eco,eco,0.0,0.0,9.1,0,0,3574.0,20678,e98dc21,flow figures of the ECO stage on the routed 1.1 top: 452 cells added (56 flops), 139 removed, 0 moved or resized, 1067 nets rerouted; top chain 1 grows to 1716 flops
 122,2026-12-26,ifm_top_eco,signoff,0.0,0.0,5.4,0,0,3574.0,20678,e98dc21,sign-off of ifm_top_eco --record: 30 checks passed; setup +74.6 ps SS; hold +5.4 ps FF; IR 1.18%; 259.2 mW; faults failed on a git listing of the sources in flow/eco.mk and passed alone after the fix (3775752)
