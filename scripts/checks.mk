@@ -315,14 +315,17 @@ SIGNOFF_STEPS      := signoff-lane signoff-tops frozen-record proofs scan-shift-
 SIGNOFF_STEP_LIMIT ?= 2h
 SIGNOFF_FLAGS      ?=
 
-# The hand-off views come before the sign-off runs, which compare them with
-# the committed copies.
+# The hand-off views and the hashes of the frozen layouts come before the
+# sign-off runs, which compare them with the committed copies. A frozen build
+# that differs from release 1.1 is judged by those runs and by the step
+# frozen-record, so it does not stop the build here.
 signoff-build:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory $(SIGNOFF_LANE_FINAL) abstract-lane
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_FINAL)
 	$(MAKE) --no-print-directory eco-gds
 	$(MAKE) --no-print-directory handoff
+	-$(MAKE) --no-print-directory frozen-record
 
 # The frozen top and the ECO'd top are judged side by side, after the
 # partition, whose report the levels check of both reads.
