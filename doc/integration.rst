@@ -14,7 +14,9 @@ the middle of the block at x = 218 um. The ports, transfer rules and
 registers are given in the Dibang-IFM Interface, and the behaviour in the
 Dibang-IFM Specification.
 
-The outline of the final layout (commit 7b3d854) is listed below.
+Release 1.2 hands over the ECO'd top of section 12, built on the routed top
+of release 1.1, whose outline, pins and clock tree it keeps. The outline of
+the final layout (commit 7b3d854, unchanged by the ECO) is listed below.
 Coordinates in this document are measured from the lower left corner of the
 die.
 
@@ -39,8 +41,8 @@ M8 and M9 supply straps and their pins stop 0.5 um short of the notch.
 2 Hand-off views
 ================
 
-``make handoff`` builds the views from the final databases of both levels.
-The views are listed below.
+``make handoff`` builds the views from the final database of the partition
+and of the ECO'd top. The views are listed below.
 
 ===========================  =========  ========================================  =========
 View                         Level      Contents                                  Committed
@@ -156,16 +158,17 @@ partition, with the top registers on a tree matched to the partition
 registers. The port budgets of section 6 count from the mean clock arrival at
 the block's port registers, so the chip tree balances the ``clk`` pin against
 its own port registers with the arrivals listed below. The figures come from
-the tap report that ``make tap-report`` built from the final layouts of both
-levels with extracted parasitics (layout of commit 7b3d854).
+the tap report that ``make tap-report-eco-check`` built from the final
+layouts of the partition and the ECO'd top with extracted parasitics (run
+123).
 
 ==============================  ==========  ==========  =======
 Figure                          SS          FF          Limit
 ==============================  ==========  ==========  =======
-Earliest sink arrival           394.4 ps    232.9 ps
-Latest sink arrival, insertion  452.2 ps    289.6 ps    595 ps
-Skew over all 27,399 sinks      57.8 ps     56.7 ps     100 ps
-Mean arrival at the four taps   190.4 ps    123.9 ps
+Earliest sink arrival           395.1 ps    233.2 ps
+Latest sink arrival, insertion  452.6 ps    289.8 ps    595 ps
+Skew over all 27,455 sinks      57.5 ps     56.6 ps     100 ps
+Mean arrival at the four taps   190.7 ps    124.1 ps
 Tap spread                      10.0 ps     6.2 ps      20 ps
 Partition tap to registers      218.7 ps    131.0 ps
 ==============================  ==========  ==========  =======
@@ -278,9 +281,9 @@ the four copies with the partition run's power. The figures are listed below.
 Level                  Power     Run
 =====================  ========  ==================================
 ifm_lane, one copy     58.1 mW   partition sign-off, run 011
-ifm_top, own share     26.8 mW   top sign-off, run 119,
+ifm_top, own share     26.9 mW   ECO'd top sign-off, run 122,
                                  less four partition copies
-Block                  259.1 mW  top sign-off, run 119
+Block                  259.2 mW  ECO'd top sign-off, run 122
 =====================  ========  ==================================
 
 The top's own share holds its logic, its clock tree and the two flag memories.
@@ -297,7 +300,7 @@ figures of the sign-off command's ir check are listed below.
 Level                  VDD      VSS      Limit    Run
 =====================  =======  =======  =======  =======================================
 ifm_lane               0.29%    0.36%    0.7%     partition sign-off, run 011
-ifm_top                1.18%    1.13%    1.8%     top sign-off, run 119
+ifm_top                1.18%    1.13%    1.8%     ECO'd top sign-off, run 122
 Both levels            1.47%    1.49%    2.5%     sum of the two runs
 =====================  =======  =======  =======  =======================================
 
@@ -310,16 +313,16 @@ The block has 20 scan chains of muxed scan flops. ``scan_in[4k+j]`` and
 ``reg_clk``. All chains shift at 100 MHz with ``scan_en`` = 1, which also
 opens the clock gates. The synchronizer flops are in no chain.
 
-The chains are listed below with their lengths in the final netlists of
-commit 7b3d854. The longest chain, top chain 18 with 1,661 flops, sets the
-shift cycles of a pattern load.
+The chains are listed below with their lengths in the final netlists of the
+partition and of the ECO'd top. The ECO's 56 flops are in chain 17, which
+with 1,716 flops is the longest and sets the shift cycles of a pattern load.
 
 ========  ===========  ==============  ============================
 Chains    Clock        Flops           Port edge
 ========  ===========  ==============  ============================
 0 to 7    ``clk``      1,397 or 1,399  north edge
 8 to 15   ``clk``      1,397 or 1,399  south edge
-16 to 18  ``clk``      1,660, 1,660,   south edge
+16 to 18  ``clk``      1,660, 1,716,   south edge
                        1,661
 19        ``reg_clk``  75              south edge
 ========  ===========  ==============  ============================
@@ -373,13 +376,44 @@ FFT must drop such a partial tile.
 11 Open items
 =============
 
-Both levels pass their whole sign-off runs. The partition's run (run 011)
-passed 30 checks and the top's run (run 119) passed 31, among them
-drc, ir, lvs, levels and the comparison of the committed hand-off views. The
-pending list of the sign-off is empty.
+The partition, the frozen top and the ECO'd top pass their whole sign-off
+runs with the release bars (run 123), among them drc, ir, lvs, levels, the
+frozen comparison of the ECO and the comparison of the committed hand-off
+views. The pending list of the sign-off is empty.
 
 The banks and flag memories have typical-only views. Their timing carries a
 10% derate at each corner, and every figure across them is an estimate. That
 covers bank reads and writes, flag memory accesses, hold at the SRAM pins and
 the partition Liberty arcs that pass through a bank. Their layout is missing
 from the GDS, as section 2 states.
+
+12 Release 1.2
+==============
+
+Release 1.2 changes the register map and nothing else at the ports. The
+changes are listed below, with the run that measured each figure.
+
+=======================  ==========================  ==========================  =========
+Item                     Release 1.1                 Release 1.2                 Run
+=======================  ==========================  ==========================  =========
+ID (0x00)                0x49464D01                  0x49464D02
+FLAG_COUNT (0x0A)        unmapped, reads 0           flag counts of the last
+                                                     completed frame
+Unmapped addresses       0x0A to 0xFF                0x0B to 0xFF
+Pins                     as section 3                unchanged (shapes and       122
+                                                     order)
+Outline                  436 x 282 um                unchanged                   122
+Block power, TT          259.1 mW                    259.2 mW                    122
+IR drop, top, VDD / VSS  1.18% / 1.13%               1.18% / 1.13%               122
+Insertion, SS / FF       452.2 / 289.6 ps            452.6 / 289.8 ps            123
+Skew, SS / FF            57.8 / 56.7 ps              57.5 / 56.6 ps              123
+Tap spread, SS / FF      10.0 / 6.2 ps               10.0 / 6.2 ps               123
+Longest scan chain       1,661 flops                 1,716 flops (chain 17)      123
+=======================  ==========================  ==========================  =========
+
+The fields of FLAG_COUNT and the outcomes where it meets other requests are
+given in the Dibang-IFM Interface, sections 5.9 and 6.7. Software can tell
+the releases apart by the ID. The budgets of section 6 and the supply pins of
+section 7 are unchanged, and the ECO's new cells stand in the top's service
+band at the foot of the spine, beside the flag memories and the register
+block.

@@ -26,19 +26,21 @@ It is hardened once and placed four times as ``u_lane0`` to ``u_lane3``. The
 top ``ifm_top`` holds the partitions, the range-FFT capture, the tile dealer,
 the output collector, the flag combiner with its two flag memories, the
 register port and the clock tree. The synthesized cell counts of releases
-1.0 and 1.1 (standard cells, SRAMs apart) are listed below beside the first
-estimate and the first synthesis.
+1.0 to 1.2 (standard cells, SRAMs apart) are listed below beside the first
+estimate and the first synthesis. Release 1.2's top is an ECO on release
+1.1's layout, and its figure is that of the patched RTL synthesized with the
+frozen script, the reference of its equivalence check (section 16).
 
-=========  ==================================  ========  =========  =======  =======  ========================
-Level      Contents                            First     First      Release  Release  SRAM macros
-                                               estimate  synthesis  1.0      1.1
-=========  ==================================  ========  =========  =======  =======  ========================
-ifm_lane   detection, chain stage, tile        25,000    36,015     36,291   31,976   8 x ``fakeram_256x64``
+=========  ==================================  ========  =========  =======  =======  =======  ========================
+Level      Contents                            First     First      Release  Release  Release  SRAM macros
+                                               estimate  synthesis  1.0      1.1      1.2
+=========  ==================================  ========  =========  =======  =======  =======  ========================
+ifm_lane   detection, chain stage, tile        25,000    36,015     36,291   31,976   31,976   8 x ``fakeram_256x64``
            store, slow-time read, repair
-ifm_top    capture, dealer, collector,         14,000    13,700     13,727   13,727   2 x ``fakeram7_128x64``
+ifm_top    capture, dealer, collector,         14,000    13,700     13,727   13,727   14,381   2 x ``fakeram7_128x64``
            combiner, register port, registers
-Block      four partitions and the top         114,000   157,800    158,891  141,631  34
-=========  ==================================  ========  =========  =======  =======  ========================
+Block      four partitions and the top         114,000   157,800    158,891  141,631  142,285  34
+=========  ==================================  ========  =========  =======  =======  =======  ========================
 
 The first synthesis came out 44% above the first estimate of the partition.
 The excess comes from the repair path, which holds sixteen 17 x 16

@@ -87,7 +87,7 @@ Setup at SS, top alone             +87.2 ps         +74.6 ps
 Hold at FF, top alone              +5.4 ps          +5.4 ps
 Flat setup, func SS                +15.8 ps         +15.8 ps
 Flat hold, FF                      +9.1 ps          +9.1 ps
-Least port budget margin           +8.1 ps          +8.2 ps
+Least port budget margin           +8.1 ps          +8.1 ps
 Tap spread SS / FF                 10.0 / 6.2 ps    10.0 / 6.2 ps
 Insertion SS / FF                  452.2 / 289.6    452.6 / 289.8
 Skew SS / FF                       57.8 / 56.7 ps   57.5 / 56.6 ps

@@ -52,3 +52,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 121,2026-12-26,ifm_lane+ifm_top,bench,,,,,,,,7d0aa3b,bench answers to the mutant survivors of run 011 (tests in test=detect; proofs of the saturation guards and the chain fields); mutants lane 29/30 20/20 and top 30/30 20/20 (default draw); seed 2: lane 28/30 19/20 and top 28/30 17/20, survivors answered by proofs but three; coverage 99.3% lines 99.0% branches (top configuration); 12 runs about 18 s
 122,2026-12-26,ifm_top_eco,eco,0.0,0.0,9.1,0,0,3574.0,20678,e98dc21,flow figures of the ECO stage on the routed 1.1 top: 452 cells added (56 flops), 139 removed, 0 moved or resized, 1067 nets rerouted; top chain 1 grows to 1716 flops
 122,2026-12-26,ifm_top_eco,signoff,0.0,0.0,5.4,0,0,3574.0,20678,e98dc21,sign-off of ifm_top_eco --record: 30 checks passed; setup +74.6 ps SS; hold +5.4 ps FF; IR 1.18%; 259.2 mW; faults failed on a git listing of the sources in flow/eco.mk and passed alone after the fix (3775752)
+123,2026-12-26,ifm_lane,signoff,0.0,0.0,7.5,0,0,5399.5,36804,0166f1f,release 1.2: make signoff SIGNOFF_FLAGS=--release THREADS=8 from a fresh clone; SIGNOFF PASS (30 checks incl. record); same layout as run 011
+123,2026-12-26,ifm_top,signoff,0.0,0.0,5.4,0,0,3527.7,20365,0166f1f,release 1.2: frozen top of the same make signoff; SIGNOFF PASS (31 checks incl. record and the release 1.1 record); DEF and GDS equal release 1.1
+123,2026-12-26,ifm_top_eco,signoff,0.0,0.0,5.4,0,0,3574.0,20678,0166f1f,release 1.2: ECO'd top of the same make signoff; SIGNOFF PASS (32 checks incl. record, frozen and goals); own checks pass on the ECO'd top; proofs 22 tasks; 65 min on 8 threads; first attempt at 3775752 stopped at the frozen top's rebuilt check

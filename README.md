@@ -10,19 +10,51 @@ hardened once and placed four times (`u_lane0` to `u_lane3`), and the top
 `ifm_top` with the tile dealer, the collector, the flag combiner with its two
 flag memories, the register port and the clock tree. It holds 34 SRAM macros.
 
-**Status: release 1.1, signed off.** Release 1.1 recovers the area that the
-repair path and the layout flow took beyond the plan in release 1.0, without
-changing the function. It is commit a29ab15. Both levels pass their whole
-sign-off runs at commit 22701ef, whose design and flow are those of a29ab15,
-the partition in run 011 (SIGNOFF PASS, 30 checks) and the top in run 119
-(SIGNOFF PASS, 31 checks). `make signoff SIGNOFF_FLAGS=--release` from a
-fresh clone of a29ab15 gave SIGNOFF PASS on both levels with the release
-bars (31 and 32 checks, records within 2% of runs 011 and 119) and passed
-every own check (run 120). The pending list in `signoff/pending` is empty.
-Release 1.0 is commit 5b9b6f0 and rebuilds from it, and `RELEASE.rst`
-describes both releases.
+**Status: release 1.2, signed off.** Release 1.2 adds the read-only
+register FLAG_COUNT (word address 0x0A) and the ID 0x49464D02, made as an ECO
+on the routed top of release 1.1, which stays the frozen design: its RTL and
+scripts still rebuild release 1.1 byte for byte, the change is the patch
+`eco/flag_count.patch`, and the stage `flow/eco/top_eco.tcl` makes it in the
+1.1 top's final database. The partition is not touched. Release 1.2 is
+commit 0166f1f. `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
+that commit gave SIGNOFF PASS on the partition, the frozen top and the ECO'd
+top with the release bars and passed every own check (run 123). The pending
+list in `signoff/pending` is empty. Release 1.1 is commit a29ab15 and release
+1.0 commit 5b9b6f0, and both rebuild from their commits. `RELEASE.rst`
+describes all three.
 
 ![Top level placed, cells coloured by unit](runs/img/ifm_top_placed.png)
+
+## Release 1.1 and 1.2
+
+The table compares the top of release 1.1 (runs 119 and 120) with the ECO'd
+top of release 1.2 (runs 122 and 123). The partition is the same in both.
+
+| Figure | Release 1.1 | Release 1.2 | Runs |
+|---|---|---|---|
+| Top, synthesized cells | 13,727 | 14,381 (patched RTL) | 119, 122 |
+| Top, placed cells | 20,365 | 20,678 | 119, 122 |
+| Top cell area, placed | 3,527.7 um² | 3,574.0 um² | 119, 122 |
+| Cells added, removed, resized, moved by the ECO | | 452, 139, 0, 0 | 122 (frozen figures) |
+| Nets routed again by the ECO | | 1,067 | 122 (frozen figures) |
+| Setup at SS, top alone | +87.2 ps | +74.6 ps | 119, 122 |
+| Hold at FF, top alone | +5.4 ps | +5.4 ps | 119, 122 |
+| Flat setup, func SS | +15.8 ps | +15.8 ps | 120, 123 |
+| Flat hold, FF | +9.1 ps | +9.1 ps | 120, 123 |
+| Least port budget margin | +8.1 ps | +8.1 ps | 120, 123 |
+| Tap spread SS / FF | 10.0 / 6.2 ps | 10.0 / 6.2 ps | 120, 123 |
+| Insertion SS / FF | 452.2 / 289.6 ps | 452.6 / 289.8 ps | 120, 123 |
+| Skew SS / FF | 57.8 / 56.7 ps | 57.5 / 56.6 ps | 120, 123 |
+| Hold buffers, top | 2.77% | 2.74% | 120, 123 |
+| SLVT cells | 0% | 0% | 120, 123 |
+| Longest scan chain | 1,661 | 1,716 (top chain 1) | 120, 123 |
+| Power, block, TT, workload | 259.1 mW | 259.2 mW | 119, 122 |
+| IR drop, top, VDD / VSS | 1.18% / 1.13% | 1.18% / 1.13% | 119, 122 |
+| Die | 436 x 282 um | 436 x 282 um | frozen outline |
+
+The top's own setup margin falls by 12.6 ps because the decode of chirp 511,
+which release 1.1 already has, now also loads the held flag counts (run 122).
+Every other margin is that of release 1.1 or better.
 
 ## Release 1.0 and 1.1
 
@@ -67,38 +99,44 @@ other structures that were considered.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of release 1.1, with the run that made it (see `runs/runs.csv`).
+figure of release 1.2, with the run that made it (see `runs/runs.csv`). The
+partition's figures are those of release 1.1, whose layout release 1.2
+keeps, and the top's are those of the ECO'd top.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; 31 with the release bars | runs 011, 120 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; 32 with the release bars | runs 119, 120 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and 30 with the release bars | runs 011, 123 | met |
+| Frozen top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the release bars | runs 119, 123 | met |
+| ECO'd top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with record; 32 with the release bars | runs 122, 123 | met |
+| Frozen build equals release 1.1 | DEF and GDS of both levels byte for byte | equal | `make frozen-record`, run 123 | met |
+| ECO's own targets | cells moved 0, added <= 700, removed <= 300, nets rerouted <= 2,000 | 0, 452, 139, 1,067 | frozen figures, runs 122, 123 | met |
 | Setup at SS, partition alone | slack >= 0 at 941 ps | +19.6 ps (sign-off, extracted) | run 011 | met |
 | Hold at FF, partition alone | slack >= 0 | +7.5 ps (sign-off, extracted) | run 011 | met |
-| Setup and hold, top alone | slack >= 0 in both modes, SS and FF | setup +87.2 ps SS, hold +5.4 ps FF (sign-off, extracted) | run 119 | met |
-| Flat setup across both levels, both modes | slack >= 0 | +15.8 ps func SS, +270.9 ps func FF, +477.1 ps shift SS, +663.3 ps shift FF | `make flat-timing`, run 120 | met |
-| Flat hold across both levels, both modes | slack >= 0 | +27.5 ps at SS, +9.1 ps at FF, in both modes | `make flat-timing`, run 120 | met |
-| Partition port budgets in all four instances | margins >= 0 | 312 margins of 10 port groups, least +8.1 ps (out_min) | `make budgets`, run 120 | met |
-| Tap arrival spread | <= 20 ps | 10.0 ps SS, 6.2 ps FF | `make clock-targets`, run 120 | met |
-| Insertion delay | <= 595 ps | 452.2 ps SS, 289.6 ps FF | `make clock-targets`, run 120 | met |
-| Skew over every sink of both levels | <= 100 ps | 57.8 ps SS, 56.7 ps FF | `make clock-targets`, run 120 | met |
-| Hold buffers | < 10% of cell area | 2.71% partition, 2.77% top | `make layout-shares`, run 120 | met |
-| SLVT cells | <= 28% | 0% at both levels | `make layout-shares`, run 120 | met |
+| Setup and hold, top alone | slack >= 0 in both modes, SS and FF | setup +74.6 ps SS, hold +5.4 ps FF (sign-off, extracted) | run 122 | met |
+| Flat setup across both levels, both modes | slack >= 0 | +15.8 ps func SS, +270.2 ps func FF, +480.4 ps shift SS, +662.2 ps shift FF | `make flat-timing-eco-check`, run 123 | met |
+| Flat hold across both levels, both modes | slack >= 0 | +27.5 ps at SS, +9.1 ps at FF, in both modes | `make flat-timing-eco-check`, run 123 | met |
+| Partition port budgets in all four instances | margins >= 0 | 312 margins of 10 port groups, least +8.1 ps (out_min) | `make budgets-eco-check`, run 123 | met |
+| Tap arrival spread | <= 20 ps | 10.0 ps SS, 6.2 ps FF | `make clock-targets-eco-check`, run 123 | met |
+| Insertion delay | <= 595 ps | 452.6 ps SS, 289.8 ps FF | `make clock-targets-eco-check`, run 123 | met |
+| Skew over every sink of both levels | <= 100 ps | 57.5 ps SS, 56.6 ps FF | `make clock-targets-eco-check`, run 123 | met |
+| Hold buffers | < 10% of cell area | 2.71% partition, 2.74% top | `make layout-shares-eco-check`, run 123 | met |
+| SLVT cells | <= 28% | 0% at both levels | `make layout-shares-eco-check`, run 123 | met |
 | Static IR drop per rail, partition share | <= 0.7% | 0.29% / 0.36% | run 011 | met |
-| Static IR drop per rail, top share | <= 1.8% | 1.18% / 1.13% | run 119 | met |
-| Static IR drop per rail, top and partition | <= 2.5% | 1.47% VDD, 1.49% VSS | runs 011 and 119 | met |
+| Static IR drop per rail, top share | <= 1.8% | 1.18% / 1.13% | run 122 | met |
+| Static IR drop per rail, top and partition | <= 2.5% | 1.47% VDD, 1.49% VSS | runs 011, 122 | met |
 | Die area, partition | <= 21,200 um² | 19,448 um² (210 x 92.61 um) | run 011 | met |
-| Die area, top | <= 132,500 um² | 122,952 um² (436 x 282 um) | run 119 | met |
-| Throughput, locked workload | <= 1,700 cycles per tile per partition | 1,152 | bench test=workload, run 011 | met |
-| Throughput, worst flag patterns | <= 1,700 cycles, and 1,151 for the rate claim | 1,040 on all four patterns | `make throughput-worst`, run 120 | met |
-| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches (partition run) | run 011 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% (partition run) | run 011 | met |
-| No unknown control output after reset | none | none over 5,996 cycles | `make x-after-reset`, run 120 | met |
-| Scan shift through every chain | 4 per partition, 20 at the top | every chain shifts; longest 1,661 flops (a top chain), partition chains 1,397 to 1,399 | `make scan-shift`, run 120 | met |
-| Floorplan targets, top | die 1.5:1, notch, mirrored pairs, channels <= 12 um | 1.55:1, channels 11.964 to 11.982 um | `make targets-top`, run 120 | met |
+| Die area, top | <= 132,500 um² | 122,952 um² (436 x 282 um) | run 122 | met |
+| Throughput, workload | <= 1,700 cycles per tile per partition | 1,152 (frozen bench), 1,150 (ECO bench) | bench test=workload, runs 121, 122 | met |
+| Throughput, worst flag patterns | <= 1,700 cycles, and 1,151 for the rate claim | 1,040 on all four patterns | `make throughput-worst-eco-check`, run 123 | met |
+| Coverage | 90% lines and branches | 99.3% lines, 99.0% branches (top configuration, frozen RTL and ECO), 99.8% and 99.1% (partition) | run 121 | met |
+| Mutants | 85% of 30, 70% of 20 in control | default draw 29/30, 20/20 (partition) and 30/30, 20/20 (top); seed 2 28/30, 19/20 and 28/30, 17/20; ECO bench 30/30, 20/20 | runs 121, 122 | met |
+| Saturation guards of the repair stage never act | proof | 18 of 18 tasks proved (smtbmc, z3) | `make proof-saturation`, runs 121, 123 | met |
+| No unknown control output after reset | none | none over 5,996 cycles | `make x-after-reset-eco-check`, run 123 | met |
+| Scan shift through every chain | 4 per partition, 20 at the top | every chain shifts; longest 1,716 flops (top chain 1, with the ECO's 56), partition chains 1,397 to 1,399 | `make scan-shift-top-eco-check`, run 123 | met |
+| Floorplan targets, top | die 1.5:1, notch, mirrored pairs, channels <= 12 um | 1.55:1, channels 11.964 to 11.982 um | `make targets-top-eco-check`, run 123 | met |
 
 The static drop of each rail is given below for each level (runs 011 and
-119) and for the path from the top's supply to a partition cell, against the
+122) and for the path from the top's supply to a partition cell, against the
 2.5% of the specification.
 
 | Rail | Top (share 1.8%) | Partition (share 0.7%) | Sum (limit 2.5%) |
@@ -106,27 +144,33 @@ The static drop of each rail is given below for each level (runs 011 and
 | VDD | 1.18% | 0.29% | 1.47% |
 | VSS | 1.13% | 0.36% | 1.49% |
 
-CI (`.ci/run`) passed from a clean clone with an empty HOME in 11.1 minutes
-on 4 threads at commit 12b11b8.
+CI (`.ci/run`) passed from a clean clone with an empty HOME in 12.1
+minutes on 4 threads at commit 0166f1f, the release commit (13.3 minutes at
+3775752).
 
 `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of commit
-a29ab15 with an empty build rebuilt both levels, gave SIGNOFF PASS on both
-with the release bars and passed every own check in 55 minutes on 8 threads
-(run 120, `runs/120_release_excerpt.txt`). It built the same layouts as runs
-011 and 119, byte for byte in both levels' DEF and GDS and in the hand-off
-GDS.
+0166f1f with an empty build rebuilt both levels to GDS, the ECO included,
+gave SIGNOFF PASS on all three configurations with the release bars and
+passed every own check in 65 minutes on 8 threads (run 123,
+`runs/123_release_excerpt.txt`). Its frozen build equals release 1.1 byte for
+byte in both levels' DEF and GDS, and its ECO'd top equals run 122's. The
+commits after it add only the run records and documents.
 
 ## Open items
 
 Every target is met and nothing is pending. These limits of what was checked
 stay open, and `RELEASE.rst` lists them with the other known weaknesses:
 
+- Three mutants of the second draw (`--seed 2`) survive the bench with no
+  test or proof: a bank's write enable stuck at 1, the flag command's
+  completion without its pending read and the core acknowledge of an
+  abandoned access (run 121). The last two only move the core side's
+  acknowledge inside the register crossing. The bars are met.
 - The partition is about 28% above the first estimate of 25,000 cells (31,976
   synthesized), for the reasons of the specification's section 15.6.
-- The top alone keeps +5.4 ps of hold at FF against +8.6 ps in release 1.0,
-  on an input port path of the range-FFT stream, because hold is now repaired
-  only where the flow's own figure misses its margin (run 119). Flat hold
-  across both levels is +9.1 ps, above release 1.0's +8.8 ps.
+- The top alone keeps +5.4 ps of hold at FF (+8.6 ps in release 1.0), on an
+  input port path of the range-FFT stream, and +74.6 ps of setup against
+  +87.2 ps in release 1.1 (run 122). Flat hold across both levels is +9.1 ps.
 - The sign-off's DRC judges a sample of each level's windows, drawn by its
   seed, so part of the final layout has not been judged by it.
 - The SRAM macros have no layout in the kit and stay empty cells in both GDS.
@@ -141,12 +185,13 @@ stay open, and `RELEASE.rst` lists them with the other known weaknesses:
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog RTL, one module per file, with wrappers for the SRAMs, clock gates and synchronizers |
-| `tb/`, `tests/` | self-checking testbench, SRAM models, generated test cases and their generator, own check benches, faults |
+| `rtl/` | Verilog RTL of release 1.1, frozen, one module per file, with wrappers for the SRAMs, clock gates and synchronizers |
+| `eco/` | the patch of release 1.2 to the RTL, model, bench and cases |
+| `tb/`, `tests/` | self-checking testbench, SRAM models, generated test cases and their generator, own check benches, proofs, faults |
 | `model/` | bit-exact reference model |
 | `doc/` | specification, interface, design review and integration notes |
 | `constraints/` | SDC by level and mode, and the flow's own SDC per level |
-| `flow/` | layout stages of both levels (floorplan, grid, scan, placement, clock tree, routing, ECO, final), pictures and hand-off |
+| `flow/` | layout stages of both levels (floorplan, grid, scan, placement, clock tree, routing, ECO, final), the functional ECO of release 1.2, pictures and hand-off |
 | `tools/` | everything that names the tools: make include, synthesis script, versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks and the budget and tap reports |
@@ -160,7 +205,8 @@ synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD (pictures), KLayout with its Python module
 (GDS merge, manifests, pictures), Verilator, Python 3 and GNU make, and the
 ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
-`build/` may be a link to a scratch disk; every target creates what it needs.
+GNU patch applies the ECO's patch. `build/` may be a link to a scratch disk;
+every target creates what it needs.
 
 ## Commands
 
@@ -169,9 +215,13 @@ ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `.ci/run` | the test command: `make ci` from an empty build with an empty HOME |
 | `make ci` | bench, coverage and mutants; partition flow through global placement with its checks; equivalence of that netlist with the RTL; early sign-off of both levels; floorplan and scan target check |
 | `make final-lane`, `make final-top` | each level from RTL to GDS (about 4 minutes for both on 4 threads) |
-| `make handoff` | hand-off views into `build/handoff`: LEF, Liberty, GDS and their manifests, netlists, SPEF, SDC, tap report, budgets |
-| `make signoff` | every level from a clean build to GDS, the hand-off views, the sign-off command on both levels and the own checks (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make x-after-reset throughput-worst bench-extra targets-top scan-shift layout-shares clock-targets flat-timing budgets tap-report` | the own checks one by one |
+| `make handoff` | hand-off views into `build/handoff` (the partition and the ECO'd top): LEF, Liberty, GDS and their manifests, netlists, SPEF, SDC, tap report, budgets |
+| `make eco-src`, `make eco-gds` | the patched copy of the sources under `build/eco/src`, then its synthesis, the edit list and the ECO stage on the routed 1.1 top, to the ECO'd top's GDS |
+| `make signoff` | every level from a clean build to GDS, the ECO included, the hand-off views, the sign-off command on the partition, the frozen top and the ECO'd top, and the own checks (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make x-after-reset throughput-worst bench-extra targets-top scan-shift layout-shares clock-targets flat-timing budgets tap-report` | the own checks one by one, on the frozen top; `make checks-eco` or `make NAME-eco-check` runs them on the ECO'd top |
+| `make frozen-record` | the frozen build's DEF and GDS of both levels against the committed record of release 1.1 |
+| `make proofs` | the proofs of `tests/formal` (saturation guards of the repair stage, chain fields, the collector's beat count, floor events after reset) |
+| `make eco-except` | the names of the cells that the ECO removes, as the ECO configuration's frozen table lists them |
 | `make unit-sizes` | each partition unit synthesized alone, with cells, registers and area |
 | `make buffer-causes` | the cells that layout added at each level, sorted by cause |
 | `make handoff-sdc-check` | the hand-off SDC read in a plain OpenSTA session (part of `make handoff`) |
@@ -206,3 +256,6 @@ The table gives each fault, what it damages and the check that catches it.
 | `slow_repair` | the slow-time read holds back one cycle for each beat with three or more run starts (RTL patch) | `make throughput-worst` | `ifm_top` |
 | `next_bin_anchor` | a run that reaches the end of its bin takes the next bin's first clean sample as its right anchor (RTL patch) | `make bench-extra` | `ifm_top` |
 | `lane_shift` | `u_lane2` moved 5 um down in the top's final database | `make targets-top`, channels and mirroring | `ifm_top` |
+| `frozen_layout` | one character added to the frozen top's final DEF | `make frozen-record` | `ifm_top` |
+| `count_frame` | FLAG_COUNT takes the frame number of the other flag memory (patch of the ECO's copy) | ECO bench | `ifm_top_eco` |
+| `eco_scan_chain` | SI of one of the ECO's new flops tied low in the ECO'd top's netlist | `make scan-shift-top-eco-check`, chain trace | `ifm_top_eco` |
