@@ -12,7 +12,7 @@ DETECTING = 1
 COMPLETE = 2
 REPAIRING = 3
 
-ID_VALUE = 0x49464D01
+ID_VALUE = 0x49464D02
 
 ADDR_ID = 0x00
 ADDR_GEOMETRY = 0x01
@@ -24,6 +24,7 @@ ADDR_FLAG_WDATA_HI = 0x06
 ADDR_FLAG_CMD = 0x07
 ADDR_FLAG_RDATA_LO = 0x08
 ADDR_FLAG_RDATA_HI = 0x09
+ADDR_FLAG_COUNT = 0x0A
 
 
 # -----------------------------------------------------------------------------
@@ -219,6 +220,7 @@ class FlagStore:
         self.tile_count = 0
         self.tile_limit = 0
         self.dealing = False
+        self.reset_counts()
 
     # combiner marker
     def marker(self, flags):
@@ -237,6 +239,7 @@ class FlagStore:
         if self.detecting is None:
             self.overrun = True
         self.chirp = 0
+        self.start_counts()
         self.detect_count = (self.detect_count + 1) & 0xFF
 
     # combiner chirp
@@ -249,10 +252,29 @@ class FlagStore:
         else:
             self.word |= flags << (16 * slot)
         self.detecting.words[self.chirp // 4] = self.word
+        self.count_chirp(flags)
         if self.chirp == CHIRPS - 1:
             self.detecting.state = COMPLETE
+            self.flag_count = self.frame_count()
             self.detecting = None
         self.chirp += 1
+
+    # flag counts
+    def reset_counts(self):
+        self.start_counts()
+        self.flag_count = 0
+
+    def start_counts(self):
+        self.frame_chirps = 0
+        self.frame_flags = 0
+
+    def count_chirp(self, flags):
+        self.frame_chirps += int(flags != 0)
+        self.frame_flags += bin(flags).count('1')
+
+    def frame_count(self):
+        # FRAME is the frame's own number, one less than D during the frame
+        return self.frame_chirps | self.frame_flags << 10 | self.detecting.number << 24
 
     # dealer frame start
     def deal_frame_start(self):
@@ -490,6 +512,8 @@ class Block:
             return registers.read_low
         if address == ADDR_FLAG_RDATA_HI:
             return registers.read_high
+        if address == ADDR_FLAG_COUNT:
+            return self.store.flag_count
         return 0
 
     def write_register(self, address, value):

@@ -137,7 +137,79 @@ def test_registers():
     block.write_register(model.ADDR_FLAG_CMD, 3)
     assert block.read_register(model.ADDR_FLAG_RDATA_HI) == 0x89ABCDEF
     assert block.read_register(model.ADDR_FLAG_CMD) == 0
-    assert block.read_register(0x0A) == 0
+    assert block.read_register(model.ADDR_ID) == 0x49464D02
+    assert block.read_register(0x0B) == 0
+
+
+# -----------------------------------------------------------------------------
+# Flag counts
+# -----------------------------------------------------------------------------
+
+def frame_messages(store, geometry, flags, chirps=512):
+    store.marker(geometry)
+    for chirp in range(chirps):
+        store.chirp_message(flags.get(chirp, 0))
+
+
+def test_flag_count_fields():
+    store = model.FlagStore()
+    assert store.flag_count == 0
+    # 3 chirps, 3 + 2 + 16 flags, frame 0
+    frame_messages(store, 16 | 1 << 5, {0: 0b1011, 5: 0x8001, 511: 0xFFFF})
+    assert store.flag_count == 3 | 21 << 10
+    assert store.memories[0].state == model.COMPLETE
+
+
+def test_flag_count_lost_frames():
+    store = model.FlagStore()
+    frame_messages(store, 4 | 1 << 5, {0: 0b1011, 5: 0x8001})
+    first = 2 | 5 << 10
+    # frame 1 is cut short by frame 2
+    frame_messages(store, 4 | 1 << 5, {c: 3 for c in range(100)}, chirps=100)
+    assert store.flag_count == first
+    frame_messages(store, 4 | 1 << 5, {})
+    assert store.flag_count == 2 << 24
+    # frame 3 overruns and its messages are ignored
+    frame_messages(store, 4 | 1 << 5, {c: 0xF for c in range(512)})
+    assert store.overrun and store.flag_count == 2 << 24
+    # frame 4 takes memory 0 once frames 0 and 1 have passed, counted from zero
+    assert store.deal_frame_start() == 'taken'
+    assert store.deal_frame_start() == 'taken'
+    assert store.memories[0].state == model.EMPTY
+    frame_messages(store, 16 | 1 << 5, {c: 0xFFFF for c in range(512)})
+    assert store.flag_count == 512 | 8192 << 10 | 4 << 24
+
+
+def test_flag_count_wraps():
+    store = model.FlagStore()
+    store.detect_count = 255
+    frame_messages(store, 1 | 1 << 5, {7: 1})
+    assert store.flag_count == 1 | 1 << 10 | 255 << 24
+    store.deal_frame_start()
+    frame_messages(store, 1 | 1 << 5, {8: 1})
+    assert store.flag_count == 1 | 1 << 10
+
+
+def test_flag_count_registers():
+    block = model.Block()
+    store = block.store
+    # a register-port write to a filled word of the memory in detection is
+    # kept there but not counted
+    store.marker(2 | 1 << 5)
+    for chirp in range(512):
+        if chirp == 100:
+            block.write_register(model.ADDR_FLAG_ADDR, 5)
+            block.write_register(model.ADDR_FLAG_WDATA_LO, 0x00030003)
+            block.write_register(model.ADDR_FLAG_CMD, 1)
+        store.chirp_message(2 if chirp == 300 else 0)
+    assert store.memories[0].words[5] == 0x00030003
+    assert block.read_register(model.ADDR_FLAG_COUNT) == 1 | 1 << 10
+    # writes are ignored and a core reset clears the count
+    block.write_register(model.ADDR_FLAG_COUNT, 0)
+    assert block.read_register(model.ADDR_FLAG_COUNT) == 1 | 1 << 10
+    store.marker(2 | 1 << 5)
+    block.reset_core()
+    assert block.read_register(model.ADDR_FLAG_COUNT) == 0
 
 
 # -----------------------------------------------------------------------------

@@ -16,6 +16,7 @@ module ifm_flag_combiner (
   output wire [13:0] memory_records,
   output wire [7:0]  frame_detect,
   output wire        overrun_event,
+  output wire [31:0] flag_count,
 
   input  wire [1:0]  memory_claim,
   input  wire [1:0]  memory_free,
@@ -185,6 +186,54 @@ module ifm_flag_combiner (
   end
 
   // --------------------------------------------------------------------------
+  // Flag counts of the frame in detection
+  // --------------------------------------------------------------------------
+
+  reg [9:0]  flagged_chirps;
+  reg [13:0] set_flags;
+
+  wire [4:0] chirp_flags;
+
+  assign chirp_flags = entry_flags[0]  + entry_flags[1]  + entry_flags[2]  + entry_flags[3]
+                     + entry_flags[4]  + entry_flags[5]  + entry_flags[6]  + entry_flags[7]
+                     + entry_flags[8]  + entry_flags[9]  + entry_flags[10] + entry_flags[11]
+                     + entry_flags[12] + entry_flags[13] + entry_flags[14] + entry_flags[15];
+
+  wire        chirp_flagged = |entry_flags;
+  wire [9:0]  chirps_sum    = flagged_chirps + {9'd0, chirp_flagged};
+  wire [13:0] flags_sum     = set_flags + {9'd0, chirp_flags};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      flagged_chirps <= 10'd0;
+      set_flags      <= 14'd0;
+    end else if (marker) begin
+      flagged_chirps <= 10'd0;
+      set_flags      <= 14'd0;
+    end else if (chirp_taken) begin
+      flagged_chirps <= chirps_sum;
+      set_flags      <= flags_sum;
+    end
+  end
+
+  // Held copy of the last frame that completed, loaded with its memory state
+  reg [9:0]  count_chirps;
+  reg [13:0] count_flags;
+  reg [7:0]  count_frame;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      count_chirps <= 10'd0;
+      count_flags  <= 14'd0;
+      count_frame  <= 8'd0;
+    end else if (last_chirp) begin
+      count_chirps <= chirps_sum;
+      count_flags  <= flags_sum;
+      count_frame  <= active_select ? number1 : number0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Word register
   // --------------------------------------------------------------------------
 
@@ -292,6 +341,7 @@ module ifm_flag_combiner (
   assign memory_records  = {records1, records0};
   assign frame_detect    = detect_count;
   assign overrun_event   = overrun_pulse;
+  assign flag_count      = {count_frame, count_flags, count_chirps};
 
   assign read_ack  = read_pending;
   assign read_data = read_pending_select ? read_word1 : read_word0;

@@ -19,6 +19,7 @@ module ifm_regs (
   input  wire [1:0]  mem1_state,
   input  wire [7:0]  frame_detect,
   input  wire [7:0]  frame_repair,
+  input  wire [31:0] flag_count,
   output wire        fm_req,
   output wire        fm_we,
   output wire        fm_sel,
@@ -42,8 +43,9 @@ module ifm_regs (
   localparam ADDR_FLAG_CMD      = 8'h07;
   localparam ADDR_FLAG_RDATA_LO = 8'h08;
   localparam ADDR_FLAG_RDATA_HI = 8'h09;
+  localparam ADDR_FLAG_COUNT    = 8'h0A;
 
-  localparam ID_VALUE           = 32'h49464D01;
+  localparam ID_VALUE           = 32'h49464D02;
 
   wire write = acc_valid & acc_we;
 
@@ -209,6 +211,7 @@ module ifm_regs (
       ADDR_FLAG_WDATA_HI: read_value = flag_wdata_high;
       ADDR_FLAG_RDATA_LO: read_value = flag_rdata[31:0];
       ADDR_FLAG_RDATA_HI: read_value = flag_rdata[63:32];
+      ADDR_FLAG_COUNT:    read_value = flag_count;
       default:            read_value = 32'd0;
     endcase
   end

@@ -104,6 +104,7 @@ module ifm_top (
   wire [3:0]  memory_state;
   wire [7:0]  frame_detect;
   wire [7:0]  frame_repair;
+  wire [31:0] flag_count;
   wire        fm_req;
   wire        fm_we;
   wire        fm_sel;
@@ -129,6 +130,7 @@ module ifm_top (
     .mem1_state    (memory_state[3:2]),
     .frame_detect  (frame_detect),
     .frame_repair  (frame_repair),
+    .flag_count    (flag_count),
     .fm_req        (fm_req),
     .fm_we         (fm_we),
     .fm_sel        (fm_sel),
@@ -196,6 +198,7 @@ module ifm_top (
     .memory_records  (memory_records),
     .frame_detect    (frame_detect),
     .overrun_event   (overrun_event),
+    .flag_count      (flag_count),
     .memory_claim    (memory_claim),
     .memory_free     (memory_free),
     .read_request    (read_request),

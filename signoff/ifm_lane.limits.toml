@@ -10,7 +10,7 @@ ir_drop_pct = 0.7
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.800
 uncertainty_ns = [0.010, 0.028]
 
 [[timing.clock]]

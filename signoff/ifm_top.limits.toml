@@ -16,7 +16,7 @@ uncertainty_ns = [0.010, 0.028]
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.800
 uncertainty_ns = [0.010, 0.028]
 
 [[timing.clock]]
@@ -28,23 +28,23 @@ uncertainty_ns = [0.010, 0.028]
 [[timing.port]]
 name = "rfft_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "tile_*"
 modes = ["func"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.380]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.325]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "rep_*"
 modes = ["func"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.380]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.325]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

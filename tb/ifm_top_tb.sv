@@ -4,6 +4,10 @@
 
 `timescale 1ns / 1ps
 
+`ifndef CASES_DIR
+`define CASES_DIR "tests/cases/"
+`endif
+
 module ifm_top_tb;
 
   // --------------------------------------------------------------------------
@@ -28,6 +32,8 @@ module ifm_top_tb;
 
   localparam int REG_WRITE = 0;
   localparam int REG_CHECK = 1;
+
+  localparam int ADDR_FLAG_COUNT = 'h0A;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_REG  = 2;
@@ -191,6 +197,7 @@ module ifm_top_tb;
   int  repaired_checked = 0;
   int  holds_checked = 0;
   int  reads_checked = 0;
+  int  count_reads_checked = 0;
   int  reset_edges_checked = 0;
   int  ready_cycles_checked = 0;
   int  core_resets = 0;
@@ -296,7 +303,7 @@ module ifm_top_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    directory = {"tests/cases/", test_name, "/"};
+    directory = {`CASES_DIR, test_name, "/"};
     $readmemh({directory, "param.hex"}, param_mem);
     $readmemh({directory, "table.hex"}, table_mem);
     $readmemh({directory, "gain.hex"}, gain_mem);
@@ -786,6 +793,9 @@ module ifm_top_tb;
         expected = reg_mem[6 * item + 4];
         mask = reg_mem[6 * item + 5];
         reads_checked++;
+        if (int'(reg_mem[6 * item + 2][7:0]) == ADDR_FLAG_COUNT) begin
+          count_reads_checked++;
+        end
         if ((data & mask) !== expected) begin
           mismatch($sformatf("register item %0d: address %h read expected %h seen %h (mask %h)",
                              item, reg_mem[6 * item + 2][7:0], expected, data, mask));
@@ -933,6 +943,7 @@ module ifm_top_tb;
              repaired_checked);
     $display("CHECK frame start holds: %0d", holds_checked);
     $display("CHECK registers: %0d transfers, %0d reads compared", reg_count, reads_checked);
+    $display("CHECK flag counts: %0d reads compared", count_reads_checked);
     $display("CHECK resets: %0d core, %0d reg_clk, %0d edges checked inside reset windows", core_resets,
              reg_resets, reset_edges_checked);
     $display("CHECK tile_ready: %0d windows, %0d cycles checked", ready_count, ready_cycles_checked);

@@ -365,6 +365,36 @@ def run_flags(runs):
 
 
 # -----------------------------------------------------------------------------
+# Flag counts
+# -----------------------------------------------------------------------------
+
+# unmapped neighbours of FLAG_COUNT
+COUNT_NEIGHBOURS = (0x0B, 0x0E, 0x1A, 0x2A, 0x4A, 0x8A)
+
+
+def count_read(case, wait=(NONE, 0), delay=0):
+    return case.reg_read(model.ADDR_FLAG_COUNT, wait, delay)
+
+
+def count_decode(case, wait=(NONE, 0), delay=0):
+    """FLAG_COUNT, its neighbours and a write to it, while every field is nonzero."""
+    value = case.block.read_register(model.ADDR_FLAG_COUNT)
+    assert value & 0x3FF and value >> 10 & 0x3FFF and value >> 24, 'FLAG_COUNT has a zero field'
+    count_read(case, wait, delay)
+    for address in COUNT_NEIGHBOURS:
+        case.reg_read(address)
+    case.reg_write(model.ADDR_FLAG_COUNT, value ^ 0xFFFFFFFF)
+    return count_read(case)
+
+
+def counted_frame_write(case, memory_index, words, wait, delay):
+    """Filled words of the frame in detection, written through the register port."""
+    store = case.block.store
+    assert store.detecting is store.memories[memory_index] and store.chirp > 4 * max(words) + 3
+    return case.flag_write(memory_index, words, wait, delay)
+
+
+# -----------------------------------------------------------------------------
 # detect
 # -----------------------------------------------------------------------------
 
@@ -376,6 +406,7 @@ def case_detect():
     # frame 0 raises no flag whatever its data
     case.rfft_frame(0x111, interference(range(40, 60), {0, 1, 2, 3}, 2), wait=(REGS_DONE, done), delay=20)
     case.tile_frame(case.random_tiles(4), hold_check=(RFFT_ENDED, 1))
+    count_read(case, wait=(RFFT_ENDED, 1), delay=400)
 
     # frame 1 with interference in single lanes and in all lanes
     gains = {}
@@ -389,6 +420,7 @@ def case_detect():
     case.rfft_resume()
     case.tile_frame(case.random_tiles(12), wait=(TILES_TAKEN, 4), hold_check=(RFFT_ENDED, 2))
     case.flag_read(1, pick_words(case, 1, 24), wait=(RFFT_ENDED, 2), delay=400)
+    count_decode(case)
 
     # frame 2 clears the flags, frame 3 takes a low threshold so that noise alone raises flags
     case.rfft_frame(0x333, wait=(TILE_FRAMES, 2), delay=200)
@@ -396,9 +428,11 @@ def case_detect():
     case.reg_read(model.ADDR_THRESHOLD)
     case.tile_frame(case.random_tiles(6), hold_check=(RFFT_ENDED, 3))
     case.flag_read(0, pick_words(case, 0, 8), wait=(RFFT_ENDED, 3), delay=400)
+    count_read(case)
     case.rfft_frame(0x444, interference(range(200, 210), {1}), wait=(TILE_FRAMES, 3), delay=200)
     case.tile_frame(case.random_tiles(10), hold_check=(RFFT_ENDED, 4))
     case.flag_read(1, pick_words(case, 1, 24), wait=(RFFT_ENDED, 4), delay=400)
+    count_read(case)
     case.reg_read(model.ADDR_STATUS, wait=(TILES_OUT, case.tiles_out), delay=100)
 
     # Frame 4 has every record but its last cut short, so each chirp is
@@ -558,31 +592,43 @@ def case_frames():
     case.reg_write(model.ADDR_STATUS, 0x00000001)
     case.reg_read(model.ADDR_STATUS)
     case.flag_read(1, pick_words(case, 1, 8))
+    count_read(case, wait=(RFFT_ENDED, 4), delay=400)
     case.tile_frame(tiles[1:], frame_start=False)
 
     # frame 2 is repaired, frame 3 passes unrepaired, frame 4 uses its own flags
     case.tile_frame(case.random_tiles(8))
-    case.rfft_frame(0x505, interference(range(60, 70), {3}), wait=(TILE_FRAMES, 3), delay=200)
+    case.rfft_frame(0x505, interference(range(60, 70), {3}), wait=(TILE_FRAMES, 3), delay=200, pause=200)
     case.tile_frame(case.random_tiles(8), wait=(RFFT_STARTED, 5), delay=300)
+
+    # register-port flags in frame 4
+    memory = case.block.store.memories.index(case.block.store.detecting)
+    words = {10: 0x0000800100000001, 11: 0x0001000000000000}
+    counted_frame_write(case, memory, words, wait=(RFFT_STARTED, 5), delay=1000)
+    case.rfft_resume()
     case.tile_frame(case.random_tiles(8), hold_check=(RFFT_ENDED, 5))
     case.flag_read(1, pick_words(case, 1, 8), wait=(RFFT_ENDED, 5), delay=400)
+    count_read(case)
 
     # frame 5 is cut short while tile frame 5 waits for it
     case.rfft_frame(0x606, interference(range(10, 30), {0, 1, 2, 3}), chirps=100,
                     wait=(TILE_FRAMES, 5), delay=200)
-    case.rfft_frame(0x707, interference(range(100, 110), {2}))
+    case.rfft_frame(0x707, interference(range(100, 110), {2}), pause=1)
     case.tile_frame(case.random_tiles(6), wait=(RFFT_STARTED, 6), delay=500,
                     hold_check=(RFFT_STARTED, 7))
 
     # geometry changes while frame 6 is repaired
     case.reg_write(model.ADDR_GEOMETRY, 0x0102, wait=(RFFT_STARTED, 7), delay=300)
+    count_read(case)
+    case.rfft_resume()
     tiles = case.random_tiles(66)
     case.tile_frame(tiles[:1], hold_check=(RFFT_ENDED, 7))
+    count_read(case, wait=(RFFT_ENDED, 7), delay=400)
     case.rfft_frame(0x808, interference(range(20, 40), {1}), wait=(TILE_FRAMES, 7), delay=200, pause=1)
     case.tile_frame(tiles[1:], frame_start=False)
     case.rfft_resume()
     case.tile_frame(case.random_tiles(12, 2), hold_check=(RFFT_ENDED, 8))
     case.flag_read(1, pick_words(case, 1, 8), wait=(RFFT_ENDED, 8), delay=400)
+    count_read(case)
     case.reg_read(model.ADDR_GEOMETRY)
     case.reg_read(model.ADDR_STATUS, wait=(TILES_OUT, case.tiles_out), delay=100)
     case.params['watchdog'] = 420000
@@ -599,7 +645,7 @@ def case_regs():
 
     # reset values
     for address in (model.ADDR_ID, model.ADDR_GEOMETRY, model.ADDR_THRESHOLD, model.ADDR_STATUS,
-                    model.ADDR_FLAG_CMD):
+                    model.ADDR_FLAG_CMD, model.ADDR_FLAG_COUNT):
         case.reg_read(address)
 
     # clamping and reserved bits
@@ -612,12 +658,13 @@ def case_regs():
         case.reg_read(model.ADDR_THRESHOLD)
     for address, value in ((model.ADDR_FLAG_ADDR, 0xFFFFFFFF), (model.ADDR_FLAG_ADDR, 0x00000055),
                            (model.ADDR_FLAG_WDATA_LO, 0xA5A5C3C3), (model.ADDR_FLAG_WDATA_HI, 0x5A5A3C3C),
-                           (model.ADDR_STATUS, 0xFFFFFFFF), (model.ADDR_ID, 0x12345678)):
+                           (model.ADDR_STATUS, 0xFFFFFFFF), (model.ADDR_ID, 0x12345678),
+                           (model.ADDR_FLAG_COUNT, 0xFFFFFFFF)):
         case.reg_write(address, value)
         case.reg_read(address)
 
     # unmapped addresses
-    for address in (0x0A, 0x0F, 0x10, 0x55, 0x80, 0xFF):
+    for address in (0x0B, 0x0F, 0x10, 0x55, 0x80, 0xFF):
         case.reg_write(address, 0xFFFFFFFF)
         case.reg_read(address)
 
@@ -657,6 +704,7 @@ def case_regs():
     case.tile_frame(case.random_tiles(4), wait=(REGS_DONE, status), delay=100)
     case.reg_read(model.ADDR_STATUS, wait=(TILES_OUT, 4), delay=100)
     case.flag_read(0, [0, 1, 2, 9, 63])
+    count_read(case)
     case.params['watchdog'] = 150000
     return case
 
@@ -699,7 +747,19 @@ def case_reset_core():
     case.reg_read(model.ADDR_STATUS)
     case.rfft_loose(100)
     case.tile_frame(case.random_tiles(2), frame_start=False)
-    case.params['watchdog'] = 100000
+
+    # all chirps flagged, then mid-frame reset
+    done = setup_geometry(case)
+    case.rfft_frame(0x1E3, wait=(REGS_DONE, done), delay=20)
+    case.rfft_frame(0x1F3, interference(range(512), {3}))
+    case.tile_frame(case.random_tiles(1), hold_check=(RFFT_ENDED, 1))
+    case.tile_frame(case.random_tiles(1), hold_check=(RFFT_ENDED, 2))
+    count_read(case, wait=(RFFT_ENDED, 2), delay=100)
+    case.rfft_frame(0x203, wait=(TILE_FRAMES, 2), delay=100, pause=1)
+    assert case.block.store.detecting is not None
+    case.reset(RESET_CORE, wait=(RFFT_STARTED, 3), delay=4000)
+    count_read(case, wait=(RESETS_DONE, 3))
+    case.params['watchdog'] = 160000
     return case
 
 
@@ -711,7 +771,7 @@ def case_reset_reg():
     case = Case('reset_reg', 606)
     done = setup_geometry(case)
     case.rfft_frame(0x181, chirps=4, wait=(REGS_DONE, done), delay=20)
-    case.rfft_frame(0x191, interference(range(0, 200, 3), {2}), chirps=240)
+    case.rfft_frame(0x191, interference(range(0, 200, 3), {2}))
     case.tile_frame(case.random_tiles(48), wait=(RFFT_STARTED, 2), delay=100)
 
     # reset in every reg_clk cycle of a write and of a read
@@ -734,6 +794,11 @@ def case_reset_reg():
     # core registers keep their values
     case.reg_read(model.ADDR_GEOMETRY)
     case.reg_read(model.ADDR_STATUS, mask=0xFF00)
+
+    # counts kept over reg_rst_n
+    item = count_read(case, wait=(RFFT_ENDED, 2), delay=400)
+    case.reset(RESET_REG, wait=(REGS_STARTED, item), delay=3)
+    count_read(case)
     case.params['watchdog'] = 100000
     return case
 
@@ -752,11 +817,13 @@ def case_reset_both():
     case.rfft_frame(0x1A1, wait=(REGS_DONE, done), delay=20)
     case.tile_frame(case.random_tiles(40), hold_check=(RFFT_ENDED, 1))
     case.rfft_frame(0x1B1, interference(range(0, 512, 3), {1}, 2), pause=1)
+    count_read(case, wait=(RFFT_ENDED, 1), delay=400)
     in_flight = case.reg_read(model.ADDR_ID, wait=(TILES_OUT, 8))
     case.reset(RESET_BOTH, wait=(REGS_STARTED, in_flight), delay=2)
 
     # the reference is gone, so interference raises no flag
     case.reg_read(model.ADDR_STATUS)
+    count_read(case)
     done = setup_geometry(case)
     case.rfft_loose(100)
     case.tile_frame(case.random_tiles(2), frame_start=False)
@@ -786,13 +853,16 @@ def case_workload():
     case.rfft_frame(0x1D1, interference(range(100, 140), {0, 1, 2, 3}), wait=(REGS_DONE, done), delay=20)
     first = case.random_tiles(128)
     case.tile_frame(first[:1], hold_check=(RFFT_ENDED, 1))
+    count_read(case, wait=(RFFT_ENDED, 1), delay=400)
     case.rfft_frame(0x1E1, interference(list(range(5, 9)) + list(range(300, 340, 3)), {0, 2}))
     case.tile_frame(first[1:], frame_start=False)
     second = case.random_tiles(128)
     case.tile_frame(second[:1], hold_check=(RFFT_ENDED, 2))
+    count_read(case, wait=(RFFT_ENDED, 2), delay=400)
     case.rfft_frame(0x1F1, interference(range(0, 512, 17), {3}, 2), wait=(TILES_TAKEN, 64))
     case.tile_frame(second[1:], frame_start=False)
     case.tile_frame(case.random_tiles(64), hold_check=(RFFT_ENDED, 3))
+    count_read(case, wait=(RFFT_ENDED, 3), delay=400)
     case.params['window_first'] = 16
     case.params['window_last'] = 300
     case.params['watchdog'] = 300000
@@ -834,17 +904,20 @@ def case_lanes():
                     words[address] = words.get(address, 0) | 1 << (16 * j + segment)
     written = case.flag_write(0, words, wait=(RFFT_ENDED, short_frames + 1), delay=400)
     status = case.reg_read(model.ADDR_STATUS)
+    count_read(case)
 
     # frame 41, quiet in lanes 0, 1 and 3
     # The low threshold lets noise alone flag about a fifth of the segments in
     # lane 2, so its flags depend on the median window of every record.
-    case.rfft_frame(0x6B6, chirps=64, wait=(REGS_DONE, status))
+    case.rfft_frame(0x6B6, wait=(REGS_DONE, status))
     tiles = [(0xC0 | case.random.randrange(16), case.random.getrandbits(12)) for _ in range(6)]
     tiles += [(0x20 | case.random.randrange(16), case.random.getrandbits(12)) for _ in range(2)]
     case.tile_frame(tiles, wait=(REGS_DONE, written), delay=50)
+    case.reg_write(model.ADDR_GEOMETRY, 0x0101, wait=(RFFT_STARTED, short_frames + 2), delay=2000)
     case.flag_read(1, range(16), wait=(RFFT_ENDED, short_frames + 2), delay=400)
+    count_decode(case)
     case.reg_read(model.ADDR_STATUS, wait=(TILES_OUT, case.tiles_out), delay=100)
-    case.params['watchdog'] = 900000
+    case.params['watchdog'] = 1300000
     return case
 
 
