@@ -30,7 +30,6 @@ include flow/pictures.mk
 include flow/handoff.mk
 include flow/units.mk
 include tests/formal/formal.mk
-include flow/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -33,10 +33,8 @@ ci:
 
 ci-flow: ci-lane equiv-lane early-lane targets-lane early-top
 
-# The ECO's bench runs on the patched copy of the sources.
-ci-signoff: eco-src
+ci-signoff:
 	$(call signoff_run,signoff/ifm_top.toml,$(CI_DIR)/signoff_top,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
-	$(call signoff_run,signoff/ifm_top_eco.toml,$(CI_DIR)/signoff_top_eco,--only lock$(comma)design$(comma)bench)
 
 # ----------------------------------------------------------------------------
 # Constraints before routing

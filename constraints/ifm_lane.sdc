@@ -10,7 +10,7 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Clock clk
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 
@@ -37,13 +37,14 @@ set_load 3 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Of the 820 ps that a crossing between the levels has, the lane keeps 280 ps
-# (pin to register or register to pin) and the top 540 ps. Hold margin goes to
+# Of the 772 ps that a crossing between the levels has (period less setup
+# uncertainty), the lane keeps 280 ps (pin to register or register to pin) and
+# the top 492 ps, of which the tree's OCV and tap spread take 67 ps. Hold margin goes to
 # the receiving register: lane inputs may change 20 ps before the mean clock
 # edge, lane outputs demand nothing beyond the hold uncertainty.
-set input_max    633
+set input_max    492
 set input_min    -20
-set output_max   633
+set output_max   492
 set output_min     0
 
 set outside [at_mean_arrival clk]

@@ -40,9 +40,9 @@ set_load 3 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 # The functional budgets are kept in shift, where they leave ample room.
-set input_max    633
+set input_max    492
 set input_min    -20
-set output_max   633
+set output_max   492
 set output_min     0
 
 set outside [at_mean_arrival clk]

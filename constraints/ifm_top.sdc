@@ -6,7 +6,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk     -period  941 [get_ports clk]
+create_clock -name clk     -period  800 [get_ports clk]
 create_clock -name reg_clk -period 8000 [get_ports reg_clk]
 
 # Scan is off in this mode

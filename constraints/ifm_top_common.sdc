@@ -34,7 +34,7 @@ set outside_reg [at_mean_arrival reg_clk]
 # ----------------------------------------------------------------------------
 
 set rfft_inputs [get_ports {rfft_data[*] rfft_valid rfft_frame_start rfft_record_start}]
-set_input_delay {*}$outside -max 470 $rfft_inputs
+set_input_delay {*}$outside -max 400 $rfft_inputs
 set_input_delay {*}$outside -min   0 $rfft_inputs
 
 # ----------------------------------------------------------------------------
@@ -42,9 +42,9 @@ set_input_delay {*}$outside -min   0 $rfft_inputs
 # ----------------------------------------------------------------------------
 
 set tile_inputs [get_ports {tile_data[*] tile_valid tile_last tile_frame_start tile_bin[*]}]
-set_input_delay  {*}$outside -max 420 $tile_inputs
+set_input_delay  {*}$outside -max 360 $tile_inputs
 set_input_delay  {*}$outside -min   0 $tile_inputs
-set_output_delay {*}$outside -max 380 [get_ports tile_ready]
+set_output_delay {*}$outside -max 325 [get_ports tile_ready]
 set_output_delay {*}$outside -min   0 [get_ports tile_ready]
 
 # ----------------------------------------------------------------------------
@@ -52,9 +52,9 @@ set_output_delay {*}$outside -min   0 [get_ports tile_ready]
 # ----------------------------------------------------------------------------
 
 set rep_outputs [get_ports {rep_data[*] rep_valid rep_last rep_bin[*]}]
-set_input_delay  {*}$outside -max 420 [get_ports rep_ready]
+set_input_delay  {*}$outside -max 360 [get_ports rep_ready]
 set_input_delay  {*}$outside -min   0 [get_ports rep_ready]
-set_output_delay {*}$outside -max 380 $rep_outputs
+set_output_delay {*}$outside -max 325 $rep_outputs
 set_output_delay {*}$outside -min   0 $rep_outputs
 
 # ----------------------------------------------------------------------------
@@ -72,15 +72,15 @@ set_output_delay {*}$outside_reg -min    0 $reg_outputs
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Chains 0 to 18 shift on clk and chain 19 on reg_clk. The ports keep the
-# functional budgets in every mode, so no mode leaves them untimed.
+# Chains 0 to 18 shift on clk and chain 19 on reg_clk. The clk chains' ports
+# take the tile ports' budgets in every mode, so no mode leaves them untimed.
 set clk_chains       {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
 set scan_clk_inputs  [get_ports [lmap chain $clk_chains {string cat scan_in\[$chain\]}]]
 set scan_clk_outputs [get_ports [lmap chain $clk_chains {string cat scan_out\[$chain\]}]]
 
-set_input_delay  {*}$outside     -max  420 $scan_clk_inputs
+set_input_delay  {*}$outside     -max  360 $scan_clk_inputs
 set_input_delay  {*}$outside     -min    0 $scan_clk_inputs
-set_output_delay {*}$outside     -max  380 $scan_clk_outputs
+set_output_delay {*}$outside     -max  325 $scan_clk_outputs
 set_output_delay {*}$outside     -min    0 $scan_clk_outputs
 
 set_input_delay  {*}$outside_reg -max 4000 [get_ports {scan_in[19]}]
@@ -98,7 +98,7 @@ set_input_delay {*}$outside_reg 0 [get_ports reg_rst_n]
 # rst_n and reg_rst_n reach only the first stage of their reset
 # synchronizers, which exist because the pins are asynchronous. The wire is
 # bounded to one core cycle and has no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # ----------------------------------------------------------------------------
@@ -109,7 +109,7 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # address, data and read data beside them are held until the synchronized
 # level is seen at least two destination cycles later. Every path between
 # the clocks is bounded to one core cycle, and hold is not checked.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -18,7 +18,7 @@ unset_case_analysis [get_ports scan_en]
 # from settling within one. Hold stays at the launch edge. Sign-off holds
 # scan_en constant in each mode and does not read this file.
 set scan_outside [at_mean_arrival clk]
-set_input_delay {*}$scan_outside -max 420 [get_ports scan_en]
+set_input_delay {*}$scan_outside -max 360 [get_ports scan_en]
 set_input_delay {*}$scan_outside -min   0 [get_ports scan_en]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold   9 -from [get_ports scan_en]
@@ -45,4 +45,4 @@ set_max_transition 280 [current_design]
 # the top's share. The flow times them as if the partition used its whole
 # share, which holds the budget in all four instances.
 set partition_scan_outputs [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {string cat scan_out\[$chain\]}]]
-set_output_delay {*}[at_mean_arrival clk] -max [expr {380 + 80}] $partition_scan_outputs
+set_output_delay {*}[at_mean_arrival clk] -max [expr {325 + 80}] $partition_scan_outputs

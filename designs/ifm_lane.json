@@ -18,8 +18,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.8,
+      "target_ns": 0.8
     }
   ],
   "reset": {

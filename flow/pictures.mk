@@ -114,20 +114,3 @@ $(IMG)/ifm_top_supply.png: $(TOP_TABLE) $(TOP_DIR)/6_final.def $(PICTURE_DRAW)
 
 $(IMG)/ifm_top_congestion.png: $(TOP_TABLE) $(TOP_HEAT) $(PICTURE_DRAW)
 	$(call picture_draw,congestion,$<,$@,--stage 5_cts --heat $(TOP_HEAT) --log $(TOP_HEAT).log)
-
-# ----------------------------------------------------------------------------
-# ECO'd top of release 1.2
-# ----------------------------------------------------------------------------
-ECO_TABLE      := $(PICTURE_DIR)/eco/6_final.tab
-ECO_CELLS      := $(BUILD)/eco/ifm_top/reports/eco_cells.tsv
-
-.PHONY: image-eco-top
-
-image-eco-top: $(IMG)/ifm_top_eco.png
-
-$(ECO_TABLE): $(BUILD)/eco/ifm_top/6_final.def $(LANE_LEF) flow/pictures/extract.tcl
-	$(call picture_table,$<,$@,$(TOP_UNITS),$(LANE_LEF))
-
-# The region's close-up, ifm_top_eco_zoom.png, is drawn with it.
-$(IMG)/ifm_top_eco.png: $(ECO_TABLE) $(ECO_CELLS) $(PICTURE_DRAW)
-	$(call picture_draw,eco,$<,$@,--stage 6_final --cells $(ECO_CELLS),$(LANE_LEF))

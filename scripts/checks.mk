@@ -17,34 +17,14 @@ SCAN_TOP_NETLIST   ?= $(TOP_DIR)/6_final.v
 
 X_RESET_RTL        ?= $(sort $(wildcard rtl/*.v))
 
-# Sources of the simulations: the frozen ones, or the patched copy of the
-# release 1.2 ECO, whose bench reads its cases from the copy
-CHECK_DESIGN       ?= design.json
-CHECK_SOURCES      ?=
-CHECK_SETTINGS     := $(CHECK_DIR)/sources.v
-
-$(CHECK_SETTINGS): FORCE
-	@mkdir -p $(@D)
-	@{ $(if $(CHECK_SOURCES),echo '`define CASES_DIR "$(CHECK_SOURCES)tests/cases/"';) true; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-# The same checks on the ECO'd top of release 1.2, in a folder of their own
-ECO_CHECK_VARS     := CHECK_DIR=$(BUILD)/checks_eco TOP_FINAL_DB=$(BUILD)/eco/ifm_top/6_final.odb \
-                      TOP_CHECK_DB=$(BUILD)/eco/ifm_top/6_final.odb SCAN_TOP_NETLIST=$(BUILD)/eco/ifm_top/6_final.v \
-                      X_RESET_RTL="$(addprefix $(BUILD)/eco/src/,$(sort $(wildcard rtl/*.v)))" \
-                      CHECK_DESIGN=$(BUILD)/eco/design.json CHECK_SOURCES=$(BUILD)/eco/src/
+# Core clock period of the simulations, as the design file gives it
+CORE_PERIOD_NS     := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 
 .PHONY: checks x-after-reset throughput-worst bench-extra scan-shift scan-shift-lane scan-shift-top layout-shares \
         layout-shares-one clock-targets flat-timing flat-views flat-level signoff signoff-build signoff-lane signoff-top \
         targets-top
 
 checks: x-after-reset throughput-worst bench-extra targets-top scan-shift layout-shares clock-targets flat-timing
-
-checks-eco: eco-src
-	$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
-
-%-eco-check: eco-src
-	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
 
 # ----------------------------------------------------------------------------
 # Cell models for netlist simulation
@@ -83,7 +63,7 @@ THROUGHPUT_DIR     := $(CHECK_DIR)/throughput_worst
 THROUGHPUT_CASES   := worst_single worst_double worst_run31 worst_run32
 THROUGHPUT_LIMIT   := 1700
 THROUGHPUT_CLAIM   := 1151
-THROUGHPUT_RTL      = $(shell python3 -c 'import json; print(*json.load(open("$(CHECK_DESIGN)"))["files"])')
+THROUGHPUT_RTL      = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
 throughput-worst:
 	@rm -rf $(THROUGHPUT_DIR)
@@ -105,11 +85,10 @@ throughput-worst:
 	  echo "FAIL  throughput_worst  tile_cycles $$worst (limit $(THROUGHPUT_LIMIT), claim $(THROUGHPUT_CLAIM))$$missing"; exit 1; \
 	fi
 
-throughput-case-%: $(CHECK_SETTINGS)
+throughput-case-%:
 	@mkdir -p $(THROUGHPUT_DIR)/$*
-	@printf '%s\n' $(CHECK_SETTINGS) $(THROUGHPUT_RTL) $(CHECK_SOURCES)tb/models/fakeram_256x64.v \
-	  $(CHECK_SOURCES)tb/models/fakeram7_128x64.v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(CHECK_SOURCES)tb/ifm_top_tb.sv +test=$* +period_ns=0.941 \
+	@printf '%s\n' $(THROUGHPUT_RTL) tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/ifm_top_tb.sv +test=$* +period_ns=$(CORE_PERIOD_NS) \
 	  > $(THROUGHPUT_DIR)/$*/files.f
 	$(call simulate,$(THROUGHPUT_DIR)/$*/files.f,ifm_top_tb,1,$(THROUGHPUT_DIR)/$*/sim.log)
 
@@ -143,11 +122,10 @@ bench-extra:
 	  echo "FAIL  bench_extra  failed:$$failed"; exit 1; \
 	fi
 
-bench-extra-case-%: $(CHECK_SETTINGS)
+bench-extra-case-%:
 	@mkdir -p $(BENCH_EXTRA_DIR)/$*
-	@printf '%s\n' $(CHECK_SETTINGS) $(THROUGHPUT_RTL) $(CHECK_SOURCES)tb/models/fakeram_256x64.v \
-	  $(CHECK_SOURCES)tb/models/fakeram7_128x64.v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(CHECK_SOURCES)tb/ifm_top_tb.sv +test=$* +period_ns=0.941 \
+	@printf '%s\n' $(THROUGHPUT_RTL) tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/ifm_top_tb.sv +test=$* +period_ns=$(CORE_PERIOD_NS) \
 	  > $(BENCH_EXTRA_DIR)/$*/files.f
 	$(call simulate,$(BENCH_EXTRA_DIR)/$*/files.f,ifm_top_tb,1,$(BENCH_EXTRA_DIR)/$*/sim.log)
 
@@ -308,31 +286,20 @@ tap-report: clock-session-ss clock-session-ff
 # applies the release bars.
 SIGNOFF_LANE_FINAL ?= final-lane
 SIGNOFF_TOP_FINAL  ?= final-top
-SIGNOFF_ECO_CHECKS := x-after-reset throughput-worst bench-extra targets-top scan-shift-top layout-shares \
-                      clock-targets flat-timing budgets tap-report
-SIGNOFF_STEPS      := signoff-lane signoff-tops frozen-record proofs scan-shift-lane \
-                      $(addsuffix -eco-check,$(SIGNOFF_ECO_CHECKS))
+SIGNOFF_STEPS      := signoff-lane signoff-top proofs x-after-reset throughput-worst bench-extra targets-top \
+                      scan-shift-lane scan-shift-top layout-shares clock-targets flat-timing budgets tap-report
 SIGNOFF_STEP_LIMIT ?= 2h
 SIGNOFF_FLAGS      ?=
 
-# The hand-off views and the hashes of the frozen layouts come before the
-# sign-off runs, which compare them with the committed copies. A frozen build
-# that differs from release 1.1 is judged by those runs and by the step
-# frozen-record, so it does not stop the build here.
+# The hand-off views come before the sign-off runs, which compare them with
+# the committed copies.
 signoff-build:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory $(SIGNOFF_LANE_FINAL) abstract-lane
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_FINAL)
-	$(MAKE) --no-print-directory eco-gds
 	$(MAKE) --no-print-directory handoff
-	-$(MAKE) --no-print-directory frozen-record
 
-# The frozen top and the ECO'd top are judged side by side, after the
-# partition, whose report the levels check of both reads.
-signoff-tops:
-	$(MAKE) --no-print-directory -j 2 signoff-top signoff-top_eco
-
-signoff-lane signoff-top signoff-top_eco: signoff-%:
+signoff-lane signoff-top: signoff-%:
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/ifm_$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifm_$* 2>&1 | tee $(BUILD)/signoff/ifm_$*.log
 	@tail -n 1 $(BUILD)/signoff/ifm_$*.log | grep -q '^SIGNOFF PASS'

@@ -31,14 +31,14 @@ reason = "scan flops and chains are added by the layout flow"
 
 # Partition port budgets, one set for all four instances. The top drives
 # every input from a flop through the spine wiring and captures every output
-# in a flop, so a crossing of 913 ps (period less setup uncertainty) is split
+# in a flop, so a crossing of 772 ps (period less setup uncertainty) is split
 # 280 ps inside the partition and the rest at the top. The input -min of
 # -20 ps gives the partition's input registers the hold margin for clock
 # OCV on the uncommon tree.
 [[timing.port]]
 name      = "*"
-input_ns  = [-0.020, 0.633]
-output_ns = [0.0, 0.633]
+input_ns  = [-0.020, 0.492]
+output_ns = [0.0, 0.492]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 3.0
 

@@ -33,20 +33,20 @@ sdc  = ["constraints/ifm_top_shift.sdc"]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.420]
-output_ns = [0.0, 0.380]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.325]
 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
-input_ns  = [0.0, 0.420]
-output_ns = [0.0, 0.380]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.325]
 
 [[timing.port]]
 name      = ["rfft_*", "tile_*", "rep_*"]
 modes     = ["shift"]
-input_ns  = [0.0, 0.420]
-output_ns = [0.0, 0.380]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.325]
 
 [[timing.port]]
 name      = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
@@ -95,26 +95,27 @@ reason = "read data held in clk registers while the acknowledge level is high; t
 # ----------------------------------------------------------------------------
 # Hand-off views, committed copies against make handoff
 # ----------------------------------------------------------------------------
-# The frozen layouts of both levels, byte for byte those of release 1.1.
-# Release 1.2 hands off the ECO'd top, whose views signoff/ifm_top_eco.toml
-# compares.
 [[rebuilt]]
-committed = "handoff/release_1.1.sha256"
-built     = "build/handoff/release_1.1.sha256"
+committed = "handoff/ifm_top_gds_manifest.txt"
+built     = "build/handoff/ifm_top_gds_manifest.txt"
+
+[[rebuilt]]
+committed = "handoff/ifm_top_tap_report.txt"
+built     = "build/handoff/ifm_top_tap_report.txt"
+
+[[rebuilt]]
+committed = "handoff/ifm_lane_budgets.txt"
+built     = "build/handoff/ifm_lane_budgets.txt"
 
 # ----------------------------------------------------------------------------
 # Faults the own checks must catch
 # ----------------------------------------------------------------------------
-# Release 1.1 record of the frozen layouts
-[[fault]]
-name    = "frozen_layout"
-build   = "sed -i '1s/^/#/' build/ifm_top/6_final.def"
-command = "make frozen-record"
-says    = "FAIL  frozen_record"
-needs   = ["build/ifm_top/6_final.def", "build/ifm_top/6_final.gds", "build/ifm_lane/6_final.def",
-           "build/ifm_lane/6_final.gds"]
-
 # Design faults, each caught by the bench
+[[fault]]
+name  = "count_frame"
+patch = "tests/faults/count_frame.patch"
+fails = "bench"
+
 [[fault]]
 name  = "bank_skew"
 patch = "tests/faults/bank_skew.patch"

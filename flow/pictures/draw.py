@@ -3,7 +3,6 @@
 # ============================================================================
 
 import argparse
-import copy
 import csv
 import os
 import re
@@ -601,56 +600,9 @@ def draw_congestion(table, heat_path, log_path, stage, path):
     sheet.save(path)
 
 
-def draw_eco(table, listing, stage, path):
-    cells = []
-    with open(listing) as file:
-        for line in file:
-            kind, name, master, *box = line.rstrip("\n").split("\t")
-            cells.append((kind, name, master, db.Box(*map(int, box))))
-    if not cells:
-        raise ValueError(f"{listing}: no cells")
-    added = [box for kind, _, _, box in cells if kind == "added"]
-    removed = [box for kind, _, _, box in cells if kind == "removed"]
-    flops = sum(1 for kind, _, master, _ in cells if kind == "added" and master.startswith("SDFH"))
-    region = db.Box()
-    for box in added + removed:
-        region += box
-    region = region.enlarged(round(8 * table.dbu), round(8 * table.dbu))
-
-    for view, suffix in ((table.die, ""), (region & table.die, "_zoom")):
-        window = copy.copy(table)
-        window.die = view
-        window.cells = [(unit, box) for unit, box in table.cells if box.overlaps(view)]
-        window.macros = [macro for macro in table.macros if macro[3].overlaps(view)]
-        title = "ECO cells" if not suffix else "ECO cells, region"
-        sheet = Sheet(window, table.design, title)
-        faded = sheet.style(FADED, FADED)
-        for _, box in window.cells:
-            sheet.box(faded, box & view)
-        sheet.macros(INK)
-        new = sheet.style(PALETTE[3], PALETTE[3])
-        old = sheet.style(0xFFFFFF, PALETTE[0], width=2)
-        least = sheet.px(3)
-        for box in removed:
-            sheet.box(old, box.enlarged(max(0, least - box.width()) // 2, max(0, least - box.height()) // 2))
-        for box in added:
-            sheet.box(new, box.enlarged(max(0, least - box.width()) // 2, max(0, least - box.height()) // 2))
-        if suffix == "":
-            sheet.outline(region, sheet.style(PALETTE[3], PALETTE[3]), width_px=2)
-        sheet.entry(PALETTE[3], f"added  {len(added):,} ({flops} flops)")
-        sheet.entry(None, f"removed  {len(removed):,}", frame=PALETTE[0], width=2)
-        sheet.entry(FADED, "start cells")
-        sheet.entry(None, "macro", frame=INK, width=2)
-        width_um = view.width() / table.dbu
-        height_um = view.height() / table.dbu
-        sheet.note([f"cells of {stage}, drawn", "three pixels wide or more", "",
-                    f"window {width_um:.0f} x {height_um:.0f} um"])
-        sheet.save(path.replace(".png", f"{suffix}.png"))
-
-
 def main():
     parser = argparse.ArgumentParser(description="Layout pictures of a level")
-    parser.add_argument("kind", choices=["units", "clock", "layers", "supply", "congestion", "eco"])
+    parser.add_argument("kind", choices=["units", "clock", "layers", "supply", "congestion"])
     parser.add_argument("table")
     parser.add_argument("picture")
     parser.add_argument("--def", dest="def_file")
@@ -660,7 +612,6 @@ def main():
     parser.add_argument("--panels", action="store_true")
     parser.add_argument("--heat")
     parser.add_argument("--log")
-    parser.add_argument("--cells")
     args = parser.parse_args()
 
     table = Table(args.table)
@@ -671,8 +622,6 @@ def main():
     elif args.kind in ("layers", "supply"):
         draw_layers(table, read_def(args.def_file), args.stage, args.picture, args.layers.split(),
                     args.kind == "supply", tuple(args.context.split()), args.panels)
-    elif args.kind == "eco":
-        draw_eco(table, args.cells, args.stage, args.picture)
     else:
         draw_congestion(table, args.heat, args.log, args.stage, args.picture)
 
