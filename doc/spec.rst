@@ -1081,3 +1081,239 @@ The stage is ``flow/eco/top_eco.tcl`` with the netlist comparison
 ``flow/eco/netlist_diff.py``. Its own targets (no start cell moved, at most
 700 cells added and 300 removed, at most 2,000 nets routed again) are
 judged by the sign-off's frozen figures, and section 16.3 derives them.
+
+17 Speed grade 1.25 GHz (release 2.0)
+=====================================
+
+Release 2.0 closes the block at a core clock of 1.25 GHz (800 ps) with the
+function of release 1.2. FLAG_COUNT is part of the RTL, the ID stays
+0x49464D02, and the testbench and cases of release 1.2 pass unchanged. The
+corners are those of release 1.2, SS at 0.63 V and 100 C with 5% OCV for
+setup and hold, and FF for hold, with the uncertainties of section 12. The
+register port keeps 125 MHz and scan shift keeps 100 MHz. Pins, pin sides
+and outlines are those of release 1.2, and the area goals of section 10
+hold. A block closed at 800 ps also serves a chip that clocks it at 941 ps,
+so release 2.0 replaces release 1.2.
+
+The targets of sections 8, 11 and 13.2 apply at 800 ps. Setup and hold must
+be met flat across both levels in both modes, with one set of partition port
+budgets in all four instances. The paths fixed by the architecture keep
+their cycle counts (section 12).
+
+17.1 Period and budgets
+-----------------------
+
+The cycle of 800 ps is divided as derived below, in the same steps as
+section 12.
+
+=================================  ==================================  =========
+Step                               Arithmetic                          Remaining
+=================================  ==================================  =========
+Period                             1 / 1.25 GHz                        800 ps
+Setup uncertainty                  800 - 28                            772 ps
+Data path OCV, 5%                  772 / 1.05                          735 ps
+Inside a partition                 735 - 15 (local spread)             720 ps
+Across levels                      735 - 47 (uncommon tree) - 20 (tap  668 ps
+                                   spread)
+=================================  ==================================  =========
+
+The uncommon tree is charged at its measured late-less-early spread between
+partitions. The tap report of release 1.2 gives about 47 ps between
+``u_lane0`` and ``u_lane3`` and 42 ps between ``u_lane0`` and ``u_lane1``,
+and the larger figure replaces the 30 ps estimate of section 12. The tap
+spread is charged at its limit of section 11. Of the 668 ps of a crossing,
+the partition keeps 280 ps from pin to register or register to pin, as
+before, and the top keeps 388 ps. The partition port constraints that follow
+are derived in the Dibang-IFM Interface, section 2.
+
+The external delays of the top keep their share of the period, rounded up to
+the next 5 ps, and are counted from the mean clock arrival at the port
+registers as in release 1.1. They are listed below.
+
+=====================================  ==========  =====================  ===========
+Ports                                  1.0 to 1.2  Same share at 800 ps   Release 2.0
+=====================================  ==========  =====================  ===========
+``rfft_`` inputs                       470 ps      470 / 941 x 800 = 400  400 ps
+``tile_`` inputs, ``rep_ready``        420 ps      420 / 941 x 800 = 357  360 ps
+``tile_ready``, ``rep_`` outputs       380 ps      380 / 941 x 800 = 323  325 ps
+``scan_in[18:0]``                      420 ps      as the ``tile_``       360 ps
+                                                   inputs
+``scan_out[18:0]``                     380 ps      as ``tile_ready``      325 ps
+``reg_`` ports, ``scan_in/out[19]``    4 ns        half of ``reg_clk``    4 ns
+=====================================  ==========  =====================  ===========
+
+The wires from ``rst_n`` and ``reg_rst_n`` to their first synchronizer stage
+and every path of the register-port crossing are bounded to one core cycle,
+800 ps.
+
+The insertion delay of the clock tree was 452.6 ps at SS in release 1.2 (run
+123), more than the half period of 400 ps. A path between the levels is
+therefore judged flat, with both levels and the propagated tree, from the
+first placed run on.
+
+17.2 Threshold voltage
+----------------------
+
+Logic is built from RVT cells first. LVT cells are used where a path is
+short of margin, and SLVT cells only on the cones that still miss with LVT.
+Flops and clock buffers are RVT. The shares of LVT and SLVT cells are
+counted at each level and over the block (section 17.8), and the SLVT share
+must stay within the limit of section 13.2 at each level and over the block.
+
+17.3 Retiming
+-------------
+
+Two paths of release 1.2 are too long for 800 ps, and each gains one
+register stage. Neither changes the function, the ports or the rate of
+one beat per cycle.
+
+Tile lane register stage. The dealer at the foot of the spine drives each
+tile beat to the partitions over about 300 um of wire with no logic. In
+release 1.2 the lane into ``u_lane0`` arrived 588 ps after the mean clock,
+45.0 ps inside its budget of 633 ps. Against the 492 ps input budget of
+release 2.0 the lane misses by 96 ps into ``u_lane0``, by 21 ps into
+``u_lane2`` and by 6 ps into ``u_lane1``. Release 2.0 puts one register
+stage on each lane's broadcast at the spine, beside each mirrored pair.
+``u_tile_stage_upper`` feeds ``u_lane0`` and ``u_lane1``, and
+``u_tile_stage_lower`` feeds ``u_lane2`` and ``u_lane3``. The dealer's use
+of ready allows for one more beat in flight, @@ beats in all. The stages add
+@@ flops to the top. A beat taken at the tile port reaches its bank write in
+5 cycles instead of 4, which is the limit of section 12.
+
+Called for by the tile-lane paths of the first placed run at 800 ps: @@.
+
+Repair product stage. In releases 1.1 and 1.2 the product d·w, its rounding
+and its saturation take one stage, about 845 ps at SS with the derate
+(section 15.6), against the 720 ps inside a partition. Release 2.0 splits
+them over two stages before the output register. The repair latency grows
+by one cycle, and the rate stays one out-beat per cycle for every flag
+pattern (section 15.3). The second stage adds @@ flops to each partition.
+
+Called for by the product stage's path in the partition's setup report: @@.
+
+17.4 Power and IR drop estimate
+-------------------------------
+
+Before layout, the power of release 2.0 is estimated from the measured
+figures of release 1.1 (section 13.2). The sign-off counts each SRAM at a
+fixed power (3 mW for each active 256 x 64 bank and 2 mW for each 128 x 64
+flag memory), so only the logic share scales with the clock, by 941 / 800 =
+1.176. The estimate at the typical corner is listed below. The block row is
+the sum of four partition copies and the top's own share.
+
+=====================  ========  ==========  ===========  ===========  ===========
+Level                  1.1       SRAM share  Logic share  Logic share  2.0
+                       measured              1.1          2.0          estimate
+=====================  ========  ==========  ===========  ===========  ===========
+ifm_lane, one copy     58.1 mW   24.0 mW     34.1 mW      40.1 mW      64.1 mW
+ifm_top, own share     26.8 mW   4.0 mW      22.8 mW      26.8 mW      30.8 mW
+Block                  259.1 mW  100.0 mW    159.1 mW     187.2 mW     287.2 mW
+=====================  ========  ==========  ===========  ===========  ===========
+
+The static drop of each rail scales with the current through its grid. A
+partition's grid carries its own current, which grows by 64.1 / 58.1 =
+1.103. The top's grid carries the current of the whole block, which grows by
+287.2 / 259.1 = 1.108. The scaled drops are listed below against the limits
+of section 13.2.
+
+===============  ==========  ==========  ===========  =======
+Rail and level   1.1         Factor      2.0          Limit
+                 measured                estimate
+===============  ==========  ==========  ===========  =======
+VDD, partition   0.29%       1.103       0.32%        0.7%
+VSS, partition   0.36%       1.103       0.40%        0.7%
+VDD, top         1.18%       1.108       1.31%        1.8%
+VSS, top         1.13%       1.108       1.25%        1.8%
+VDD, sum                                 1.63%        2.5%
+VSS, sum                                 1.65%        2.5%
+===============  ==========  ==========  ===========  =======
+
+LVT and SLVT cells add leakage that this estimate leaves out. At the typical
+corner their leakage is small against the switching power.
+
+17.5 Synchronizer MTBF
+----------------------
+
+The register port crosses each way through one two-flop ``ifm_sync`` of
+``DFFHQNx1`` flops. The mean time between failures of each is::
+
+    MTBF = exp(t_r / tau) / (T_0 x f_clk x f_data)
+
+The resolution time t_r is one period of the destination clock less the
+clock-to-output time and the setup time of the first flop. The kit's slow
+RVT library gives about 90 ps and 20 ps for these at slews of 40 ps. The kit
+gives no tau or T_0, so the values below are assumptions for a 7 nm-class
+flop at SS, tau = 10 ps and T_0 = 20 ps. The level that crosses changes at
+most once in 4 ``reg_clk`` cycles, so f_data is at most 31.25 MHz in both
+directions. The results are listed below.
+
+======================  =======================  ==========  =========  =====================
+Direction               Synchronizer             f_clk       t_r        MTBF
+======================  =======================  ==========  =========  =====================
+``reg_clk`` to ``clk``  request, ``clk`` side    1.25 GHz    690 ps     1.2 x 10^24 s, about
+                                                                        4 x 10^16 years
+``clk`` to ``reg_clk``  acknowledge,             125 MHz     7,890 ps   about 10^338 s
+                        ``reg_clk`` side
+======================  =======================  ==========  =========  =====================
+
+At the assumed values both figures are far beyond the life of a chip. The
+result rests on tau, and with tau at 20 ps the ``clk`` side gives about 1.2 x
+10^9 s, about 39 years.
+
+17.6 Reset lengths
+------------------
+
+The reset rules of section 9.2 are counted in cycles. At the clocks of
+release 2.0 they give the times listed below, beside those at the 941 ps
+clock of release 1.2.
+
+====================================  ======  ===========  ===========  ===========
+Requirement                           Cycles  Clock        Release 2.0  At 941 ps
+====================================  ======  ===========  ===========  ===========
+``rst_n`` held low                    4       ``clk``      3.2 ns       3.8 ns
+``reg_rst_n`` held low                4       ``reg_clk``  32 ns        32 ns
+First ``rfft_frame_start`` after      8       ``clk``      6.4 ns       7.5 ns
+``rst_n`` rises
+====================================  ======  ===========  ===========  ===========
+
+17.7 Throughput and frame time
+------------------------------
+
+The throughput and frame time at 1.25 GHz follow from the cycle counts of
+section 8 and are listed below.
+
+===============================  ===============================  ==========
+Quantity                         Arithmetic                       Value
+===============================  ===============================  ==========
+Throughput at 1,700 cycles       4 x 2,048 / 1,700 x 1.25 GHz     6.0 GS/s
+Frame time at 1,700 cycles       12,288 x 1,700 x 0.8 ns          16.7 ms
+Throughput at 1,151 cycles       4 x 2,048 / 1,151 x 1.25 GHz     8.9 GS/s
+Frame time at 1,151 cycles       12,288 x 1,151 x 0.8 ns          11.3 ms
+Frame time at 1,024 cycles       12,288 x 1,024 x 0.8 ns          10.1 ms
+===============================  ===============================  ==========
+
+The 1,151 cycles are the rate claim of section 15.3.
+
+17.8 Size
+---------
+
+The sizes of release 2.0 are listed below beside those of release 1.2. The
+partition figures of release 1.2 come from run 011, its top figures from run
+122 and its Vt shares from run 123. The block's placed cells are four
+partitions and the top.
+
+========================================  ====================  ===========
+Item                                      Release 1.2           Release 2.0
+========================================  ====================  ===========
+Partition cells, synthesized              31,976                @@
+Top cells, synthesized                    14,381                @@
+Placed cells, partition                   36,804                @@
+Placed cells, top                         20,678                @@
+Placed cells, block                       167,894               @@
+Cell area placed, partition               5,399.5 um²           @@
+Cell area placed, top                     3,574.0 um²           @@
+SLVT share of cells, partition and top    0% and 0%             @@
+SLVT share of cells, block                0%                    @@
+LVT share of cells, partition and top     not recorded          @@
+LVT share of cells, block                 not recorded          @@
+========================================  ====================  ===========
