@@ -6,7 +6,7 @@ Dibang-IFM Specification
 ========
 
 Dibang-IFM is the slow-time interference mitigation block of a 4D imaging
-radar SoC, built in ASAP7 for a 1.0625 GHz clock. Interference from another
+radar SoC, built in ASAP7 for a 1.25 GHz clock. Interference from another
 radar lifts the noise floor of whole chirps. The block finds those chirps in
 the range-FFT stream of four receive lanes and repairs them in the radar cube
 before the Doppler FFT.
@@ -29,7 +29,8 @@ register port and the clock tree. The synthesized cell counts of releases
 1.0 to 1.2 (standard cells, SRAMs apart) are listed below beside the first
 estimate and the first synthesis. Release 1.2's top is an ECO on release
 1.1's layout, and its figure is that of the patched RTL synthesized with the
-frozen script, the reference of its equivalence check (section 16).
+frozen script, the reference of its equivalence check (section 16). The
+sizes of release 2.0 are given in section 17.8.
 
 =========  ==================================  ========  =========  =======  =======  =======  ========================
 Level      Contents                            First     First      Release  Release  Release  SRAM macros
@@ -341,10 +342,12 @@ Tile n, counted from reset and not from the frame start, goes whole to
 256-bit broadcast lane to all partitions, with a valid and a ready for each.
 Beat p of a tile with segment s needs the flags of chirps 2p and 2p+1, which
 are bits 16·(2·(p mod 2)+j)+s of word p/2. The dealer reads one word for every
-two beats and fetches it ahead of the beats. Each partition returns its tiles
-on a 256-bit lane of its own, and the collector sends them on ``rep_`` whole
-and in the order dealt. ``tile_bin`` is taken from the first beat of a tile
-and kept in a deal-order queue for ``rep_bin``.
+two beats and fetches it ahead of the beats. In release 2.0 each lane's beats
+pass a register stage at the spine beside each mirrored pair (section 17.3).
+Each partition returns its tiles on a 256-bit lane of its own, and the
+collector sends them on ``rep_`` whole and in the order dealt. ``tile_bin`` is
+taken from the first beat of a tile and kept in a deal-order queue for
+``rep_bin``.
 
 6.3 Bank mapping and slot use
 -----------------------------
@@ -364,7 +367,8 @@ read mux into a register in one cycle (about 240 ps of bank access at SS with
 the derate). A slot is written again only after its tile has been read out.
 
 A beat taken at the tile port is written into its bank within 5 cycles when
-the dealing lane is ready and its flags are fetched.
+the dealing lane is ready and its flags are fetched. It takes 5 cycles in
+release 2.0 and 4 in releases 1.0 to 1.2.
 
 7 Interpolation arithmetic
 ==========================
@@ -396,10 +400,12 @@ The interpolation is exact in fixed point::
     y  = x[a] + ((d * w + 32768) >>> 16)      arithmetic shift (floor)
     y  saturated to [-32768, 32767]
 
-The weight k·Rn is formed in a stage of its own, and the product d·w with its
-rounding and saturation in the stage before the output register. The largest w is
-63,488 (n = 32, k = 31). Because w < 65,536, y lies between the two anchors
-and the saturation does not act on valid inputs. It stays in as a guard.
+The weight k·Rn is formed in a stage of its own. The product d·w with its
+rounding and saturation takes the two stages before the output register in
+release 2.0 (section 17.3) and one stage in releases 1.1 and 1.2. The largest
+w is 63,488 (n = 32, k = 31). Because w < 65,536, y lies between the two
+anchors and the saturation does not act on valid inputs. It stays in as a
+guard.
 
 8 Throughput
 ============
@@ -408,19 +414,20 @@ A partition writes a tile in 256 beats and reads the other slot at the same
 time. Alone it could take a tile in 256 cycles. The four partitions share one
 broadcast lane at the top and one ``rep_`` port, each carrying one beat per
 cycle. The best steady state is therefore 4 x 256 = 1,024 cycles per tile per
-partition. The limit is 1,700 cycles, which the derivation below turns into
-the frame time.
+partition. The limit is 1,700 cycles. The quantities that turn the cycle
+count into the frame time are listed below.
 
 ================================  =========================================
 Quantity                          Value
 ================================  =========================================
 Samples per tile                  2,048
 Tiles per partition per frame     49,152 / 4 = 12,288
-Throughput at 1,700 cycles        4 x 2,048 / 1,700 x 1.0625 GHz = 5.1 GS/s
-Frame time at 1,700 cycles        12,288 x 1,700 x 0.941 ns = 19.7 ms
-Frame time at 1,024 cycles        11.8 ms
 Frame period                      50 ms
 ================================  =========================================
+
+The throughput and frame time at the 1.25 GHz clock of release 2.0 are
+derived in section 17.7. At the 1.0625 GHz clock of releases 1.0 to 1.2 the
+limit of 1,700 cycles gave 5.1 GS/s and a frame time of 19.7 ms.
 
 The testbench workload measures the mean cycles per tile per partition in the
 steady state with ``rep_ready`` high and prints it as ``FIGURE tile_cycles
@@ -437,13 +444,14 @@ The clocks are listed below.
 ===========  ==========  ========  =======  =====================================
 Clock        func        Period    shift    Domain
 ===========  ==========  ========  =======  =====================================
-``clk``      1.0625 GHz  941 ps    100 MHz  everything but the register front end
+``clk``      1.25 GHz    800 ps    100 MHz  everything but the register front end
 ``reg_clk``  125 MHz     8 ns      100 MHz  register port front end
 ===========  ==========  ========  =======  =====================================
 
-The clocks are asynchronous to each other. Only the register port crosses
-between them, as levels through two-flop synchronizers (``ifm_sync``) with the
-address and data held stable beside them.
+Releases 1.0 to 1.2 ran ``clk`` at 1.0625 GHz (941 ps). The clocks are
+asynchronous to each other. Only the register port crosses between them, as
+levels through two-flop synchronizers (``ifm_sync``) with the address and data
+held stable beside them.
 
 9.2 Resets
 ----------
@@ -465,7 +473,8 @@ clock running. A pulse of that length is sampled low at no fewer than three
 edges of the synchronizer, and a register is cleared by one synchronous edge.
 Pipelines are cleared through their valid bits, and the length does not grow
 with their depth. The register crossing recovers through its handshake and
-needs no cycles of the other clock. The effect of each reset is listed below.
+needs no cycles of the other clock. Section 17.6 gives these lengths in
+time at the clocks of release 2.0. The effect of each reset is listed below.
 
 =============  ===========================================================  =================
 Reset          Clears                                                       Keeps
@@ -498,13 +507,13 @@ The block has two modes. In ``func`` the clocks run as in section 9.1 and
 The constraints of both levels follow the modes. The functional constraints
 hold ``scan_en`` at 0 by case analysis and the shift constraints hold it at 1,
 so each mode is timed with the scan multiplexers and clock gates fixed. The
-layout flow reads constraints of its own for each level, which time both
-modes at once. They leave ``scan_en`` free, so that shift paths are repaired
-for hold together with the functional ones, and check its setup over ten
-``clk`` cycles with hold at the launch edge. Timed in one cycle, the
-scan-enable tree of about 7,800 pins in a partition missed setup by 79 ps.
-``scan_en`` changes only between shift and capture, and the ten cycles are
-the settling time given in the Dibang-IFM Integration Notes, section 9.
+layout flow reads constraints of its own for each level, which time both modes
+at once. They leave ``scan_en`` free, so that shift paths are repaired for
+hold together with the functional ones, and check its setup over ten ``clk``
+cycles (8 ns in release 2.0) with hold at the launch edge. Timed in one cycle,
+the scan-enable tree of about 7,800 pins in a partition missed setup by 79 ps.
+``scan_en`` changes only between shift and capture, and the ten cycles are the
+settling time given in the Dibang-IFM Integration Notes, section 9.
 
 9.4 Scan
 --------
@@ -531,6 +540,11 @@ Top port                         Chain                           Clock
 Release 1.2 adds its 56 flops to top chain 1 (``scan_in/out[17]``) as an ECO
 (section 16.4), which then holds 1,716 flops and sets the shift cycles. The
 other two top chains keep 1,660 and 1,661.
+
+In release 2.0 the flag count flops are part of the RTL, and the tile stage
+of section 17.3 adds its flops at the top. The flow divides the top's flops
+on ``clk`` over the three chains again, which then hold @@ flops. The
+partition chains grow by the second product stage to @@ flops.
 
 10 Floorplan
 ============
@@ -653,8 +667,10 @@ limit on hold buffers of section 13.
 12 Timing budget
 ================
 
-The cycle of 941 ps is divided as derived below. The data path carries the 5%
-OCV derate, and the usable time is the remainder divided by 1.05.
+Releases 1.0 to 1.2 divide the cycle of 941 ps as derived below, and
+release 2.0 divides its cycle of 800 ps in the same steps in section 17.1.
+The data path carries the 5% OCV derate, and the usable time is the
+remainder divided by 1.05.
 
 =================================  ==========================  =========
 Step                               Arithmetic                  Remaining
@@ -672,14 +688,15 @@ over 300 ps of uncommon tree, which at 5% OCV on each side costs about 30 ps.
 Of the 820 ps of a crossing, the partition keeps 280 ps from pin to register
 or register to pin and the top keeps 540 ps. Hold margin of a crossing goes to
 the receiving register. Hold uses 10 ps of uncertainty and is checked at SS
-and FF. The port constraints of the partition that follow from this split are
-derived in the Dibang-IFM Interface, section 2.
+and FF. The port constraints of the partition that follow from the split of
+release 2.0 are derived in the Dibang-IFM Interface, section 2.
 
 The paths that are fixed by the architecture are the median's insert-and-evict
 loop and the bank read through the 8:1 mux, each in one cycle, the chain in 12
 cycles and the tile port to bank write in 5 cycles. The repair's product d·w
-takes one stage with its rounding and saturation. There is no path from a top input port to a top output port.
-The constraints of both modes have no false or multicycle path inside
+with its rounding and saturation takes two stages in release 2.0 and one in
+releases 1.1 and 1.2. There is no path from a top input port to a top output
+port. The constraints of both modes have no false or multicycle path inside
 ``clk``, and the ten-cycle check on ``scan_en`` of section 9.3 exists only in
 the layout flow's own constraints.
 
@@ -711,16 +728,18 @@ place.
 
 The static IR drop is held to 2.5% of the supply per rail, measured from the
 M9 straps of the top. It is split into 0.7% inside a partition and 1.8% at the
-top, because the drops of the two levels add. At most 28% of cells are SLVT,
-and hold buffers stay under 10% of cell area.
+top, because the drops of the two levels add. At most 28% of cells are SLVT
+at each level and over the block, and hold buffers stay under 10% of cell
+area.
 
 The sign-off command measures power at the typical corner on the testbench
-workload, from the final netlist with its parasitics at the 941 ps period, and
-the static drop of each rail at that power. The partition figure is that of
-one copy, and the top's run counts each of the four copies with the partition
-run's power. The top's own share is the top run's figure less the four
-partition copies, and holds the top logic, its clock tree and the two flag
-memories. The measured figures are listed below.
+workload, from the final netlist with its parasitics at the period of the
+release (941 ps for the figures below), and the static drop of each rail at
+that power. The partition figure is that of one copy, and the top's run counts
+each of the four copies with the partition run's power. The top's own share is
+the top run's figure less the four partition copies, and holds the top logic,
+its clock tree and the two flag memories. The measured figures are listed
+below.
 
 =====================  ========  =======  =======  =======  =======================================
 Level                  Power     VDD      VSS      IR       Run
@@ -741,21 +760,24 @@ Block                  267.5 mW  1.53%    1.47%    2.5%     power from the top's
 14 Margins
 ==========
 
-The main margins are listed below.
+The main margins of release 2.0 are listed below.
 
 ==============================  ============  ===========  ============
 Item                            Design value  Limit        Margin
 ==============================  ============  ===========  ============
 Cycles per tile per partition   1,024 best    1,700        676 cycles
-Frame time                      19.7 ms       20 ms        0.3 ms
+Throughput at 1,700 cycles      6.0 GS/s      5.0 GS/s     1.0 GS/s
+Frame time                      16.7 ms       20 ms        3.3 ms
+Tile port to bank write         5 cycles      5 cycles     0 cycles
 Flag chain latency              10 cycles     12 cycles    2 cycles
 Frame accumulator               134,184,960   2²⁷          32,768
 Interpolation weight w          63,488        65,536       2,048
 Repair lag behind detection     1 frame       127 frames   126 frames
 ==============================  ============  ===========  ============
 
-The frame time at 1,700 cycles leaves 30 ms of the 50 ms frame period. Every
-figure that rests on the typical-only SRAM views is an estimate.
+The throughput limit is a full frame of 100.7 M samples in 20 ms. The frame
+time at 1,700 cycles leaves 33.3 ms of the 50 ms frame period. Every figure
+that rests on the typical-only SRAM views is an estimate.
 
 15 Area recovery
 ================
