@@ -16,30 +16,30 @@ see 4 fF and all minimum delays are 0.
 =====================  =====  ===  ===========  ========  ==================================================
 Port                   Width  Dir  Clock        Budget    Meaning
 =====================  =====  ===  ===========  ========  ==================================================
-``clk``                1      in                          core clock, 1.0625 GHz
+``clk``                1      in                          core clock, 1.25 GHz
 ``reg_clk``            1      in                          register port clock, 125 MHz
 ``rst_n``              1      in   async                  core reset, active low
 ``reg_rst_n``          1      in   async                  register port reset, active low
 ``scan_en``            1      in                          0 in ``func``, 1 in ``shift``
-``scan_in[18:0]``      19     in   ``clk``      420 ps    scan chain inputs
+``scan_in[18:0]``      19     in   ``clk``      360 ps    scan chain inputs
 ``scan_in[19]``        1      in   ``reg_clk``  4 ns      scan chain input
-``scan_out[18:0]``     19     out  ``clk``      380 ps    scan chain outputs
+``scan_out[18:0]``     19     out  ``clk``      325 ps    scan chain outputs
 ``scan_out[19]``       1      out  ``reg_clk``  4 ns      scan chain output
-``rfft_data``          128    in   ``clk``      470 ps    range samples, lane i in bits 32i+31:32i
-``rfft_valid``         1      in   ``clk``      470 ps    samples valid on all four lanes
-``rfft_frame_start``   1      in   ``clk``      470 ps    first sample of a frame
-``rfft_record_start``  1      in   ``clk``      470 ps    first sample of a record
-``tile_data``          256    in   ``clk``      420 ps    tile beat, chirp order
-``tile_valid``         1      in   ``clk``      420 ps    tile beat valid
-``tile_last``          1      in   ``clk``      420 ps    beat 255 of a tile
-``tile_frame_start``   1      in   ``clk``      420 ps    first beat of a frame's first tile
-``tile_bin``           8      in   ``clk``      420 ps    tile index in the record, constant over a tile
-``tile_ready``         1      out  ``clk``      380 ps    block takes a tile beat
-``rep_data``           256    out  ``clk``      380 ps    repaired beat, slow-time order
-``rep_valid``          1      out  ``clk``      380 ps    repaired beat valid
-``rep_last``           1      out  ``clk``      380 ps    beat 255 of a tile
-``rep_bin``            8      out  ``clk``      380 ps    ``tile_bin`` of the tile
-``rep_ready``          1      in   ``clk``      420 ps    receiver takes a repaired beat
+``rfft_data``          128    in   ``clk``      400 ps    range samples, lane i in bits 32i+31:32i
+``rfft_valid``         1      in   ``clk``      400 ps    samples valid on all four lanes
+``rfft_frame_start``   1      in   ``clk``      400 ps    first sample of a frame
+``rfft_record_start``  1      in   ``clk``      400 ps    first sample of a record
+``tile_data``          256    in   ``clk``      360 ps    tile beat, chirp order
+``tile_valid``         1      in   ``clk``      360 ps    tile beat valid
+``tile_last``          1      in   ``clk``      360 ps    beat 255 of a tile
+``tile_frame_start``   1      in   ``clk``      360 ps    first beat of a frame's first tile
+``tile_bin``           8      in   ``clk``      360 ps    tile index in the record, constant over a tile
+``tile_ready``         1      out  ``clk``      325 ps    block takes a tile beat
+``rep_data``           256    out  ``clk``      325 ps    repaired beat, slow-time order
+``rep_valid``          1      out  ``clk``      325 ps    repaired beat valid
+``rep_last``           1      out  ``clk``      325 ps    beat 255 of a tile
+``rep_bin``            8      out  ``clk``      325 ps    ``tile_bin`` of the tile
+``rep_ready``          1      in   ``clk``      360 ps    receiver takes a repaired beat
 ``reg_req``            1      in   ``reg_clk``  4 ns      access request
 ``reg_we``             1      in   ``reg_clk``  4 ns      1 for a write
 ``reg_addr``           8      in   ``reg_clk``  4 ns      register address (32-bit words)
@@ -48,8 +48,9 @@ Port                   Width  Dir  Clock        Budget    Meaning
 ``reg_rdata``          32     out  ``reg_clk``  4 ns      read data, 0 after a write
 =====================  =====  ===  ===========  ========  ==================================================
 
-The formats of samples, tiles and beats are given in the Dibang-IFM
-Specification, sections 2 and 6.1.
+The budgets of release 2.0 are derived in the Dibang-IFM Specification,
+section 17.1, beside those of the earlier releases. The formats of samples,
+tiles and beats are given in sections 2 and 6.1 of that document.
 
 2 Partition ports
 =================
@@ -98,20 +99,25 @@ The partition has the parameter ``MEDIAN_TAPS`` (default 11), which is never
 overridden at instantiation.
 
 The port constraints of the partition are derived below from the crossing
-between the levels (Dibang-IFM Specification, section 12).
+between the levels at the 800 ps clock of release 2.0 (Dibang-IFM
+Specification, section 17.1).
 
 =============================  ==================================  ========
 Item                           Arithmetic                          Value
 =============================  ==================================  ========
-Crossing                       941 - 28 (setup uncertainty)        913 ps
+Crossing                       800 - 28 (setup uncertainty)        772 ps
 Kept inside the partition      pin to register, register to pin    280 ps
-Input delay, max               913 - 280                           633 ps
-Output delay, max              913 - 280                           633 ps
-Top share of the 633 ps        633 - 43 (data path OCV) - 30       540 ps
-                               (tree OCV) - 20 (tap spread)
+Input delay, max               772 - 280                           492 ps
+Output delay, max              772 - 280                           492 ps
+Top share of the 492 ps        492 - 37 (data path OCV) - 47       388 ps
+                               (uncommon tree) - 20 (tap spread)
 Input delay, min               hold margin for the uncommon tree   -20 ps
 Output delay, min              hold uncertainty only               0 ps
 =============================  ==================================  ========
+
+Releases 1.0 to 1.2 used 633 ps for both maximum delays, with a top share of
+540 ps. The minimum delays stay as they were, because hold does not depend
+on the period.
 
 An input may therefore change 20 ps before the mean clock edge at the
 earliest, which gives the partition's input registers the hold margin of the
@@ -156,6 +162,11 @@ the following rule instead:
 - Up to 2 beats can still arrive after the receiver drops ready. The
   receiver therefore drops it while it has room for at least 2 more beats
   (an entry queue of 4 or more).
+
+In release 2.0 the tile beats pass a register stage at the top's spine
+between the dealer and the partitions (Dibang-IFM Specification, section
+17.3). One more beat is then in flight on each ``tin_`` lane, @@ in all, and
+the flow control of the tile lane allows for it.
 
 ``tout_last`` is 0 whenever ``tout_valid`` is 0, except in the first cycle of
 a partition reset, in which ``tout_valid`` is already held low. The top reads
