@@ -16,13 +16,16 @@ covered rows 20 to 24. The plan then added the product in one stage, and a
 second review of the whole of section 15 and rows 25 to 31 gave rows 32 to
 36. Rows 37 to 42 come from the review of the flag count register of release
 1.2 (specification, section 16, and the interface document), by a reviewer
-who had no part in the change. Where the requirements and the
-design differ, the row gives the reason. A finding is closed when the test or
+who had no part in the change. Rows 43 to 45 come from the review of the
+speed-grade plan of release 2.0 (specification, section 17), and the rows
+from 46 on from a second review by a reviewer who had no part in that
+change. Where the requirements and the design differ, the row gives the
+reason. A finding is closed when the test or
 run named for it passes. The findings are listed below.
 
-===  ============================================  ========  ============================================  ==========================
+===  ============================================  ========  ============================================  ===========================
 Row  Failing case                                  Severity  Fix or reason for none                        Covered by
-===  ============================================  ========  ============================================  ==========================
+===  ============================================  ========  ============================================  ===========================
 1    ``tile_frame_start`` comes before detection   high      Flag memory states (EMPTY, DETECTING,         test=frames,
      has written chirp 511 of the same frame, or             COMPLETE, REPAIRING). Repair waits for its    test=reset_core,
      right after reset when no frame exists, and             own frame's memory (row 10).                  test=lanes
@@ -187,10 +190,10 @@ Row  Failing case                                  Severity  Fix or reason for n
      register and loaded when the memory becomes             becomes COMPLETE when chirp 511 is taken at   (frames back to back,
      COMPLETE, which section 5.2 put at the write            the entry register, and the held copy loads   counts read after each)
      of chirp 511's word, two cycles later. A                on that edge with chirp 511 counted, so a
-     marker right after chirp 511 would then clear           marker one cycle later clears only the
-     the counts before the load (0 and 0 for a               accumulators. Section 5.2 now says when the
-     full frame), or FLAG_COUNT would change two             state moves and why the dealer still reads
-     cycles before STATUS.                                   the written word, and the interface document
+     marker right after chirp 511 would then                 marker one cycle later clears only the
+     clear the counts before the load (0 and 0               accumulators. Section 5.2 now says when the
+     for a full frame), or FLAG_COUNT would                  state moves and why the dealer still reads
+     change two cycles before STATUS.                        the written word, and the interface document
                                                              places the counting at the entry register.
 38   FRAME was defined as DETECT_FRAME read while  medium    FRAME is the frame's own number,              ECO bench (FLAG_COUNT
      the frame was detected, one more than the               DETECT_FRAME - 1 read during detection.       reads in test=detect,
@@ -199,7 +202,8 @@ Row  Failing case                                  Severity  Fix or reason for n
 39   56 new flops in one top chain break section   medium    Section 9.4 gives the new length of top       scan-shift check on the
      9.4 (chains differing by at most one, 1,661             chain 1 (1,716) and section 16.4 says where   ECO'd top, run 122
      setting the shift cycles), and section 16               the cells go, which leaf clocks the flops
-     said nothing of where the cells and flops go.           and which chain they join.
+     said nothing of where the cells and flops               and which chain they join.
+     go.
 40   The first frame after a core reset has no     low       The interface document says so. The reset     ECO bench (test=detect)
      reference and completes with FLAG_COUNT 0,              value stays 0 as the function asks.
      equal to the reset value.
@@ -210,7 +214,31 @@ Row  Failing case                                  Severity  Fix or reason for n
 42   Outcomes were stated in several places, and   low       The interface document keeps the outcomes,    specification, section 9.2
      the reset table of section 9.2 left out the             section 16.2 keeps the structure, and the
      counts.                                                 reset table lists the counts.
-===  ============================================  ========  ============================================  ==========================
+43   The tile lane into ``u_lane0`` arrives 588    high      One register stage on each lane's broadcast   first placed run (flat
+     ps after the mean clock in release 1.2, 45.0            at the spine beside each mirrored pair, with  tile-lane slack in all four
+     ps inside its budget of 633 ps. At 800 ps               the dealer's ready allowing one more beat in  instances), bench, budget
+     the partition keeps 280 ps and the top has              flight. Tile port to bank write goes from 4   check
+     492 ps, so ``u_lane0`` fails by 96 ps,                  to at most 5 cycles (specification, section
+     ``u_lane2`` by 21 ps and ``u_lane1`` by 6               17.3).
+     ps. The lane is a register-to-register
+     broadcast of about 300 um with no logic.
+44   Cross-level budgets charged 30 ps of clock    medium    The 800 ps budgets are derived from the       budget check, flat timing
+     OCV on the uncommon tree, while the tap                 measured spread of the uncommon tree and the  in all four instances
+     report gives about 47 ps between ``u_lane0``            20 ps limit on tap spread (specification,
+     and ``u_lane3`` (42 ps between ``u_lane0``              section 17.1).
+     and ``u_lane1``). Budgets derived with 30 ps
+     pass at each level and fail flat by up to 17
+     ps.
+45   The ``clk`` scan ports kept 420 ps in and     medium    The scan ports take the budgets of the tile   flat timing in both modes,
+     380 ps out in every mode, in the                        ports (360 ps in, 325 ps out) wherever they   budget check of the reset
+     constraints, in the top configuration's port            are set. A partition's scan output then       and scan groups
+     entries and in the layout flow's own                    keeps its measured share or is registered at
+     constraints (380 + 80 ps). At 800 ps the                the top before the die edge, as the layout
+     flat path from a partition's scan output                decides (@@).
+     needs about 840 ps, 40 ps over, and
+     ``scan_in`` into ``u_lane2`` misses by 56
+     ps.
+===  ============================================  ========  ============================================  ===========================
 
 Rows 1 and 2 are now carried by the frame numbers of row 10, and row 6 by the
 synchronizer of row 16.
