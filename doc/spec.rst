@@ -1110,12 +1110,12 @@ judged by the sign-off's frozen figures, and section 16.3 derives them.
 Release 2.0 closes the block at a core clock of 1.25 GHz (800 ps) with the
 function of release 1.2. FLAG_COUNT is part of the RTL, the ID stays
 0x49464D02, and the testbench and cases of release 1.2 pass unchanged. The
-corners are those of release 1.2, SS at 0.63 V and 100 C with 5% OCV for
-setup and hold, and FF for hold, with the uncertainties of section 12. The
-register port keeps 125 MHz and scan shift keeps 100 MHz. Pins, pin sides
-and outlines are those of release 1.2, and the area goals of section 10
-hold. A block closed at 800 ps also serves a chip that clocks it at 941 ps,
-so release 2.0 replaces release 1.2.
+corners are those of release 1.2. Setup and hold are checked at SS (0.63 V,
+100 C) with 5% OCV, hold also at FF, with the uncertainties of section 12. The
+register port keeps 125 MHz and scan shift keeps 100 MHz. Pins, pin sides and
+outlines are those of release 1.2, and the area goals of section 10 hold. A
+block closed at 800 ps also serves a chip that clocks it at 941 ps, so release
+2.0 replaces release 1.2.
 
 The targets of sections 8, 11 and 13.2 apply at 800 ps. Setup and hold must
 be met flat across both levels in both modes, with one set of partition port
@@ -1140,13 +1140,13 @@ Across levels                      735 - 47 (uncommon tree) - 20 (tap  668 ps
 =================================  ==================================  =========
 
 The uncommon tree is charged at its measured late-less-early spread between
-partitions. The tap report of release 1.2 gives about 47 ps between
-``u_lane0`` and ``u_lane3`` and 42 ps between ``u_lane0`` and ``u_lane1``,
-and the larger figure replaces the 30 ps estimate of section 12. The tap
-spread is charged at its limit of section 11. Of the 668 ps of a crossing,
-the partition keeps 280 ps from pin to register or register to pin, as
-before, and the top keeps 388 ps. The partition port constraints that follow
-are derived in the Dibang-IFM Interface, section 2.
+partitions. The tap report of release 1.2 at SS (run 122) gives about 47 ps
+between ``u_lane0`` and ``u_lane3`` and 42 ps between ``u_lane0`` and
+``u_lane1``, and the larger figure replaces the 30 ps estimate of section 12.
+The tap spread is charged at its limit of section 11. Of the 668 ps of a
+crossing, the partition keeps 280 ps from pin to register or register to pin,
+as before, and the top keeps 388 ps. The partition port constraints that
+follow are derived in the Dibang-IFM Interface, section 2.
 
 The external delays of the top keep their share of the period, rounded up to
 the next 5 ps, and are counted from the mean clock arrival at the port
@@ -1180,7 +1180,7 @@ Logic is built from RVT cells first. LVT cells are used where a path is
 short of margin, and SLVT cells only on the cones that still miss with LVT.
 Flops and clock buffers are RVT. The shares of LVT and SLVT cells are
 counted at each level and over the block (section 17.8), and the SLVT share
-must stay within the limit of section 13.2 at each level and over the block.
+must stay within the limit of section 13.2.
 
 17.3 Retiming
 -------------
@@ -1189,18 +1189,18 @@ Two paths of release 1.2 are too long for 800 ps, and each gains one
 register stage. Neither changes the function, the ports or the rate of
 one beat per cycle.
 
-Tile lane register stage. The dealer at the foot of the spine drives each
-tile beat to the partitions over about 300 um of wire with no logic. In
-release 1.2 the lane into ``u_lane0`` arrived 588 ps after the mean clock,
-45.0 ps inside its budget of 633 ps. Against the 492 ps input budget of
-release 2.0 the lane misses by 96 ps into ``u_lane0``, by 21 ps into
-``u_lane2`` and by 6 ps into ``u_lane1``. Release 2.0 puts one register
-stage on each lane's broadcast at the spine, beside each mirrored pair.
+Tile lane register stage. The dealer at the foot of the spine drives each tile
+beat to the partitions over about 300 um of wire with no logic. In release 1.2
+the lane into ``u_lane0`` arrived 588 ps after the mean clock, 45.0 ps inside
+its budget of 633 ps (budget table of run 122). Against the 492 ps input
+budget of release 2.0 the lane misses by 96 ps into ``u_lane0``, by 21 ps into
+``u_lane2`` and by 6 ps into ``u_lane1``. Release 2.0 puts one register stage
+on each lane's broadcast at the spine, beside each mirrored pair.
 ``u_tile_stage_upper`` feeds ``u_lane0`` and ``u_lane1``, and
-``u_tile_stage_lower`` feeds ``u_lane2`` and ``u_lane3``. The dealer's use
-of ready allows for one more beat in flight, @@ beats in all. The stages add
-@@ flops to the top. A beat taken at the tile port reaches its bank write in
-5 cycles instead of 4, which is the limit of section 12.
+``u_tile_stage_lower`` feeds ``u_lane2`` and ``u_lane3``. The dealer's use of
+ready allows for one more beat in flight, @@ beats in all. The stages add @@
+flops to the top. A beat taken at the tile port reaches its bank write in 5
+cycles instead of 4, which is the limit of section 12.
 
 Called for by the tile-lane paths of the first placed run at 800 ps: @@.
 
@@ -1217,10 +1217,9 @@ Called for by the product stage's path in the partition's setup report: @@.
 -------------------------------
 
 Before layout, the power of release 2.0 is estimated from the measured
-figures of release 1.1 (section 13.2). The sign-off counts each SRAM at a
-fixed power (3 mW for each active 256 x 64 bank and 2 mW for each 128 x 64
-flag memory), so only the logic share scales with the clock, by 941 / 800 =
-1.176. The estimate at the typical corner is listed below. The block row is
+figures of release 1.1 (section 13.2). The sign-off counts each SRAM at the
+fixed power of section 13.1, so only the logic share scales with the clock,
+by 941 / 800 = 1.176. The estimate at the typical corner is listed below. The block row is
 the sum of four partition copies and the top's own share.
 
 =====================  ========  ==========  ===========  ===========  ===========
