@@ -1216,11 +1216,11 @@ Called for by the product stage's path in the partition's setup report: @@.
 17.4 Power and IR drop estimate
 -------------------------------
 
-Before layout, the power of release 2.0 is estimated from the measured
-figures of release 1.1 (section 13.2). The sign-off counts each SRAM at the
-fixed power of section 13.1, so only the logic share scales with the clock,
-by 941 / 800 = 1.176. The estimate at the typical corner is listed below. The block row is
-the sum of four partition copies and the top's own share.
+Before layout, the power of release 2.0 is estimated from the measured figures
+of release 1.1 (section 13.2). The sign-off counts each SRAM at the fixed
+power of section 13.1, so only the logic share scales with the clock, by 941 /
+800 = 1.176. The estimate at the typical corner is listed below. The block row
+is the sum of four partition copies and the top's own share.
 
 =====================  ========  ==========  ===========  ===========  ===========
 Level                  1.1       SRAM share  Logic share  Logic share  2.0
