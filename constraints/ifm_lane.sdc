@@ -47,6 +47,10 @@ set input_min    -20
 set output_max   492
 set output_min     0
 
+# A scan output keeps 200 ps, so the top has room for its wire to the die
+# edge and the 325 ps outside the block.
+set scan_output_max 572
+
 set outside [at_mean_arrival clk]
 
 # Tile input
@@ -78,8 +82,10 @@ set_input_delay  {*}$outside -min $input_min  [get_ports {cfg_segments[*] cfg_re
 # Reset and scan
 set_input_delay  {*}$outside -max $input_max  [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay  {*}$outside -min $input_min  [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $output_max [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]
+
+# Scan outputs
+set_output_delay {*}$outside -max $scan_output_max [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $output_min      [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Mode

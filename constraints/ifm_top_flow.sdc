@@ -40,9 +40,9 @@ set_max_transition 280 [current_design]
 # clk: partition scan outputs
 # ----------------------------------------------------------------------------
 
-# A partition keeps 280 ps of a scan output's crossing but uses about 200 ps
-# of it, so the flow would leave the top's wires to the die edge longer than
-# the top's share. The flow times them as if the partition used its whole
-# share, which holds the budget in all four instances.
+# A partition keeps 200 ps of a scan output's crossing, but its timing view
+# gives the time that it uses, about 20 ps less. The flow times these ports
+# as if the partition used its whole share, which holds the budget in all
+# four instances.
 set partition_scan_outputs [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {string cat scan_out\[$chain\]}]]
-set_output_delay {*}[at_mean_arrival clk] -max [expr {325 + 80}] $partition_scan_outputs
+set_output_delay {*}[at_mean_arrival clk] -max [expr {325 + 20}] $partition_scan_outputs

@@ -2,9 +2,9 @@
 ..  112_top_signoff.rst  Whole sign-off run of the top
 ..  ==========================================================================
 
-================================
+==================================
 Run 112: whole sign-off of the top
-================================
+==================================
 
 1. Result
 =========

@@ -55,3 +55,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 123,2026-12-26,ifm_lane,signoff,0.0,0.0,7.5,0,0,5399.5,36804,0166f1f,release 1.2: make signoff SIGNOFF_FLAGS=--release THREADS=8 from a fresh clone; SIGNOFF PASS (30 checks incl. record); same layout as run 011
 123,2026-12-26,ifm_top,signoff,0.0,0.0,5.4,0,0,3527.7,20365,0166f1f,release 1.2: frozen top of the same make signoff; SIGNOFF PASS (31 checks incl. record and the release 1.1 record); DEF and GDS equal release 1.1
 123,2026-12-26,ifm_top_eco,signoff,0.0,0.0,5.4,0,0,3574.0,20678,0166f1f,release 1.2: ECO'd top of the same make signoff; SIGNOFF PASS (32 checks incl. record, frozen and goals); own checks pass on the ECO'd top; proofs 22 tasks; 65 min on 8 threads; first attempt at 3775752 stopped at the frozen top's rebuilt check
+201,2026-12-26,ifm_lane,final,-23.3,-2193.7,9.4,0,0,6005.3,42058,09588be,first run at 800 ps before any fix; only the repair product stage misses (21 LVT cells); outline 210 x 96.12 um at 54%
+201,2026-12-26,ifm_top,final,-11.8,-25.1,9.0,0,77,3700.7,22003,09588be,first run at 800 ps before any fix; scan outputs fail the budget in all four instances; tile lanes meet flat (+69.8 ps at u_lane0); 77 router violations over u_lane2

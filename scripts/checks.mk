@@ -343,3 +343,16 @@ buffer-causes-top:
 	  BUFFER_SDC=constraints/ifm_top_flow.sdc BUFFER_LIBS_SS=$(LANE_LIB_SS) BUFFER_LIBS_FF=$(LANE_LIB_FF) \
 	  BUFFER_HOLD_MARGIN=$(BUFFER_TOP_MARGIN) BUFFER_REPORT=$(BUFFER_DIR)/ifm_top_buffers)
 	@grep -E '^(INFO|FAIL) ' $(BUFFER_DIR)/logs/buffer_causes_top.log
+
+# ----------------------------------------------------------------------------
+# Worst path of each class on a level's latest database
+# ----------------------------------------------------------------------------
+CLASS_DIR          := $(BUILD)/path_classes
+
+path-classes-lane:
+	$(call layout,scripts/path_classes.tcl,$(CLASS_DIR),ifm_lane, \
+	  CLASS_LEVEL=ifm_lane CLASS_DB=$(LANE_CHECK_DB) CLASS_OUT=$(CLASS_DIR)/ifm_lane.txt)
+
+path-classes-top:
+	$(call layout,scripts/path_classes.tcl,$(CLASS_DIR),ifm_top, \
+	  CLASS_LEVEL=ifm_top CLASS_DB=$(TOP_CHECK_DB) CLASS_OUT=$(CLASS_DIR)/ifm_top.txt LANE_LIB_SS=$(LANE_LIB_SS))

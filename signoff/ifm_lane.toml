@@ -42,6 +42,12 @@ output_ns = [0.0, 0.492]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 3.0
 
+# A scan output keeps 200 ps of its crossing, the top the rest up to the
+# die edge.
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.572]
+
 # ----------------------------------------------------------------------------
 # Hand-off views, committed copies against make handoff
 # ----------------------------------------------------------------------------
