@@ -361,26 +361,55 @@ module ifm_repair (
   end
 
   // ==========================================================================
-  // Product, round and saturate
+  // Partial products
   // ==========================================================================
 
-  // Component index 2c is Q and 2c+1 is I of chirp c, matching the
-  // {I, Q} order of both the sample and the difference register.
-  wire [255:0] repaired;
+  // The weight is split into bytes. The high product takes the base and the
+  // low product the rounding, and only bits 24:8 of the low sum are kept
+  // because its bits 7:0 never carry into the result. Component index 2c is
+  // Q and 2c+1 is I of chirp c, matching the {I, Q} order of both the sample
+  // and the difference register.
+  wire [415:0] partial_high;
+  wire [271:0] partial_low;
 
   generate
-    for (chirp = 0; chirp < 16; chirp = chirp + 1) begin : g_result
+    for (chirp = 0; chirp < 16; chirp = chirp + 1) begin : g_partial
       wire signed [15:0] base       = difference_base[16*chirp +: 16];
       wire signed [16:0] difference = difference_value[17*chirp +: 17];
       wire [15:0]        weight     = difference_weight[16*(chirp/2) +: 16];
 
-      wire signed [32:0] product = difference * $signed({1'b0, weight});
+      wire signed [24:0] high_product = difference * $signed({1'b0, weight[15:8]});
+      wire signed [24:0] low_sum      = difference * $signed({1'b0, weight[7:0]}) + 25'sd32768;
 
-      wire signed [34:0] total = {{3{base[15]}}, base, 16'd0}
-                               + {{2{product[32]}}, product}
-                               + 35'sd32768;
+      assign partial_high[26*chirp +: 26] = {{2{base[15]}}, base, 8'd0} + {high_product[24], high_product};
+      assign partial_low[17*chirp +: 17]  = low_sum[24:8];
+    end
+  endgenerate
 
-      wire signed [18:0] shifted = total[34:16];
+  reg [415:0] product_high;
+  reg [271:0] product_low;
+  reg         product_last;
+
+  always @(posedge stage_clock) begin
+    product_high <= partial_high;
+    product_low  <= partial_low;
+    product_last <= difference_last;
+  end
+
+  // ==========================================================================
+  // Sum and saturate
+  // ==========================================================================
+
+  wire [255:0] repaired;
+
+  generate
+    for (chirp = 0; chirp < 16; chirp = chirp + 1) begin : g_result
+      wire signed [25:0] high = product_high[26*chirp +: 26];
+      wire signed [16:0] low  = product_low[17*chirp +: 17];
+
+      wire signed [26:0] total = {high[25], high} + {{10{low[16]}}, low};
+
+      wire signed [18:0] shifted = total[26:8];
       wire               above   = ~shifted[18] & (|shifted[17:15]);
       wire               below   = shifted[18] & ~(&shifted[17:15]);
 
@@ -394,14 +423,17 @@ module ifm_repair (
   // ==========================================================================
 
   reg difference_valid;
+  reg product_valid;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       analysis_valid   <= 4'd0;
       difference_valid <= 1'b0;
+      product_valid    <= 1'b0;
     end else if (advance_reg) begin
       analysis_valid   <= {analysis_valid[2:0], newest_valid};
       difference_valid <= analysis_valid[3];
+      product_valid    <= difference_valid;
     end
   end
 
@@ -423,10 +455,10 @@ module ifm_repair (
     ready_copy <= tout_ready;
   end
 
-  wire push             = advance_reg & difference_valid;
+  wire push             = advance_reg & product_valid;
   wire head_valid_next  = (head_valid & ~send) | push;
   wire send_next        = head_valid_next & ready_copy;
-  wire product_valid_up = advance_reg ? analysis_valid[3] : difference_valid;
+  wire product_valid_up = advance_reg ? difference_valid : product_valid;
 
   assign advance_next = ~product_valid_up | ~head_valid_next | send_next;
 
@@ -453,7 +485,7 @@ module ifm_repair (
 
   always @(posedge head_clock) begin
     head_data <= repaired;
-    head_last <= difference_last;
+    head_last <= product_last;
   end
 
   assign advance    = advance_reg;
