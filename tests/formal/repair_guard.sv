@@ -8,6 +8,7 @@ module repair_guard (
   input wire         stage_clock,
   input wire [3:0]   analysis_valid,
   input wire         difference_valid,
+  input wire         product_valid,
   input wire [15:0]  first_base,
   input wire [47:0]  first_span,
   input wire [15:0]  second_base,
@@ -15,6 +16,8 @@ module repair_guard (
   input wire [255:0] difference_base,
   input wire [271:0] difference_value,
   input wire [127:0] difference_weight,
+  input wire [415:0] product_high,
+  input wire [271:0] product_low,
   input wire [15:0]  below,
   input wire [15:0]  above
 );
@@ -27,12 +30,12 @@ module repair_guard (
   // Stage loads and reset
   // --------------------------------------------------------------------------
 
-  reg [1:0] loads      = 2'd0;
+  reg [2:0] loads      = 3'd0;
   reg       reset_seen = 1'b0;
 
   always @(posedge stage_clock) begin
-    if (loads != 2'd3) begin
-      loads <= loads + 2'd1;
+    if (loads < 3'd4) begin
+      loads <= loads + 3'd1;
     end
   end
 
@@ -67,6 +70,13 @@ module repair_guard (
     end
   endgenerate
 
+  // The product stage holds zeros at a start of zeros, which are in range.
+  reg [15:0] product_in_range = 16'hffff;
+
+  always @(posedge stage_clock) begin
+    product_in_range <= in_range;
+  end
+
   // --------------------------------------------------------------------------
   // Properties
   // --------------------------------------------------------------------------
@@ -74,25 +84,27 @@ module repair_guard (
 `ifdef LANE
 
   // Once the product stage has been loaded, neither guard of one product
-  // lane acts while base plus difference is a 16-bit sample, whatever the
-  // 16-bit weight.
+  // lane acts if base plus difference was a 16-bit sample at the load,
+  // whatever the 16-bit weight.
   always @(*) begin
-    if (loads != 2'd0) begin
-      assert (!in_range[`LANE] || !below[`LANE]);
-      assert (!in_range[`LANE] || !above[`LANE]);
+    if (loads != 3'd0) begin
+      assert (!product_in_range[`LANE] || !below[`LANE]);
+      assert (!product_in_range[`LANE] || !above[`LANE]);
     end
   end
 
 `elsif ZERO_START
 
   // From a start of zeros the stage contents are consistent in every cycle,
-  // and the product stage holds zeros until its first load.
+  // and the difference and product stages hold zeros until their first load.
   always @(*) begin
     assert (&first_consistent);
     assert (&second_consistent);
     assert (&in_range);
-    if (loads == 2'd0) begin
+    assert (&product_in_range);
+    if (loads == 3'd0) begin
       assert (difference_base == 256'd0 && difference_value == 272'd0 && difference_weight == 128'd0);
+      assert (product_high == 416'd0 && product_low == 272'd0);
       assert (below == 16'd0 && above == 16'd0);
     end
   end
@@ -101,15 +113,17 @@ module repair_guard (
 
   // From any start each stage is consistent once it has been loaded from the
   // one before, and after a reset a valid beat in the product stage has
-  // passed three loads.
+  // passed four loads.
   always @(*) begin
-    assert (loads < 2'd1 || &first_consistent);
-    assert (loads < 2'd2 || &second_consistent);
-    assert (loads < 2'd3 || &in_range);
+    assert (loads < 3'd1 || &first_consistent);
+    assert (loads < 3'd2 || &second_consistent);
+    assert (loads < 3'd3 || &in_range);
+    assert (loads < 3'd4 || &product_in_range);
     if (reset_seen) begin
-      assert (!analysis_valid[0] || loads >= 2'd1);
-      assert (!analysis_valid[1] || loads >= 2'd2);
-      assert (!(|analysis_valid[3:2] || difference_valid) || loads == 2'd3);
+      assert (!analysis_valid[0] || loads >= 3'd1);
+      assert (!analysis_valid[1] || loads >= 3'd2);
+      assert (!(|analysis_valid[3:2] || difference_valid) || loads >= 3'd3);
+      assert (!product_valid || loads >= 3'd4);
     end
   end
 
@@ -123,6 +137,7 @@ bind ifm_repair repair_guard u_guard (
   .stage_clock         (stage_clock),
   .analysis_valid      (analysis_valid),
   .difference_valid    (difference_valid),
+  .product_valid       (product_valid),
   .first_base          (first_base),
   .first_span          (first_span),
   .second_base         (second_base),
@@ -130,6 +145,8 @@ bind ifm_repair repair_guard u_guard (
   .difference_base     (difference_base),
   .difference_value    (difference_value),
   .difference_weight   (difference_weight),
+  .product_high        (product_high),
+  .product_low         (product_low),
   .below               ({g_result[15].below, g_result[14].below, g_result[13].below, g_result[12].below,
                          g_result[11].below, g_result[10].below, g_result[9].below,  g_result[8].below,
                          g_result[7].below,  g_result[6].below,  g_result[5].below,  g_result[4].below,
