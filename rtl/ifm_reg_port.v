@@ -104,8 +104,10 @@ module ifm_reg_port (
 
   wire request_sync;
 
+  // Three stages, because at 1.25 GHz one period leaves about 656 ps to
+  // resolve, which with the slow corner's time constant may not be enough.
   ifm_sync #(
-    .STAGES (2)
+    .STAGES (3)
   ) u_request_sync (
     .clk (clk),
     .d   (request),
