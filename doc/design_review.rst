@@ -17,9 +17,11 @@ second review of the whole of section 15 and rows 25 to 31 gave rows 32 to
 36. Rows 37 to 42 come from the review of the flag count register of release
 1.2 (specification, section 16, and the interface document), by a reviewer
 who had no part in the change. Rows 43 to 45 come from the review of the
-speed-grade plan of release 2.0 (specification, section 17), and the rows
-from 46 on from a second review by a reviewer who had no part in that
-change. Where the requirements and the design differ, the row gives the
+speed-grade plan of release 2.0 (specification, section 17), and rows 46 to
+52 from a second review by a reviewer who had no part in that change, who
+had the requirements, the specification with section 17 and the interface
+document. Rows 43 and 46 to 50 were answered with the first run at 800 ps
+(run 201). Where the requirements and the design differ, the row gives the
 reason. A finding is closed when the test or
 run named for it passes. The findings are listed below.
 
@@ -214,14 +216,16 @@ Row  Failing case                                  Severity  Fix or reason for n
 42   Outcomes were stated in several places, and   low       The interface document keeps the outcomes,    specification, section 9.2
      the reset table of section 9.2 left out the             section 16.2 keeps the structure, and the
      counts.                                                 reset table lists the counts.
-43   The tile lane into ``u_lane0`` arrives 588    high      One register stage on each lane's broadcast   first placed run (flat
-     ps after the mean clock in release 1.2, 45.0            at the spine beside each mirrored pair, with  tile-lane slack in all four
-     ps inside its budget of 633 ps. At 800 ps               the dealer's ready allowing one more beat in  instances), bench, budget
-     the partition keeps 280 ps and the top has              flight. Tile port to bank write goes from 4   check
-     492 ps, so ``u_lane0`` fails by 96 ps,                  to at most 5 cycles (specification, section
-     ``u_lane2`` by 21 ps and ``u_lane1`` by 6               17.3).
-     ps. The lane is a register-to-register
-     broadcast of about 300 um with no logic.
+43   The tile lane into ``u_lane0`` arrives 588    high      The plan's fix is one register stage on each  run 201 and each later run
+     ps after the mean clock in release 1.2, 45.0            lane's broadcast at the spine. Run 201        (flat tile-lane slack in
+     ps inside its budget of 633 ps. At 800 ps               measured the lane at 800 ps before building   all four instances, budget
+     the partition keeps 280 ps and the top has              it: the flow sized the lane's repeaters, the  check), bench
+     492 ps, so ``u_lane0`` fails by 96 ps,                  arrival into ``u_lane0`` fell to 462.7 ps
+     ``u_lane2`` by 21 ps and ``u_lane1`` by 6               (budget margin +29.3 ps) and flat setup was
+     ps. The lane is a register-to-register                  +69.8 ps or more into all four. The stage is
+     broadcast of about 300 um with no logic.                not built and stays the fix if a later
+                                                             layout leaves the lane short (specification,
+                                                             section 17.3).
 44   Cross-level budgets charged 30 ps of clock    medium    The 800 ps budgets are derived from the       budget check, flat timing
      OCV on the uncommon tree, while the tap                 measured spread of the uncommon tree and the  in all four instances
      report gives about 47 ps between ``u_lane0``            20 ps limit on tap spread (specification,
@@ -230,14 +234,59 @@ Row  Failing case                                  Severity  Fix or reason for n
      pass at each level and fail flat by up to 17
      ps.
 45   The ``clk`` scan ports kept 420 ps in and     medium    The scan ports take the budgets of the tile   flat timing in both modes,
-     380 ps out in every mode, in the                        ports (360 ps in, 325 ps out) wherever they   budget check of the reset
-     constraints, in the top configuration's port            are set. A partition's scan output then       and scan groups
-     entries and in the layout flow's own                    keeps its measured share or is registered at
-     constraints (380 + 80 ps). At 800 ps the                the top before the die edge, as the layout
-     flat path from a partition's scan output                decides (@@).
-     needs about 840 ps, 40 ps over, and
-     ``scan_in`` into ``u_lane2`` misses by 56
+     380 ps out in every mode, in the                        ports (360 ps in, 325 ps out) wherever they   budget check of the scan
+     constraints, in the top configuration's port            are set. A partition's scan output keeps a    groups, runs 201 and 202
+     entries and in the layout flow's own                    share of its own, 200 ps, since with the
+     constraints (380 + 80 ps). At 800 ps the                common 280 ps it failed the budget by up to
+     flat path from a partition's scan output                48.9 ps in run 201 while flat timing passed.
+     needs about 840 ps, 40 ps over, and                     The top flow times those ports with the 200
+     ``scan_in`` into ``u_lane2`` misses by 56               ps share.
      ps.
+46   The plan registers only the forward tile      high      Run 201 measured every such path at 800 ps:   flat timing of runs 201 and
+     broadcast. The ``tout_`` lanes,                         ``tout_`` setup +192.2 ps or more flat,       202 (tile lanes in all four
+     ``tin_ready`` and ``tout_ready`` run the                ``tout_ready`` +192.2 ps, ``tin_ready`` into  instances)
+     same 290 um between the notch and                       the dealer +365.3 ps at the top. None needs
+     ``u_lane0`` while every partition budget                a stage, and the forward lane needs none
+     falls by 141 ps, and the plan quotes no                 either (row 43).
+     figure for them.
+47   The hold budgets (-20 ps in, 0 ps out) were   medium    Hold does not scale with the period, and no   flat hold at SS and FF,
+     not derived again, though the uncommon                  stage beside a pair is built. Run 201         budget check (in_min), hold
+     tree's spread is about 47 ps. Short top                 measured flat hold +30.4 ps at SS and +9.0    buffer share, each run
+     wires, such as a stage beside a pair or the             ps at FF, chain hops +49.2 ps or more, and
+     chain hops ``u_lane0`` to ``u_lane1``,                  least input hold margins of +8.3 ps at FF
+     become hold critical, and the ``u_lane1`` to            against the -20 ps budget. The ``u_lane1``
+     ``u_lane2`` chain hop keeps 108 ps of the               to ``u_lane2`` hop met setup flat with
+     top share.                                              +243.1 ps. The specification gives the
+                                                             minimum budgets with these margins.
+48   Interface section 3.2 kept two beats in       medium    No stage is built (row 43), so section 3.2    bench (test=detect,
+     flight on ``tin_`` while a new paragraph                stands as in release 1.2 with two beats in    ``tile_ready`` windows)
+     added a third from the stage, and the total             flight, room for two and an entry queue of
+     was left open.                                          four, and the paragraph on the stage is
+                                                             withdrawn.
+49   Section 17 kept the outlines of release 1.2,  medium    The outline follows the netlist at 54%        floorplan check in CI,
+     while section 10 takes the rows from the                within the partition's area goal of 21,200    clock targets and tap
+     netlist at 54%. The second product stage                um2 (365 rows at most). The tap spread,       report of each run
+     adds about 280 um2, so the outline grows,               insertion and uncommon tree are measured
+     the taps move and the measured tree figures             again on each run at 800 ps (run 201: 15.6
+     that the budgets rest on no longer hold.                ps spread, 449.9 ps insertion at SS).
+     Section 10 and section 15.6 also give
+     different release 1.0 areas.
+50   The scan ports are timed against 800 ps in    medium    The ports keep budgets in every mode, so no   flat timing in both modes,
+     the functional mode and in the layout flow,             mode leaves them untimed. Run 201 measured    budget check of the scan
+     though scan data moves only at 100 MHz, and             the scan inputs with +30.5 ps or more of      groups
+     ``scan_in`` keeps 28 ps of the top share                budget margin in all four instances, and the
+     after the tree's charges.                               outputs take their own share (row 45).
+                                                             ``scan_en`` is a constant in each sign-off
+                                                             mode, and its ten-cycle check exists only in
+                                                             the layout flow's constraints.
+51   The synchronizers' resolution time left out   low       Section 17.5 takes the resolution time with   specification, section 17.5
+     the 28 ps setup uncertainty and the derate,             the uncertainty and derate, and states tau
+     which at an assumed tau of 20 ps takes the              and T0 as assumptions, since the kit gives
+     core side from about 39 years to about 7                neither.
+     years.
+52   The 845 ps of the product stage, taken with   low       Section 17.3 compares the stage with the      run 201
+     the derate, was compared with budgets                   period less uncertainty. The split is needed
+     without it (855 ps and 720 ps).                         either way.
 ===  ============================================  ========  ============================================  ===========================
 
 Rows 1 and 2 are now carried by the frame numbers of row 10, and row 6 by the

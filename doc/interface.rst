@@ -163,11 +163,6 @@ the following rule instead:
   receiver therefore drops it while it has room for at least 2 more beats
   (an entry queue of 4 or more).
 
-In release 2.0 the tile beats pass a register stage at the top's spine
-between the dealer and the partitions (Dibang-IFM Specification, section
-17.3). One more beat is then in flight on each ``tin_`` lane, @@ in all, and
-the flow control of the tile lane allows for it.
-
 ``tout_last`` is 0 whenever ``tout_valid`` is 0, except in the first cycle of
 a partition reset, in which ``tout_valid`` is already held low. The top reads
 ``tout_last`` only with ``tout_valid``.
@@ -190,8 +185,8 @@ The register port runs on ``reg_clk`` with a four-phase handshake:
 The master keeps ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable from the
 rise of ``reg_req`` to the rise of ``reg_ack``, and raises the next request
 only after ``reg_ack`` has fallen. The access itself is done in the ``clk``
-domain. The request crosses as a level through a two-flop synchronizer, the
-core raises an acknowledge level that crosses back the same way, and the front
+domain. The request crosses as a level through a three-flop synchronizer, the
+core raises an acknowledge level that crosses back through two flops, and the front
 end takes a new request only after it has seen the core's acknowledge low
 again.
 

@@ -342,8 +342,7 @@ Tile n, counted from reset and not from the frame start, goes whole to
 256-bit broadcast lane to all partitions, with a valid and a ready for each.
 Beat p of a tile with segment s needs the flags of chirps 2p and 2p+1, which
 are bits 16·(2·(p mod 2)+j)+s of word p/2. The dealer reads one word for every
-two beats and fetches it ahead of the beats. In release 2.0 each lane's beats
-pass a register stage at the spine beside each mirrored pair (section 17.3).
+two beats and fetches it ahead of the beats.
 Each partition returns its tiles on a 256-bit lane of its own, and the
 collector sends them on ``rep_`` whole and in the order dealt. ``tile_bin`` is
 taken from the first beat of a tile and kept in a deal-order queue for
@@ -367,8 +366,7 @@ read mux into a register in one cycle (about 240 ps of bank access at SS with
 the derate). A slot is written again only after its tile has been read out.
 
 A beat taken at the tile port is written into its bank within 5 cycles when
-the dealing lane is ready and its flags are fetched. It takes 5 cycles in
-release 2.0 and 4 in releases 1.0 to 1.2.
+the dealing lane is ready and its flags are fetched. It takes 4 cycles.
 
 7 Interpolation arithmetic
 ==========================
@@ -450,8 +448,9 @@ Clock        func        Period    shift    Domain
 
 Releases 1.0 to 1.2 ran ``clk`` at 1.0625 GHz (941 ps). The clocks are
 asynchronous to each other. Only the register port crosses between them, as
-levels through two-flop synchronizers (``ifm_sync``) with the address and data
-held stable beside them.
+levels through synchronizers (``ifm_sync``) with the address and data held
+stable beside them, three flops into ``clk`` and two into ``reg_clk``
+(section 17.5).
 
 9.2 Resets
 ----------
@@ -768,7 +767,7 @@ Item                            Design value  Limit        Margin
 Cycles per tile per partition   1,024 best    1,700        676 cycles
 Throughput at 1,700 cycles      6.0 GS/s      5.0 GS/s     1.0 GS/s
 Frame time                      16.7 ms       20 ms        3.3 ms
-Tile port to bank write         5 cycles      5 cycles     0 cycles
+Tile port to bank write         4 cycles      5 cycles     1 cycle
 Flag chain latency              10 cycles     12 cycles    2 cycles
 Frame accumulator               134,184,960   2²⁷          32,768
 Interpolation weight w          63,488        65,536       2,048
@@ -1185,33 +1184,39 @@ must stay within the limit of section 13.2.
 17.3 Retiming
 -------------
 
-Two paths of release 1.2 are too long for 800 ps, and each gains one
-register stage. Neither changes the function, the ports or the rate of
-one beat per cycle.
-
-Tile lane register stage. The dealer at the foot of the spine drives each tile
-beat to the partitions over about 300 um of wire with no logic. In release 1.2
-the lane into ``u_lane0`` arrived 588 ps after the mean clock, 45.0 ps inside
-its budget of 633 ps (budget table of run 122). Against the 492 ps input
-budget of release 2.0 the lane misses by 96 ps into ``u_lane0``, by 21 ps into
-``u_lane2`` and by 6 ps into ``u_lane1``. Release 2.0 puts one register stage
-on each lane's broadcast at the spine, beside each mirrored pair.
-``u_tile_stage_upper`` feeds ``u_lane0`` and ``u_lane1``, and
-``u_tile_stage_lower`` feeds ``u_lane2`` and ``u_lane3``. The dealer's use of
-ready allows for one more beat in flight, @@ beats in all. The stages add @@
-flops to the top. A beat taken at the tile port reaches its bank write in 5
-cycles instead of 4, which is the limit of section 12.
-
-Called for by the tile-lane paths of the first placed run at 800 ps: @@.
+The plan named two paths of release 1.2 as too long for 800 ps. The first
+placed run at 800 ps (run 201) measured both before any change. Only the
+repair product stage missed, and it alone gains a register stage. Neither
+change of the plan alters the function, the ports or the rate of one beat per
+cycle.
 
 Repair product stage. In releases 1.1 and 1.2 the product d·w, its rounding
 and its saturation take one stage, about 845 ps at SS with the derate
-(section 15.6), against the 720 ps inside a partition. Release 2.0 splits
-them over two stages before the output register. The repair latency grows
-by one cycle, and the rate stays one out-beat per cycle for every flag
-pattern (section 15.3). The second stage adds @@ flops to each partition.
+(section 15.6). Release 2.0 splits them over two stages before the output
+register. The first stage forms two partial products from the high and low
+bytes of the weight, with the base and the rounding constant folded in, and
+the second adds them, shifts by 16 and saturates. The saturation guards still
+never act, which the proof of the guards shows on the new registers. The
+repair latency grows from 6 to 7 cycles, and the rate stays one out-beat per
+cycle for every flag pattern (section 15.3). The second stage adds 690 flops
+to each partition (16 x (26 + 17) + 2).
 
-Called for by the product stage's path in the partition's setup report: @@.
+Called for by the partition's setup report of run 201: the product stage
+missed by 22.2 ps through 21 cells, all of them LVT already, from
+``u_repair.difference_weight[98]`` to ``u_repair.head_data[222]``.
+
+Tile lane register stage. The plan put one register stage on each lane's
+broadcast at the spine, because in release 1.2 the lane into ``u_lane0``
+arrived 588 ps after the mean clock (budget table of run 122), which would
+miss the 492 ps input budget of release 2.0 by 96 ps. That arrival was the
+flow's answer to a 941 ps period, at which it had no reason to size the
+lane's repeaters. At 800 ps the flow sized and buffered the lane, and run 201
+measured it at 462.7 ps into ``u_lane0``, a budget margin of 29.3 ps, with
+flat setup slack of +69.8, +122.9, +111.6 and +203.2 ps into ``u_lane0`` to
+``u_lane3``. The returning ``tout_`` lanes, ``tin_ready`` and ``tout_ready``
+met with more. No report calls for the stage, so it is not built, and the
+tile port to bank write keeps its 4 cycles. The stage stays the fix if a later
+layout leaves the lane short.
 
 17.4 Power and IR drop estimate
 -------------------------------
@@ -1255,31 +1260,36 @@ corner their leakage is small against the switching power.
 17.5 Synchronizer MTBF
 ----------------------
 
-The register port crosses each way through one two-flop ``ifm_sync`` of
-``DFFHQNx1`` flops. The mean time between failures of each is::
+The register port crosses each way through one ``ifm_sync`` of ``DFFHQNx1``
+flops. In release 2.0 the request enters the ``clk`` domain through three
+stages, and the acknowledge the ``reg_clk`` domain through two. The mean time
+between failures of each is::
 
     MTBF = exp(t_r / tau) / (T_0 x f_clk x f_data)
 
-The resolution time t_r is one period of the destination clock less the
-clock-to-output time and the setup time of the first flop. The kit's slow
-RVT library gives about 90 ps and 20 ps for these at slews of 40 ps. The kit
-gives no tau or T_0, so the values below are assumptions for a 7 nm-class
-flop at SS, tau = 10 ps and T_0 = 20 ps. The level that crosses changes at
-most once in 4 ``reg_clk`` cycles, so f_data is at most 31.25 MHz in both
+The resolution time t_r is the time that the stages after the first leave,
+less the setup uncertainty (28 ps) and the clock-to-output and setup times of
+the flops with the 5% derate. The kit's slow RVT library gives about 90 ps and
+20 ps for these at slews of 40 ps, 94.5 ps and 21 ps derated. The kit gives no
+tau or T_0, so the values below are assumptions for a 7 nm-class flop at SS,
+T_0 = 20 ps and tau = 10 ps or 20 ps. The level that crosses changes at most
+once in 4 ``reg_clk`` cycles, so f_data is at most 31.25 MHz in both
 directions. The results are listed below.
 
-======================  =======================  ==========  =========  =====================
-Direction               Synchronizer             f_clk       t_r        MTBF
-======================  =======================  ==========  =========  =====================
-``reg_clk`` to ``clk``  request, ``clk`` side    1.25 GHz    690 ps     1.2 x 10^24 s, about
-                                                                        4 x 10^16 years
-``clk`` to ``reg_clk``  acknowledge,             125 MHz     7,890 ps   about 10^338 s
-                        ``reg_clk`` side
-======================  =======================  ==========  =========  =====================
+=====================  =======  ========  ========  ================  ================
+Synchronizer           Stages   f_clk     t_r       MTBF, tau 10 ps   MTBF, tau 20 ps
+=====================  =======  ========  ========  ================  ================
+Request, ``clk`` side  2        1.25 GHz  656 ps    4 x 10^22 s       2.3 x 10^8 s
+                                                                      (7 years)
+Request, ``clk`` side  3        1.25 GHz  1,362 ps  2 x 10^53 s       5 x 10^23 s
+Acknowledge,           2        125 MHz   7,856 ps  10^336 s          10^165 s
+``reg_clk`` side
+=====================  =======  ========  ========  ================  ================
 
-At the assumed values both figures are far beyond the life of a chip. The
-result rests on tau, and with tau at 20 ps the ``clk`` side gives about 1.2 x
-10^9 s, about 39 years.
+With two stages the ``clk`` side would rest on tau. At 20 ps it gives about 7
+years, so release 2.0 uses three stages there, which adds one ``clk`` cycle to
+a register access. The ``reg_clk`` side keeps two. Both reset synchronizers
+keep two stages, since they resolve only at a reset's release.
 
 17.6 Reset lengths
 ------------------
