@@ -17,6 +17,7 @@
     "rtl/ifm_flag_ram.v",
     "rtl/ifm_rfft_input.v",
     "rtl/ifm_tile_dealer.v",
+    "rtl/ifm_tile_stage.v",
     "rtl/ifm_collector.v",
     "rtl/ifm_flag_combiner.v",
     "rtl/ifm_reg_port.v",

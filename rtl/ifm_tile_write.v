@@ -85,13 +85,15 @@ module ifm_tile_write (
   // Flow control
   // --------------------------------------------------------------------------
 
-  // Up to three beats can still be on their way when ready falls (one at
-  // the pins now, two more from the sender's registered copy), so ready
-  // is held only while four or more beats of room remain.
+  // Up to four beats can still be on their way when ready falls (one at
+  // the pins now, one in the dealer's lane register and two sent on the
+  // dealer's registered copy), because the top registers the broadcast
+  // once more beside each pair. Ready is therefore held only while five
+  // or more beats of room remain.
   wire       fill_free  = ~full[fill_slot];
   wire       other_free = ~full[~fill_slot];
   wire [8:0] filled     = {1'b0, beat} + {8'd0, entry_valid};
-  wire       room       = other_free | (fill_free & (filled <= 9'd252));
+  wire       room       = other_free | (fill_free & (filled <= 9'd251));
 
   reg ready;
 

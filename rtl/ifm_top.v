@@ -265,6 +265,47 @@ module ifm_top (
     .order_full       (order_full)
   );
 
+  // --------------------------------------------------------------------------
+  // Broadcast lane stages
+  // --------------------------------------------------------------------------
+
+  // One register stage on the spine beside each mirrored pair, because the
+  // broadcast wire to the far partitions takes most of a cycle.
+  wire [255:0] upper_data;
+  wire [1:0]   upper_flags;
+  wire         upper_last;
+  wire [1:0]   upper_valid;
+  wire [255:0] lower_data;
+  wire [1:0]   lower_flags;
+  wire         lower_last;
+  wire [1:0]   lower_valid;
+
+  ifm_tile_stage u_tile_stage_upper (
+    .clk        (clk),
+    .rst_n      (core_reset_n),
+    .tin_data   (tin_data),
+    .tin_flags  (tin_flags),
+    .tin_last   (tin_last),
+    .tin_valid  (tin_valid[1:0]),
+    .pair_data  (upper_data),
+    .pair_flags (upper_flags),
+    .pair_last  (upper_last),
+    .pair_valid (upper_valid)
+  );
+
+  ifm_tile_stage u_tile_stage_lower (
+    .clk        (clk),
+    .rst_n      (core_reset_n),
+    .tin_data   (tin_data),
+    .tin_flags  (tin_flags),
+    .tin_last   (tin_last),
+    .tin_valid  (tin_valid[3:2]),
+    .pair_data  (lower_data),
+    .pair_flags (lower_flags),
+    .pair_last  (lower_last),
+    .pair_valid (lower_valid)
+  );
+
   ifm_collector u_collector (
     .clk          (clk),
     .rst_n        (core_reset_n),
@@ -307,10 +348,10 @@ module ifm_top (
     .cfg_segments    (cfg_segments),
     .cfg_records     (cfg_records),
     .cfg_threshold   (cfg_threshold),
-    .tin_data        (tin_data),
-    .tin_flags       (tin_flags),
-    .tin_valid       (tin_valid[0]),
-    .tin_last        (tin_last),
+    .tin_data        (upper_data),
+    .tin_flags       (upper_flags),
+    .tin_valid       (upper_valid[0]),
+    .tin_last        (upper_last),
     .tin_ready       (tin_ready[0]),
     .tout_data       (tout_data[255:0]),
     .tout_valid      (tout_valid[0]),
@@ -338,10 +379,10 @@ module ifm_top (
     .cfg_segments    (cfg_segments),
     .cfg_records     (cfg_records),
     .cfg_threshold   (cfg_threshold),
-    .tin_data        (tin_data),
-    .tin_flags       (tin_flags),
-    .tin_valid       (tin_valid[1]),
-    .tin_last        (tin_last),
+    .tin_data        (upper_data),
+    .tin_flags       (upper_flags),
+    .tin_valid       (upper_valid[1]),
+    .tin_last        (upper_last),
     .tin_ready       (tin_ready[1]),
     .tout_data       (tout_data[511:256]),
     .tout_valid      (tout_valid[1]),
@@ -369,10 +410,10 @@ module ifm_top (
     .cfg_segments    (cfg_segments),
     .cfg_records     (cfg_records),
     .cfg_threshold   (cfg_threshold),
-    .tin_data        (tin_data),
-    .tin_flags       (tin_flags),
-    .tin_valid       (tin_valid[2]),
-    .tin_last        (tin_last),
+    .tin_data        (lower_data),
+    .tin_flags       (lower_flags),
+    .tin_valid       (lower_valid[0]),
+    .tin_last        (lower_last),
     .tin_ready       (tin_ready[2]),
     .tout_data       (tout_data[767:512]),
     .tout_valid      (tout_valid[2]),
@@ -400,10 +441,10 @@ module ifm_top (
     .cfg_segments    (cfg_segments),
     .cfg_records     (cfg_records),
     .cfg_threshold   (cfg_threshold),
-    .tin_data        (tin_data),
-    .tin_flags       (tin_flags),
-    .tin_valid       (tin_valid[3]),
-    .tin_last        (tin_last),
+    .tin_data        (lower_data),
+    .tin_flags       (lower_flags),
+    .tin_valid       (lower_valid[1]),
+    .tin_last        (lower_last),
     .tin_ready       (tin_ready[3]),
     .tout_data       (tout_data[1023:768]),
     .tout_valid      (tout_valid[3]),

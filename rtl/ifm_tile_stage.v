@@ -1,0 +1,45 @@
+// ============================================================================
+// ifm_tile_stage.v  Broadcast lane register beside a partition pair
+// ============================================================================
+
+module ifm_tile_stage (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  input  wire [255:0] tin_data,
+  input  wire [1:0]   tin_flags,
+  input  wire         tin_last,
+  input  wire [1:0]   tin_valid,
+
+  output wire [255:0] pair_data,
+  output wire [1:0]   pair_flags,
+  output wire         pair_last,
+  output wire [1:0]   pair_valid
+);
+
+  // Beat registers
+  reg [255:0] stage_data;
+  reg [1:0]   stage_flags;
+  reg         stage_last;
+  reg [1:0]   stage_valid;
+
+  always @(posedge clk) begin
+    stage_data  <= tin_data;
+    stage_flags <= tin_flags;
+    stage_last  <= tin_last;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 2'd0;
+    end else begin
+      stage_valid <= tin_valid;
+    end
+  end
+
+  assign pair_data  = stage_data;
+  assign pair_flags = stage_flags;
+  assign pair_last  = stage_last;
+  assign pair_valid = stage_valid;
+
+endmodule
