@@ -7,9 +7,9 @@ THREADS            ?= 4
 
 PROOF_DIR          := $(BUILD)/proofs
 
-.PHONY: proofs proof-saturation proof-chain proof-collector proof-floor
+.PHONY: proofs proof-saturation proof-chain proof-collector proof-floor proof-room
 
-proofs: proof-saturation proof-chain proof-collector proof-floor
+proofs: proof-saturation proof-chain proof-collector proof-floor proof-room
 
 # ----------------------------------------------------------------------------
 # Proof runner
@@ -61,3 +61,9 @@ proof-collector:
 # ----------------------------------------------------------------------------
 proof-floor:
 	$(call prove,floor,tests/formal/floor_events.sby)
+
+# ----------------------------------------------------------------------------
+# No tile beat is written into a full slot
+# ----------------------------------------------------------------------------
+proof-room:
+	$(call prove,room,tests/formal/tile_room.sby)
