@@ -53,6 +53,18 @@ module ifm_chain (
   end
 
   // --------------------------------------------------------------------------
+  // Head strap
+  // --------------------------------------------------------------------------
+
+  // chain_head is tied at the top, and it enters a flop like every other
+  // input, so the port budget holds wherever the chain logic is placed.
+  reg head;
+
+  always @(posedge clk) begin
+    head <= chain_head;
+  end
+
+  // --------------------------------------------------------------------------
   // Output register
   // --------------------------------------------------------------------------
 
@@ -63,7 +75,7 @@ module ifm_chain (
   always @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (chain_head) begin
+    end else if (head) begin
       out_valid <= own_valid;
     end else begin
       out_valid <= entry_valid;
@@ -73,7 +85,7 @@ module ifm_chain (
   always @(posedge clk) begin
     if (!rst_n) begin
       out_first <= 1'b0;
-    end else if (chain_head) begin
+    end else if (head) begin
       out_first <= own_first;
     end else begin
       out_first <= entry_first;
@@ -81,7 +93,7 @@ module ifm_chain (
   end
 
   always @(posedge clk) begin
-    if (chain_head) begin
+    if (head) begin
       out_flags <= own_flags;
     end else if (entry_first) begin
       out_flags <= entry_flags;

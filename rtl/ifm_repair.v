@@ -488,9 +488,25 @@ module ifm_repair (
     head_last <= product_last;
   end
 
+  // Port copies of the send bit and of the last bit it qualifies. The
+  // pipeline's own send register stands among the stage logic, and these
+  // stand at the pins, so the output budget holds in all four instances.
+  reg port_valid;
+  reg port_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_last  <= 1'b0;
+    end else begin
+      port_valid <= send_next;
+      port_last  <= send_next & (push ? product_last : head_last);
+    end
+  end
+
   assign advance    = advance_reg;
   assign tout_data  = head_data;
-  assign tout_last  = head_last & send;
-  assign tout_valid = send & rst_n;
+  assign tout_last  = port_last;
+  assign tout_valid = port_valid & rst_n;
 
 endmodule
