@@ -8,7 +8,7 @@ LANE_SDC       := constraints/ifm_lane_flow.sdc
 LANE_MODE_SDC  := constraints/ifm_lane.sdc
 
 # Modules of the top level stay out of the lane build.
-LANE_TOP_ONLY  := ifm_top ifm_rfft_input ifm_tile_dealer ifm_collector ifm_flag_combiner ifm_flag_ram \
+LANE_TOP_ONLY  := ifm_top ifm_rfft_input ifm_tile_dealer ifm_tile_stage ifm_collector ifm_flag_combiner ifm_flag_ram \
                   ifm_reg_port ifm_regs
 LANE_RTL       ?= $(filter-out $(foreach module,$(LANE_TOP_ONLY),rtl/$(module).v),$(sort $(wildcard rtl/*.v)))
 LANE_PARAMS    ?=

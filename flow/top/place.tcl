@@ -6,6 +6,41 @@ set db_in 2_floorplan.odb
 source flow/top/read_views.tcl
 
 # ----------------------------------------------------------------------------
+# Tile lane stages beside their pairs
+# ----------------------------------------------------------------------------
+
+# Each stage stands in the channel below its pair's pins, 40 um either side
+# of the spine, so that it splits the lane between the dealer and both
+# partitions of the pair. Left to the placer, both went beside the dealer
+# (run 208).
+set block [ord::get_db_block]
+proc lane_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+lassign [lane_box u_lane0] upper_west_x0 upper_y0 upper_west_x1
+lassign [lane_box u_lane1] upper_east_x0
+lassign [lane_box u_lane2] lower_x0 lower_y0 lower_x1 lower_y1
+set spine      [expr {($upper_west_x1 + $upper_east_x0) / 2}]
+set half_width [expr {round(40 * [$block getDbUnitsPerMicron])}]
+set channel    [expr {$upper_y0 - $lower_y1}]
+
+foreach {stage y0 y1} [list u_tile_stage_upper $lower_y1 $upper_y0 \
+                            u_tile_stage_lower [expr {$lower_y0 - $channel}] $lower_y0] {
+  set region [odb::dbRegion_create $block $stage]
+  odb::dbBox_create $region [expr {$spine - $half_width}] $y0 [expr {$spine + $half_width}] $y1
+  set group [odb::dbGroup_create $region $stage]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$stage.*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "$stage: $members cells in [expr {2 * $half_width / 1000.0}] x [expr {($y1 - $y0) / 1000.0}] um below its pair"
+}
+
+# ----------------------------------------------------------------------------
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 

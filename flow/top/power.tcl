@@ -16,7 +16,21 @@ add_pdn_stripe -layer M2 -width 0.018 -followpins
 # M5 and M6 at half the pitch of M7. At 10.8 um the rows at the top of the
 # band, under the partitions, hung on 8 um of thin M5 and dropped 2.3%.
 add_pdn_stripe -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 2.0
-add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 2.0
+
+# The M6 pairs run along the channels, and the M5 straps end on the last
+# pair below a partition. A pair at a partition's south edge takes the room
+# of the top's landings on its pins (run 204: 235 router violations, with
+# the lower pair's edge 0.26 um above a VDD strap and the upper pair's edge
+# on one). The pairs therefore stand half a pitch from both pairs' edges,
+# whose heights follow the partition outline.
+set pair_half   [expr {(0.288 + 0.096) / 2.0}]
+set lower_phase [expr {fmod($lower_y - $core_margin, 5.40)}]
+set upper_phase [expr {fmod($upper_y - $core_margin, 5.40)}]
+set edge_phase  [expr {$lower_phase + (fmod($upper_phase - $lower_phase + 8.10, 5.40) - 2.70) / 2.0}]
+set m6_offset   [expr {fmod($edge_phase + 2.70 - $pair_half + 10.80, 5.40)}]
+puts [format "M6 pairs at offset %.3f um, partition edges at %.3f and %.3f um of the pitch" \
+          $m6_offset $lower_phase $upper_phase]
+add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset $m6_offset
 add_pdn_stripe -layer M7 -width 0.544 -spacing 0.160 -pitch 10.80 -offset 4.0
 add_pdn_stripe -layer M8 -width 1.600 -spacing 1.100 -pitch 5.40  -offset 4.0
 add_pdn_stripe -layer M9 -width 1.600 -spacing 1.100 -pitch 5.40  -offset 4.0
@@ -165,6 +179,80 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "split $split tall M6 via pads, removed $filled fills, widened $widened V7 landings"
+
+# ----------------------------------------------------------------------------
+# Partition pin edges kept free of stacks
+# ----------------------------------------------------------------------------
+
+# A partition's pins stand on its south edge, and its M8 straps fall where
+# its height puts them. A strap across that edge (0.665 um above it for a
+# 95.85 um partition) is joined by stacks to the ends of the core grid's M5
+# straps just below, right where the top lands on the pins (run 205: 261
+# router violations along the edges). Stacks from 1.5 um below to 2 um above
+# each south edge go, and M5 straps that end in that band are cut back to
+# its foot. The straps above keep their other stacks.
+set edge_below [expr {round(1.5 * $dbu)}]
+set edge_above [expr {round(2.0 * $dbu)}]
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ifm_lane"} continue
+  set box [$inst getBBox]
+  lappend pin_edges [list [$box xMin] [$box xMax] [$box yMin]]
+}
+
+proc at_pin_edge {x y} {
+  global pin_edges edge_below edge_above
+  foreach edge $pin_edges {
+    lassign $edge x0 x1 y0
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 - $edge_below && $y < $y0 + $edge_above} {
+      return $y0
+    }
+  }
+  return ""
+}
+
+set m5 [$tech findLayer M5]
+set cleared 0
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
+        set cuts {}
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getType] eq "CUT"} { lappend cuts [[$box getTechLayer] getName] }
+        }
+        if {[lsearch -regexp $cuts {^V[567]$}] < 0} continue
+        if {[at_pin_edge $x [expr {([$sbox yMin] + [$sbox yMax]) / 2}]] ne ""} {
+          odb::dbSBox_destroy $sbox
+          incr cleared
+        }
+        continue
+      }
+      # Pads and landings left by the stacks
+      set layer [[$sbox getTechLayer] getName]
+      if {$layer in {M5 M6 M7} && [at_pin_edge [$sbox xMin] [$sbox yMin]] ne ""
+          && [at_pin_edge [$sbox xMax] [expr {[$sbox yMax] - 1}]] ne ""} {
+        odb::dbSBox_destroy $sbox
+        incr cleared
+        continue
+      }
+      if {[$sbox getTechLayer] ne $m5 || [$sbox getDY] <= [$sbox getDX]} continue
+      set y0 [at_pin_edge $x [$sbox yMax]]
+      if {$y0 eq ""} continue
+      set foot [expr {$y0 - $edge_below}]
+      lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox getWireShapeType]] bx0 by0 bx1 shape
+      odb::dbSBox_destroy $sbox
+      if {$foot > $by0} {
+        odb::dbSBox_create $swire $m5 $bx0 $by0 $bx1 $foot $shape
+      }
+      incr trimmed
+    }
+  }
+}
+puts "removed $cleared stack vias and pads and cut back $trimmed M5 straps at the partitions' pin edges"
 
 # ----------------------------------------------------------------------------
 # Notch kept free of supply metal
