@@ -39,17 +39,23 @@ set_load 3 [all_outputs]
 # ----------------------------------------------------------------------------
 # Of the 772 ps that a crossing between the levels has (period less setup
 # uncertainty), the lane keeps 280 ps (pin to register or register to pin) and
-# the top 492 ps, of which the tree's OCV and tap spread take 67 ps. Hold margin goes to
-# the receiving register: lane inputs may change 20 ps before the mean clock
-# edge, lane outputs demand nothing beyond the hold uncertainty.
+# the top 492 ps, of which the tree's OCV and tap spread take 67 ps. Hold
+# margin goes to the receiving register: lane inputs may change 20 ps before
+# the mean clock edge, lane outputs demand nothing beyond the hold uncertainty.
 set input_max    492
 set input_min    -20
 set output_max   492
 set output_min     0
 
-# A scan output keeps 200 ps, so the top has room for its wire to the die
-# edge and the 325 ps outside the block.
-set scan_output_max 572
+# Some groups keep less, so that the top has room for long wires (runs 201
+# and 206). Reset and scan inputs go straight into one flop each and keep
+# 240 ps. Tile outputs keep 240 ps and hold 30 ps past the clock, because the
+# collector's leaves are later than the mean. A scan output keeps 200 ps for
+# its wire to the die edge and the 325 ps outside the block.
+set reset_input_max  532
+set tile_output_max  532
+set tile_output_min  -30
+set scan_output_max  572
 
 set outside [at_mean_arrival clk]
 
@@ -60,8 +66,8 @@ set_output_delay {*}$outside -max $output_max [get_ports tin_ready]
 set_output_delay {*}$outside -min $output_min [get_ports tin_ready]
 
 # Tile output
-set_output_delay {*}$outside -max $output_max [get_ports {tout_data[*] tout_valid tout_last}]
-set_output_delay {*}$outside -min $output_min [get_ports {tout_data[*] tout_valid tout_last}]
+set_output_delay {*}$outside -max $tile_output_max [get_ports {tout_data[*] tout_valid tout_last}]
+set_output_delay {*}$outside -min $tile_output_min [get_ports {tout_data[*] tout_valid tout_last}]
 set_input_delay  {*}$outside -max $input_max  [get_ports tout_ready]
 set_input_delay  {*}$outside -min $input_min  [get_ports tout_ready]
 
@@ -80,7 +86,7 @@ set_input_delay  {*}$outside -max $input_max  [get_ports {cfg_segments[*] cfg_re
 set_input_delay  {*}$outside -min $input_min  [get_ports {cfg_segments[*] cfg_records[*] cfg_threshold[*]}]
 
 # Reset and scan
-set_input_delay  {*}$outside -max $input_max  [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay  {*}$outside -max $reset_input_max [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay  {*}$outside -min $input_min  [get_ports {rst_n scan_en scan_in[*]}]
 
 # Scan outputs

@@ -45,9 +45,10 @@ set input_min    -20
 set output_max   492
 set output_min     0
 
-# A scan output keeps 200 ps, so the top has room for its wire to the die
-# edge and the 325 ps outside the block.
-set scan_output_max 572
+set reset_input_max  532
+set tile_output_max  532
+set tile_output_min  -30
+set scan_output_max  572
 
 set outside [at_mean_arrival clk]
 
@@ -58,8 +59,8 @@ set_output_delay {*}$outside -max $output_max [get_ports tin_ready]
 set_output_delay {*}$outside -min $output_min [get_ports tin_ready]
 
 # Tile output
-set_output_delay {*}$outside -max $output_max [get_ports {tout_data[*] tout_valid tout_last}]
-set_output_delay {*}$outside -min $output_min [get_ports {tout_data[*] tout_valid tout_last}]
+set_output_delay {*}$outside -max $tile_output_max [get_ports {tout_data[*] tout_valid tout_last}]
+set_output_delay {*}$outside -min $tile_output_min [get_ports {tout_data[*] tout_valid tout_last}]
 set_input_delay  {*}$outside -max $input_max  [get_ports tout_ready]
 set_input_delay  {*}$outside -min $input_min  [get_ports tout_ready]
 
@@ -78,7 +79,7 @@ set_input_delay  {*}$outside -max $input_max  [get_ports {cfg_segments[*] cfg_re
 set_input_delay  {*}$outside -min $input_min  [get_ports {cfg_segments[*] cfg_records[*] cfg_threshold[*]}]
 
 # Reset and scan
-set_input_delay  {*}$outside -max $input_max  [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay  {*}$outside -max $reset_input_max [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay  {*}$outside -min $input_min  [get_ports {rst_n scan_en scan_in[*]}]
 
 # Scan outputs

@@ -42,8 +42,16 @@ output_ns = [0.0, 0.492]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 3.0
 
-# A scan output keeps 200 ps of its crossing, the top the rest up to the
-# die edge.
+# Some groups keep less of the crossing: reset and scan inputs 240 ps, tile
+# outputs 240 ps with 30 ps of hold, scan outputs 200 ps.
+[[timing.port]]
+name     = ["rst_n", "scan_en", "scan_in"]
+input_ns = [-0.020, 0.532]
+
+[[timing.port]]
+name      = ["tout_data", "tout_valid", "tout_last"]
+output_ns = [-0.030, 0.532]
+
 [[timing.port]]
 name      = "scan_out*"
 output_ns = [0.0, 0.572]
