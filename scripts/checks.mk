@@ -176,14 +176,23 @@ scan-shift-top: $(CHECK_CELL_MODELS)
 SHARES_DBS         ?= $(or $(SHARES_DB),$(LANE_CHECK_DB) $(TOP_CHECK_DB))
 shares_log          = layout_shares_$(notdir $(patsubst %/,%,$(dir $(1))))_$(basename $(notdir $(1)))
 
+# The block's SLVT share counts the partition four times. It is judged only
+# when both levels are checked.
 layout-shares:
-	@status=0; \
+	@status=0; rm -f $(CHECK_DIR)/shares_*.txt; \
 	for database in $(SHARES_DBS); do \
 	  $(MAKE) --no-print-directory layout-shares-one SHARES_DB=$$database || status=1; \
-	done; exit $$status
+	done; \
+	if [ -z "$(SHARES_DB)" ]; then \
+	  python3 -c 'import sys; rows = {l.split()[0]: list(map(int, l.split()[1:])) for f in sys.argv[1:] for l in open(f)}; \
+	    cells = 4 * rows["ifm_lane"][0] + rows["ifm_top"][0]; slvt = 4 * rows["ifm_lane"][1] + rows["ifm_top"][1]; share = 100.0 * slvt / cells; \
+	    print("%-4s  slvt_block    %5.2f%% of cells over the block (%d of %d, the partition four times), limit 28%%" % ("PASS" if share <= 28 else "FAIL", share, slvt, cells)); \
+	    sys.exit(share > 28)' $(CHECK_DIR)/shares_*.txt || status=1; \
+	fi; exit $$status
 
 layout-shares-one:
-	$(call layout,scripts/layout_shares.tcl,$(CHECK_DIR),$(call shares_log,$(SHARES_DB)),SHARES_DB=$(SHARES_DB))
+	$(call layout,scripts/layout_shares.tcl,$(CHECK_DIR),$(call shares_log,$(SHARES_DB)),SHARES_DB=$(SHARES_DB) \
+	  SHARES_COUNTS=$(CHECK_DIR)/shares_$(call shares_log,$(SHARES_DB)).txt)
 	@grep -E '^(PASS|FAIL|INFO) ' $(CHECK_DIR)/logs/$(call shares_log,$(SHARES_DB)).log
 
 # ----------------------------------------------------------------------------

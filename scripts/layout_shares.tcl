@@ -28,6 +28,8 @@ set hold_cells  0
 set hold_area   0.0
 set slvt_cells  0
 set slvt_area   0.0
+set vt_cells    [dict create RVT 0 LVT 0 SLVT 0]
+set vt_area     [dict create RVT 0.0 LVT 0.0 SLVT 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -48,6 +50,13 @@ foreach inst [$block getInsts] {
     if {[string match *_SL [$master getName]]} {
         incr slvt_cells
         set slvt_area [expr {$slvt_area + $area}]
+    }
+    foreach {suffix vt} {_SL SLVT _L LVT _R RVT} {
+        if {[string match *$suffix [$master getName]]} {
+            dict incr vt_cells $vt
+            dict set vt_area $vt [expr {[dict get $vt_area $vt] + $area}]
+            break
+        }
     }
 }
 if {$cells == 0} {
@@ -80,6 +89,19 @@ set passed [expr {$slvt_pct <= $slvt_limit_pct}]
 incr failed [expr {!$passed}]
 puts [format "%-4s  slvt_share    %5.2f%% of cells (%d of %d, %.2f%% of cell area), limit %.0f%%" \
     [expr {$passed ? "PASS" : "FAIL"}] $slvt_pct $slvt_cells $cells [expr {100.0 * $slvt_area / $cell_area}] $slvt_limit_pct]
+
+foreach vt {RVT LVT SLVT} {
+    puts [format "INFO  vt_mix        %-4s %6d cells (%5.1f%%), %8.1f um2 (%5.1f%%)" $vt [dict get $vt_cells $vt] \
+        [expr {100.0 * [dict get $vt_cells $vt] / $cells}] [dict get $vt_area $vt] \
+        [expr {100.0 * [dict get $vt_area $vt] / $cell_area}]]
+}
+set other [expr {$cells - [dict get $vt_cells RVT] - [dict get $vt_cells LVT] - [dict get $vt_cells SLVT]}]
+puts [format "INFO  vt_mix        other %5d cells without a Vt suffix" $other]
+if {[info exists ::env(SHARES_COUNTS)]} {
+    set file [open $::env(SHARES_COUNTS) w]
+    puts $file "[$block getName] $cells $slvt_cells"
+    close $file
+}
 
 puts [format "INFO  utilization %5.1f%% of the core (cells and macros), starting utilization %.0f%%" \
     $utilization $start_utilization]
