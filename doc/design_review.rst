@@ -20,8 +20,8 @@ who had no part in the change. Rows 43 to 45 come from the review of the
 speed-grade plan of release 2.0 (specification, section 17), and rows 46 to
 52 from a second review by a reviewer who had no part in that change, who
 had the requirements, the specification with section 17 and the interface
-document. Rows 43 and 46 to 50 were answered with the first run at 800 ps
-(run 201). Where the requirements and the design differ, the row gives the
+document. Rows 43 and 46 to 50 were answered with the runs at 800 ps
+(runs 201 to 208). Where the requirements and the design differ, the row gives the
 reason. A finding is closed when the test or
 run named for it passes. The findings are listed below.
 
@@ -216,15 +216,16 @@ Row  Failing case                                  Severity  Fix or reason for n
 42   Outcomes were stated in several places, and   low       The interface document keeps the outcomes,    specification, section 9.2
      the reset table of section 9.2 left out the             section 16.2 keeps the structure, and the
      counts.                                                 reset table lists the counts.
-43   The tile lane into ``u_lane0`` arrives 588    high      The plan's fix is one register stage on each  run 201 and each later run
-     ps after the mean clock in release 1.2, 45.0            lane's broadcast at the spine. Run 201        (flat tile-lane slack in
-     ps inside its budget of 633 ps. At 800 ps               measured the lane at 800 ps before building   all four instances, budget
-     the partition keeps 280 ps and the top has              it: the flow sized the lane's repeaters, the  check), bench
-     492 ps, so ``u_lane0`` fails by 96 ps,                  arrival into ``u_lane0`` fell to 462.7 ps
-     ``u_lane2`` by 21 ps and ``u_lane1`` by 6               (budget margin +29.3 ps) and flat setup was
-     ps. The lane is a register-to-register                  +69.8 ps or more into all four. The stage is
-     broadcast of about 300 um with no logic.                not built and stays the fix if a later
-                                                             layout leaves the lane short (specification,
+43   The tile lane into ``u_lane0`` arrives 588    high      One register stage on each lane's broadcast   runs 201, 206 and 208 (flat
+     ps after the mean clock in release 1.2, 45.0            at the spine beside each mirrored pair,       tile-lane slack in all four
+     ps inside its budget of 633 ps. At 800 ps               built once a run showed the miss. Run 201     instances, budget check),
+     the partition keeps 280 ps and the top has              met the lane by sizing (462.7 ps into         bench, make proof-room
+     492 ps, so ``u_lane0`` fails by 96 ps,                  ``u_lane0``), but run 206 left 513.2 ps,
+     ``u_lane2`` by 21 ps and ``u_lane1`` by 6               21.2 ps over, since the top flow does not
+     ps. The lane is a register-to-register                  hold the lane to the budget. The partition
+     broadcast of about 300 um with no logic.                keeps ``tin_ready`` only while five beats of
+                                                             room remain, and tile port to bank write
+                                                             goes from 4 to 5 cycles (specification,
                                                              section 17.3).
 44   Cross-level budgets charged 30 ps of clock    medium    The 800 ps budgets are derived from the       budget check, flat timing
      OCV on the uncommon tree, while the tap                 measured spread of the uncommon tree and the  in all four instances
@@ -249,20 +250,22 @@ Row  Failing case                                  Severity  Fix or reason for n
      ``u_lane0`` while every partition budget                a stage, and the forward lane needs none
      falls by 141 ps, and the plan quotes no                 either (row 43).
      figure for them.
-47   The hold budgets (-20 ps in, 0 ps out) were   medium    Hold does not scale with the period, and no   flat hold at SS and FF,
-     not derived again, though the uncommon                  stage beside a pair is built. Run 201         budget check (in_min), hold
-     tree's spread is about 47 ps. Short top                 measured flat hold +30.4 ps at SS and +9.0    buffer share, each run
-     wires, such as a stage beside a pair or the             ps at FF, chain hops +49.2 ps or more, and
-     chain hops ``u_lane0`` to ``u_lane1``,                  least input hold margins of +8.3 ps at FF
-     become hold critical, and the ``u_lane1`` to            against the -20 ps budget. The ``u_lane1``
-     ``u_lane2`` chain hop keeps 108 ps of the               to ``u_lane2`` hop met setup flat with
-     top share.                                              +243.1 ps. The specification gives the
-                                                             minimum budgets with these margins.
-48   Interface section 3.2 kept two beats in       medium    No stage is built (row 43), so section 3.2    bench (test=detect,
-     flight on ``tin_`` while a new paragraph                stands as in release 1.2 with two beats in    ``tile_ready`` windows)
-     added a third from the stage, and the total             flight, room for two and an entry queue of
-     was left open.                                          four, and the paragraph on the stage is
-                                                             withdrawn.
+47   The hold budgets (-20 ps in, 0 ps out) were   medium    Hold does not scale with the period. The      flat hold at SS and FF,
+     not derived again, though the uncommon                  input and chain budgets keep -20 ps and 0     budget check (in_min,
+     tree's spread is about 47 ps. Short top                 ps, and the tile outputs, whose collector     out_min), hold buffer
+     wires, such as a stage beside a pair or the             leaves run late, hold 30 ps past the clock    share, each run
+     chain hops ``u_lane0`` to ``u_lane1``,                  (run 206). Flat hold, the chain hops and the
+     become hold critical, and the ``u_lane1`` to            stage outputs are measured at SS and FF on
+     ``u_lane2`` chain hop keeps 108 ps of the               every run (run 201: +30.4 ps at SS, +9.0 ps
+     top share.                                              at FF, chain hops +49.2 ps or more; the
+                                                             ``u_lane1`` to ``u_lane2`` hop met setup
+                                                             with +243.1 ps).
+48   Interface section 3.2 kept two beats in       medium    Section 3.2 gives ``tin_`` its own count: up  make proof-room, bench
+     flight on ``tin_`` while a new paragraph                to 3 beats after the partition drops ready,   (test=detect,
+     added a third from the stage, and the total             with ready kept only while 5 beats of room    ``tile_ready`` windows)
+     was left open.                                          remain in the write slot. The proof of the
+                                                             slot's room covers the threshold, which the
+                                                             bench cannot see.
 49   Section 17 kept the outlines of release 1.2,  medium    The outline follows the netlist at 54%        floorplan check in CI,
      while section 10 takes the rows from the                within the partition's area goal of 21,200    clock targets and tap
      netlist at 54%. The second product stage                um2 (365 rows at most). The tap spread,       report of each run

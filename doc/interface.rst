@@ -163,6 +163,13 @@ the following rule instead:
   receiver therefore drops it while it has room for at least 2 more beats
   (an entry queue of 4 or more).
 
+In release 2.0 the top registers the broadcast lane once more at the spine,
+beside each mirrored pair (Dibang-IFM Specification, section 17.3), and
+``tin_ready`` returns to the dealer without a register. Up to 3 beats can
+therefore still arrive on ``tin_`` after the partition drops ready, one more
+than on ``tout_``, and the partition keeps ``tin_ready`` only while at least
+5 beats of room remain in its write slot.
+
 ``tout_last`` is 0 whenever ``tout_valid`` is 0, except in the first cycle of
 a partition reset, in which ``tout_valid`` is already held low. The top reads
 ``tout_last`` only with ``tout_valid``.

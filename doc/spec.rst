@@ -342,7 +342,8 @@ Tile n, counted from reset and not from the frame start, goes whole to
 256-bit broadcast lane to all partitions, with a valid and a ready for each.
 Beat p of a tile with segment s needs the flags of chirps 2p and 2p+1, which
 are bits 16·(2·(p mod 2)+j)+s of word p/2. The dealer reads one word for every
-two beats and fetches it ahead of the beats.
+two beats and fetches it ahead of the beats. In release 2.0 each lane's beats
+pass a register stage at the spine beside each mirrored pair (section 17.3).
 Each partition returns its tiles on a 256-bit lane of its own, and the
 collector sends them on ``rep_`` whole and in the order dealt. ``tile_bin`` is
 taken from the first beat of a tile and kept in a deal-order queue for
@@ -366,7 +367,9 @@ read mux into a register in one cycle (about 240 ps of bank access at SS with
 the derate). A slot is written again only after its tile has been read out.
 
 A beat taken at the tile port is written into its bank within 5 cycles when
-the dealing lane is ready and its flags are fetched. It takes 4 cycles.
+the dealing lane is ready and its flags are fetched. It takes 5 cycles in
+release 2.0, through the register stage of section 17.3, and 4 in releases
+1.0 to 1.2.
 
 7 Interpolation arithmetic
 ==========================
@@ -767,7 +770,7 @@ Item                            Design value  Limit        Margin
 Cycles per tile per partition   1,024 best    1,700        676 cycles
 Throughput at 1,700 cycles      6.0 GS/s      5.0 GS/s     1.0 GS/s
 Frame time                      16.7 ms       20 ms        3.3 ms
-Tile port to bank write         4 cycles      5 cycles     1 cycle
+Tile port to bank write         5 cycles      5 cycles     0 cycles
 Flag chain latency              10 cycles     12 cycles    2 cycles
 Frame accumulator               134,184,960   2²⁷          32,768
 Interpolation weight w          63,488        65,536       2,048
@@ -1184,11 +1187,9 @@ must stay within the limit of section 13.2.
 17.3 Retiming
 -------------
 
-The plan named two paths of release 1.2 as too long for 800 ps. The first
-placed run at 800 ps (run 201) measured both before any change. Only the
-repair product stage missed, and it alone gains a register stage. Neither
-change of the plan alters the function, the ports or the rate of one beat per
-cycle.
+The plan named two paths of release 1.2 as too long for 800 ps. Each gains
+one register stage once a run at 800 ps shows the miss. Neither changes the
+function, the ports or the rate of one beat per cycle.
 
 Repair product stage. In releases 1.1 and 1.2 the product d·w, its rounding
 and its saturation take one stage, about 845 ps at SS with the derate
@@ -1205,18 +1206,33 @@ Called for by the partition's setup report of run 201: the product stage
 missed by 22.2 ps through 21 cells, all of them LVT already, from
 ``u_repair.difference_weight[98]`` to ``u_repair.head_data[222]``.
 
-Tile lane register stage. The plan put one register stage on each lane's
-broadcast at the spine, because in release 1.2 the lane into ``u_lane0``
-arrived 588 ps after the mean clock (budget table of run 122), which would
-miss the 492 ps input budget of release 2.0 by 96 ps. That arrival was the
-flow's answer to a 941 ps period, at which it had no reason to size the
-lane's repeaters. At 800 ps the flow sized and buffered the lane, and run 201
-measured it at 462.7 ps into ``u_lane0``, a budget margin of 29.3 ps, with
-flat setup slack of +69.8, +122.9, +111.6 and +203.2 ps into ``u_lane0`` to
-``u_lane3``. The returning ``tout_`` lanes, ``tin_ready`` and ``tout_ready``
-met with more. No report calls for the stage, so it is not built, and the
-tile port to bank write keeps its 4 cycles. The stage stays the fix if a later
-layout leaves the lane short.
+Tile lane register stage. The dealer at the foot of the spine drives each tile
+beat to the partitions over up to 300 um of wire with no logic. In release 1.2
+the lane into ``u_lane0`` arrived 588 ps after the mean clock (budget table of
+run 122), the flow's answer to a 941 ps period. At 800 ps the flow sized the
+lane's repeaters, and the first run measured 462.7 ps (run 201), but the top
+flow times the lane against the partition's timing view and not against its
+budget, and a later layout of the same design left 513.2 ps into ``u_lane0``,
+21.2 ps over the 492 ps input budget (run 206). Release 2.0 therefore puts one
+register stage on each lane's broadcast at the spine, beside each mirrored
+pair. ``u_tile_stage_upper`` feeds ``u_lane0`` and ``u_lane1``, and
+``u_tile_stage_lower`` feeds ``u_lane2`` and ``u_lane3``. Each holds the beat's
+data, flags and last bit and the valid bits of its pair, 261 flops, and only
+the valid bits are reset.
+
+``tin_ready`` returns to the dealer without a register, so one more beat is in
+flight on each ``tin_`` lane: when a partition computes that its write slot has
+room, four beats are not yet counted (one in the stage, one in the dealer's
+lane register and the two sent on the dealer's registered copy of ready). The
+partition therefore keeps ``tin_ready`` only while five beats of room remain
+(a slot filled to at most 251 beats, was 252). The proof of the write slot's
+room (``make proof-room``) shows that no beat is written into a full slot and
+that every beat sent is written or still on its way. A beat taken at the tile
+port reaches its bank write in 5 cycles instead of 4, which is the limit of
+section 12.
+
+Called for by the budget table of run 206: ``tile_input/in in_max at u_lane0,
+measured 513.2 ps, budget 492.0 ps``.
 
 17.4 Power and IR drop estimate
 -------------------------------
