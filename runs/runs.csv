@@ -59,6 +59,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 201,2026-12-26,ifm_top,final,-11.8,-25.1,9.0,0,77,3700.7,22003,09588be,first run at 800 ps before any fix; scan outputs fail the budget in all four instances; tile lanes meet flat (+69.8 ps at u_lane0); 77 router violations over u_lane2
 202,2026-12-26,ifm_lane,final,0.0,0.0,10.0,0,0,5840.0,39598,d7571e2,repair product over two stages: the partition meets 800 ps (+9.0 ps); outline 210 x 95.85 um
 202,2026-12-26,ifm_top,final,0.0,0.0,9.1,0,217,3573.8,20955,d7571e2,217 router violations in rows along the partitions' south edges; extraction refused the layout
-206,2026-12-26,ifm_top,final,0.0,0.0,9.1,0,0,3657.9,22124,0a2735b,core M6 pairs half a pitch from the pin edges and no stack within the edge band: routes clean; flat +10.5 ps; 15 budget figures fail (tile input at u_lane0 -21.2 ps)
-209,2026-12-26,ifm_lane,final,0.0,0.0,8.2,0,0,5965.7,40846,2b84999,port copies of send and last; chain_head into a flop; reset and scan inputs 240 ps; tile outputs 240 ps with 30 ps hold
-209,2026-12-26,ifm_top,final,0.0,0.0,9.0,0,0,3688.1,21666,2b84999,tile stages held below their pairs: flat setup +14.0 ps, hold +25.6 ps SS and +8.2 ps FF; every budget met (least +2.1 ps in_min); tap 8.1 ps; insertion 458.4 ps
+206,2026-12-26,ifm_top,final,0.0,0.0,9.1,0,0,3657.9,22124,0a2735b+grid,core M6 pairs half a pitch from the pin edges and no stack within the edge band: routes clean; flat +10.5 ps; 15 budget figures fail (tile input at u_lane0 -21.2 ps)
+209,2026-12-26,ifm_lane,final,0.0,0.0,8.2,0,0,5965.7,40846,dad8b43,port copies of send and last; chain_head into a flop; reset and scan inputs 240 ps; tile outputs 240 ps with 30 ps hold
+209,2026-12-26,ifm_top,final,0.0,0.0,9.0,0,0,3688.1,21666,dad8b43,tile stages held below their pairs: flat setup +14.0 ps, hold +25.6 ps SS and +8.2 ps FF; every budget met (least +2.1 ps in_min); tap 8.1 ps; insertion 458.4 ps
