@@ -14,20 +14,21 @@ the middle of the block at x = 218 um. The ports, transfer rules and
 registers are given in the Dibang-IFM Interface, and the behaviour in the
 Dibang-IFM Specification.
 
-Release 1.2 hands over the ECO'd top of section 12, built on the routed top
-of release 1.1, whose outline, pins and clock tree it keeps. The outline of
-the final layout (commit 7b3d854, unchanged by the ECO) is listed below.
+Release 2.0 hands over the partition and the top closed at a core clock of
+1.25 GHz (800 ps). The outline of its layouts (run 209) is listed below.
 Coordinates in this document are measured from the lower left corner of the
 die.
 
 ====================  ===========================================================
 Item                  Value
 ====================  ===========================================================
-Boundary              436 x 282 um rectangle, 122,952 um²
-Notch                 southeast corner, x = 348.8 to 436 um, y = 0 to 70.5 um
-Area outside notch    116,800 um²
-Partitions            210 x 92.61 um each, origins as in the Dibang-IFM
-                      Specification, section 10
+Boundary              436 x 291 um rectangle, 126,876 um²
+Notch                 southeast corner, 87.20 x 72.75 um, x = 348.8 to 436 um,
+                      y = 0 to 72.75 um
+Area outside notch    120,532 um², against a goal of at most 132,500 um²
+Partitions            210 x 96.12 um each, 20,185 um² against a goal of at most
+                      21,200 um², in mirrored pairs about the spine as in the
+                      Dibang-IFM Specification, section 10
 SRAM macros           32 banks in the partitions, 2 flag memories at the top
 ====================  ===========================================================
 
@@ -41,8 +42,8 @@ M8 and M9 supply straps and their pins stop 0.5 um short of the notch.
 2 Hand-off views
 ================
 
-``make handoff`` builds the views from the final database of the partition
-and of the ECO'd top. The views are listed below.
+``make handoff`` builds the views from the final databases of the partition
+and of the top. The views are listed below.
 
 ===========================  =========  ========================================  =========
 View                         Level      Contents                                  Committed
@@ -67,7 +68,7 @@ Budget table                 partition  port budgets of the partition with the  
 
 The committed text views are kept in the repository, and the sign-off compares
 each of them with the copy that ``make handoff`` builds. GDS, netlists and
-SPEF are never committed and are built again from a checkout.
+SPEF are not committed and are built again from a checkout.
 
 The SRAM macros (``fakeram_256x64`` and ``fakeram7_128x64``) have no layout
 in the kit. They stay empty cells in both GDS files and must be filled with
@@ -89,9 +90,8 @@ date.
 
 In ``shift`` a plain OpenSTA session drops the rising arc of a clock gate
 whose test enable is held at 1, and so leaves the registers behind the gates
-untimed. In each partition that is 5,729 endpoints, on 3,814 registers and 260
-output ports. The sign-off times them. The layout flow's own constraints,
-which time both modes at once, are not a hand-off view.
+and the output ports they drive untimed. The sign-off times them. The layout
+flow's constraints, which time both modes at once, are not a hand-off view.
 
 3 Pin map
 =========
@@ -99,79 +99,79 @@ which time both modes at once, are not a hand-off view.
 3.1 Signal pins
 ---------------
 
-The signal pins are grouped by neighbour. Their edges, spans and layers are
-listed below, as placed in the final layout of the top (commit 7b3d854). Pins
-on a die edge are 32 nm wide and 70 nm deep. Pins on the notch edges are
-0.2 um deep and end on the notch boundary, inside the block's rectangle.
+The signal pins are grouped by neighbour. Each group keeps the edge, layers
+and pin order of release 1.2. Along its edge a group moves with the outline
+of release 2.0 and with the positions that the pin placer chose inside the
+group's region, so the pin positions of release 1.2 no longer apply and must
+be taken from the block GDS. The regions are listed below. Pins on a die edge
+are 32 nm wide and 70 nm deep. Pins on the notch edges are 0.2 um deep and
+end on the notch boundary, inside the block's rectangle.
 
-===================================  ================================  =========  =====  =====================
-Group                                Edge and span                     Layers     Pins   Neighbour
-===================================  ================================  =========  =====  =====================
-``scan_in[3:0]``, ``scan_out[3:0]``  north, x = 207.6 to 208.6 um      M7         8      scan controller
-``rfft_``                            north, x = 208.6 to 225.3 um      M7         131    range-FFT
-``scan_in[7:4]``, ``scan_out[7:4]``  north, x = 225.4 to 226.3 um      M7         8      scan controller
-``scan_in[19:16]``                   south, x = 188.0 to 188.5 um      M7         4      scan controller
-``scan_in[11:8]``,                   south, x = 211.5 to 213.1 um      M7         12     scan controller
-``scan_out[11:8]``,
-``scan_out[19:16]``
-``scan_en``                          south, x = 212.6 um               M7         1      scan controller
-``reg_``, ``reg_clk``,               south, x = 213.3 to 223.1 um      M7         77     register master,
-``reg_rst_n``                                                                            clock and reset
-``clk``                              south, x = 218.0 um               M7         1      clock
-``scan_in[15:12]``,                  south, x = 223.5 to 224.4 um      M7         8      scan controller
-``scan_out[15:12]``
-``rst_n``                            south, x = 246.4 um               M7         1      reset
-``tile_``                            notch, west-facing edge,          M4, M6     268    cube-memory controller
-                                     x = 348.8 um, y = 2.1 to 68.4 um
-``rep_``                             notch, north-facing edge,         M5, M7     267    Doppler FFT
-                                     y = 70.5 um, x = 350.9 to
-                                     433.8 um
-===================================  ================================  =========  =====  =====================
+=======================================  ==================================  =========  =====  =====================
+Group                                    Edge and region                     Layers     Pins   Neighbour
+=======================================  ==================================  =========  =====  =====================
+``rfft_``                                north, within 16 um of the spine    M7         131    range-FFT
+                                         (x = 202 to 234 um)
+``scan_in[7:0]``, ``scan_out[7:0]``      north, within 16 um of the spine    M7         16     scan controller
+``reg_``, ``reg_clk``, ``reg_rst_n``     south, within 30 um of the spine    M7         77     register master,
+                                         (x = 188 to 248 um)                                   clock and reset
+``rst_n``                                south, within 30 um of the spine    M7         1      reset
+``scan_en``, ``scan_in[19:8]``,          south, within 30 um of the spine    M7         25     scan controller
+``scan_out[19:8]``
+``clk``                                  south, x = 218.0 um, at the foot    M7         1      clock
+                                         of the spine
+``tile_``                                notch, west-facing edge,            M4, M6     268    cube-memory controller
+                                         x = 348.8 um, y = 0 to 72.75 um
+``rep_``                                 notch, north-facing edge,           M5, M7     267    Doppler FFT
+                                         y = 72.75 um, x = 348.8 to 436 um
+=======================================  ==================================  =========  =====  =====================
 
 The scan ports of the upper partitions' chains (0 to 7) leave at the north
-edge beside the range-FFT pins, 72 to 97 um from the partitions' scan pins.
-Chains 8 to 19 and ``scan_en`` leave at the south edge.
+edge beside the range-FFT pins. Chains 8 to 19 and ``scan_en`` leave at the
+south edge.
 
 3.2 Notch interface
 -------------------
 
 The tile and repaired ports face the cube-memory controller and the Doppler
-FFT across the notch. The ``tile_`` pins alternate between M4 and M6 along
-the west-facing edge, with ``tile_data`` from y = 2.1 um up to 65.4 um and
-the control pins (``tile_valid``, ``tile_last``, ``tile_frame_start``,
+FFT across the notch. Both groups are spread evenly along their edges, 2 um
+clear of each end. The ``tile_`` pins alternate between M4 and M6 along the
+west-facing edge, with ``tile_data`` from the south end upwards and the
+control pins (``tile_valid``, ``tile_last``, ``tile_frame_start``,
 ``tile_bin``, ``tile_ready``) above it. The ``rep_`` pins alternate between
-M5 and M7 along the north-facing edge, with ``rep_data`` from x = 350.9 um
-to 430.4 um and ``rep_valid``, ``rep_last``, ``rep_bin`` and ``rep_ready``
-east of it.
+M5 and M7 along the north-facing edge, with ``rep_data`` from the west end
+and ``rep_valid``, ``rep_last``, ``rep_bin`` and ``rep_ready`` east of it.
 
 4 Clock
 =======
 
 ``clk`` enters at the foot of the spine (x = 218.0 um, south edge, M7) and
-runs at 1.0625 GHz. ``reg_clk`` enters at x = 221.6 um on the south edge,
-runs at 125 MHz and is asynchronous to ``clk``. In ``shift`` both run at
-100 MHz. ``reg_clk`` reaches its registers 57.1 ps after the pin at SS and
-32.7 ps at FF on average (top sign-off, run 119).
+runs at 1.25 GHz (800 ps). ``reg_clk`` enters on the south edge among the
+register pins, runs at 125 MHz and is asynchronous to ``clk``. In ``shift``
+both run at 100 MHz.
 
 The clock tree of the block is an H-tree from the ``clk`` pin to one tap per
 partition, with the top registers on a tree matched to the partition
 registers. The port budgets of section 6 count from the mean clock arrival at
 the block's port registers, so the chip tree balances the ``clk`` pin against
-its own port registers with the arrivals listed below. The figures come from
-the tap report that ``make tap-report-eco-check`` built from the final
-layouts of the partition and the ECO'd top with extracted parasitics (run
-123).
+its port registers with the arrivals listed below. The figures come from
+the tap report that ``make tap-report`` built from the layouts of the
+partition and the top of run 209 with extracted parasitics.
 
-==============================  ==========  ==========  =======
-Figure                          SS          FF          Limit
-==============================  ==========  ==========  =======
-Earliest sink arrival           395.1 ps    233.2 ps
-Latest sink arrival, insertion  452.6 ps    289.8 ps    595 ps
-Skew over all 27,455 sinks      57.5 ps     56.6 ps     100 ps
-Mean arrival at the four taps   190.7 ps    124.1 ps
-Tap spread                      10.0 ps     6.2 ps      20 ps
-Partition tap to registers      218.7 ps    131.0 ps
-==============================  ==========  ==========  =======
+===================================  ==========  ==========  =======
+Figure                               SS          FF          Limit
+===================================  ==========  ==========  =======
+Earliest sink arrival                396.6 ps    235.8 ps
+Latest sink arrival, insertion       458.4 ps    297.0 ps    595 ps
+Skew over all 30,750 sinks           61.8 ps     61.2 ps     100 ps
+Mean arrival at the four taps        195.9 ps    127.2 ps
+Tap spread                           8.1 ps      5.1 ps      20 ps
+Partition tap to registers, mean     216.9 ps    129.8 ps
+===================================  ==========  ==========  =======
+
+The insertion delay is longer than the half period of 400 ps. A path between
+the partition and the top is therefore timed flat, with both levels and the
+propagated tree.
 
 5 Resets
 ========
@@ -184,61 +184,96 @@ the SoC are listed below.
 =====================================  ===========================================================
 Rule                                   Value
 =====================================  ===========================================================
-Pulse length                           at least 4 cycles of the reset's own clock, with that clock
-                                       running
-Pin to first synchronizer stage        at most 941 ps, not checked for hold
-First ``rfft_frame_start`` after       at least 8 ``clk`` cycles after ``rst_n`` rises
+Pulse length                           at least 4 cycles of the reset's clock, with that clock
+                                       running (3.2 ns for ``rst_n``, 32 ns for ``reg_rst_n``)
+Pin to first synchronizer stage        at most 800 ps, not checked for hold
+First ``rfft_frame_start`` after       at least 8 ``clk`` cycles (6.4 ns) after ``rst_n`` rises
 ``rst_n``
 First tile frame after ``rst_n``       the first frame whose range-FFT stream began after the reset
 In ``shift``                           both synchronizers held released by ``scan_en``
 =====================================  ===========================================================
 
-The reset effects are given in the Dibang-IFM Specification, section 9.2, and
-register accesses across the resets in the Dibang-IFM Interface, section 6.6.
-A chip reset held during scan shift does not disturb the chains.
+The paths of the register crossing are bounded to one core cycle (800 ps) as
+well. The reset effects are given in the Dibang-IFM Specification, section
+9.2, and register accesses across the resets in the Dibang-IFM Interface,
+section 6.6. A chip reset held during scan shift does not disturb the chains.
 
 6 Port budgets
 ==============
 
+6.1 Block ports
+---------------
+
 The top SDC gives each port a budget that the SoC must meet. An input budget
 is the latest arrival after the clock edge that the SoC may deliver, and an
-output budget is the time that the SoC's own path needs before the next edge.
+output budget is the time that the SoC's path needs before the next edge.
 Both count from the mean clock arrival at the block's port registers. The
 inputs are driven by a ``BUFx4_ASAP7_75t_R`` and the outputs see 4 fF. Setup
-uncertainty is 28 ps, hold uncertainty 10 ps, and cell and net delays carry a
-5% derate. The budgets are listed below and are the same in ``func`` and
-``shift``.
+is checked at SS (0.63 V, 100 C) and hold at SS and FF. Setup uncertainty is
+28 ps, hold uncertainty 10 ps, and cell and net delays carry a 5% derate. The
+budgets are listed below and are the same in ``func`` and ``shift``.
 
 ====================================================  ===========  ===  ========  ========
 Ports                                                 Clock        Dir  Max       Min
 ====================================================  ===========  ===  ========  ========
-``rfft_data``, ``rfft_valid``, ``rfft_frame_start``,  ``clk``      in   470 ps    0 ps
+``rfft_data``, ``rfft_valid``, ``rfft_frame_start``,  ``clk``      in   400 ps    0 ps
 ``rfft_record_start``
-``tile_data``, ``tile_valid``, ``tile_last``,         ``clk``      in   420 ps    0 ps
+``tile_data``, ``tile_valid``, ``tile_last``,         ``clk``      in   360 ps    0 ps
 ``tile_frame_start``, ``tile_bin``
-``tile_ready``                                        ``clk``      out  380 ps    0 ps
-``rep_data``, ``rep_valid``, ``rep_last``,            ``clk``      out  380 ps    0 ps
+``tile_ready``                                        ``clk``      out  325 ps    0 ps
+``rep_data``, ``rep_valid``, ``rep_last``,            ``clk``      out  325 ps    0 ps
 ``rep_bin``
-``rep_ready``                                         ``clk``      in   420 ps    0 ps
-``scan_in[18:0]``                                     ``clk``      in   420 ps    0 ps
-``scan_out[18:0]``                                    ``clk``      out  380 ps    0 ps
+``rep_ready``                                         ``clk``      in   360 ps    0 ps
+``scan_in[18:0]``                                     ``clk``      in   360 ps    0 ps
+``scan_out[18:0]``                                    ``clk``      out  325 ps    0 ps
 ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``  ``reg_clk``  in   4 ns      0 ps
 ``reg_ack``, ``reg_rdata``                            ``reg_clk``  out  4 ns      0 ps
 ``scan_in[19]``                                       ``reg_clk``  in   4 ns      0 ps
 ``scan_out[19]``                                      ``reg_clk``  out  4 ns      0 ps
 ====================================================  ===========  ===  ========  ========
 
+The external delays keep the share of the period that they had at 941 ps,
+rounded up to the next 5 ps (Dibang-IFM Specification, section 17.1).
 ``scan_en`` is held constant in each mode and has no budget (section 9). The
 resets follow section 5.
+
+6.2 Partition ports
+-------------------
+
+The partition SDC gives budgets by group of ports, and one set holds in all
+four instances. They count from the mean clock arrival at the partition's
+registers, in the 800 ps cycle with 28 ps of setup uncertainty. A negative
+input minimum allows the input to change that long before the mean clock
+edge, and a negative output minimum is the hold that the top may ask of the
+output beyond the uncertainty. The budgets are listed below.
+
+==========================================  ===  ======  ======  ===============
+Ports                                       Dir  Max     Min     Partition keeps
+==========================================  ===  ======  ======  ===============
+``rf_``, ``chain_head``, ``chain_in_``,     in   492 ps  -20 ps  280 ps
+``cfg_``, ``tin_data``, ``tin_flags``,
+``tin_valid``, ``tin_last``,
+``tout_ready``
+``tin_ready``, ``chain_out_``               out  492 ps  0 ps    280 ps
+``rst_n``, ``scan_en``, ``scan_in``         in   532 ps  -40 ps  240 ps
+``tout_data``, ``tout_valid``,              out  532 ps  -30 ps  240 ps
+``tout_last``
+``scan_out``                                out  572 ps  0 ps    200 ps
+==========================================  ===  ======  ======  ===============
+
+The derivation of the 492 ps is given in the Dibang-IFM Interface, section 2.
+The groups that keep less than 280 ps leave the top room for long wires.
+``scan_en`` is held constant in ``func`` and ``shift``, so its budget applies
+only in the layout flow. The margins of each group in each instance are given
+in the committed budget table.
 
 7 Supply pins and grid
 ======================
 
 The block's supply pins are VDD and VSS on M9, 80 straps of each, 1.6 um wide
-and running from y = 1.07 um to 280.81 um. Two VSS straps in the spine,
-centred at x = 215.68 um and 221.08 um, reach 281.28 um instead. Each net
-repeats every 5.4 um, and VDD and VSS alternate 2.7 um apart from x = 4.28 um
-to 435.18 um. The chip grid connects to them from above.
+and running the height of the core. Each net repeats every 5.4 um, and VDD
+and VSS alternate 2.7 um apart from x = 4.28 um to 435.18 um. The chip grid
+connects to them from above.
 
 The grid of both levels is listed below. A pitch is that of one net.
 
@@ -258,13 +293,13 @@ Partition  M5      straps, the partition's       0.120 um   5.4 um
 
 The top's M6 and M7 straps stay in the band and the channels, because the
 partition grid owns M5 to M8 over its instances. Over each partition the top
-has M8 straps of its own at 5.4 um, placed so that a VDD and a VSS strap
-stand 1.35 um either side of the row through the partition's centre. A via
-stack joins each of these M8 straps to every partition M5 strap of its net
-that it crosses. The M5 to M7 part of a stack lands on three M6 pads of 444 nm, 72 nm
-apart, each with two columns of six cuts, so a stack has 36 cuts at V5 and at
-V6. A 120 nm M7 landing under each V7 array encloses its cuts. The M8 straps
-are joined to the M9 straps above them.
+has M8 straps at 5.4 um, placed so that a VDD and a VSS strap stand 1.35 um
+either side of the row through the partition's centre. A via stack joins each
+of these M8 straps to every partition M5 strap of its net that it crosses.
+The M5 to M7 part of a stack lands on three M6 pads of 444 nm, 72 nm apart,
+each with two columns of six cuts, so a stack has 36 cuts at V5 and at V6. A
+120 nm M7 landing under each V7 array encloses its cuts. The M8 straps are
+joined to the M9 straps above them.
 
 8 Power and IR drop
 ===================
@@ -273,17 +308,17 @@ are joined to the M9 straps above them.
 ---------
 
 Power is measured by the sign-off command at the typical corner, on the
-testbench workload, from the final netlist with its parasitics at 941 ps. The
+testbench workload, from the final netlist with its parasitics at 800 ps. The
 figure of the partition is that of one copy, and the top's run counts each of
 the four copies with the partition run's power. The figures are listed below.
 
 =====================  ========  ==================================
 Level                  Power     Run
 =====================  ========  ==================================
-ifm_lane, one copy     58.1 mW   partition sign-off, run 011
-ifm_top, own share     26.9 mW   ECO'd top sign-off, run 122,
-                                 less four partition copies
-Block                  259.2 mW  ECO'd top sign-off, run 122
+ifm_lane, one copy     @@        partition sign-off, run @@
+ifm_top, own share     @@        top sign-off, run @@, less four
+                                 partition copies
+Block                  @@        top sign-off, run @@
 =====================  ========  ==================================
 
 The top's own share holds its logic, its clock tree and the two flag memories.
@@ -299,9 +334,9 @@ figures of the sign-off command's ir check are listed below.
 =====================  =======  =======  =======  =======================================
 Level                  VDD      VSS      Limit    Run
 =====================  =======  =======  =======  =======================================
-ifm_lane               0.29%    0.36%    0.7%     partition sign-off, run 011
-ifm_top                1.18%    1.13%    1.8%     ECO'd top sign-off, run 122
-Both levels            1.47%    1.49%    2.5%     sum of the two runs
+ifm_lane               @@       @@       0.7%     partition sign-off, run @@
+ifm_top                @@       @@       1.8%     top sign-off, run @@
+Both levels            @@       @@       2.5%     sum of the two runs
 =====================  =======  =======  =======  =======================================
 
 9 Scan
@@ -313,22 +348,21 @@ The block has 20 scan chains of muxed scan flops. ``scan_in[4k+j]`` and
 ``reg_clk``. All chains shift at 100 MHz with ``scan_en`` = 1, which also
 opens the clock gates. The synchronizer flops are in no chain.
 
-The chains are listed below with their lengths in the final netlists of the
-partition and of the ECO'd top. The ECO's 56 flops are in chain 17, which
-with 1,716 flops is the longest and sets the shift cycles of a pattern load.
+The chains are listed below with their lengths in the netlists of run 209.
+Chains 16 to 18 hold 1,853 flops each and set the shift cycles of a pattern
+load.
 
 ========  ===========  ==============  ============================
 Chains    Clock        Flops           Port edge
 ========  ===========  ==============  ============================
-0 to 7    ``clk``      1,397 or 1,399  north edge
-8 to 15   ``clk``      1,397 or 1,399  south edge
-16 to 18  ``clk``      1,660, 1,716,   south edge
-                       1,661
+0 to 7    ``clk``      1,571 or 1,572  north edge
+8 to 15   ``clk``      1,571 or 1,572  south edge
+16 to 18  ``clk``      1,853 each      south edge
 19        ``reg_clk``  75              south edge
 ========  ===========  ==============  ============================
 
 ``scan_en`` changes only between shift and capture. After each change it must
-settle for at least ten ``clk`` cycles (9.41 ns) before the next clock edge,
+settle for at least ten ``clk`` cycles (8 ns) before the next clock edge,
 because the block times it over ten cycles. One shift cycle at 100 MHz gives
 that time.
 
@@ -376,10 +410,8 @@ FFT must drop such a partial tile.
 11 Open items
 =============
 
-The partition, the frozen top and the ECO'd top pass their whole sign-off
-runs with the release bars (run 123), among them drc, ir, lvs, levels, the
-frozen comparison of the ECO and the comparison of the committed hand-off
-views. The pending list of the sign-off is empty.
+The verdicts of the whole sign-off runs of the partition and the top at
+800 ps are @@.
 
 The banks and flag memories have typical-only views. Their timing carries a
 10% derate at each corner, and every figure across them is an estimate. That
@@ -387,33 +419,76 @@ covers bank reads and writes, flag memory accesses, hold at the SRAM pins and
 the partition Liberty arcs that pass through a bank. Their layout is missing
 from the GDS, as section 2 states.
 
-12 Release 1.2
+12 Release 2.0
 ==============
 
-Release 1.2 changes the register map and nothing else at the ports. The
-changes are listed below, with the run that measured each figure.
+Release 2.0 closes the block at 1.25 GHz (800 ps) with the function and
+register map of release 1.2, and replaces release 1.2 on the main line. The
+corners, derate and uncertainties are those of release 1.2. ``reg_clk`` stays
+at 125 MHz and scan shift at 100 MHz. The ports are unchanged. The changes
+that matter to chip integration are listed below. The figures of release 1.2
+come from runs 011, 122 and 123, and the Run column names the run of each
+figure of release 2.0.
 
-=======================  ==========================  ==========================  =========
-Item                     Release 1.1                 Release 1.2                 Run
-=======================  ==========================  ==========================  =========
-ID (0x00)                0x49464D01                  0x49464D02
-FLAG_COUNT (0x0A)        unmapped, reads 0           flag counts of the last
-                                                     completed frame
-Unmapped addresses       0x0A to 0xFF                0x0B to 0xFF
-Pins                     as section 3                unchanged (shapes and       122
-                                                     order)
-Outline                  436 x 282 um                unchanged                   122
-Block power, TT          259.1 mW                    259.2 mW                    122
-IR drop, top, VDD / VSS  1.18% / 1.13%               1.18% / 1.13%               122
-Insertion, SS / FF       452.2 / 289.6 ps            452.6 / 289.8 ps            123
-Skew, SS / FF            57.8 / 56.7 ps              57.5 / 56.6 ps              123
-Tap spread, SS / FF      10.0 / 6.2 ps               10.0 / 6.2 ps               123
-Longest scan chain       1,661 flops                 1,716 flops (chain 17)      123
-=======================  ==========================  ==========================  =========
+=============================  ============================  ============================  =======
+Item                           Release 1.2                   Release 2.0                   Run
+=============================  ============================  ============================  =======
+``clk`` period                 941 ps (1.0625 GHz)           800 ps (1.25 GHz)
+``rfft_`` inputs               470 ps                        400 ps
+``tile_`` inputs,              420 ps                        360 ps
+``rep_ready``,
+``scan_in[18:0]``
+``tile_ready``, ``rep_``       380 ps                        325 ps
+outputs, ``scan_out[18:0]``
+Reset pin to first             941 ps                        800 ps
+synchronizer stage
+``scan_en`` settling           9.41 ns                       8 ns
+Partition port budgets         633 ps max in every group     by group, 492 to 572 ps max
+                                                             (section 6.2)
+Partition outline              210 x 92.61 um                210 x 96.12 um                209
+Die                            436 x 282 um                  436 x 291 um                  209
+Notch                          87.2 x 70.5 um                87.20 x 72.75 um              209
+Area outside notch             116,800 um²                   120,532 um²                   209
+Pins                           as placed in release 1.2      same edges, layers and        209
+                                                             order, positions moved
+                                                             (section 3)
+Block power, TT                259.2 mW                      @@                            @@
+IR drop, both levels,          1.47% / 1.49%                 @@ / @@                       @@
+VDD / VSS
+Insertion, SS / FF             452.6 / 289.8 ps              458.4 / 297.0 ps              209
+Skew, SS / FF                  57.5 / 56.6 ps                61.8 / 61.2 ps                209
+Tap spread, SS / FF            10.0 / 6.2 ps                 8.1 / 5.1 ps                  209
+Longest scan chain             1,716 flops (chain 17)        1,853 flops (chains 16 to     209
+                                                             18)
+Register access                request through two ``clk``   three stages, one ``clk``
+                               synchronizer stages           cycle more per access
+=============================  ============================  ============================  =======
 
-The fields of FLAG_COUNT and the outcomes where it meets other requests are
-given in the Dibang-IFM Interface, sections 5.9 and 6.7. Software can tell
-the releases apart by the ID. The budgets of section 6 and the supply pins of
-section 7 are unchanged, and the ECO's new cells stand in the top's service
-band at the foot of the spine, beside the flag memories and the register
-block.
+The request of a register access enters the ``clk`` domain through three
+synchronizer stages, because two would leave a mean time between failures of
+about 7 years at 1.25 GHz with a time constant of 20 ps (Dibang-IFM
+Specification, section 17.5). A master that waits for ``reg_ack`` needs no
+change.
+
+The threshold voltage mix of the cells in run 209 is listed below. No cell of
+the block is SLVT, against a limit of 28% at each level and over the block.
+
+==========  ======  ======  ======
+Level       RVT     LVT     SLVT
+==========  ======  ======  ======
+ifm_lane    54.6%   45.4%   0%
+ifm_top     90.7%   9.3%    0%
+==========  ======  ======  ======
+
+Two register stages were added inside the block, and neither is seen at its
+ports. Each pair of partitions takes the tile broadcast through a register
+stage at the spine beside it (``u_tile_stage_upper`` and
+``u_tile_stage_lower``), so a beat taken at the tile port reaches its bank
+write in 5 cycles instead of 4. The repair product is split over two stages,
+which brings the repair latency from 6 to 7 cycles. The rate stays one beat
+per cycle on both tile ports, and the rules of section 10 are unchanged.
+
+Release 1.2 (commit 0166f1f) was the ECO release at 941 ps. It added the
+FLAG_COUNT register and the ID 0x49464D02 to the routed top of release 1.1
+and changed nothing else at the ports. Release 2.0 keeps that register map,
+with FLAG_COUNT built from the RTL.
