@@ -39,23 +39,28 @@ set_load 3 [all_outputs]
 # ----------------------------------------------------------------------------
 # Of the 772 ps that a crossing between the levels has (period less setup
 # uncertainty), the lane keeps 280 ps (pin to register or register to pin) and
-# the top 492 ps, of which the tree's OCV and tap spread take 67 ps. Hold
-# margin goes to the receiving register: lane inputs may change 20 ps before
-# the mean clock edge, lane outputs demand nothing beyond the hold uncertainty.
+# the top 492 ps, of which the tree's OCV and tap spread take 67 ps. Lane
+# inputs may change 20 ps before the mean clock edge. Lane outputs hold 40 ps
+# past it, because the top's capture registers stand on leaves up to 41 ps
+# later than the mean (runs 206 to 213).
 set input_max    492
 set input_min    -20
 set output_max   492
-set output_min     0
+set output_min   -40
 
 # Some groups keep less, so that the top has room for long wires (runs 201
 # and 206). Reset and scan inputs go straight into one flop each and keep
-# 240 ps. Tile outputs keep 240 ps and hold 30 ps past the clock, because the
-# collector's leaves are later than the mean. A scan output keeps 200 ps for
-# its wire to the die edge and the 325 ps outside the block.
+# 240 ps. The reset takes changes up to 35 ps before the clock, since the
+# top drove it 25 ps early in run 211. Tile outputs keep 240 ps. A scan
+# output keeps 200 ps for its wire to the die edge and the 325 ps outside
+# the block, and holds only the uncertainty, since its die port sets its
+# capture (run 214: the 40 ps of the other outputs left no setup).
 set reset_input_max  532
+set reset_input_min  -35
+set scan_input_min   -20
 set tile_output_max  532
-set tile_output_min  -30
 set scan_output_max  572
+set scan_output_min    0
 
 set outside [at_mean_arrival clk]
 
@@ -67,7 +72,7 @@ set_output_delay {*}$outside -min $output_min [get_ports tin_ready]
 
 # Tile output
 set_output_delay {*}$outside -max $tile_output_max [get_ports {tout_data[*] tout_valid tout_last}]
-set_output_delay {*}$outside -min $tile_output_min [get_ports {tout_data[*] tout_valid tout_last}]
+set_output_delay {*}$outside -min $output_min      [get_ports {tout_data[*] tout_valid tout_last}]
 set_input_delay  {*}$outside -max $input_max  [get_ports tout_ready]
 set_input_delay  {*}$outside -min $input_min  [get_ports tout_ready]
 
@@ -85,13 +90,17 @@ set_output_delay {*}$outside -min $output_min [get_ports {chain_out_valid chain_
 set_input_delay  {*}$outside -max $input_max  [get_ports {cfg_segments[*] cfg_records[*] cfg_threshold[*]}]
 set_input_delay  {*}$outside -min $input_min  [get_ports {cfg_segments[*] cfg_records[*] cfg_threshold[*]}]
 
-# Reset and scan
-set_input_delay  {*}$outside -max $reset_input_max [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay  {*}$outside -min $input_min  [get_ports {rst_n scan_en scan_in[*]}]
+# Reset
+set_input_delay  {*}$outside -max $reset_input_max [get_ports rst_n]
+set_input_delay  {*}$outside -min $reset_input_min [get_ports rst_n]
+
+# Scan inputs
+set_input_delay  {*}$outside -max $reset_input_max [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min $scan_input_min  [get_ports {scan_en scan_in[*]}]
 
 # Scan outputs
 set_output_delay {*}$outside -max $scan_output_max [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min $output_min      [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $scan_output_min [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Mode

@@ -43,12 +43,14 @@ set_load 3 [all_outputs]
 set input_max    492
 set input_min    -20
 set output_max   492
-set output_min     0
+set output_min   -40
 
 set reset_input_max  532
+set reset_input_min  -35
+set scan_input_min   -20
 set tile_output_max  532
-set tile_output_min  -30
 set scan_output_max  572
+set scan_output_min    0
 
 set outside [at_mean_arrival clk]
 
@@ -60,7 +62,7 @@ set_output_delay {*}$outside -min $output_min [get_ports tin_ready]
 
 # Tile output
 set_output_delay {*}$outside -max $tile_output_max [get_ports {tout_data[*] tout_valid tout_last}]
-set_output_delay {*}$outside -min $tile_output_min [get_ports {tout_data[*] tout_valid tout_last}]
+set_output_delay {*}$outside -min $output_min      [get_ports {tout_data[*] tout_valid tout_last}]
 set_input_delay  {*}$outside -max $input_max  [get_ports tout_ready]
 set_input_delay  {*}$outside -min $input_min  [get_ports tout_ready]
 
@@ -78,10 +80,14 @@ set_output_delay {*}$outside -min $output_min [get_ports {chain_out_valid chain_
 set_input_delay  {*}$outside -max $input_max  [get_ports {cfg_segments[*] cfg_records[*] cfg_threshold[*]}]
 set_input_delay  {*}$outside -min $input_min  [get_ports {cfg_segments[*] cfg_records[*] cfg_threshold[*]}]
 
-# Reset and scan
-set_input_delay  {*}$outside -max $reset_input_max [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay  {*}$outside -min $input_min  [get_ports {rst_n scan_en scan_in[*]}]
+# Reset
+set_input_delay  {*}$outside -max $reset_input_max [get_ports rst_n]
+set_input_delay  {*}$outside -min $reset_input_min [get_ports rst_n]
+
+# Scan inputs
+set_input_delay  {*}$outside -max $reset_input_max [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min $scan_input_min  [get_ports {scan_en scan_in[*]}]
 
 # Scan outputs
 set_output_delay {*}$outside -max $scan_output_max [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min $output_min      [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $scan_output_min [get_ports {scan_out[*]}]

@@ -46,3 +46,14 @@ set_max_transition 280 [current_design]
 # four instances.
 set partition_scan_outputs [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {string cat scan_out\[$chain\]}]]
 set_output_delay {*}[at_mean_arrival clk] -max [expr {325 + 20}] $partition_scan_outputs
+
+# ----------------------------------------------------------------------------
+# clk: partition scan inputs
+# ----------------------------------------------------------------------------
+
+# The scan inputs run from the die edge straight to the partitions, whose
+# budget lets them change 20 ps before the mean clock. They reached a
+# partition 21 ps early (run 214), so the flow times them as if the die pins
+# changed 30 ps early, which lengthens their hold side.
+set partition_scan_inputs [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {string cat scan_in\[$chain\]}]]
+set_input_delay {*}[at_mean_arrival clk] -min -30 $partition_scan_inputs

@@ -7,7 +7,8 @@ PICTURE_DRAW   := flow/pictures/draw.py
 IMG            := runs/img
 
 LANE_UNITS     := u_logmag u_median u_floor u_chain u_tile_write u_bank_array u_tile_read u_repair
-TOP_UNITS      := u_rfft_input u_tile_dealer u_collector u_flag_combiner u_reg_port u_regs
+TOP_UNITS      := u_rfft_input u_tile_dealer u_tile_stage_upper u_tile_stage_lower u_collector u_flag_combiner u_reg_port \
+                  u_regs
 
 # Layers as the route stage of each level sets them
 LANE_ROUTING   := -signal M2-M5 -clock M2-M5

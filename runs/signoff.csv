@@ -26,17 +26,3 @@ ifm_top,setup_slack_ns,0.087228
 ifm_top,synth_cells,13727
 ifm_top,timed_endpoints,23875
 ifm_top,wire_length_um,405059
-ifm_top_eco,bench_tile_cycles,1150
-ifm_top_eco,cell_area_um2,3573.97
-ifm_top_eco,core_area_um2,121353
-ifm_top_eco,die_area_um2,122952
-ifm_top_eco,excepted_endpoints,308
-ifm_top_eco,exceptions,8
-ifm_top_eco,hold_slack_ns,0.005382
-ifm_top_eco,max_delays_ns,0.941
-ifm_top_eco,period_ns,0.941
-ifm_top_eco,power_mw,259.159
-ifm_top_eco,setup_slack_ns,0.074612
-ifm_top_eco,synth_cells,14381
-ifm_top_eco,timed_endpoints,24099
-ifm_top_eco,wire_length_um,410604

@@ -42,15 +42,20 @@ output_ns = [0.0, 0.492]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 3.0
 
-# Some groups keep less of the crossing: reset and scan inputs 240 ps, tile
-# outputs 240 ps with 30 ps of hold, scan outputs 200 ps.
+# Some groups keep less of the crossing: reset and scan inputs 240 ps, the
+# reset with 35 ps of early change, tile outputs 240 ps, scan outputs
+# 200 ps. Every output but the scan outputs holds 40 ps past the clock.
 [[timing.port]]
-name     = ["rst_n", "scan_en", "scan_in"]
+name     = "rst_n"
+input_ns = [-0.035, 0.532]
+
+[[timing.port]]
+name     = ["scan_en", "scan_in"]
 input_ns = [-0.020, 0.532]
 
 [[timing.port]]
 name      = ["tout_data", "tout_valid", "tout_last"]
-output_ns = [-0.030, 0.532]
+output_ns = [-0.040, 0.532]
 
 [[timing.port]]
 name      = "scan_out*"

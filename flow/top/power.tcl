@@ -211,7 +211,30 @@ proc at_pin_edge {x y} {
   return ""
 }
 
+# The rails' own stacks to M5 (V4 and below) stay, and an M5 strap is cut
+# back only to just above the highest of them, so the rows under the edge
+# stay on the grid.
 set m5 [$tech findLayer M5]
+set rail_tops [dict create]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
+      set top_layer ""
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} { set top_layer [[$box getTechLayer] getName] }
+      }
+      if {$top_layer ne "V4"} continue
+      set key "$net_name,[expr {([$sbox xMin] + [$sbox xMax]) / 2}]"
+      set y [$sbox yMax]
+      if {![dict exists $rail_tops $key]} {
+        dict set rail_tops $key {}
+      }
+      dict lappend rail_tops $key $y
+    }
+  }
+}
 set cleared 0
 set trimmed 0
 foreach net_name {VDD VSS} {
@@ -243,6 +266,14 @@ foreach net_name {VDD VSS} {
       set y0 [at_pin_edge $x [$sbox yMax]]
       if {$y0 eq ""} continue
       set foot [expr {$y0 - $edge_below}]
+      set key "$net_name,$x"
+      if {[dict exists $rail_tops $key]} {
+        foreach y [dict get $rail_tops $key] {
+          if {$y < $y0 && $y + round(0.1 * $dbu) > $foot} {
+            set foot [expr {$y + round(0.1 * $dbu)}]
+          }
+        }
+      }
       lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox getWireShapeType]] bx0 by0 bx1 shape
       odb::dbSBox_destroy $sbox
       if {$foot > $by0} {
