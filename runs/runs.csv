@@ -62,3 +62,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 206,2026-12-26,ifm_top,final,0.0,0.0,9.1,0,0,3657.9,22124,0a2735b+grid,core M6 pairs half a pitch from the pin edges and no stack within the edge band: routes clean; flat +10.5 ps; 15 budget figures fail (tile input at u_lane0 -21.2 ps)
 209,2026-12-26,ifm_lane,final,0.0,0.0,8.2,0,0,5965.7,40846,dad8b43,port copies of send and last; chain_head into a flop; reset and scan inputs 240 ps; tile outputs 240 ps with 30 ps hold
 209,2026-12-26,ifm_top,final,0.0,0.0,9.0,0,0,3688.1,21666,dad8b43,tile stages held below their pairs: flat setup +14.0 ps, hold +25.6 ps SS and +8.2 ps FF; every budget met (least +2.1 ps in_min); tap 8.1 ps; insertion 458.4 ps
+217,2026-12-26,ifm_lane,final,0.0,0.0,6.7,0,0,5915.6,40518,913dc0c,final layouts of release 2.0: every output holds 40 ps past the clock but the scan outputs; rst_n may change 35 ps early
+217,2026-12-26,ifm_top,final,0.0,0.0,9.0,0,0,3689.6,21568,913dc0c,final layouts of release 2.0: flat setup +19.7 ps, hold +32.4 ps SS and +9.0 ps FF; every budget met (least +15.8 ps); tap 3.1 ps; M5 straps keep the rails' stacks at the pin edges
+218,2026-12-26,ifm_lane,signoff,0.0,0.0,7.1,0,0,5915.6,40518,913dc0c,sign-off --record: SIGNOFF PASS (30 checks); setup +23.1 ps SS; hold +7.1 ps FF; IR 0.34% VDD 0.46% VSS; 64.7 mW TT; mutants 29/30 20/20
+218,2026-12-26,ifm_top,signoff,0.0,0.0,7.6,0,0,3689.6,21568,b17a7b2,sign-off --record after the partition: SIGNOFF PASS (31 checks); setup +47.0 ps SS; hold +7.6 ps FF; IR 1.67% VDD 1.75% VSS; block 291.1 mW TT; mutants 30/30 20/20; faults 13 of 13
