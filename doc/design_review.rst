@@ -250,16 +250,19 @@ Row  Failing case                                  Severity  Fix or reason for n
      ``u_lane0`` while every partition budget                a stage, and the forward lane needs none
      falls by 141 ps, and the plan quotes no                 either (row 43).
      figure for them.
-47   The hold budgets (-20 ps in, 0 ps out) were   medium    Hold does not scale with the period. The      flat hold at SS and FF,
-     not derived again, though the uncommon                  input and chain budgets keep -20 ps and 0     budget check (in_min,
-     tree's spread is about 47 ps. Short top                 ps, and the tile outputs, whose collector     out_min), hold buffer
-     wires, such as a stage beside a pair or the             leaves run late, hold 30 ps past the clock    share, each run
-     chain hops ``u_lane0`` to ``u_lane1``,                  (run 206). Flat hold, the chain hops and the
-     become hold critical, and the ``u_lane1`` to            stage outputs are measured at SS and FF on
-     ``u_lane2`` chain hop keeps 108 ps of the               every run (run 201: +30.4 ps at SS, +9.0 ps
-     top share.                                              at FF, chain hops +49.2 ps or more; the
-                                                             ``u_lane1`` to ``u_lane2`` hop met setup
-                                                             with +243.1 ps).
+47   The hold budgets (-20 ps in, 0 ps out) were   medium    Hold does not scale with the period, but the  flat hold at SS and FF,
+     not derived again, though the uncommon                  runs at 800 ps measured it against the        budget check (in_min,
+     tree's spread is about 47 ps. Short top                 budgets in all four instances. The top's      out_min), hold buffer
+     wires, such as a stage beside a pair or the             capture registers stand on leaves up to 41    share, each run
+     chain hops ``u_lane0`` to ``u_lane1``,                  ps later than the mean, its reset flop drove
+     become hold critical, and the ``u_lane1`` to            ``rst_n`` 25 ps early and its scan inputs
+     ``u_lane2`` chain hop keeps 108 ps of the               reached a partition 21 ps early (runs 206 to
+     top share.                                              214). Outputs other than scan now hold 40 ps
+                                                             past the clock, ``rst_n`` may change 35 ps
+                                                             before it, and the top flow times the scan
+                                                             inputs 30 ps early. The ``u_lane1`` to
+                                                             ``u_lane2`` hop met setup with +243.1 ps
+                                                             (run 201).
 48   Interface section 3.2 kept two beats in       medium    Section 3.2 gives ``tin_`` its own count: up  make proof-room, bench
      flight on ``tin_`` while a new paragraph                to 3 beats after the partition drops ready,   (test=detect,
      added a third from the stage, and the total             with ready kept only while 5 beats of room    ``tile_ready`` windows)

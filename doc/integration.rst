@@ -15,7 +15,7 @@ registers are given in the Dibang-IFM Interface, and the behaviour in the
 Dibang-IFM Specification.
 
 Release 2.0 hands over the partition and the top closed at a core clock of
-1.25 GHz (800 ps). The outline of its layouts (run 209) is listed below.
+1.25 GHz (800 ps). The outline of its layouts (run 217) is listed below.
 Coordinates in this document are measured from the lower left corner of the
 die.
 
@@ -156,17 +156,17 @@ registers. The port budgets of section 6 count from the mean clock arrival at
 the block's port registers, so the chip tree balances the ``clk`` pin against
 its port registers with the arrivals listed below. The figures come from
 the tap report that ``make tap-report`` built from the layouts of the
-partition and the top of run 209 with extracted parasitics.
+partition and the top of run 217 with extracted parasitics.
 
 ===================================  ==========  ==========  =======
 Figure                               SS          FF          Limit
 ===================================  ==========  ==========  =======
-Earliest sink arrival                396.6 ps    235.8 ps
-Latest sink arrival, insertion       458.4 ps    297.0 ps    595 ps
-Skew over all 30,750 sinks           61.8 ps     61.2 ps     100 ps
-Mean arrival at the four taps        195.9 ps    127.2 ps
-Tap spread                           8.1 ps      5.1 ps      20 ps
-Partition tap to registers, mean     216.9 ps    129.8 ps
+Earliest sink arrival                393.1 ps    231.8 ps
+Latest sink arrival, insertion       450.3 ps    293.0 ps    595 ps
+Skew over all 30,750 sinks           57.2 ps     61.2 ps     100 ps
+Mean arrival at the four taps        191.5 ps    124.7 ps
+Tap spread                           3.1 ps      2.6 ps      20 ps
+Partition tap to registers, mean     216.7 ps    129.7 ps
 ===================================  ==========  ==========  =======
 
 The insertion delay is longer than the half period of 400 ps. A path between
@@ -254,9 +254,10 @@ Ports                                       Dir  Max     Min     Partition keeps
 ``cfg_``, ``tin_data``, ``tin_flags``,
 ``tin_valid``, ``tin_last``,
 ``tout_ready``
-``tin_ready``, ``chain_out_``               out  492 ps  0 ps    280 ps
-``rst_n``, ``scan_en``, ``scan_in``         in   532 ps  -40 ps  240 ps
-``tout_data``, ``tout_valid``,              out  532 ps  -30 ps  240 ps
+``tin_ready``, ``chain_out_``               out  492 ps  -40 ps  280 ps
+``rst_n``                                   in   532 ps  -35 ps  240 ps
+``scan_en``, ``scan_in``                    in   532 ps  -20 ps  240 ps
+``tout_data``, ``tout_valid``,              out  532 ps  -40 ps  240 ps
 ``tout_last``
 ``scan_out``                                out  572 ps  0 ps    200 ps
 ==========================================  ===  ======  ======  ===============
@@ -315,10 +316,10 @@ the four copies with the partition run's power. The figures are listed below.
 =====================  ========  ==================================
 Level                  Power     Run
 =====================  ========  ==================================
-ifm_lane, one copy     @@        partition sign-off, run @@
-ifm_top, own share     @@        top sign-off, run @@, less four
+ifm_lane, one copy     64.7 mW   partition sign-off, run 218
+ifm_top, own share     32.3 mW   top sign-off, run 218, less four
                                  partition copies
-Block                  @@        top sign-off, run @@
+Block                  291.1 mW  top sign-off, run 218
 =====================  ========  ==================================
 
 The top's own share holds its logic, its clock tree and the two flag memories.
@@ -334,9 +335,9 @@ figures of the sign-off command's ir check are listed below.
 =====================  =======  =======  =======  =======================================
 Level                  VDD      VSS      Limit    Run
 =====================  =======  =======  =======  =======================================
-ifm_lane               @@       @@       0.7%     partition sign-off, run @@
-ifm_top                @@       @@       1.8%     top sign-off, run @@
-Both levels            @@       @@       2.5%     sum of the two runs
+ifm_lane               0.34%    0.46%    0.7%     partition sign-off, run 218
+ifm_top                1.67%    1.75%    1.8%     top sign-off, run 218
+Both levels            2.01%    2.21%    2.5%     sum of the two runs
 =====================  =======  =======  =======  =======================================
 
 9 Scan
@@ -348,7 +349,7 @@ The block has 20 scan chains of muxed scan flops. ``scan_in[4k+j]`` and
 ``reg_clk``. All chains shift at 100 MHz with ``scan_en`` = 1, which also
 opens the clock gates. The synchronizer flops are in no chain.
 
-The chains are listed below with their lengths in the netlists of run 209.
+The chains are listed below with their lengths in the netlists of run 217.
 Chains 16 to 18 hold 1,853 flops each and set the shift cycles of a pattern
 load.
 
@@ -410,8 +411,9 @@ FFT must drop such a partial tile.
 11 Open items
 =============
 
-The verdicts of the whole sign-off runs of the partition and the top at
-800 ps are @@.
+The whole sign-off runs of the partition and the top at 800 ps gave SIGNOFF
+PASS with 30 and 31 checks (run 218). The top's static drop on VSS is 1.75%
+of its 1.8% share.
 
 The banks and flag memories have typical-only views. Their timing carries a
 10% derate at each corner, and every figure across them is an estimate. That
@@ -445,20 +447,20 @@ synchronizer stage
 ``scan_en`` settling           9.41 ns                       8 ns
 Partition port budgets         633 ps max in every group     by group, 492 to 572 ps max
                                                              (section 6.2)
-Partition outline              210 x 92.61 um                210 x 96.12 um                209
-Die                            436 x 282 um                  436 x 291 um                  209
-Notch                          87.2 x 70.5 um                87.20 x 72.75 um              209
-Area outside notch             116,800 um²                   120,532 um²                   209
-Pins                           as placed in release 1.2      same edges, layers and        209
+Partition outline              210 x 92.61 um                210 x 96.12 um                217
+Die                            436 x 282 um                  436 x 291 um                  217
+Notch                          87.2 x 70.5 um                87.20 x 72.75 um              217
+Area outside notch             116,800 um²                   120,532 um²                   217
+Pins                           as placed in release 1.2      same edges, layers and        217
                                                              order, positions moved
                                                              (section 3)
-Block power, TT                259.2 mW                      @@                            @@
-IR drop, both levels,          1.47% / 1.49%                 @@ / @@                       @@
+Block power, TT                259.2 mW                      291.1 mW                      218
+IR drop, both levels,          1.47% / 1.49%                 2.01% / 2.21%                 218
 VDD / VSS
-Insertion, SS / FF             452.6 / 289.8 ps              458.4 / 297.0 ps              209
-Skew, SS / FF                  57.5 / 56.6 ps                61.8 / 61.2 ps                209
-Tap spread, SS / FF            10.0 / 6.2 ps                 8.1 / 5.1 ps                  209
-Longest scan chain             1,716 flops (chain 17)        1,853 flops (chains 16 to     209
+Insertion, SS / FF             452.6 / 289.8 ps              450.3 / 293.0 ps              217
+Skew, SS / FF                  57.5 / 56.6 ps                57.2 / 61.2 ps                217
+Tap spread, SS / FF            10.0 / 6.2 ps                 3.1 / 2.6 ps                  217
+Longest scan chain             1,716 flops (chain 17)        1,853 flops (chains 16 to     217
                                                              18)
 Register access                request through two ``clk``   three stages, one ``clk``
                                synchronizer stages           cycle more per access
@@ -470,14 +472,14 @@ about 7 years at 1.25 GHz with a time constant of 20 ps (Dibang-IFM
 Specification, section 17.5). A master that waits for ``reg_ack`` needs no
 change.
 
-The threshold voltage mix of the cells in run 209 is listed below. No cell of
+The threshold voltage mix of the cells in run 217 is listed below. No cell of
 the block is SLVT, against a limit of 28% at each level and over the block.
 
 ==========  ======  ======  ======
 Level       RVT     LVT     SLVT
 ==========  ======  ======  ======
-ifm_lane    54.6%   45.4%   0%
-ifm_top     90.7%   9.3%    0%
+ifm_lane    56.7%   43.3%   0%
+ifm_top     91.1%   8.9%    0%
 ==========  ======  ======  ======
 
 Two register stages were added inside the block, and neither is seen at its

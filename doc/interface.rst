@@ -57,19 +57,19 @@ tiles and beats are given in sections 2 and 6.1 of that document.
 
 The partition ``ifm_lane`` has the ports listed below. Each output comes from
 a flop, gated at most by its valid or by the reset, and each input other than
-``clk`` goes directly into a flop. The data ports have one budget, which holds
-in all four instances. The partition keeps 280 ps from pin to register or
-register to pin, and the budgets count from the mean clock arrival at the
-port registers.
+``clk`` goes directly into a flop. The ports have one set of budgets, which
+holds in all four instances. The partition keeps 280 ps from pin to register
+or register to pin unless the table below gives less, and the budgets count
+from the mean clock arrival at the port registers.
 
 =======================  =====  ===  =======  =======  ============================================
 Port                     Width  Dir  Clock    Budget   Meaning
 =======================  =====  ===  =======  =======  ============================================
 ``clk``                  1      in                     clock, tap at the middle of the south edge
-``rst_n``                1      in   ``clk``  280 ps   synchronized core reset from a top flop
-``scan_en``              1      in   ``clk``  280 ps   scan enable, constant in each mode
-``scan_in``              4      in   ``clk``  280 ps   scan chain inputs
-``scan_out``             4      out  ``clk``  280 ps   scan chain outputs
+``rst_n``                1      in   ``clk``  240 ps   synchronized core reset from a top flop
+``scan_en``              1      in   ``clk``  240 ps   scan enable, constant in each mode
+``scan_in``              4      in   ``clk``  240 ps   scan chain inputs
+``scan_out``             4      out  ``clk``  200 ps   scan chain outputs
 ``rf_data``              32     in   ``clk``  280 ps   range sample of this lane
 ``rf_valid``             1      in   ``clk``  280 ps   sample valid
 ``rf_frame_start``       1      in   ``clk``  280 ps   first sample of a frame
@@ -89,9 +89,9 @@ Port                     Width  Dir  Clock    Budget   Meaning
 ``tin_valid``            1      in   ``clk``  280 ps   beat for this partition
 ``tin_last``             1      in   ``clk``  280 ps   beat 255 of a tile
 ``tin_ready``            1      out  ``clk``  280 ps   write slot free, may send
-``tout_data``            256    out  ``clk``  280 ps   repaired beat
-``tout_valid``           1      out  ``clk``  280 ps   repaired beat valid
-``tout_last``            1      out  ``clk``  280 ps   beat 255 of a tile
+``tout_data``            256    out  ``clk``  240 ps   repaired beat
+``tout_valid``           1      out  ``clk``  240 ps   repaired beat valid
+``tout_last``            1      out  ``clk``  240 ps   beat 255 of a tile
 ``tout_ready``           1      in   ``clk``  280 ps   collector may take beats
 =======================  =====  ===  =======  =======  ============================================
 
@@ -112,12 +112,36 @@ Output delay, max              772 - 280                           492 ps
 Top share of the 492 ps        492 - 37 (data path OCV) - 47       388 ps
                                (uncommon tree) - 20 (tap spread)
 Input delay, min               hold margin for the uncommon tree   -20 ps
-Output delay, min              hold uncertainty only               0 ps
+Output delay, min              hold past the clock                 -40 ps
 =============================  ==================================  ========
 
 Releases 1.0 to 1.2 used 633 ps for both maximum delays, with a top share of
-540 ps. The minimum delays stay as they were, because hold does not depend
-on the period.
+540 ps, and 0 ps for the outputs' minimum. An output now holds 40 ps past the
+mean clock edge, because the top's capture registers stand on leaves up to
+41 ps later than the mean (runs 206 to 214), and the top flow does not hold
+them to the budget.
+
+Some groups keep less of the crossing, so that the top has room for its
+longest wires. Their ends sit at the pins, and the partition meets the
+smaller share with a flop beside the pin. The groups that differ from the
+table above are listed below (runs 201, 206 and 211).
+
+========================================  ======  =========  =========
+Group                                     Kept    Max delay  Min delay
+========================================  ======  =========  =========
+``rst_n``                                 240 ps  532 ps     -35 ps
+``scan_en``, ``scan_in``                  240 ps  532 ps     -20 ps
+``tout_data``, ``tout_valid``,            240 ps  532 ps     -40 ps
+``tout_last``
+``scan_out``                              200 ps  572 ps     0 ps
+========================================  ======  =========  =========
+
+The reset's minimum lets ``rst_n`` change 35 ps before the mean clock edge,
+since the top drove it 25 ps early (run 211). The top's layout flow times
+the scan inputs from the die edge as if they changed 30 ps early, because
+they reached a partition 21 ps before the mean clock in run 214. A scan
+output holds only the uncertainty, because
+the 40 ps of the other outputs left its 200 ps no room for setup (run 214).
 
 An input may therefore change 20 ps before the mean clock edge at the
 earliest, which gives the partition's input registers the hold margin of the

@@ -545,8 +545,9 @@ other two top chains keep 1,660 and 1,661.
 
 In release 2.0 the flag count flops are part of the RTL, and the tile stage
 of section 17.3 adds its flops at the top. The flow divides the top's flops
-on ``clk`` over the three chains again, which then hold @@ flops. The
-partition chains grow by the second product stage to @@ flops.
+on ``clk`` over the three chains again, which then hold 1,853 flops each
+and set the shift cycles of a pattern load. The partition chains grow by the
+second product stage and the port copies to 1,571 and 1,572 flops (run 217).
 
 10 Floorplan
 ============
@@ -736,7 +737,7 @@ area.
 
 The sign-off command measures power at the typical corner on the testbench
 workload, from the final netlist with its parasitics at the period of the
-release (941 ps for the figures below), and the static drop of each rail at
+release (800 ps for release 2.0, 941 ps before), and the static drop of each rail at
 that power. The partition figure is that of one copy, and the top's run counts
 each of the four copies with the partition run's power. The top's own share is
 the top run's figure less the four partition copies, and holds the top logic,
@@ -747,6 +748,11 @@ below.
 Level                  Power     VDD      VSS      IR       Run
                                  drop     drop     limit
 =====================  ========  =======  =======  =======  =======================================
+Release 2.0
+ifm_lane, one copy     64.7 mW   0.34%    0.46%    0.7%     partition sign-off, run 218
+ifm_top, own share     32.3 mW   1.67%    1.75%    1.8%     top sign-off, run 218
+Block                  291.1 mW  2.01%    2.21%    2.5%     power from the top's run, drop as
+                                                            the sum of the two runs
 Release 1.1
 ifm_lane, one copy     58.1 mW   0.29%    0.36%    0.7%     partition sign-off, run 011
 ifm_top, own share     26.8 mW   1.18%    1.13%    1.8%     top sign-off, run 119
@@ -758,6 +764,12 @@ ifm_top, own share     27.4 mW   1.22%    1.17%    1.8%     top sign-off, run 11
 Block                  267.5 mW  1.53%    1.47%    2.5%     power from the top's run, drop as
                                                             the sum of the two runs
 =====================  ========  =======  =======  =======  =======================================
+
+Release 2.0 draws what the estimate of section 17.4 gave (287.2 mW for the
+block). The top's drop is higher than its estimate of 1.31% and 1.25%,
+because the stacks and M6 pairs at the partitions' pin edges were moved off
+them (runs 202 to 211), and the worst cell is a clock buffer in the spine
+beside the lower pair's south edge.
 
 14 Margins
 ==========
@@ -1346,21 +1358,24 @@ The 1,151 cycles are the rate claim of section 15.3.
 
 The sizes of release 2.0 are listed below beside those of release 1.2. The
 partition figures of release 1.2 come from run 011, its top figures from run
-122 and its Vt shares from run 123. The block's placed cells are four
-partitions and the top.
+122 and its Vt shares from run 123, and those of release 2.0 from run 217.
+The block's placed cells are four partitions and the top. The partition
+outline follows the netlist at 54% (section 10), 210 x 96.12 um in release
+2.0 against 210 x 92.61 um, and the die follows the partitions, 436 x 291 um
+against 436 x 282 um.
 
 ========================================  ====================  ===========
 Item                                      Release 1.2           Release 2.0
 ========================================  ====================  ===========
-Partition cells, synthesized              31,976                @@
-Top cells, synthesized                    14,381                @@
-Placed cells, partition                   36,804                @@
-Placed cells, top                         20,678                @@
-Placed cells, block                       167,894               @@
-Cell area placed, partition               5,399.5 um²           @@
-Cell area placed, top                     3,574.0 um²           @@
-SLVT share of cells, partition and top    0% and 0%             @@
-SLVT share of cells, block                0%                    @@
-LVT share of cells, partition and top     not recorded          @@
-LVT share of cells, block                 not recorded          @@
+Partition cells, synthesized              31,976                34,561
+Top cells, synthesized                    14,381                15,063
+Placed cells, partition                   36,804                40,518
+Placed cells, top                         20,678                21,568
+Placed cells, block                       167,894               183,640
+Cell area placed, partition               5,399.5 um²           5,915.6 um²
+Cell area placed, top                     3,574.0 um²           3,689.6 um²
+SLVT share of cells, partition and top    0% and 0%             0% and 0%
+SLVT share of cells, block                0%                    0%
+LVT share of cells, partition and top     not recorded          43.3% and 8.9%
+LVT share of cells, block                 not recorded          39.3%
 ========================================  ====================  ===========
