@@ -156,17 +156,18 @@ registers. The port budgets of section 6 count from the mean clock arrival at
 the block's port registers, so the chip tree balances the ``clk`` pin against
 its port registers with the arrivals listed below. The figures come from
 the tap report that ``make tap-report`` built from the layouts of the
-partition and the top of run 217 with extracted parasitics.
+partition and the top of the release build (run 219) with extracted
+parasitics, as the hand-off's tap report gives them.
 
 ===================================  ==========  ==========  =======
 Figure                               SS          FF          Limit
 ===================================  ==========  ==========  =======
-Earliest sink arrival                393.1 ps    231.8 ps
-Latest sink arrival, insertion       450.3 ps    293.0 ps    595 ps
-Skew over all 30,750 sinks           57.2 ps     61.2 ps     100 ps
-Mean arrival at the four taps        191.5 ps    124.7 ps
-Tap spread                           3.1 ps      2.6 ps      20 ps
-Partition tap to registers, mean     216.7 ps    129.7 ps
+Earliest sink arrival                399.3 ps    244.3 ps
+Latest sink arrival, insertion       457.0 ps    297.5 ps    595 ps
+Skew over all 30,750 sinks           57.7 ps     53.2 ps     100 ps
+Mean arrival at the four taps        193.0 ps    125.7 ps
+Tap spread                           4.3 ps      3.3 ps      20 ps
+Partition tap to registers, mean     216.9 ps    130.3 ps
 ===================================  ==========  ==========  =======
 
 The insertion delay is longer than the half period of 400 ps. A path between
@@ -457,9 +458,9 @@ Pins                           as placed in release 1.2      same edges, layers 
 Block power, TT                259.2 mW                      291.1 mW                      218
 IR drop, both levels,          1.47% / 1.49%                 2.01% / 2.21%                 218
 VDD / VSS
-Insertion, SS / FF             452.6 / 289.8 ps              450.3 / 293.0 ps              217
-Skew, SS / FF                  57.5 / 56.6 ps                57.2 / 61.2 ps                217
-Tap spread, SS / FF            10.0 / 6.2 ps                 3.1 / 2.6 ps                  217
+Insertion, SS / FF             452.6 / 289.8 ps              457.0 / 297.5 ps              219
+Skew, SS / FF                  57.5 / 56.6 ps                57.7 / 53.2 ps                219
+Tap spread, SS / FF            10.0 / 6.2 ps                 4.3 / 3.3 ps                  219
 Longest scan chain             1,716 flops (chain 17)        1,853 flops (chains 16 to     217
                                                              18)
 Register access                request through two ``clk``   three stages, one ``clk``

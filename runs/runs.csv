@@ -66,3 +66,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 217,2026-12-26,ifm_top,final,0.0,0.0,9.0,0,0,3689.6,21568,913dc0c,final layouts of release 2.0: flat setup +19.7 ps, hold +32.4 ps SS and +9.0 ps FF; every budget met (least +15.8 ps); tap 3.1 ps; M5 straps keep the rails' stacks at the pin edges
 218,2026-12-26,ifm_lane,signoff,0.0,0.0,7.1,0,0,5915.6,40518,913dc0c,sign-off --record: SIGNOFF PASS (30 checks); setup +23.1 ps SS; hold +7.1 ps FF; IR 0.34% VDD 0.46% VSS; 64.7 mW TT; mutants 29/30 20/20
 218,2026-12-26,ifm_top,signoff,0.0,0.0,7.6,0,0,3689.6,21568,b17a7b2,sign-off --record after the partition: SIGNOFF PASS (31 checks); setup +47.0 ps SS; hold +7.6 ps FF; IR 1.67% VDD 1.75% VSS; block 291.1 mW TT; mutants 30/30 20/20; faults 13 of 13
+219,2026-12-26,ifm_lane,signoff,0.0,0.0,3.8,0,0,5952.5,40730,c68592f,release 2.0: make signoff SIGNOFF_FLAGS=--release THREADS=8 from a fresh clone; SIGNOFF PASS (30 checks incl. record); setup +19.0 ps; IR 0.33% 0.49%; 64.7 mW; a first attempt at 71742ee stopped at rebuilt (views of the incremental build)
+219,2026-12-26,ifm_top,signoff,0.0,0.0,7.2,0,0,3750.3,22074,c68592f,release 2.0: same make signoff; SIGNOFF PASS (31 checks incl. record); setup +49.4 ps; IR 1.45% 1.40%; 291.5 mW; every own check and the five proofs passed; flat +13.8 ps, hold +23.7 ps SS +9.1 ps FF; 76.8 min on 8 threads
