@@ -4,6 +4,7 @@
 
 module ifm_bank (
   input  wire        clk,
+  input  wire        scan_en,
   input  wire        ce,
   input  wire        we,
   input  wire [7:0]  addr,
@@ -11,8 +12,19 @@ module ifm_bank (
   output wire [63:0] rdata
 );
 
+  // The macro draws its clock-edge energy whether enabled or not, so its
+  // clock runs only in access cycles. Scan shift clocks it always.
+  wire sram_clk;
+
+  ifm_clock_gate u_sram_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .scan_en   (scan_en),
+    .gated_clk (sram_clk)
+  );
+
   fakeram_256x64 u_sram (
-    .clk     (clk),
+    .clk     (sram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

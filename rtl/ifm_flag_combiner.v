@@ -5,6 +5,7 @@
 module ifm_flag_combiner (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        chain_valid,
   input  wire        chain_first,
@@ -314,21 +315,23 @@ module ifm_flag_combiner (
   wire [63:0] read_word1;
 
   ifm_flag_ram u_flag_ram0 (
-    .clk   (clk),
-    .ce    (enable0),
-    .we    (store0),
-    .addr  (address0),
-    .wdata (write_word0),
-    .rdata (read_word0)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (enable0),
+    .we      (store0),
+    .addr    (address0),
+    .wdata   (write_word0),
+    .rdata   (read_word0)
   );
 
   ifm_flag_ram u_flag_ram1 (
-    .clk   (clk),
-    .ce    (enable1),
-    .we    (store1),
-    .addr  (address1),
-    .wdata (write_word1),
-    .rdata (read_word1)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (enable1),
+    .we      (store1),
+    .addr    (address1),
+    .wdata   (write_word1),
+    .rdata   (read_word1)
   );
 
   // --------------------------------------------------------------------------

@@ -198,6 +198,7 @@ module ifm_lane #(
 
   ifm_bank_array u_bank_array (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_slot    (write_slot),
     .write_address (write_address),

@@ -189,6 +189,7 @@ module ifm_top (
   ifm_flag_combiner u_flag_combiner (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .chain_valid     (chain_valid[4]),
     .chain_first     (chain_first[4]),
     .chain_flags     (chain_flags[79:64]),
