@@ -17,6 +17,10 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set clock [$block findNet clk]
 
+# Release 2.0 clocked the banks 20 to 30 ps after the latest flop at the
+# slow corner, which its hold cells on the bank inputs were sized for
+set bank_lag_ps 25
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
@@ -53,19 +57,25 @@ set_dont_touch $port_buffers
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Banks off the clock
+# Bank gates off the clock
 # ----------------------------------------------------------------------------
-# Left on the clock, the banks get a tree of their own that is late and slow
-# against the registers. They are taken off here and hung on leaves of the
+# Left on the clock, the bank gates become sinks of the register tree and
+# their banks trail the flops by a gate delay. Each gate is moved to the foot
+# of its bank's channel, where the bank clock wire starts, and is hung on the
 # register tree below.
-set bank_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-        set pin [$inst findITerm clk]
-        $pin disconnect
-        lappend bank_pins $pin
-    }
+source flow/sram_clock_gates.tcl
+set dbu        [$block getDbUnitsPerMicron]
+set bank_gates [sram_clock_gates]
+sram_gates_off_tree $bank_gates
+
+foreach entry $bank_gates {
+    lassign $entry gate bank
+    set x [lindex [[$bank findITerm clk] getAvgXY] 1]
+    set y [expr {[[$bank getBBox] yMin] - round(1.5 * $dbu)}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 }
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -79,13 +89,11 @@ clock_tree_synthesis \
     -max_skew             30
 
 # ----------------------------------------------------------------------------
-# Banks onto the register tree
+# Bank gates onto the register tree
 # ----------------------------------------------------------------------------
-# Each bank gets a buffer of its own at the foot of its channel, driven by
-# the net that feeds the nearest leaf buffer, so that it stands level with
-# the leaves. Only leaves that no clock gate feeds are taken, traced back
-# through tree buffers to the clock net.
-set dbu [$block getDbUnitsPerMicron]
+# Each gate is driven from the tree net above the leaf buffer nearest its
+# foot. Only leaves that no clock gate feeds are taken, traced back through
+# tree buffers to the clock net.
 set free_leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -106,17 +114,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set parent [[$inst findITerm A] getNet]
-    set net    $parent
-    while {$net ne "NULL" && $net ne $clock} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set net NULL
-            break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    if {$net eq $clock} {
-        lappend free_leaves [list $inst $parent]
+    set nets   [tree_nets_above $parent $clock]
+    if {[lindex $nets end] eq $clock} {
+        lappend free_leaves [list $inst $nets]
     }
 }
 puts "clock tree: [llength $free_leaves] leaf buffers without a clock gate"
@@ -126,26 +126,33 @@ puts "clock tree: [llength $free_leaves] leaf buffers without a clock gate"
 # width and draws the wire so too, which leaves the rule to the estimates.
 create_ndr -name bank_clock -width {M2:M5 *2} -spacing {M2:M5 *2}
 
-foreach pin $bank_pins {
-    set bank  [$pin getInst]
-    set foot  [list [expr {[lindex [$pin getAvgXY] 1] / double($dbu)}] \
-                    [expr {[[$bank getBBox] yMin] / double($dbu) - 1.5}]]
-    set best  ""
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set flop_latest 0.0
+foreach pin [all_registers -clock_pins] {
+    if {![string match fakeram* [get_property [$pin instance] ref_name]]} {
+        set flop_latest [expr {max($flop_latest, [get_property $pin arrival_max_rise])}]
+    }
+}
+set bank_target [expr {$flop_latest + $bank_lag_ps}]
+puts [format "clock tree: latest flop at %.1f ps, bank target %.1f ps" $flop_latest $bank_target]
+
+foreach entry $bank_gates {
+    lassign $entry gate bank
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
     set best_distance 1e12
-    foreach entry $free_leaves {
-        lassign $entry inst parent
+    foreach leaf $free_leaves {
+        lassign $leaf inst nets
         lassign [$inst getLocation] x y
-        set distance [expr {abs($x / double($dbu) - [lindex $foot 0]) + abs($y / double($dbu) - [lindex $foot 1])}]
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set best $parent
+            set best $nets
         }
     }
-    $pin connect $best
-    set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$bank getName]/clk] \
-                    -location $foot -buffer_name bank_clock -net_name bank_clock]
+    sram_gate_onto_tree $gate $bank $best $bank_target
     assign_ndr -ndr bank_clock -net [get_full_name [get_nets -of_objects [get_pins [$bank getName]/clk]]]
-    puts "clock tree: [$bank getName] from [$best getName], [format %.1f $best_distance] um"
 }
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -11,12 +11,41 @@ set_wire_rc -clock -layer M5
 
 source flow/top/htree.tcl
 
+# Flag memories stand level with the top's latest flop at the slow corner,
+# as they did as sinks of the register tree in release 2.0
+set memory_lag_ps 0
+
+# ----------------------------------------------------------------------------
+# Flag memory gates off the clock
+# ----------------------------------------------------------------------------
+
+# Each gate stands beside its memory's clock pin, in the spine between the
+# two memories, and is hung on the register tree once that is built.
+source flow/sram_clock_gates.tcl
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set memory_gates [sram_clock_gates]
+sram_gates_off_tree $memory_gates
+
+foreach entry $memory_gates {
+  lassign $entry gate memory
+  lassign [[$memory findITerm clk] getAvgXY] found pin_x pin_y
+  set box [$memory getBBox]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set x [expr {[$box xMin] - round(3.0 * $dbu)}]
+  } else {
+    set x [expr {[$box xMax] + round(1.5 * $dbu)}]
+  }
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
 
-# Only the top's own nets get a tree. The H-tree stays as placed, and the
-# flag memories are sinks of the register tree like the flops.
+# Only the top's own nets get a tree. The H-tree stays as placed.
 estimate_parasitics -placement
 clock_tree_synthesis \
   -clk_nets             {clock_top_net reg_clk} \
@@ -73,6 +102,59 @@ for {set count 0} {$count < 40} {incr count} {
 }
 if {[llength $delay_buffers]} {
   set_dont_touch [get_cells $delay_buffers]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Flag memory gates onto the register tree
+# ----------------------------------------------------------------------------
+
+# Each gate is driven from the tree net above the leaf buffer nearest it,
+# or higher up, so that its memory stands level with the top's latest flop.
+set top_root [$block findNet clock_top_net]
+set leaves   {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set leaf [[$inst findITerm Y] getNet]
+  if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [lmap load [$leaf getITerms] {[[$load getInst] getMaster] getName}]
+  if {[llength [lsearch -all -glob $loads SDFH*]] == 0} {
+    continue
+  }
+  set nets [tree_nets_above [[$inst findITerm A] getNet] $top_root]
+  if {[lindex $nets end] eq $top_root} {
+    lappend leaves [list $inst $nets]
+  }
+}
+
+set flop_latest 0.0
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[string match SDFH* [get_property [$pin instance] ref_name]]} {
+    set flop_latest [expr {max($flop_latest, [get_property $pin arrival_max_rise])}]
+  }
+}
+set memory_target [expr {$flop_latest + $memory_lag_ps}]
+puts [format "clock tree: latest top flop at %.1f ps, memory target %.1f ps" $flop_latest $memory_target]
+
+foreach entry $memory_gates {
+  lassign $entry gate memory
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf inst nets
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $nets
+    }
+  }
+  sram_gate_onto_tree $gate $memory $best $memory_target
 }
 detailed_placement
 
