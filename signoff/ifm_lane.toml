@@ -62,6 +62,21 @@ name      = "scan_out*"
 output_ns = [0.0, 0.572]
 
 # ----------------------------------------------------------------------------
+# Power goals of release 2.1
+# ----------------------------------------------------------------------------
+# Typical corner, the testbench workload, 800 ps: one partition copy. The standard
+# cells' share stands apart, because most of the total saving rests on the
+# kit's SRAM model, which charges an idle clock edge like an access.
+[[goal]]
+figure = "power_mw"
+max    = 46.0
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 10.0
+
+# ----------------------------------------------------------------------------
 # Hand-off views, committed copies against make handoff
 # ----------------------------------------------------------------------------
 [[rebuilt]]

@@ -93,6 +93,21 @@ to     = ["u_reg_port.read_data"]
 reason = "read data held in clk registers while the acknowledge level is high; the reg_clk side loads it after its synchronized acknowledge rises"
 
 # ----------------------------------------------------------------------------
+# Power goals of release 2.1
+# ----------------------------------------------------------------------------
+# Typical corner, the testbench workload, 800 ps: the block, each partition copy counted at its own run. The standard
+# cells' share stands apart, because most of the total saving rests on the
+# kit's SRAM model, which charges an idle clock edge like an access.
+[[goal]]
+figure = "power_mw"
+max    = 212.0
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 18.5
+
+# ----------------------------------------------------------------------------
 # Hand-off views, committed copies against make handoff
 # ----------------------------------------------------------------------------
 [[rebuilt]]
