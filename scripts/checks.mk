@@ -365,3 +365,15 @@ path-classes-lane:
 path-classes-top:
 	$(call layout,scripts/path_classes.tcl,$(CLASS_DIR),ifm_top, \
 	  CLASS_LEVEL=ifm_top CLASS_DB=$(TOP_CHECK_DB) CLASS_OUT=$(CLASS_DIR)/ifm_top.txt LANE_LIB_SS=$(LANE_LIB_SS))
+
+# ----------------------------------------------------------------------------
+# Power by class, unit, clock gate and SRAM
+# ----------------------------------------------------------------------------
+# Reads the sign-off's power table, activity and report of each level with
+# the final netlists, and writes nothing, so a release build can be read in
+# place. It fails on a missing file, a line it cannot read or a sum that
+# misses the sign-off's figure by more than 0.01 mW. It judges no goal.
+.PHONY: power-breakdown
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --build $(BUILD) --period-ns $(CORE_PERIOD_NS) ifm_lane ifm_top
