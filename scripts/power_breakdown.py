@@ -229,7 +229,7 @@ def read_activity(path):
                 rate, duty = float(match.group(2)), float(match.group(3))
             except ValueError:
                 fail(f'{path} line {number}: unparsed activity: {line[:100]}')
-            duties[match.group(1).replace('\\[', '[').replace('\\]', ']')] = (rate, duty)
+            duties[re.sub(r'\\(.)', r'\1', match.group(1))] = (rate, duty)
             continue
         # The table ends with the sign-off's loop that applies it.
         if line.startswith('foreach {objects setter}') and duties:
@@ -399,14 +399,22 @@ def enable_pin(library, cell):
 
 
 def new_unit():
-    return {'cells': 0, 'flops': 0, 'gated': 0, 'flop_mw': 0.0, 'mw': 0.0}
+    return {'cells': 0, 'flops': 0, 'gated': 0, 'changes': 0.0, 'flop_mw': 0.0, 'mw': 0.0}
 
 
 def new_gate():
     return {'flops': 0, 'flop_mw': 0.0, 'buffers': 0, 'buffer_mw': 0.0}
 
 
-def analyse(level, build, configuration, blocks):
+def flop_changes(netlist, duties, name, period_ns):
+    cell, pins = netlist.instances[name]
+    outputs = [pin for pin in pins if netlist.direction(cell, pin) == 'output']
+    if not outputs or f'{name}.{outputs[0]}' not in duties:
+        fail(f'no activity for the output of flop {name}')
+    return duties[f'{name}.{outputs[0]}'][0] * period_ns * 1e-9
+
+
+def analyse(level, build, configuration, blocks, period_ns):
     level_dir = os.path.join(build, 'signoff', level)
     report = read_report(os.path.join(level_dir, 'report.json'))
     rows = read_power_table(os.path.join(level_dir, 'power', 'instances.tsv'))
@@ -422,7 +430,7 @@ def analyse(level, build, configuration, blocks):
             fail(f'{level}: cell {cell} of {name} has no Liberty view')
         unknown = [pin for pin in pins if pin not in library[cell]['pins']]
         if unknown:
-            fail(f'{level}: {name} connects pins {", ".join(unknown)} that {cell} has not in its Liberty')
+            fail(f'{level}: pins {", ".join(unknown)} of {name} are missing from the Liberty of {cell}')
         if name not in rows:
             fail(f'{level}: {name} has no line in the power table')
         if rows[name][0] != cell:
@@ -471,6 +479,7 @@ def analyse(level, build, configuration, blocks):
             root = netlist.clock_pin_root(name)
             unit['flops'] += 1
             unit['flop_mw'] += total
+            unit['changes'] += flop_changes(netlist, duties, name, period_ns)
             if root and root[0] == 'gate':
                 unit['gated'] += 1
                 gate = gates.setdefault(root[1], new_gate())
@@ -538,11 +547,11 @@ def check_sums(result):
         ('combinational_power_mw', classes['Repair buffers']['total'] + classes['Other cells']['total']),
         ('macro_power_mw', classes['SRAM Liberty']['total'] + adders + copies),
     ]
-    labels = ['power table', 'power table', 'power table', 'classes', 'units', 'clock gates and buffers', 'flops',
-              'repair buffers and other cells', 'SRAMs, adders and partitions']
+    labels = ['lines of the power table', 'lines of the power table', 'lines of the power table', 'classes', 'units',
+              'clock gates and buffers', 'flops', 'repair buffers and other cells', 'SRAMs, adders and partitions']
     for (name, value), label in zip(checks, labels):
         if not close(value, figures[name]):
-            fail(f'{level}: {label} sum to {value:.3f} mW against {name} {figures[name]:.3f} mW')
+            fail(f'{level}: the {label} give {value:.3f} mW against {name} of {figures[name]:.3f} mW')
 
 
 # -----------------------------------------------------------------------------
@@ -580,37 +589,39 @@ def write_classes(result):
     print()
 
 
+def unit_row(name, unit):
+    changes = 100 * unit['changes'] / unit['flops'] if unit['flops'] else 0.0
+    mw = f'{unit["mw"]:>10.3f}' if 'mw' in unit else ''
+    return (f'{name:<36}{unit["cells"]:>8,}{unit["flops"]:>8,}{unit["gated"]:>8,}{changes:>9.1f}%'
+            f'{unit["flop_mw"]:>10.3f}{mw}')
+
+
 def write_units(result):
     units = result['units']
     print('Power by unit, leakage included. A unit is the first level of the instance name. Logic that synthesis')
-    print('left without a unit name joins the unit of the nearest flop, gate or SRAM that it feeds.')
-    print(f'{"Unit":<36}{"Cells":>8}{"Flops":>8}{"Gated":>8}{"Flop mW":>10}{"mW":>10}')
+    print('left without a unit name joins the unit of the nearest flop, gate or SRAM that it feeds. Changes is')
+    print('the mean share of cycles in which a flop output changes.')
+    print(f'{"Unit":<36}{"Cells":>8}{"Flops":>8}{"Gated":>8}{"Changes":>10}{"Flop mW":>10}{"mW":>10}')
     names = sorted(name for name in units if not name.startswith('('))
     names += [name for name in (MODULE_ROW, LAYOUT_ROW) if name in units]
     for name in names:
-        unit = units[name]
-        print(f'{name:<36}{unit["cells"]:>8,}{unit["flops"]:>8,}{unit["gated"]:>8,}{unit["flop_mw"]:>10.3f}'
-              f'{unit["mw"]:>10.3f}')
+        print(unit_row(name, units[name]))
     adders = result['classes']['SRAM adders']['total']
     if adders:
-        print(f'{"(SRAM adders)":<36}{"":>34}{adders:>10.3f}')
+        print(f'{"(SRAM adders)":<36}{"":>44}{adders:>10.3f}')
     summed = {key: sum(unit[key] for unit in units.values()) for key in new_unit()}
     summed['mw'] += adders
-    if result['partitions']:
-        print(f'{"Sum, own cells":<36}{summed["cells"]:>8,}{summed["flops"]:>8,}{summed["gated"]:>8,}'
-              f'{summed["flop_mw"]:>10.3f}{summed["mw"]:>10.3f}')
-        for name, cell in result['partitions']:
-            inner = result['blocks'][cell]
-            print(f'{name + ", " + cell + " at its own run":<36}{inner["cells"]:>8,}{inner["flops"]:>8,}'
-                  f'{inner["gated"]:>8,}{inner["flop_mw"]:>10.3f}{result["block_mw"][name]:>10.3f}')
-            for key in ('cells', 'flops', 'gated', 'flop_mw'):
-                summed[key] += inner[key]
-            summed['mw'] += result['block_mw'][name]
-        print(f'{"Sum, block":<36}{summed["cells"]:>8,}{summed["flops"]:>8,}{summed["gated"]:>8,}'
-              f'{summed["flop_mw"]:>10.3f}{summed["mw"]:>10.3f}')
-    else:
-        print(f'{"Sum":<36}{summed["cells"]:>8,}{summed["flops"]:>8,}{summed["gated"]:>8,}'
-              f'{summed["flop_mw"]:>10.3f}{summed["mw"]:>10.3f}')
+    if not result['partitions']:
+        print(unit_row('Sum', summed))
+        print()
+        return
+    print(unit_row('Sum, own cells', summed))
+    for name, cell in result['partitions']:
+        inner = dict(result['blocks'][cell], mw=result['block_mw'][name])
+        print(unit_row(f'{name}, {cell} at its own run', inner))
+        for key in summed:
+            summed[key] += inner[key]
+    print(unit_row('Sum, block', summed))
     print()
 
 
@@ -678,10 +689,11 @@ def main():
     blocks = {}
     try:
         for level in arguments.levels:
-            result = analyse(level, arguments.build, os.path.join('signoff', f'{level}.toml'), blocks)
+            result = analyse(level, arguments.build, os.path.join('signoff', f'{level}.toml'), blocks,
+                             arguments.period_ns)
             check_sums(result)
             report = result['report']
-            print(f'{level}: {report["total"]} (power check {report["status"]}), from {arguments.build}')
+            print(f'{level}: {report["total"]} (power check {report["status"]})')
             print()
             write_classes(result)
             write_units(result)
@@ -689,7 +701,7 @@ def main():
             write_srams(result, arguments.period_ns)
             write_block(result)
             units = result['units'].values()
-            blocks[level] = {key: sum(unit[key] for unit in units) for key in ('cells', 'flops', 'gated', 'flop_mw')}
+            blocks[level] = {key: sum(unit[key] for unit in units) for key in new_unit() if key != 'mw'}
             blocks[level]['power_mw'] = report['figures']['power_mw']
     except Failure as error:
         print(f'FAIL  power_breakdown  {error}')
