@@ -712,7 +712,13 @@ the layout flow's own constraints.
 The power estimate of the plan at the typical corner is listed below. Each
 active 256 x 64 bank draws 3 mW and each 128 x 64 flag memory 2 mW. A write
 beat and a read beat each keep four banks active, and all eight banks of a
-working partition count.
+working partition count. The SRAM share of the table holds only these
+figures, which the sign-off adds as fixed adders to the power of each SRAM's
+Liberty view. That view charges 1.345 pJ on each rising and each falling
+clock edge, enabled or not, which is 3.36 mW at 1.25 GHz, and leaks 0.13 mW.
+In release 2.0 a partition's SRAMs draw 52.1 mW (28.1 mW in their views and
+24 mW of adders) and the top's flag memories 11.0 mW (7.0 mW and 4 mW), as
+the power breakdown of run 222 gives.
 
 =============  =========  ============
 Level          Total      SRAM share
