@@ -210,6 +210,7 @@ target creates what it needs.
 | `make path-classes-lane`, `make path-classes-top` | the worst setup path of each path class of a level, with its depth and Vt mix |
 | `make unit-sizes` | each partition unit synthesized alone, with cells, registers and area |
 | `make buffer-causes` | the cells that layout added at each level, sorted by cause |
+| `make power-breakdown` | each level's sign-off power by class, unit, clock gate and SRAM, with the gates' and SRAMs' enable duties (run 222), read from the build that `BUILD` names without writing to it |
 | `make handoff-sdc-check` | the hand-off SDC read in a plain OpenSTA session (part of `make handoff`) |
 | `make pictures` | the layout pictures in `runs/img` |
 
