@@ -34,11 +34,28 @@ TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS   := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_128x64.lef
 
+# Wire values, tracks and extraction rules that the layout stages source
+KIT_SETUP    := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_STREAM   := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # Flops map to DFFHQN only, which have scan twins (SDFH). Scan flops and clock
 # gates are placed by the flow or the RTL, never chosen by synthesis.
 DONT_USE     ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS DONT_USE THREADS
+
+# ----------------------------------------------------------------------------
+# Tool versions, for the stage hashes
+# ----------------------------------------------------------------------------
+# Each is asked for once a make run, and only when a stage hash needs it. A
+# tool that gives no version stops the build.
+tool_version   = $(or $(shell $(1) 2>/dev/null | head -n 1),$(error no version from $(1)))
+
+SYNTH_VERSION  = $(eval SYNTH_VERSION := $$(call tool_version,$(SYNTH_TOOL) --version))$(SYNTH_VERSION)
+LAYOUT_VERSION = $(eval LAYOUT_VERSION := $$(call tool_version,$(LAYOUT_TOOL) --version))$(LAYOUT_VERSION)
+STREAM_VERSION = $(eval STREAM_VERSION := $$(call tool_version,$(PYTHON_EXE) -c 'import klayout.db; print("klayout " + klayout.db.__version__)'))$(STREAM_VERSION)
+TOOL_VERSIONS  = $(SYNTH_VERSION) $(LAYOUT_VERSION) $(STREAM_VERSION)
 
 # ----------------------------------------------------------------------------
 # synthesize: 1 top, 2 RTL files, 3 SDC, 4 output folder, 5 parameters
@@ -54,9 +71,11 @@ endef
 # ----------------------------------------------------------------------------
 # layout: 1 stage script, 2 level folder, 3 log name, 4 further variables
 # ----------------------------------------------------------------------------
+# The tool would read a .openroad file from HOME before the script. The stage
+# hashes can't see it, so it is never read.
 define layout
 	@mkdir -p $(2)/logs $(2)/reports
-	$(4) LEVEL_DIR=$(2) $(LAYOUT_TOOL) -exit -no_splash $(1) \
+	$(4) LEVEL_DIR=$(2) $(LAYOUT_TOOL) -no_init -exit -no_splash $(1) \
 	  > $(2)/logs/$(3).log 2>&1 || { tail -30 $(2)/logs/$(3).log; exit 1; }
 endef
 
