@@ -22,6 +22,21 @@ define stage_hash
 endef
 
 include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Kit, tool and SDC script stamp
+# ----------------------------------------------------------------------------
+# Every stage reads kit views and setup files in place, and every constraint
+# file sources the sign-off's SDC script. Their content and the tool versions
+# go into one stamp, which every stage hash takes as an input.
+SDC_SCRIPT   := /opt/signoff/sdc.tcl
+KIT_HASH     := $(BUILD)/hash/kit.sha
+KIT_FILES    := $(sort $(LIBS_SS) $(LIBS_FF) $(LIBS_TT) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+                       $(KIT_SETUP) $(KIT_STREAM) $(CELL_GDS))
+
+$(KIT_HASH): $(KIT_FILES) $(SDC_SCRIPT) FORCE
+	$(call stage_hash,$(TOOL_VERSIONS))
+
 include flow/lane.mk
 -include flow/top.mk
 include ci.mk

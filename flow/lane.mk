@@ -22,11 +22,16 @@ LANE_FINAL     := $(foreach kind,odb def v gds,$(LANE_DIR)/6_final.$(kind))
 
 LANE_VIEWS     := $(VT_TAGS) $(DONT_USE) $(LIBS_SS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS)
 
-LANE_STAGES    := flow/lane/read_views.tcl flow/lane/floorplan.tcl flow/lane/scan_swap.tcl flow/lane/power_grid.tcl
-LANE_PLACE     := $(LANE_SDC) $(LANE_MODE_SDC) flow/lane/read_views.tcl flow/lane/place.tcl flow/lane/scan_stitch.tcl flow/lane/reports.tcl \
+# The flow's constraints source the mode file and the sign-off's SDC script,
+# which the kit stamp holds, so every stage that reads them hashes all three.
+LANE_SDC_FILES := $(LANE_SDC) $(LANE_MODE_SDC) $(KIT_HASH)
+
+LANE_STAGES    := $(LANE_SDC_FILES) flow/lane/read_views.tcl flow/lane/floorplan.tcl flow/lane/scan_swap.tcl \
+                  flow/lane/power_grid.tcl
+LANE_PLACE     := $(LANE_SDC_FILES) flow/lane/read_views.tcl flow/lane/place.tcl flow/lane/scan_stitch.tcl flow/lane/reports.tcl \
                   flow/scan_enable_hold.tcl
-LANE_ROUTED    := $(LANE_SDC) $(LANE_MODE_SDC) flow/lane/read_views.tcl flow/lane/reports.tcl flow/lane/clock_report.tcl
-LANE_CELL_GDS  := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LANE_ROUTED    := $(LANE_SDC_FILES) flow/lane/read_views.tcl flow/lane/reports.tcl flow/lane/clock_report.tcl
+LANE_CELL_GDS  := $(CELL_GDS)
 PYTHON_EXE     ?= python3
 
 .PHONY: synth-lane floorplan-lane place-lane dplace-lane cts-lane route-lane eco-lane final-lane abstract-lane ci-lane \
@@ -45,7 +50,7 @@ abstract-lane:  $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) $(LANE_LIB_TT)
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(LANE_HASH)/synth.sha: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl FORCE
+$(LANE_HASH)/synth.sha: $(LANE_RTL) $(LANE_SDC_FILES) tools/synth.tcl FORCE
 	$(call stage_hash,$(LANE_PARAMS) $(LANE_VIEWS))
 
 $(LANE_NETLIST): $(LANE_HASH)/synth.sha
@@ -54,7 +59,7 @@ $(LANE_NETLIST): $(LANE_HASH)/synth.sha
 # ----------------------------------------------------------------------------
 # Floorplan, scan flops and power grid
 # ----------------------------------------------------------------------------
-$(LANE_HASH)/floorplan.sha: $(LANE_NETLIST) $(LANE_SDC) $(LANE_STAGES) FORCE
+$(LANE_HASH)/floorplan.sha: $(LANE_NETLIST) $(LANE_STAGES) FORCE
 	$(call stage_hash,$(LANE_VIEWS))
 
 $(LANE_DIR)/2_floorplan.odb: $(LANE_HASH)/floorplan.sha
@@ -72,7 +77,7 @@ $(LANE_DIR)/3_place.odb: $(LANE_HASH)/place.sha
 # ----------------------------------------------------------------------------
 # Detailed placement and repair
 # ----------------------------------------------------------------------------
-$(LANE_HASH)/dplace.sha: $(LANE_DIR)/3_place.odb $(LANE_SDC) flow/lane/read_views.tcl flow/lane/dplace.tcl \
+$(LANE_HASH)/dplace.sha: $(LANE_DIR)/3_place.odb $(LANE_SDC_FILES) flow/lane/read_views.tcl flow/lane/dplace.tcl \
                          flow/lane/reports.tcl flow/scan_enable_hold.tcl FORCE
 	$(call stage_hash,$(LIBS_FF) $(LANE_VIEWS))
 
@@ -120,18 +125,24 @@ $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v: $(LANE_DIR)/6_final.odb
 
 # Cells are kept as instances and take their layout from the kit's GDS.
 # The banks have none and stay empty.
-$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def flow/lane/stream.py
-	$(PYTHON_EXE) flow/lane/stream.py $< $@ $(LANE_CELL_GDS) > $(LANE_DIR)/logs/6_stream.log 2>&1 \
+$(LANE_HASH)/stream.sha: $(LANE_DIR)/6_final.def flow/lane/stream.py $(KIT_HASH) FORCE
+	$(call stage_hash,$(LANE_CELL_GDS) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(LANE_DIR)/6_final.gds: $(LANE_HASH)/stream.sha
+	$(PYTHON_EXE) flow/lane/stream.py $(LANE_DIR)/6_final.def $@ $(LANE_CELL_GDS) > $(LANE_DIR)/logs/6_stream.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/6_stream.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Abstract of the final partition, one session a corner
 # ----------------------------------------------------------------------------
-$(LANE_DIR)/abstract/ifm_lane_abstract.sdc: $(LANE_MODE_SDC)
+# Written again on every run and kept only if its text changed, so a mode
+# file put back with an old time still reaches the abstract.
+$(LANE_DIR)/abstract/ifm_lane_abstract.sdc: $(LANE_MODE_SDC) FORCE
 	@mkdir -p $(@D)
-	sed -e '/set_driving_cell/d' -e '/set_case_analysis/d' $< > $@
+	@sed -e '/set_driving_cell/d' -e '/set_case_analysis/d' $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-$(LANE_HASH)/abstract.sha: $(LANE_DIR)/6_final.odb $(LANE_DIR)/abstract/ifm_lane_abstract.sdc \
+$(LANE_HASH)/abstract.sha: $(LANE_DIR)/6_final.odb $(LANE_DIR)/abstract/ifm_lane_abstract.sdc $(KIT_HASH) \
                            flow/lane/read_views.tcl flow/lane/abstract.tcl FORCE
 	$(call stage_hash,$(LIBS_FF) $(LIBS_TT) $(LANE_VIEWS))
 
