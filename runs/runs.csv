@@ -68,5 +68,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 218,2026-12-26,ifm_top,signoff,0.0,0.0,7.6,0,0,3689.6,21568,b17a7b2,sign-off --record after the partition: SIGNOFF PASS (31 checks); setup +47.0 ps SS; hold +7.6 ps FF; IR 1.67% VDD 1.75% VSS; block 291.1 mW TT; mutants 30/30 20/20; faults 13 of 13
 219,2026-12-26,ifm_lane,signoff,0.0,0.0,3.8,0,0,5952.5,40730,c68592f,release 2.0: make signoff SIGNOFF_FLAGS=--release THREADS=8 from a fresh clone; SIGNOFF PASS (30 checks incl. record); setup +19.0 ps; IR 0.33% 0.49%; 64.7 mW; a first attempt at 71742ee stopped at rebuilt (views of the incremental build)
 219,2026-12-26,ifm_top,signoff,0.0,0.0,7.2,0,0,3750.3,22074,c68592f,release 2.0: same make signoff; SIGNOFF PASS (31 checks incl. record); setup +49.4 ps; IR 1.45% 1.40%; 291.5 mW; every own check and the five proofs passed; flat +13.8 ps, hold +23.7 ps SS +9.1 ps FF; 76.8 min on 8 threads
+220,2026-12-27,ifm_lane,final,0.0,0.0,3.4,,0,5860.5,39648,0729979,reproducible build: fresh clone built to GDS on 4 threads then a changed setup repair of the partition's detailed placement and its revert rebuilt incrementally; every database and netlist and the DEF and GDS of both levels equal the fresh build by sha256 (27 files); run 217 differed because the detailed placement hash lacked the mode SDC
+220,2026-12-27,ifm_top,final,0.0,0.0,9.1,,0,3730.9,22001,0729979,reproducible build: same runs; the top reran from synthesis on the changed partition views and came back to the fresh build byte for byte after the revert; every stage also gave the same bytes at 2 threads as at 4
 222,2026-12-27,ifm_lane,power,,,,,,,,a83630f,make power-breakdown on the build of run 219: 64.695 mW = SRAM Liberty 28.125 + adders 24.000 + flops 6.217 + clock gates and buffers 2.428 + repair buffers 2.092 + other 1.833 (each with its leakage); 4405 of 6288 flops behind 5 gates; banks enabled in 16.3% of cycles
 222,2026-12-27,ifm_top,power,,,,,,,,a83630f,make power-breakdown on the build of run 219: 291.534 mW = own cells 21.749 + flag memories 7.004 + adders 4.000 + 4 x 64.695; own cells: flops 9.781 + clock buffers 3.680 + repair buffers 6.258 + other 2.030; no clock gate
