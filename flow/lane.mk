@@ -87,7 +87,7 @@ $(LANE_DIR)/4_dplace.odb: $(LANE_HASH)/dplace.sha
 # ----------------------------------------------------------------------------
 # Clock tree and repair with propagated clocks
 # ----------------------------------------------------------------------------
-$(LANE_HASH)/cts.sha: $(LANE_DIR)/4_dplace.odb $(LANE_ROUTED) flow/lane/cts.tcl flow/sram_clock_gates.tcl FORCE
+$(LANE_HASH)/cts.sha: $(LANE_DIR)/4_dplace.odb $(LANE_ROUTED) flow/lane/cts.tcl flow/clock_gates.tcl FORCE
 	$(call stage_hash,$(LIBS_FF) $(LANE_VIEWS))
 
 $(LANE_DIR)/5_cts.odb: $(LANE_HASH)/cts.sha

@@ -78,7 +78,7 @@ $(TOP_DIR)/4_dplace.odb: $(TOP_HASH)/dplace.sha
 # ----------------------------------------------------------------------------
 # H-tree, register trees and repair with propagated clocks
 # ----------------------------------------------------------------------------
-$(TOP_HASH)/cts.sha: $(TOP_DIR)/4_dplace.odb flow/top/cts.tcl flow/top/htree.tcl flow/sram_clock_gates.tcl $(TOP_ROUTED) FORCE
+$(TOP_HASH)/cts.sha: $(TOP_DIR)/4_dplace.odb flow/top/cts.tcl flow/top/htree.tcl flow/clock_gates.tcl $(TOP_ROUTED) FORCE
 	$(call stage_hash,$(TOP_SETTINGS))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_HASH)/cts.sha

@@ -63,7 +63,7 @@ detailed_placement
 # their banks trail the flops by a gate delay. Each gate is moved to the foot
 # of its bank's channel, where the bank clock wire starts, and is hung on the
 # register tree below.
-source flow/sram_clock_gates.tcl
+source flow/clock_gates.tcl
 set dbu        [$block getDbUnitsPerMicron]
 set bank_gates [sram_clock_gates]
 sram_gates_off_tree $bank_gates
@@ -151,7 +151,7 @@ foreach entry $bank_gates {
             set best $nets
         }
     }
-    sram_gate_onto_tree $gate $bank $best $bank_target
+    gate_onto_tree $gate $best $bank_target
     assign_ndr -ndr bank_clock -net [get_full_name [get_nets -of_objects [get_pins [$bank getName]/clk]]]
 }
 detailed_placement

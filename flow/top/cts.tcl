@@ -21,7 +21,7 @@ set memory_lag_ps 0
 
 # Each gate stands beside its memory's clock pin, in the spine between the
 # two memories, and is hung on the register tree once that is built.
-source flow/sram_clock_gates.tcl
+source flow/clock_gates.tcl
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
 set memory_gates [sram_clock_gates]
@@ -45,10 +45,21 @@ detailed_placement
 # Register trees
 # ----------------------------------------------------------------------------
 
-# Only the top's own nets get a tree. The H-tree stays as placed.
+# Only the top's own nets get a tree: the register trees and the nets behind
+# the flop clock gates, which a list of nets leaves out unless named. The
+# H-tree stays as placed.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+puts "clock tree: [llength $gated_nets] nets behind flop clock gates"
+
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -clk_nets             {clock_top_net reg_clk} \
+  -clk_nets             [concat clock_top_net reg_clk $gated_nets] \
   -root_buf             BUFx16f_ASAP7_75t_L \
   -buf_list             {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
   -sink_clustering_size 30 \
@@ -63,6 +74,25 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/ifm_top_flow.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Gated branches level with the free tree
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves each gated branch a gate delay and a subtree later
+# than the free registers beside it, which costs hold between the two. Each
+# flop gate is moved up the tree until its registers meet the free ones.
+set top_root  [$block findNet clock_top_net]
+set free_mean [free_flop_arrival clk]
+puts [format "clock tree: free registers at %.1f ps" $free_mean]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  gate_onto_tree $inst [tree_nets_above [[$inst findITerm CLK] getNet] $top_root] $free_mean
+}
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -111,7 +141,6 @@ detailed_placement
 
 # Each gate is driven from the tree net above the leaf buffer nearest it,
 # or higher up, so that its memory stands level with the top's latest flop.
-set top_root [$block findNet clock_top_net]
 set leaves   {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -154,7 +183,7 @@ foreach entry $memory_gates {
       set best $nets
     }
   }
-  sram_gate_onto_tree $gate $memory $best $memory_target
+  gate_onto_tree $gate $best $memory_target
 }
 detailed_placement
 

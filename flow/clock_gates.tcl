@@ -1,5 +1,5 @@
 # ============================================================================
-# sram_clock_gates.tcl  SRAM clock gates off and onto the tree
+# clock_gates.tcl  Clock gates off and onto the tree
 # ============================================================================
 
 # Each SRAM clock pin is driven by its own gate. Left in place, the gate is
@@ -54,12 +54,64 @@ proc tree_nets_above {net root} {
     return $nets
 }
 
-# The gate goes to the net, from the leaf upward, that brings the SRAM pin
-# nearest the target at the slow corner.
-proc sram_gate_onto_tree {gate sram nets target_ps} {
-    set pin      [$gate findITerm CLK]
-    set sram_pin [get_pins [$sram getName]/clk]
-    set best     ""
+# Clock pins of the registers and SRAMs below a gate, through tree buffers
+proc gate_sinks {gate} {
+    set sinks {}
+    set nets  [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [$inst findITerm Y]
+            if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL"} {
+                lappend nets [$output getNet]
+            } else {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# Mean arrival of the registers on the free tree, behind no clock gate
+proc free_flop_arrival {clock_name} {
+    set pins {}
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                lappend pins $pin
+                break
+            }
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+    }
+    return [mean_arrival $pins]
+}
+
+# The gate goes to the net, from its leaf upward, that brings the mean
+# arrival of its sinks nearest the target at the slow corner.
+proc gate_onto_tree {gate nets target_ps} {
+    set pin   [$gate findITerm CLK]
+    set sinks [gate_sinks $gate]
+    set best  ""
     set best_arrival 0.0
     foreach net $nets {
         if {[$pin getNet] ne "NULL"} {
@@ -67,7 +119,7 @@ proc sram_gate_onto_tree {gate sram nets target_ps} {
         }
         $pin connect $net
         estimate_parasitics -placement
-        set arrival [get_property $sram_pin arrival_max_rise]
+        set arrival [mean_arrival $sinks]
         if {$best eq "" || abs($arrival - $target_ps) < abs($best_arrival - $target_ps)} {
             set best $net
             set best_arrival $arrival
@@ -78,7 +130,7 @@ proc sram_gate_onto_tree {gate sram nets target_ps} {
     }
     $pin disconnect
     $pin connect $best
-    puts [format "sram clock gate: %s on %s, SRAM pin at %.1f ps (target %.1f ps)" \
-              [$gate getName] [$best getName] $best_arrival $target_ps]
+    puts [format "clock gate: %s on %s, %d sinks at %.1f ps (target %.1f ps)" \
+              [$gate getName] [$best getName] [llength $sinks] $best_arrival $target_ps]
     return $best_arrival
 }
