@@ -39,6 +39,32 @@ foreach entry $memory_gates {
   $gate setLocation $x $pin_y
   $gate setPlacementStatus PLACED
 }
+
+# ----------------------------------------------------------------------------
+# Flop gates at their registers
+# ----------------------------------------------------------------------------
+
+# Placement leaves a flop gate beside its enable logic, while its registers
+# may stand by the partition pins that feed them, 150 um away. Each gate is
+# moved to the centre of its registers, so that its tree stays short.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------
