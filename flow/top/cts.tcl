@@ -71,9 +71,10 @@ detailed_placement
 # Register trees
 # ----------------------------------------------------------------------------
 
-# Only the top's own nets get a tree: the register trees and the nets behind
-# the flop clock gates, which a list of nets leaves out unless named. The
-# H-tree stays as placed.
+# Only the top's own nets get a tree. The trees behind the flop gates are
+# built first, because the tree builder balances a gate's sink by the time
+# behind it only where that tree exists already; in one call with the
+# register tree they came out 60 to 190 ps late. The H-tree stays as placed.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
@@ -85,7 +86,13 @@ puts "clock tree: [llength $gated_nets] nets behind flop clock gates"
 
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -clk_nets             [concat clock_top_net reg_clk $gated_nets] \
+  -clk_nets             $gated_nets \
+  -buf_list             {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+  -sink_clustering_size 30 \
+  -max_slew             50 \
+  -max_skew             25
+clock_tree_synthesis \
+  -clk_nets             {clock_top_net reg_clk} \
   -root_buf             BUFx16f_ASAP7_75t_L \
   -buf_list             {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
   -sink_clustering_size 30 \
