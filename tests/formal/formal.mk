@@ -7,9 +7,9 @@ THREADS            ?= 4
 
 PROOF_DIR          := $(BUILD)/proofs
 
-.PHONY: proofs proof-saturation proof-chain proof-collector proof-floor proof-room
+.PHONY: proofs proof-saturation proof-chain proof-collector proof-floor proof-room proof-command
 
-proofs: proof-saturation proof-chain proof-collector proof-floor proof-room
+proofs: proof-saturation proof-chain proof-collector proof-floor proof-room proof-command
 
 # ----------------------------------------------------------------------------
 # Proof runner
@@ -67,3 +67,10 @@ proof-floor:
 # ----------------------------------------------------------------------------
 proof-room:
 	$(call prove,room,tests/formal/tile_room.sby)
+
+# ----------------------------------------------------------------------------
+# A flag command is done only after its memory accesses
+# ----------------------------------------------------------------------------
+proof-command:
+	$(call prove,command,tests/formal/flag_command.sby)
+
