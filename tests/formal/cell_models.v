@@ -23,3 +23,16 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+// Flop with inverted output, as in the kit
+module DFFHQNx1_ASAP7_75t_R (
+  output reg  QN,
+  input  wire D,
+  input  wire CLK
+);
+
+  always @(posedge CLK) begin
+    QN <= ~D;
+  end
+
+endmodule

@@ -7,9 +7,9 @@ THREADS            ?= 4
 
 PROOF_DIR          := $(BUILD)/proofs
 
-.PHONY: proofs proof-saturation proof-chain proof-collector proof-floor proof-room proof-command
+.PHONY: proofs proof-saturation proof-chain proof-collector proof-floor proof-room proof-command proof-crossing
 
-proofs: proof-saturation proof-chain proof-collector proof-floor proof-room proof-command
+proofs: proof-saturation proof-chain proof-collector proof-floor proof-room proof-command proof-crossing
 
 # ----------------------------------------------------------------------------
 # Proof runner
@@ -74,3 +74,8 @@ proof-room:
 proof-command:
 	$(call prove,command,tests/formal/flag_command.sby)
 
+# ----------------------------------------------------------------------------
+# The register crossing answers each request with its own access
+# ----------------------------------------------------------------------------
+proof-crossing:
+	$(call prove,crossing,tests/formal/reg_abandon.sby)
