@@ -7,9 +7,9 @@ THREADS            ?= 4
 
 PROOF_DIR          := $(BUILD)/proofs
 
-.PHONY: proofs proof-saturation proof-chain proof-collector proof-floor proof-room proof-command proof-crossing
+.PHONY: proofs proof-saturation proof-chain proof-collector proof-floor proof-room proof-command proof-crossing proof-rewrite
 
-proofs: proof-saturation proof-chain proof-collector proof-floor proof-room proof-command proof-crossing
+proofs: proof-saturation proof-chain proof-collector proof-floor proof-room proof-command proof-crossing proof-rewrite
 
 # ----------------------------------------------------------------------------
 # Proof runner
@@ -79,3 +79,9 @@ proof-command:
 # ----------------------------------------------------------------------------
 proof-crossing:
 	$(call prove,crossing,tests/formal/reg_abandon.sby)
+
+# ----------------------------------------------------------------------------
+# Every bank word is written again between two reads
+# ----------------------------------------------------------------------------
+proof-rewrite:
+	$(call prove,rewrite,tests/formal/bank_rewrite.sby)
