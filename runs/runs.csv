@@ -70,5 +70,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 219,2026-12-26,ifm_top,signoff,0.0,0.0,7.2,0,0,3750.3,22074,c68592f,release 2.0: same make signoff; SIGNOFF PASS (31 checks incl. record); setup +49.4 ps; IR 1.45% 1.40%; 291.5 mW; every own check and the five proofs passed; flat +13.8 ps, hold +23.7 ps SS +9.1 ps FF; 76.8 min on 8 threads
 220,2026-12-27,ifm_lane,final,0.0,0.0,3.4,,0,5860.5,39648,0729979,reproducible build: fresh clone built to GDS on 4 threads then a changed setup repair of the partition's detailed placement and its revert rebuilt incrementally; every database and netlist and the DEF and GDS of both levels equal the fresh build by sha256 (27 files); run 217 differed because the detailed placement hash lacked the mode SDC
 220,2026-12-27,ifm_top,final,0.0,0.0,9.1,,0,3730.9,22001,0729979,reproducible build: same runs; the top reran from synthesis on the changed partition views and came back to the fresh build byte for byte after the revert; every stage also gave the same bytes at 2 threads as at 4
+221,2026-12-27,ifm_lane+ifm_top,bench,,,,,,,,222f7f6,proofs for the mutant survivors of the second draw: make proof-command (flag command done after its accesses) and proof-crossing (register crossing; needs 3 clk edges per reg_clk period) for the top; proof-rewrite (bank word written between reads) for the partition; mutants top seed 2 28/30 18/20 and default 29/30 20/20; lane seed 2 29/30 19/20; new survivor ifm_bank_array.v:36 open
 222,2026-12-27,ifm_lane,power,,,,,,,,a83630f,make power-breakdown on the build of run 219: 64.695 mW = SRAM Liberty 28.125 + adders 24.000 + flops 6.217 + clock gates and buffers 2.428 + repair buffers 2.092 + other 1.833 (each with its leakage); 4405 of 6288 flops behind 5 gates; banks enabled in 16.3% of cycles
 222,2026-12-27,ifm_top,power,,,,,,,,a83630f,make power-breakdown on the build of run 219: 291.534 mW = own cells 21.749 + flag memories 7.004 + adders 4.000 + 4 x 64.695; own cells: flops 9.781 + clock buffers 3.680 + repair buffers 6.258 + other 2.030; no clock gate
