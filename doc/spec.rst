@@ -1256,9 +1256,10 @@ measured 513.2 ps, budget 492.0 ps``.
 -------------------------------
 
 Before layout, the power of release 2.0 is estimated from the measured figures
-of release 1.1 (section 13.2). The sign-off counts each SRAM at the fixed
-power of section 13.1, so only the logic share scales with the clock, by 941 /
-800 = 1.176. The estimate at the typical corner is listed below. The block row
+of release 1.1 (section 13.2). The sign-off adds the fixed power of section
+13.1 to each SRAM, which does not follow the clock. Everything else scales
+by 941 / 800 = 1.176, the clock-edge energy of the SRAM views included
+(section 18.1), and the table's logic share holds that energy. The estimate at the typical corner is listed below. The block row
 is the sum of four partition copies and the top's own share.
 
 =====================  ========  ==========  ===========  ===========  ===========
@@ -1385,3 +1386,123 @@ SLVT share of cells, block                0%                    0%
 LVT share of cells, partition and top     not recorded          43.3% and 8.9%
 LVT share of cells, block                 not recorded          39.3%
 ========================================  ====================  ===========
+
+18 Power recovery at 1.25 GHz (release 2.1)
+===========================================
+
+Release 2.1 is release 2.0 with less power. The function, the clock, the
+corners, derate and uncertainty, the ports, pin sides and pin order and the
+cycle timing of every output are those of release 2.0, and the testbench and
+cases of release 1.2 pass unchanged. The partition outline follows the
+synthesized netlist at 54% (section 10), and the die keeps its width and its
+ratio of 1.5:1. Release 2.1 replaces release 2.0.
+
+Power is the sign-off's figure at the typical corner on the testbench
+workload (``+test=workload``), from the final netlist with its parasitics at
+800 ps, with gated and stopped clocks counted. Glitch power is not in that
+figure, since the activity comes from a simulation without cell delays, and no
+saving is claimed for it.
+
+18.1 Where the power goes
+-------------------------
+
+The sign-off's power of release 2.0 is split by class below, as the power
+breakdown of run 222 gives it (``make power-breakdown``). Leakage is its own
+line.
+
+========================  ===========  ============  =============
+Class                     Partition    Top, own      Block
+========================  ===========  ============  =============
+SRAM views                27.09 mW     6.75 mW       115.1 mW
+SRAM adders               24.00 mW     4.00 mW       100.0 mW
+Flops                     6.21 mW      9.78 mW       34.6 mW
+Clock gates and buffers   2.43 mW      3.68 mW       13.4 mW
+Repair buffers            2.09 mW      6.26 mW       14.6 mW
+Other cells               1.82 mW      2.03 mW       9.3 mW
+Leakage                   1.06 mW      0.26 mW       4.5 mW
+Sum                       64.70 mW     32.75 mW      291.5 mW
+========================  ===========  ============  =============
+
+The SRAM adders are the fixed power of section 13.1, which the sign-off adds
+to each SRAM instance. Each SRAM's Liberty view charges 1.345 pJ on each
+rising and each falling clock edge, whether the SRAM is enabled or not, which
+is 3.36 mW at 1.25 GHz. In release 2.0 every SRAM was clocked in every cycle,
+while a bank is enabled in 16.3% of the workload's cycles and the two flag
+memories in 13.9% and 6.9%. A partition had 6,288 flops, of which 1,883 were
+clocked in every cycle and 3,124 on every advance of the read and repair
+pipeline (45.5% of cycles), behind five clock gates. The top had 5,643 flops
+and no clock gate.
+
+18.2 Goals
+----------
+
+The goals of release 2.1 are listed below. They are goals of the project,
+carried in the sign-off configurations, and not limits of the requirements.
+
+==================================================  =========
+Goal                                                Bound
+==================================================  =========
+Power of one partition copy                         46.0 mW
+Power of the block (four partition copies and top)  212.0 mW
+Standard cells of a partition (clock, sequential    10.0 mW
+and combinational figures of the sign-off)
+Standard cells of the top's own cells               18.5 mW
+==================================================  =========
+
+The goals follow from the figures of section 18.1. A clock gate in front of
+each SRAM, open only in cycles with an access, removes about 2.8 mW of each
+bank's 3.36 mW at a duty of 16.3%, which is about 22.5 mW a partition, and
+about 6 mW at the flag memories. A partition then draws about 42 mW and the
+block about 195 mW before any flop gating. The standard-cell goals ask flop
+clock gating for about a fifth of the partition's 12.6 mW and a seventh of
+the top's 21.75 mW.
+
+Most of the block's saving rests on the kit's SRAM model, which charges an
+idle clock edge like an access. A compiled SRAM charges an idle edge far
+less, so on silicon the saving of the SRAM gates would be smaller. The power
+goals are therefore estimates in that sense. Without the SRAM gates the block
+would stay near 278 mW, and the standard-cell goals stand apart from the
+SRAM model.
+
+18.3 SRAM clock gates
+---------------------
+
+Each SRAM wrapper (``ifm_bank``, ``ifm_flag_ram``) holds a clock gate
+(``ifm_clock_gate``) in front of the macro's clock pin. Its enable is the
+macro's own chip enable, and its test enable is ``scan_en``, so scan shift
+clocks every SRAM as in release 2.0. The chip enable still reaches the macro,
+which therefore sees exactly the accesses of release 2.0, and each access
+cycle keeps its clock edge. The enable is formed in the cycle before the edge
+that it lets through, from registers and two levels of logic, as listed
+below.
+
+=================  ====================================================  ==========================
+SRAM               Chip enable                                           Registers
+=================  ====================================================  ==========================
+Bank 4t + k        write beat into slot t, or read issue from slot t     tile entry valid, fill
+                                                                         slot, read issue, read
+                                                                         slot, lane reset
+Flag memory m      chirp word write, dealer read or register access of  combiner entry and word
+                   memory m                                              state, dealer request,
+                                                                         register request
+=================  ====================================================  ==========================
+
+The plan put a register beside each gate for its enable. The write side of
+a bank has no cycle for that, because its earliest register is the tile
+port's entry register, which stands at the partition pins and is the start
+of the five cycles from the tile port to the bank write. The enable is
+therefore the chip enable itself, whose logic is short enough for the gate's
+setup at 800 ps (section 18.6).
+
+The SRAM clock pin loads 25 fF and its Liberty view is characterized for
+clock slews up to 227 ps. The RTL instantiates the kit's smallest gate
+through the wrapper, and the clock stage of the layout sizes it to ICGx8DC,
+which drives the pin with a slew near that of release 2.0's bank clock
+buffer. The gate takes the place of that buffer. In a partition it stands at
+the foot of its bank's channel, where the bank clock wire with twice the
+width and spacing starts, and at the top beside its memory's clock pin. The
+gate is taken off the clock before the tree is built and is then hung on the
+tree net, from the nearest leaf buffer upward, that brings its SRAM pin
+nearest the arrival of release 2.0: 25 ps after the latest flop of the
+partition at SS for a bank, and level with the top's latest flop for a flag
+memory.

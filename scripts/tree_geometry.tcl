@@ -159,8 +159,9 @@ proc routed_length {net driver load} {
 # ----------------------------------------------------------------------------
 # Clock paths
 # ----------------------------------------------------------------------------
-# A clock pin is traced back through the buffers to the clk port. Every net
-# on the way gives its driver and its routed length to the next pin.
+# A clock pin is traced back through the buffers and clock gates to the clk
+# port. Every net on the way gives its driver and its routed length to the
+# next pin.
 proc trace_clock {places label load} {
     set um   [expr {1.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
     set hops {}
@@ -187,6 +188,9 @@ proc trace_clock {places label load} {
         set hops [linsert $hops 0 [list [$buffer getName] [$net getName] $length \
             [format "%.3f %.3f %s" [expr {$x * $um}] [expr {$y * $um}] [[$buffer getMaster] getName]]]]
         set load [$buffer findITerm A]
+        if {$load eq "NULL"} {
+            set load [$buffer findITerm CLK]
+        }
         if {$load eq "NULL"} {
             break
         }

@@ -17,9 +17,10 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set clock [$block findNet clk]
 
-# Release 2.0 clocked the banks 20 to 30 ps after the latest flop at the
-# slow corner, which its hold cells on the bank inputs were sized for
-set bank_lag_ps 25
+# Banks stand level with the latest flop at the slow corner. With 25 ps
+# after it, as in release 2.0, the latest bank set the skew over both levels
+# (101.9 ps against its limit of 100 ps in the first run with flop gates).
+set bank_lag_ps 0
 
 # ----------------------------------------------------------------------------
 # Port buffers
