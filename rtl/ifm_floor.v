@@ -5,6 +5,7 @@
 module ifm_floor (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [4:0]  cfg_segments,
   input  wire [6:0]  cfg_records,
   input  wire [11:0] cfg_threshold,
@@ -63,7 +64,17 @@ module ifm_floor (
     end
   end
 
-  always @(posedge clk) begin
+  // Record clock
+  wire record_clock;
+
+  ifm_clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (record_begin),
+    .scan_en   (scan_en),
+    .gated_clk (record_clock)
+  );
+
+  always @(posedge record_clock) begin
     if (frame_first) begin
       frame_segments  <= cfg_segments;
       frame_records   <= cfg_records;
@@ -71,17 +82,15 @@ module ifm_floor (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge record_clock) begin
     if (frame_first) begin
       record <= 7'd0;
       chirp  <= 9'd0;
-    end else if (record_first) begin
-      if (last_record) begin
-        record <= 7'd0;
-        chirp  <= chirp + 1'b1;
-      end else begin
-        record <= record + 1'b1;
-      end
+    end else if (last_record) begin
+      record <= 7'd0;
+      chirp  <= chirp + 1'b1;
+    end else begin
+      record <= record + 1'b1;
     end
   end
 
@@ -93,11 +102,19 @@ module ifm_floor (
     end
   end
 
-  always @(posedge clk) begin
-    if (sample_used) begin
-      bin         <= bin_now + 1'b1;
-      segment_sum <= sum_now;
-    end
+  // Sample clock
+  wire sample_clock;
+
+  ifm_clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (sample_used),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clock)
+  );
+
+  always @(posedge sample_clock) begin
+    bin         <= bin_now + 1'b1;
+    segment_sum <= sum_now;
   end
 
   // --------------------------------------------------------------------------
@@ -105,7 +122,9 @@ module ifm_floor (
   // --------------------------------------------------------------------------
 
   // Markers carry the frame geometry {R, S} in the floor field, so every
-  // later stage sees the geometry of its own frame.
+  // later stage sees the geometry of its own frame. The value and segment
+  // are read only beside a marker or floor bit, which a used sample raises,
+  // so they load on the sample clock.
   reg        event_valid;
   reg        event_marker;
   reg        event_floor;
@@ -127,7 +146,10 @@ module ifm_floor (
     event_floor     <= segment_end & ~frame_first;
     event_chirp_end <= chirp_end & ~frame_first;
     event_frame_end <= frame_end & ~frame_first;
-    event_segment   <= segment_now;
+  end
+
+  always @(posedge sample_clock) begin
+    event_segment <= segment_now;
     if (frame_first) begin
       event_value <= {cfg_records, cfg_segments};
     end else begin
@@ -149,24 +171,35 @@ module ifm_floor (
   // The accumulator is selected a cycle ahead, while its floor is summed.
   // Floors of one segment come at least 64 samples apart, so the selected
   // copy is never stale.
-  always @(posedge clk) begin
+  always @(posedge sample_clock) begin
     accumulator_selected <= accumulator[segment_now];
   end
 
   wire [26:0] accumulator_sum = accumulator_selected + {15'd0, event_value};
 
-  always @(posedge clk) begin
+  // Accumulator clock
+  wire accumulator_load = event_valid & (event_marker | event_floor);
+  wire accumulator_clock;
+
+  ifm_clock_gate u_accumulator_gate (
+    .clk       (clk),
+    .enable    (accumulator_load),
+    .scan_en   (scan_en),
+    .gated_clk (accumulator_clock)
+  );
+
+  always @(posedge accumulator_clock) begin
     for (segment = 0; segment < 16; segment = segment + 1) begin
-      if (event_valid & event_marker) begin
+      if (event_marker) begin
         accumulator[segment] <= 27'd0;
-      end else if (event_valid & event_floor & (event_segment == segment[3:0])) begin
+      end else if (event_segment == segment[3:0]) begin
         accumulator[segment] <= accumulator_sum;
       end
     end
   end
 
-  always @(posedge clk) begin
-    if (event_valid & event_marker) begin
+  always @(posedge accumulator_clock) begin
+    if (event_marker) begin
       compare_threshold <= frame_threshold;
       compare_segments  <= event_value[4:0];
       compare_records   <= event_value[11:5];
@@ -205,6 +238,22 @@ module ifm_floor (
     difference_chirp_end <= event_chirp_end;
     difference_frame_end <= event_frame_end;
     difference_candidate <= event_floor & above_threshold & reference_valid[event_segment];
+  end
+
+  // The value fields of this stage and the next are read only beside a
+  // marker or candidate bit, so each loads only when one can follow. The
+  // bits themselves load in every cycle, because the floor bit may be high
+  // without valid after a reset.
+  wire difference_clock;
+
+  ifm_clock_gate u_difference_gate (
+    .clk       (clk),
+    .enable    (event_marker | event_floor),
+    .scan_en   (scan_en),
+    .gated_clk (difference_clock)
+  );
+
+  always @(posedge difference_clock) begin
     difference_reference <= reference_sum[event_segment];
     difference_segment   <= event_segment;
     if (event_marker) begin
@@ -220,27 +269,30 @@ module ifm_floor (
 
   // The decision of chirp 511 reaches this stage one cycle after its last
   // floor entered the accumulator.
-  always @(posedge clk) begin
+  wire reference_load = difference_valid & difference_frame_end;
+  wire reference_clock;
+
+  ifm_clock_gate u_reference_gate (
+    .clk       (clk),
+    .enable    (reference_load),
+    .scan_en   (scan_en),
+    .gated_clk (reference_clock)
+  );
+
+  always @(posedge reference_clock) begin
     for (segment = 0; segment < 16; segment = segment + 1) begin
-      if (difference_valid & difference_frame_end) begin
-        reference_sum[segment] <= accumulator[segment];
-      end
+      reference_sum[segment] <= accumulator[segment];
     end
+    reference_records <= compare_records;
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       reference_valid <= 16'd0;
-    end else if (difference_valid & difference_frame_end) begin
+    end else if (reference_load) begin
       for (segment = 0; segment < 16; segment = segment + 1) begin
         reference_valid[segment] <= (segment < compare_segments);
       end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (difference_valid & difference_frame_end) begin
-      reference_records <= compare_records;
     end
   end
 
@@ -268,6 +320,18 @@ module ifm_floor (
     product_marker    <= difference_marker;
     product_chirp_end <= difference_chirp_end;
     product_candidate <= difference_candidate;
+  end
+
+  wire product_clock;
+
+  ifm_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (difference_marker | difference_candidate),
+    .scan_en   (scan_en),
+    .gated_clk (product_clock)
+  );
+
+  always @(posedge product_clock) begin
     product_reference <= difference_reference;
     product_segment   <= difference_segment;
     if (difference_marker) begin

@@ -122,6 +122,7 @@ module ifm_lane #(
   ifm_floor u_floor (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .cfg_segments    (segments),
     .cfg_records     (records),
     .cfg_threshold   (threshold),

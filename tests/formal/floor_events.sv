@@ -21,6 +21,7 @@ module floor_events (
   ifm_floor u_floor (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .cfg_segments    (cfg_segments),
     .cfg_records     (cfg_records),
     .cfg_threshold   (cfg_threshold),
