@@ -28,14 +28,20 @@ module ifm_repair (
   // ==========================================================================
 
   // The whole pipeline moves as one on a registered advance, so that an
-  // issued bank read always finds the window ready to take it.
-  reg advance_reg;
+  // issued bank read always finds the window ready to take it. The stage
+  // registers load only on an advance that carries a valid beat into some
+  // stage. An invalid stage is never read, so it may keep its old beat.
+  reg       advance_reg;
+  reg [3:0] analysis_valid;
+  reg       difference_valid;
+  reg       product_valid;
 
+  wire stage_load = advance_reg & (newest_valid | (|analysis_valid) | difference_valid);
   wire stage_clock;
 
   ifm_clock_gate u_stage_gate (
     .clk       (clk),
-    .enable    (advance_reg),
+    .enable    (stage_load),
     .scan_en   (scan_en),
     .gated_clk (stage_clock)
   );
@@ -61,8 +67,6 @@ module ifm_repair (
     delay2_position <= delay1_position;
     delay2_last     <= delay1_last;
   end
-
-  reg [3:0] analysis_valid;
 
   // ==========================================================================
   // Run analysis: distances, mode and reciprocal
@@ -316,8 +320,8 @@ module ifm_repair (
     end
   end
 
-  always @(posedge clk) begin
-    if (advance_reg & analysis_valid[3]) begin
+  always @(posedge stage_clock) begin
+    if (analysis_valid[3]) begin
       left_carry <= left_run;
     end
   end
@@ -421,9 +425,6 @@ module ifm_repair (
   // ==========================================================================
   // Stage valid bits
   // ==========================================================================
-
-  reg difference_valid;
-  reg product_valid;
 
   always @(posedge clk) begin
     if (!rst_n) begin

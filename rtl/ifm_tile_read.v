@@ -112,7 +112,17 @@ module ifm_tile_read (
     end
   end
 
-  always @(posedge clk) begin
+  // The issue already enables the banks' clock gates, so it can enable one more.
+  wire issue_clock;
+
+  ifm_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clock)
+  );
+
+  always @(posedge issue_clock) begin
     issued_slot     <= slot;
     issued_bin      <= step[7:6];
     issued_position <= position;
@@ -138,11 +148,18 @@ module ifm_tile_read (
   // Lookahead window
   // --------------------------------------------------------------------------
 
+  // The window moves only on an advance that carries a valid beat into
+  // some stage. Within a slot every advance brings a read, so a beat that
+  // the lookahead of a valid beat reaches is valid itself.
+  reg       newest_step_valid;
+  reg [3:1] ahead_valid;
+
+  wire window_load = advance & (issued_valid | newest_step_valid | (|ahead_valid));
   wire window_clock;
 
   ifm_clock_gate u_window_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (window_load),
     .scan_en   (scan_en),
     .gated_clk (window_clock)
   );
@@ -167,13 +184,13 @@ module ifm_tile_read (
     newest_step_clean    <= issued_clean;
   end
 
-  reg newest_step_valid;
-
   always @(posedge clk) begin
     if (!rst_n) begin
       newest_step_valid <= 1'b0;
+      ahead_valid       <= 3'd0;
     end else if (advance) begin
       newest_step_valid <= issued_valid;
+      ahead_valid       <= {newest_step_valid, ahead_valid[3:2]};
     end
   end
 
