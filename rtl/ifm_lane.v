@@ -85,6 +85,7 @@ module ifm_lane #(
   ifm_logmag u_logmag (
     .clk              (clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .in_valid         (rf_valid),
     .in_data          (rf_data),
     .in_frame_start   (rf_frame_start),
@@ -105,6 +106,7 @@ module ifm_lane #(
   ) u_median (
     .clk              (clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .in_valid         (magnitude_valid),
     .in_lm            (magnitude),
     .in_frame_start   (magnitude_frame_start),

@@ -5,6 +5,7 @@
 module ifm_logmag (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        in_valid,
   input  wire [31:0] in_data,
   input  wire        in_frame_start,
@@ -39,6 +40,26 @@ module ifm_logmag (
   end
 
   // --------------------------------------------------------------------------
+  // Stage clock
+  // --------------------------------------------------------------------------
+
+  // The stages after the input register load only while a valid sample is
+  // in the pipeline. A stage without valid is never read, so it may keep
+  // its old sample. The input register takes the pins and stays ungated.
+  reg square_valid;
+  reg power_valid;
+  reg exponent_valid;
+
+  wire stage_clock;
+
+  ifm_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (input_valid | square_valid | power_valid | exponent_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clock)
+  );
+
+  // --------------------------------------------------------------------------
   // Squares, stage 1: partial products
   // --------------------------------------------------------------------------
 
@@ -52,7 +73,6 @@ module ifm_logmag (
   wire signed [7:0]  q_high = sample_q[15:8];
   wire signed [8:0]  q_low  = {1'b0, sample_q[7:0]};
 
-  reg        square_valid;
   reg        square_frame_start;
   reg        square_record_start;
   reg signed [23:0] i_high_product;
@@ -68,7 +88,7 @@ module ifm_logmag (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge stage_clock) begin
     square_frame_start  <= input_frame_start;
     square_record_start <= input_record_start;
     i_high_product      <= i_high * sample_i;
@@ -88,7 +108,6 @@ module ifm_logmag (
   wire signed [31:0] q_low_extended = {{7{q_low_product[24]}}, q_low_product};
   wire        [31:0] power_sum      = (i_high_shifted + i_low_extended) + (q_high_shifted + q_low_extended);
 
-  reg        power_valid;
   reg        power_frame_start;
   reg        power_record_start;
   reg [31:0] power;
@@ -101,7 +120,7 @@ module ifm_logmag (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge stage_clock) begin
     power_frame_start  <= square_frame_start;
     power_record_start <= square_record_start;
     power              <= power_sum;
@@ -123,7 +142,6 @@ module ifm_logmag (
     end
   end
 
-  reg        exponent_valid;
   reg        exponent_frame_start;
   reg        exponent_record_start;
   reg        exponent_zero;
@@ -138,7 +156,7 @@ module ifm_logmag (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge stage_clock) begin
     exponent_frame_start  <= power_frame_start;
     exponent_record_start <= power_record_start;
     exponent_zero         <= (power == 32'd0);
@@ -165,7 +183,7 @@ module ifm_logmag (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge stage_clock) begin
     result_frame_start  <= exponent_frame_start;
     result_record_start <= exponent_record_start;
     if (exponent_zero) begin

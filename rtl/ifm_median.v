@@ -7,6 +7,7 @@ module ifm_median #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        in_valid,
   input  wire [11:0] in_lm,
   input  wire        in_frame_start,
@@ -112,18 +113,26 @@ module ifm_median #(
   // Window update
   // --------------------------------------------------------------------------
 
+  // Window clock
+  wire window_clock;
+
+  ifm_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (window_clock)
+  );
+
   // A record start fills the window with copies of its sample. The ages
   // only need to be distinct, so the slot number is used.
-  always @(posedge clk) begin
+  always @(posedge window_clock) begin
     for (slot = 0; slot < TAPS; slot = slot + 1) begin
-      if (in_valid) begin
-        if (record_first) begin
-          window_value[slot] <= in_lm;
-          window_age[slot]   <= slot[AGE_BITS-1:0];
-        end else begin
-          window_value[slot] <= next_value[slot];
-          window_age[slot]   <= next_age[slot];
-        end
+      if (record_first) begin
+        window_value[slot] <= in_lm;
+        window_age[slot]   <= slot[AGE_BITS-1:0];
+      end else begin
+        window_value[slot] <= next_value[slot];
+        window_age[slot]   <= next_age[slot];
       end
     end
   end
@@ -144,7 +153,8 @@ module ifm_median #(
     end
   end
 
-  always @(posedge clk) begin
+  // The markers are read only with valid
+  always @(posedge window_clock) begin
     median_frame_start  <= in_frame_start;
     median_record_start <= in_record_start;
   end
