@@ -5,6 +5,7 @@
 module ifm_chain (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        chain_head,
   input  wire        own_valid,
   input  wire        own_first,
@@ -46,10 +47,17 @@ module ifm_chain (
   // same chirp arrives two cycles per hop after it.
   reg [15:0] own_decision;
 
-  always @(posedge clk) begin
-    if (own_valid & ~own_first) begin
-      own_decision <= own_flags;
-    end
+  wire decision_clock;
+
+  ifm_clock_gate u_decision_gate (
+    .clk       (clk),
+    .enable    (own_valid & ~own_first),
+    .scan_en   (scan_en),
+    .gated_clk (decision_clock)
+  );
+
+  always @(posedge decision_clock) begin
+    own_decision <= own_flags;
   end
 
   // --------------------------------------------------------------------------

@@ -146,6 +146,7 @@ module ifm_lane #(
   ifm_chain u_chain (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .chain_head      (chain_head),
     .own_valid       (decision_valid),
     .own_first       (decision_first),

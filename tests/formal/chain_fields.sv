@@ -35,6 +35,7 @@ module chain_fields (
         ifm_chain u_chain (
           .clk             (clk),
           .rst_n           (stage_rst_n[stage]),
+          .scan_en         (1'b0),
           .chain_head      (1'b0),
           .own_valid       (own_valid[stage]),
           .own_first       (own_first[stage]),
@@ -51,9 +52,14 @@ module chain_fields (
       end
     end
 
-    // Stage registers agree wherever their valid is high
+    // Stage registers agree wherever their valid is high. The head strap
+    // and the decision gate's latch agree too, because the clock need not
+    // rise within the induction window.
     for (stage = 0; stage < 3; stage = stage + 1) begin : g_agree
       always @(*) begin
+        assert (g_copy[0].g_stage[stage].u_chain.head == g_copy[1].g_stage[stage].u_chain.head);
+        assert (g_copy[0].g_stage[stage].u_chain.u_decision_gate.u_icg.enable_latched ==
+                g_copy[1].g_stage[stage].u_chain.u_decision_gate.u_icg.enable_latched);
         assert (g_copy[0].g_stage[stage].u_chain.own_decision == g_copy[1].g_stage[stage].u_chain.own_decision);
         assert (g_copy[0].g_stage[stage].u_chain.entry_valid == g_copy[1].g_stage[stage].u_chain.entry_valid);
         assert (g_copy[0].g_stage[stage].u_chain.out_valid == g_copy[1].g_stage[stage].u_chain.out_valid);
