@@ -6,6 +6,7 @@ module ifm_collector (
   input  wire          clk,
   input  wire          rst_n,
   input  wire          port_reset_n,
+  input  wire          scan_en,
 
   input  wire [1023:0] tout_data,
   input  wire [3:0]    tout_valid,
@@ -31,17 +32,45 @@ module ifm_collector (
   // Lane entry
   // --------------------------------------------------------------------------
 
-  reg [1023:0] entry_data;
-  reg [3:0]    entry_valid;
-  reg [3:0]    entry_last;
+  reg [1:0] ready_history;
+  reg [1:0] current;
+  reg [3:0] entry_valid;
+
+  wire [1023:0] entry_data;
+  wire [3:0]    entry_last;
 
   always @(posedge clk) begin
-    entry_data  <= tout_data;
     entry_valid <= tout_valid;
-    entry_last  <= tout_last;
   end
 
-  reg [1:0] current;
+  // A lane sends exactly two cycles after its ready level, and only the lane
+  // being served has one, so each lane's entry is clocked only in cycles
+  // whose ready history allows a beat. The late tout_valid stays out of the
+  // enable.
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_entry
+      reg [255:0] data;
+      reg         last;
+
+      wire entry_clock;
+
+      ifm_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (ready_history[1] & (current == lane)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        data <= tout_data[256*lane +: 256];
+        last <= tout_last[lane];
+      end
+
+      assign entry_data[256*lane +: 256] = data;
+      assign entry_last[lane]            = last;
+    end
+  endgenerate
 
   wire         current_valid = entry_valid[current] & rst_n;
   wire         current_last  = entry_last[current];
@@ -60,10 +89,17 @@ module ifm_collector (
 
   wire [4:0] order_count_next = order_count + {4'd0, order_push} - {4'd0, current_end};
 
-  always @(posedge clk) begin
-    if (order_push) begin
-      order_entry[order_write] <= order_bin;
-    end
+  wire order_clock;
+
+  ifm_clock_gate u_order_gate (
+    .clk       (clk),
+    .enable    (order_push),
+    .scan_en   (scan_en),
+    .gated_clk (order_clock)
+  );
+
+  always @(posedge order_clock) begin
+    order_entry[order_write] <= order_bin;
   end
 
   always @(posedge clk) begin
@@ -90,11 +126,11 @@ module ifm_collector (
   // Beat queue
   // --------------------------------------------------------------------------
 
-  reg [264:0] queue_entry [0:DEPTH-1];
-  reg [2:0]   queue_write;
-  reg [2:0]   queue_read;
-  reg [2:0]   queue_count;
-  reg         loaded;
+  wire [264:0] queue_entry [0:DEPTH-1];
+  reg  [2:0]   queue_write;
+  reg  [2:0]   queue_read;
+  reg  [2:0]   queue_count;
+  reg          loaded;
 
   function [2:0] advance;
     input [2:0] pointer;
@@ -103,11 +139,28 @@ module ifm_collector (
     end
   endfunction
 
-  always @(posedge clk) begin
-    if (current_valid) begin
-      queue_entry[queue_write] <= {current_bin, current_last, current_data};
+  // One gate for each entry, opened by the write pointer
+  genvar slot;
+  generate
+    for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_queue
+      reg [264:0] beat;
+
+      wire slot_clock;
+
+      ifm_clock_gate u_slot_gate (
+        .clk       (clk),
+        .enable    (current_valid & (queue_write == slot)),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clock)
+      );
+
+      always @(posedge slot_clock) begin
+        beat <= {current_bin, current_last, current_data};
+      end
+
+      assign queue_entry[slot] = beat;
     end
-  end
+  endgenerate
 
   // The output register reports a load one cycle late, so the read side
   // works from the count and pointer corrected by that load.
@@ -138,7 +191,6 @@ module ifm_collector (
   // beat reaches the entry flop three cycles later. Ready is raised only
   // while those outstanding beats fit both in the tile and in the queue.
   reg [3:0] ready_level;
-  reg [1:0] ready_history;
   reg [8:0] received;
 
   wire [2:0] outstanding = {2'd0, |ready_level} + {2'd0, ready_history[0]} +

@@ -311,6 +311,7 @@ module ifm_top (
     .clk          (clk),
     .rst_n        (core_reset_n),
     .port_reset_n (core_reset_sync),
+    .scan_en      (scan_en),
     .tout_data    (tout_data),
     .tout_valid   (tout_valid),
     .tout_last    (tout_last),

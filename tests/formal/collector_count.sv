@@ -3,7 +3,9 @@
 // ============================================================================
 
 // The lanes are modelled by the rules they keep at the partition boundary,
-// and the data, which do not steer the count, are held at zero.
+// and the data, which do not steer the count, are held at zero. The clock
+// gates are modelled open, and a beat is shown to arrive only while its
+// lane's entry gate is enabled, so the gated entry takes the same beats.
 // A lane sends a beat only two cycles after its ready was high, only while
 // its own reset (one cycle behind the collector's) is released, and marks
 // the 256th beat of each tile since that reset with last.
@@ -23,6 +25,7 @@ module collector_count (
     .clk          (clk),
     .rst_n        (rst_n),
     .port_reset_n (port_reset_n),
+    .scan_en      (1'b0),
     .tout_data    (1024'd0),
     .tout_valid   (tout_valid),
     .tout_last    (tout_last),
@@ -113,6 +116,16 @@ module collector_count (
     if (rst_n && lane_rst_n) begin
       assert ({1'b0, received} + {7'd0, u_collector.outstanding} <= 10'd256);
     end
+  end
+
+  // Every beat finds its lane's entry gate enabled
+  wire [3:0] entry_enable = {u_collector.g_entry[3].u_entry_gate.enable,
+                             u_collector.g_entry[2].u_entry_gate.enable,
+                             u_collector.g_entry[1].u_entry_gate.enable,
+                             u_collector.g_entry[0].u_entry_gate.enable};
+
+  always @(*) begin
+    assert ((tout_valid & ~entry_enable) == 4'd0);
   end
 
   // The count never reaches 256, so its bit 8 is never set
