@@ -5,6 +5,7 @@
 module ifm_tile_stage (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire [255:0] tin_data,
   input  wire [1:0]   tin_flags,
@@ -23,7 +24,18 @@ module ifm_tile_stage (
   reg         stage_last;
   reg [1:0]   stage_valid;
 
-  always @(posedge clk) begin
+  // The beat is read only with its valid, so the beat registers are clocked
+  // only when the dealer sends to this pair.
+  wire stage_clock;
+
+  ifm_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (|tin_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clock)
+  );
+
+  always @(posedge stage_clock) begin
     stage_data  <= tin_data;
     stage_flags <= tin_flags;
     stage_last  <= tin_last;

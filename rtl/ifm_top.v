@@ -284,6 +284,7 @@ module ifm_top (
   ifm_tile_stage u_tile_stage_upper (
     .clk        (clk),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .tin_data   (tin_data),
     .tin_flags  (tin_flags),
     .tin_last   (tin_last),
@@ -297,6 +298,7 @@ module ifm_top (
   ifm_tile_stage u_tile_stage_lower (
     .clk        (clk),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .tin_data   (tin_data),
     .tin_flags  (tin_flags),
     .tin_last   (tin_last),

@@ -8,6 +8,8 @@
 // copy of ready allows, so it is stricter than the dealer's rotation. Tiles
 // are 256 beats with last on the 256th. The read side may release a full
 // slot at any time, but only in the order in which the slots were filled.
+// The clock gates are modelled open, and the stage's gate is shown enabled
+// for every beat, so the gated stage holds the same beats.
 module tile_room (
   input wire       clk,
   input wire       rst_n,
@@ -54,6 +56,7 @@ module tile_room (
   ifm_tile_stage u_tile_stage (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .tin_data   (256'd0),
     .tin_flags  (2'd0),
     .tin_last   (lane_last),
@@ -143,6 +146,11 @@ module tile_room (
       assert (sent == beat + in_flight);
       assert (!(entry_valid && full[fill_slot]));
     end
+  end
+
+  // Every beat finds the stage's gate enabled
+  always @(*) begin
+    assert (!lane_valid || u_tile_stage.u_stage_gate.enable);
   end
 
 endmodule
