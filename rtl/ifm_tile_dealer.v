@@ -6,6 +6,7 @@ module ifm_tile_dealer (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         port_reset_n,
+  input  wire         scan_en,
 
   input  wire [255:0] tile_data,
   input  wire         tile_valid,
@@ -70,7 +71,18 @@ module ifm_tile_dealer (
 
   wire transfer = tile_valid & tile_ready;
 
-  always @(posedge clk) begin
+  // tile_valid arrives late, so the gate opens on the registered ready and
+  // the load condition stays inside.
+  wire capture_clock;
+
+  ifm_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (tile_ready),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clock)
+  );
+
+  always @(posedge capture_clock) begin
     if (transfer) begin
       capture_data        <= tile_data;
       capture_last        <= tile_last;
@@ -79,15 +91,25 @@ module ifm_tile_dealer (
     end
   end
 
-  // The skid register copies the capture register whenever it is free, so
-  // only its valid bit depends on the input pins.
-  always @(posedge clk) begin
-    if (!skid_valid || take) begin
-      skid_data        <= capture_data;
-      skid_last        <= capture_last;
-      skid_frame_start <= capture_frame_start;
-      skid_bin         <= capture_bin;
-    end
+  // The skid register is read only while valid, so it takes the capture
+  // register only on an edge that leaves it valid: a beat stalled while the
+  // skid is empty, or a new beat behind the one taken from the skid. Only
+  // its valid bit depends on the input pins.
+  wire skid_load = capture_valid & (skid_valid ? take : ~take);
+  wire skid_clock;
+
+  ifm_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clock)
+  );
+
+  always @(posedge skid_clock) begin
+    skid_data        <= capture_data;
+    skid_last        <= capture_last;
+    skid_frame_start <= capture_frame_start;
+    skid_bin         <= capture_bin;
   end
 
   wire skid_next = skid_valid ? (take ? capture_valid : 1'b1)
@@ -275,21 +297,38 @@ module ifm_tile_dealer (
 
   // One word is read every second cycle at most, because the grant is seen
   // one cycle after the request. Two beats use one word.
-  reg [63:0] flag_word [0:3];
-  reg [1:0]  flag_write;
-  reg [1:0]  flag_read;
-  reg [2:0]  flag_count;
-  reg [6:0]  fetch_address;
+  wire [63:0] flag_word [0:3];
+  reg  [1:0]  flag_write;
+  reg  [1:0]  flag_read;
+  reg  [2:0]  flag_count;
+  reg  [6:0]  fetch_address;
 
   wire flag_pop = send & repair_active & beat_index[0];
 
   wire [2:0] flag_count_next = flag_count + {2'd0, read_ack} - {2'd0, flag_pop};
 
-  always @(posedge clk) begin
-    if (read_ack) begin
-      flag_word[flag_write] <= read_data;
+  // One gate for each word, opened by the write pointer
+  genvar word;
+  generate
+    for (word = 0; word < 4; word = word + 1) begin : g_flag
+      reg [63:0] value;
+
+      wire word_clock;
+
+      ifm_clock_gate u_word_gate (
+        .clk       (clk),
+        .enable    (read_ack & (flag_write == word)),
+        .scan_en   (scan_en),
+        .gated_clk (word_clock)
+      );
+
+      always @(posedge word_clock) begin
+        value <= read_data;
+      end
+
+      assign flag_word[word] = value;
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n || claim_now) begin
@@ -368,16 +407,29 @@ module ifm_tile_dealer (
   wire [15:0] odd_chirps  = beat_index[0] ? head_word[63:48] : head_word[31:16];
   wire [1:0]  beat_flags  = repair_active ? {odd_chirps[segment], even_chirps[segment]} : 2'b00;
 
-  // Broadcast lane
+  // Broadcast lane and deal order. The beat and its bin are read only with
+  // their valid bits, so they are clocked only when a beat is sent.
   reg [255:0] lane_data;
   reg [1:0]   lane_flags;
   reg         lane_last;
   reg [3:0]   lane_valid;
+  reg         push_level;
+  reg [7:0]   push_bin;
 
-  always @(posedge clk) begin
+  wire lane_clock;
+
+  ifm_clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (send),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clock)
+  );
+
+  always @(posedge lane_clock) begin
     lane_data  <= head_data;
     lane_flags <= beat_flags;
     lane_last  <= head_last;
+    push_bin   <= head_bin;
   end
 
   always @(posedge clk) begin
@@ -386,14 +438,6 @@ module ifm_tile_dealer (
     end else begin
       lane_valid <= {4{send}} & (4'd1 << deal_lane);
     end
-  end
-
-  // Deal order
-  reg       push_level;
-  reg [7:0] push_bin;
-
-  always @(posedge clk) begin
-    push_bin <= head_bin;
   end
 
   always @(posedge clk) begin

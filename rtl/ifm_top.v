@@ -237,6 +237,7 @@ module ifm_top (
     .clk              (clk),
     .rst_n            (core_reset_n),
     .port_reset_n     (core_reset_sync),
+    .scan_en          (scan_en),
     .tile_data        (tile_data),
     .tile_valid       (tile_valid),
     .tile_last        (tile_last),
