@@ -65,6 +65,17 @@ module ifm_flag_combiner (
   wire marker = entry_valid & entry_first;
   wire chirp  = entry_valid & ~entry_first;
 
+  // Frame numbers, counts and the word register change only with a chain
+  // message, so they are clocked only with the entry valid or in reset.
+  wire message_clock;
+
+  ifm_clock_gate u_message_gate (
+    .clk       (clk),
+    .enable    (entry_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (message_clock)
+  );
+
   // --------------------------------------------------------------------------
   // Memory selection on a marker
   // --------------------------------------------------------------------------
@@ -134,7 +145,7 @@ module ifm_flag_combiner (
   end
 
   // Frame numbers and geometry copies
-  always @(posedge clk) begin
+  always @(posedge message_clock) begin
     if (!rst_n) begin
       number0   <= 8'd0;
       segments0 <= 5'd0;
@@ -146,7 +157,7 @@ module ifm_flag_combiner (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge message_clock) begin
     if (!rst_n) begin
       number1   <= 8'd0;
       segments1 <= 5'd0;
@@ -159,7 +170,7 @@ module ifm_flag_combiner (
   end
 
   // Detection frame counter and the frame in progress
-  always @(posedge clk) begin
+  always @(posedge message_clock) begin
     if (!rst_n) begin
       detect_count  <= 8'd0;
       active        <= 1'b0;
@@ -204,7 +215,7 @@ module ifm_flag_combiner (
   wire [9:0]  chirps_sum    = flagged_chirps + {9'd0, chirp_flagged};
   wire [13:0] flags_sum     = set_flags + {9'd0, chirp_flags};
 
-  always @(posedge clk) begin
+  always @(posedge message_clock) begin
     if (!rst_n) begin
       flagged_chirps <= 10'd0;
       set_flags      <= 14'd0;
@@ -222,7 +233,7 @@ module ifm_flag_combiner (
   reg [13:0] count_flags;
   reg [7:0]  count_frame;
 
-  always @(posedge clk) begin
+  always @(posedge message_clock) begin
     if (!rst_n) begin
       count_chirps <= 10'd0;
       count_flags  <= 14'd0;
@@ -243,7 +254,7 @@ module ifm_flag_combiner (
   reg        write_select;
   reg [6:0]  write_address;
 
-  always @(posedge clk) begin
+  always @(posedge message_clock) begin
     if (chirp_taken) begin
       case (chirp_count[1:0])
         2'd0:    word        <= {48'd0, entry_flags};
