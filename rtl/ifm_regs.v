@@ -5,6 +5,7 @@
 module ifm_regs (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        acc_valid,
   input  wire        acc_we,
   input  wire [7:0]  acc_addr,
@@ -50,6 +51,24 @@ module ifm_regs (
   wire write = acc_valid & acc_we;
 
   // --------------------------------------------------------------------------
+  // Access clock
+  // --------------------------------------------------------------------------
+
+  // Configuration, flag memory data and read data change only with an
+  // access or a flag memory request, so they are clocked only then or in
+  // reset.
+  reg memory_request;
+
+  wire access_clock;
+
+  ifm_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (acc_valid | memory_request | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (access_clock)
+  );
+
+  // --------------------------------------------------------------------------
   // GEOMETRY and THRESHOLD
   // --------------------------------------------------------------------------
 
@@ -60,7 +79,7 @@ module ifm_regs (
   wire [4:0] segments_write = acc_wdata[4:0];
   wire [6:0] records_write  = acc_wdata[14:8];
 
-  always @(posedge clk) begin
+  always @(posedge access_clock) begin
     if (!rst_n) begin
       segments  <= 5'd16;
       records   <= 7'd48;
@@ -118,7 +137,7 @@ module ifm_regs (
   reg [31:0] flag_wdata_low;
   reg [31:0] flag_wdata_high;
 
-  always @(posedge clk) begin
+  always @(posedge access_clock) begin
     if (!rst_n) begin
       flag_word       <= 7'd0;
       flag_select     <= 1'b0;
@@ -147,7 +166,6 @@ module ifm_regs (
   // a cycle between the two.
   reg        pending_write;
   reg        pending_read;
-  reg        memory_request;
   reg        command_busy;
   reg [63:0] flag_rdata;
 
@@ -180,7 +198,7 @@ module ifm_regs (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge access_clock) begin
     if (!rst_n) begin
       flag_rdata <= 64'd0;
     end else if (memory_request & fm_done & ~pending_write) begin
@@ -231,7 +249,7 @@ module ifm_regs (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge access_clock) begin
     if (acc_valid & ~acc_we) begin
       rdata <= read_value;
     end else if (acc_valid) begin

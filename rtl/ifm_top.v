@@ -116,6 +116,7 @@ module ifm_top (
   ifm_regs u_regs (
     .clk           (clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .acc_valid     (access_valid),
     .acc_we        (access_we),
     .acc_addr      (access_addr),
