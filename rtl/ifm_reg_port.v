@@ -13,6 +13,7 @@ module ifm_reg_port (
   output wire [31:0] reg_rdata,
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   output wire        acc_valid,
   output wire        acc_we,
   output wire [7:0]  acc_addr,
@@ -152,7 +153,18 @@ module ifm_reg_port (
     end
   end
 
-  always @(posedge clk) begin
+  // Access fields and read data load only while a request is raised or an
+  // access is busy.
+  wire access_clock;
+
+  ifm_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (request_sync | busy),
+    .scan_en   (scan_en),
+    .gated_clk (access_clock)
+  );
+
+  always @(posedge access_clock) begin
     if (access_start) begin
       access_we    <= request_we;
       access_addr  <= request_addr;
@@ -160,7 +172,7 @@ module ifm_reg_port (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge access_clock) begin
     if (busy & acc_done) begin
       core_read_data <= acc_rdata;
     end

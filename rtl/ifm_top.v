@@ -89,6 +89,7 @@ module ifm_top (
     .reg_rdata (reg_rdata),
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
     .acc_valid (access_valid),
     .acc_we    (access_we),
     .acc_addr  (access_addr),
