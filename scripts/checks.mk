@@ -57,8 +57,8 @@ x-after-reset:
 # between single clean chirps, and the worst figure of the cases is judged.
 # It must meet the limit and the claim of one out-beat a cycle for every flag
 # pattern, which the locked workload's figure of release 1.0 stands for.
-# Every case runs even after a failure, and a case without BENCH PASS or
-# without a figure fails the check.
+# Every case runs even after a failure, and a case without BENCH PASS, without
+# a figure or whose simulation ended with an error fails the check.
 THROUGHPUT_DIR     := $(CHECK_DIR)/throughput_worst
 THROUGHPUT_CASES   := worst_single worst_double worst_run31 worst_run32
 THROUGHPUT_LIMIT   := 1700
@@ -68,13 +68,14 @@ THROUGHPUT_RTL      = $(shell python3 -c 'import json; print(*json.load(open("de
 throughput-worst:
 	@rm -rf $(THROUGHPUT_DIR)
 	@for name in $(THROUGHPUT_CASES); do \
-	  $(MAKE) --no-print-directory throughput-case-$$name || true; \
+	  $(MAKE) --no-print-directory throughput-case-$$name || touch $(THROUGHPUT_DIR)/$$name/error; \
 	done
 	@worst=0; missing="$(if $(strip $(THROUGHPUT_CASES)),,$(comma) no case)"; \
 	for name in $(THROUGHPUT_CASES); do \
 	  log=$(THROUGHPUT_DIR)/$$name/sim.log; \
 	  figure=$$(sed -n 's/^FIGURE tile_cycles \([0-9][0-9]*\)$$/\1/p' $$log 2>/dev/null | tail -n 1); \
 	  grep -q '^BENCH PASS$$' $$log 2>/dev/null || missing="$$missing, $$name without BENCH PASS"; \
+	  test ! -e $(THROUGHPUT_DIR)/$$name/error || missing="$$missing, $$name ended with a simulation error"; \
 	  if [ -z "$$figure" ]; then missing="$$missing, $$name without figure"; continue; fi; \
 	  echo "INFO  throughput_worst  $$name tile_cycles $$figure"; \
 	  if [ $$figure -gt $$worst ]; then worst=$$figure; fi; \
@@ -93,23 +94,28 @@ throughput-case-%:
 	$(call simulate,$(THROUGHPUT_DIR)/$*/files.f,ifm_top_tb,1,$(THROUGHPUT_DIR)/$*/sim.log)
 
 # ----------------------------------------------------------------------------
-# Directed cases of the repair path
+# Directed cases of the repair path and of resets
 # ----------------------------------------------------------------------------
-# Runs at the bin and tile ends, runs at the reach of the lookahead, and
-# rep_ready held low while the flags are dense. Every case runs even after a
-# failure, and a case passes only if its log ends with BENCH PASS.
+# Runs at the bin and tile ends, runs at the reach of the lookahead, rep_ready
+# held low while the flags are dense, and resets while the clock gates are
+# closed. Every case runs even after a failure, and a case passes only if its
+# log ends with BENCH PASS and its simulation ended without an error, such as
+# a failed assertion of the SRAM wrappers.
 BENCH_EXTRA_DIR    := $(CHECK_DIR)/bench_extra
-BENCH_EXTRA_CASES  := edges_bins edges_reach ready_pulses
+BENCH_EXTRA_CASES  := edges_bins edges_reach ready_pulses reset_idle
 
 bench-extra:
 	@rm -rf $(BENCH_EXTRA_DIR)
 	@for name in $(BENCH_EXTRA_CASES); do \
-	  $(MAKE) --no-print-directory bench-extra-case-$$name || true; \
+	  $(MAKE) --no-print-directory bench-extra-case-$$name || touch $(BENCH_EXTRA_DIR)/$$name/error; \
 	done
 	@failed="$(if $(strip $(BENCH_EXTRA_CASES)),, no case)"; \
 	for name in $(BENCH_EXTRA_CASES); do \
 	  log=$(BENCH_EXTRA_DIR)/$$name/sim.log; \
-	  if [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ]; then \
+	  if [ -e $(BENCH_EXTRA_DIR)/$$name/error ] && [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ]; then \
+	    echo "FAIL  bench_extra_case  $$name  simulation ended with an error after BENCH PASS"; \
+	    failed="$$failed $$name"; \
+	  elif [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ]; then \
 	    echo "PASS  bench_extra_case  $$name  $$(sed -n 's/^CHECK rep: //p' $$log)"; \
 	  else \
 	    echo "FAIL  bench_extra_case  $$name  $$(grep -m 1 '^BENCH FAIL' $$log 2>/dev/null || echo 'no BENCH PASS')"; \
