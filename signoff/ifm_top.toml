@@ -92,6 +92,14 @@ from   = ["u_reg_port.core_read_data"]
 to     = ["u_reg_port.read_data"]
 reason = "read data held in clk registers while the acknowledge level is high; the reg_clk side loads it after its synchronized acknowledge rises"
 
+# Resets while the clock gates are closed, with an access on every port in
+# the first cycle after each reset ends
+[[extra_bench]]
+top       = "ifm_top_tb"
+files     = ["tb/ifm_top_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=reset_idle"]
+
 # ----------------------------------------------------------------------------
 # Power goals of release 2.1
 # ----------------------------------------------------------------------------
@@ -144,6 +152,17 @@ fails = "bench"
 [[fault]]
 name  = "long_run"
 patch = "tests/faults/long_run.patch"
+fails = "bench"
+
+# SRAM clocks without an access, caught by the wrappers' assertions
+[[fault]]
+name  = "bank_clock_open"
+patch = "tests/faults/bank_clock_open.patch"
+fails = "bench"
+
+[[fault]]
+name  = "flag_clock_open"
+patch = "tests/faults/flag_clock_open.patch"
 fails = "bench"
 
 # Four-state simulation after reset

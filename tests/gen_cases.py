@@ -1152,12 +1152,135 @@ def case_ready_pulses():
 
 
 # -----------------------------------------------------------------------------
+# reset_idle
+# -----------------------------------------------------------------------------
+
+# core clock cycles in one reg_clk cycle
+REG_CYCLE = 10
+
+REGISTER_DUMP = (model.ADDR_GEOMETRY, model.ADDR_THRESHOLD, model.ADDR_STATUS, model.ADDR_FLAG_ADDR,
+                 model.ADDR_FLAG_WDATA_LO, model.ADDR_FLAG_WDATA_HI, model.ADDR_FLAG_RDATA_LO,
+                 model.ADDR_FLAG_RDATA_HI, model.ADDR_FLAG_COUNT)
+
+
+def load_registers(case, threshold, wait, delay):
+    """Every register away from its reset value, read data included."""
+    memory, address = next((index, address) for index, memory in enumerate(case.block.store.memories)
+                           if None not in memory.words for address, word in enumerate(memory.words) if word)
+    case.reg_write(model.ADDR_THRESHOLD, threshold, wait, delay)
+    case.flag_read(memory, [address])
+    case.reg_write(model.ADDR_FLAG_WDATA_LO, case.random.getrandbits(32) | 1)
+    case.reg_write(model.ADDR_FLAG_WDATA_HI, case.random.getrandbits(32) | 1)
+    registers = case.block.registers
+    assert registers.read_low or registers.read_high, 'flag read data is zero'
+    assert case.block.store.flag_count and case.block.store.detect_count, 'counts at reset value'
+    return count_read(case)
+
+
+def register_dump(case, wait=(NONE, 0), delay=0):
+    for index, address in enumerate(REGISTER_DUMP):
+        item = case.reg_read(address, wait if index == 0 else (NONE, 0), delay if index == 0 else 0)
+    return item
+
+
+def idle_reset(case, which, wait, delay, core_cycles=30, reg_cycles=4):
+    """A reset delay core cycles after wait, and a register dump that starts inside it.
+
+    The dump's first access starts in the first cycle after the reset that
+    ends last. A reset of reg_rst_n alone is timed in reg_clk cycles.
+    """
+    if which == RESET_REG:
+        case.reset(which, wait, delay // REG_CYCLE, reg_cycles=reg_cycles)
+    else:
+        case.reset(which, wait, delay, core_cycles=core_cycles, reg_cycles=reg_cycles)
+    return register_dump(case, wait, delay // REG_CYCLE + 1)
+
+
+def restart_ports(case):
+    """Range-FFT samples and tile beats from the first cycle after a core reset, all discarded."""
+    case.rfft_loose(200)
+    case.tile_frame(case.random_tiles(2), frame_start=False)
+
+
+def case_reset_idle():
+    case = Case('reset_idle', 1210)
+    case.params['rep_stall'] = 5
+    done = setup_geometry(case)
+
+    # frame 0 sets the references, frame 1 raises flags
+    case.rfft_frame(0x1A5, wait=(REGS_DONE, done), delay=20)
+    case.tile_frame(case.random_tiles(6), hold_check=(RFFT_ENDED, 1))
+    case.rfft_frame(0x2B6, interference(range(20, 120, 3), {0, 2}, 2))
+    case.tile_frame(case.random_tiles(10), hold_check=(RFFT_ENDED, 2))
+    loaded = load_registers(case, 0x0C3, wait=(TILES_OUT, 16), delay=100)
+
+    # core reset with every port idle
+    dumped = idle_reset(case, RESET_CORE, (REGS_DONE, loaded), 300)
+    restart_ports(case)
+
+    # the references are gone, so frame 2 raises no flag
+    done = setup_geometry(case)
+    case.rfft_frame(0x3C7, interference(range(40, 90, 2), {1, 3}, 2), wait=(REGS_DONE, done), delay=20)
+    case.tile_frame(case.random_tiles(6), hold_check=(RFFT_ENDED, 1))
+    case.rfft_frame(0x4D8, interference(range(200, 300, 4), {1, 3}, 2))
+    case.tile_frame(case.random_tiles(10), hold_check=(RFFT_ENDED, 2))
+    loaded = load_registers(case, 0x0A1, wait=(TILES_OUT, 16), delay=100)
+
+    # reg_clk reset with every port idle; the core keeps its registers
+    dumped = idle_reset(case, RESET_REG, (REGS_DONE, loaded), 300)
+
+    # Both resets while rep_ready holds the collector and no range-FFT data
+    # flows. By then the lanes, the dealer and tile_ready have stopped. Beats
+    # are counted from the last core reset.
+    case.rfft_frame(0x5E9, interference(range(0, 512, 9), {0, 1, 2, 3}, 2), wait=(REGS_DONE, dumped))
+    case.tile_frame(case.random_tiles(24), wait=(REGS_DONE, dumped), hold_check=(RFFT_ENDED, 3))
+    held = (16 + 3) * 256 + 17
+    case.stall((REP_BEATS, held), 0, (NONE, 0), 5000)
+    case.reset(RESET_BOTH, (REP_BEATS, held), 3500, core_cycles=80, reg_cycles=4)
+    dumped = register_dump(case, (REP_BEATS, held), 3500 // REG_CYCLE + 2)
+    restart_ports(case)
+
+    done = setup_geometry(case, 0x0101, 0x060)
+    case.rfft_frame(0x6FA, wait=(REGS_DONE, done), delay=20)
+    case.tile_frame(case.random_tiles(6), hold_check=(RFFT_ENDED, 1))
+    case.rfft_frame(0x70B, interference(range(300, 400, 5), {0, 3}, 2))
+    case.tile_frame(case.random_tiles(24), hold_check=(RFFT_ENDED, 2))
+    loaded = load_registers(case, 0x0B2, wait=(RFFT_ENDED, 2), delay=40)
+
+    # short core reset while rep_ready holds the collector
+    held = (6 + 14) * 256 + 100
+    case.stall((REP_BEATS, held), 0, (NONE, 0), 4500)
+    case.reset(RESET_CORE, (REP_BEATS, held), 3500, core_cycles=4)
+    dumped = register_dump(case, (RESETS_DONE, 4))
+    restart_ports(case)
+
+    done = setup_geometry(case)
+    case.rfft_frame(0x81C, wait=(REGS_DONE, done), delay=20)
+    case.tile_frame(case.random_tiles(6), hold_check=(RFFT_ENDED, 1))
+    case.rfft_frame(0x92D, interference(range(100, 160, 2), {2}, 3))
+    case.tile_frame(case.random_tiles(10), hold_check=(RFFT_ENDED, 2))
+    loaded = load_registers(case, 0x0D4, wait=(TILES_OUT, 16), delay=100)
+
+    # both resets with every port idle, then one more frame
+    dumped = idle_reset(case, RESET_BOTH, (REGS_DONE, loaded), 300, core_cycles=80)
+    restart_ports(case)
+    done = setup_geometry(case)
+    case.rfft_frame(0xA3E, interference(range(10, 20), {0}, 2), wait=(REGS_DONE, done), delay=20)
+    case.tile_frame(case.random_tiles(8), hold_check=(RFFT_ENDED, 1))
+    case.reg_read(model.ADDR_STATUS, wait=(TILES_OUT, 8), delay=100)
+    count_read(case)
+    case.params['watchdog'] = 600000
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
 CASES = [case_detect, case_repair, case_frames, case_regs, case_reset_core, case_reset_reg,
          case_reset_both, case_workload, case_lanes, case_worst_single, case_worst_double,
-         case_worst_run31, case_worst_run32, case_edges_bins, case_edges_reach, case_ready_pulses]
+         case_worst_run31, case_worst_run32, case_edges_bins, case_edges_reach, case_ready_pulses,
+         case_reset_idle]
 
 
 def main():
