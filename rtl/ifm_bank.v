@@ -32,4 +32,9 @@ module ifm_bank (
     .rd_out  (rdata)
   );
 
+  // Outside scan shift the macro's clock may rise only in a cycle that
+  // accesses it, which no port of the block shows. An enable that is still
+  // unknown before reset is not judged.
+  assert property (@(posedge sram_clk) scan_en || ce !== 1'b0);
+
 endmodule
