@@ -1506,3 +1506,81 @@ tree net, from the nearest leaf buffer upward, that brings its SRAM pin
 nearest the arrival of release 2.0: 25 ps after the latest flop of the
 partition at SS for a bank, and level with the top's latest flop for a flag
 memory.
+
+18.4 Flop clock gating
+----------------------
+
+Registers that hold for most cycles are clocked through a gate, one enable
+for each pipeline stage, beat register or register group. Every gate is an
+``ifm_clock_gate`` with ``scan_en`` on its test enable. Three kinds of
+enable are used:
+
+- A load condition that the RTL already had. The condition moves from the
+  register's hold multiplexer into the gate's enable (accumulators, frame
+  reference, flag words, queue entries, configuration registers).
+- The valid bit of a pipeline stage that loaded in every cycle. A stage
+  without valid is never read, so it may keep its old contents (log
+  magnitude, read window, repair stages, broadcast lane, tile stages).
+- A wider condition with the load condition kept inside, where the exact
+  load depends on a late pin (the dealer's tile capture opens on
+  ``tile_ready`` and loads on ``tile_valid`` inside).
+
+A gate in front of registers that have a reset has the synchronized reset
+of its domain in its enable (``load | ~rst_n``), so a reset clocks them
+whatever the load condition. Other registers with a reset stay on the free
+clock. No enable is taken from a port of either level, and no gate stands on
+the median loop, the bank read into its register or the repair product
+stages. The gates are listed below with the flops behind each and the duty
+of their enables over the workload (runs 223 and 224).
+
+==================================  =====  ================================  =======
+Gate                                Flops  Enable                            Duty
+==================================  =====  ================================  =======
+Partition
+``u_floor`` accumulators            456    valid marker or floor             1.2%
+``u_floor`` frame reference         295    valid frame end                   0.002%
+``u_floor`` compare stages          75     marker or candidate or floor      1.2%
+``u_floor`` record counters         40     frame or record start             1.2%
+``u_floor`` sample counters         71     used sample                       78.2%
+``u_logmag`` stages                 187    any stage valid                   78.2%
+``u_median`` window                 189    input valid                       78.2%
+``u_chain`` decision                16     own decision                      1.2%
+``u_tile_read`` issue               50     bank read issue                   16.3%
+``u_tile_read`` window              1,426  advance with a valid beat         16.3%
+``u_repair`` stages                 1,730  advance with a valid beat         16.3%
+``u_repair`` head                   257    beat pushed                       16.3%
+``u_tile_write`` slot flags         1,024  slot fill or rotation             16.3%
+Top
+``u_collector`` lane entries        1,028  grant to the lane two cycles      16.4%
+                                           before
+``u_collector`` beat queue          1,590  write of the entry                10.9%
+``u_collector`` order queue         128    order push                        0.25%
+``u_tile_stage_*`` beats            518    beat sent to the pair             32.6%
+``u_tile_dealer`` capture           266    ``tile_ready``                    67.1%
+``u_tile_dealer`` skid              266    edge that leaves the skid valid   0.4%
+``u_tile_dealer`` flag words        256    read acknowledge of the word      4.9%
+``u_tile_dealer`` broadcast lane    267    send                              65.2%
+``u_flag_combiner`` message         187    entry valid or reset              1.2%
+``u_regs`` access                   192    access, memory request or reset   <0.01%
+``u_reg_port`` access               73     request or busy                   0.12%
+==================================  =====  ================================  =======
+
+A partition keeps 475 flops on the free clock (1,883 in release 2.0), most
+of them the tile entry register at the pins, and the mean number of flops
+clocked in a cycle falls from 3,513 to 1,564. The top keeps 858 of its
+5,629 flops on the free clock, among them the range-FFT capture at the pins
+and the collector's output register, whose load needs ``rep_ready``.
+
+A collector entry relies on the partition sending a beat exactly two cycles
+after its ready level, as it does (section 6.2). A partition that sent
+later would lose beats. The collector proof (``make proof-collector``) and
+the bench cover that relation.
+
+18.5 Operand isolation
+----------------------
+
+No isolation multiplexer is added. The gated beat registers of the dealer,
+the tile stages and the collector hold their contents between beats, so the
+long lane wires behind them and their repeaters switch only with a beat
+sent to their partitions. The repair buffers on those wires stay as the
+layout placed them, since the timing of the lanes needs them.
