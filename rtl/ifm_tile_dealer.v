@@ -71,18 +71,10 @@ module ifm_tile_dealer (
 
   wire transfer = tile_valid & tile_ready;
 
-  // tile_valid arrives late, so the gate opens on the registered ready and
-  // the load condition stays inside.
-  wire capture_clock;
-
-  ifm_clock_gate u_capture_gate (
-    .clk       (clk),
-    .enable    (tile_ready),
-    .scan_en   (scan_en),
-    .gated_clk (capture_clock)
-  );
-
-  always @(posedge capture_clock) begin
+  // The capture register takes the tile_ pins, so it stays on the free
+  // clock, where the port delays count from. Behind a gate it stood 39 ps
+  // after that mean arrival at FF and its inputs missed hold.
+  always @(posedge clk) begin
     if (transfer) begin
       capture_data        <= tile_data;
       capture_last        <= tile_last;
