@@ -95,6 +95,13 @@ Port                     Width  Dir  Clock    Budget   Meaning
 ``tout_ready``           1      in   ``clk``  280 ps   collector may take beats
 =======================  =====  ===  =======  =======  ============================================
 
+The partition registers ``tout_ready`` and sends from that copy, so a
+repaired beat leaves on ``tout_`` exactly two cycles after a cycle in which
+``tout_ready`` was high, and never otherwise. The collector of release 2.1
+relies on that latency, because it clocks a lane's entry register only two
+edges after it has granted the lane (Dibang-IFM Specification, section
+18.4).
+
 The partition has the parameter ``MEDIAN_TAPS`` (default 11), which is never
 overridden at instantiation.
 

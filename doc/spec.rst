@@ -345,7 +345,9 @@ are bits 16·(2·(p mod 2)+j)+s of word p/2. The dealer reads one word for every
 two beats and fetches it ahead of the beats. In release 2.0 each lane's beats
 pass a register stage at the spine beside each mirrored pair (section 17.3).
 Each partition returns its tiles on a 256-bit lane of its own, and the
-collector sends them on ``rep_`` whole and in the order dealt. ``tile_bin`` is
+collector sends them on ``rep_`` whole and in the order dealt. A partition
+sends a beat exactly two cycles after a cycle in which its ``tout_ready`` was
+high, and the collector relies on that latency (section 18.4). ``tile_bin`` is
 taken from the first beat of a tile and kept in a deal-order queue for
 ``rep_bin``.
 
@@ -1473,8 +1475,8 @@ macro's own chip enable, and its test enable is ``scan_en``, so scan shift
 clocks every SRAM as in release 2.0. The chip enable still reaches the macro,
 which therefore sees exactly the accesses of release 2.0, and each access
 cycle keeps its clock edge. The enable is formed in the cycle before the edge
-that it lets through, from registers and two levels of logic, as listed
-below.
+that it lets through, from the registers listed below. A bank's read issue
+comes through about six levels of the read advance logic.
 
 =================  ====================================================  ==========================
 SRAM               Chip enable                                           Registers
@@ -1491,8 +1493,8 @@ The plan put a register beside each gate for its enable. The write side of
 a bank has no cycle for that, because its earliest register is the tile
 port's entry register, which stands at the partition pins and is the start
 of the five cycles from the tile port to the bank write. The enable is
-therefore the chip enable itself, whose logic is short enough for the gate's
-setup at 800 ps (section 18.6).
+therefore the chip enable itself, and its slack at the gate is measured in
+every run (section 18.6).
 
 The SRAM clock pin loads 25 fF and its Liberty view is characterized for
 clock slews up to 227 ps. The RTL instantiates the kit's smallest gate
@@ -1503,9 +1505,12 @@ the foot of its bank's channel, where the bank clock wire with twice the
 width and spacing starts, and at the top beside its memory's clock pin. The
 gate is taken off the clock before the tree is built and is then hung on the
 tree net, from the nearest leaf buffer upward, that brings its SRAM pin
-nearest the arrival of release 2.0: 25 ps after the latest flop of the
-partition at SS for a bank, and level with the top's latest flop for a flag
-memory.
+nearest its target at SS, level with the latest flop of its level. Release
+2.0 clocked the banks about 25 ps after the partition's latest flop. With the
+flop gates that lag made the latest bank the latest sink of both levels and
+set the skew at 101.9 ps against its limit of 100 ps, so the banks now stand
+level with the latest flop and their inputs give up the setup margin that the
+earlier clock takes (section 18.6).
 
 18.4 Flop clock gating
 ----------------------
@@ -1521,17 +1526,22 @@ enable are used:
 - The valid bit of a pipeline stage that loaded in every cycle. A stage
   without valid is never read, so it may keep its old contents (log
   magnitude, read window, repair stages, broadcast lane, tile stages).
-- A wider condition with the load condition kept inside, where the exact
-  load depends on a late pin (the dealer's tile capture opens on
-  ``tile_ready`` and loads on ``tile_valid`` inside).
+- A wider condition with the load condition kept inside (the register
+  port's access fields open while a request is raised or an access is
+  busy).
 
 A gate in front of registers that have a reset has the synchronized reset
 of its domain in its enable (``load | ~rst_n``), so a reset clocks them
 whatever the load condition. Other registers with a reset stay on the free
-clock. No enable is taken from a port of either level, and no gate stands on
-the median loop, the bank read into its register or the repair product
-stages. The gates are listed below with the flops behind each and the duty
-of their enables over the workload (runs 223 and 224).
+clock. No enable is taken from a port of either level. A register that takes
+a top input pin stays on the free clock, where the port delays count from
+(the dealer's tile capture register, the range-FFT capture and the
+collector's output register). No gate or multiplexer is added on the data
+paths of the median loop, the bank read into its register or the repair
+product stages. Their registers are clocked through gates, whose trees are
+balanced against the free tree (section 18.6), and these paths are timed in
+every run. The gates are listed below with the flops behind each and the
+duty of their enables over the workload (runs 223 and 224).
 
 ==================================  =====  ================================  =======
 Gate                                Flops  Enable                            Duty
@@ -1556,7 +1566,6 @@ Top
 ``u_collector`` beat queue          1,590  write of the entry                10.9%
 ``u_collector`` order queue         128    order push                        0.25%
 ``u_tile_stage_*`` beats            518    beat sent to the pair             32.6%
-``u_tile_dealer`` capture           266    ``tile_ready``                    67.1%
 ``u_tile_dealer`` skid              266    edge that leaves the skid valid   0.4%
 ``u_tile_dealer`` flag words        256    read acknowledge of the word      4.9%
 ``u_tile_dealer`` broadcast lane    267    send                              65.2%
@@ -1567,9 +1576,8 @@ Top
 
 A partition keeps 475 flops on the free clock (1,883 in release 2.0), most
 of them the tile entry register at the pins, and the mean number of flops
-clocked in a cycle falls from 3,513 to 1,564. The top keeps 858 of its
-5,629 flops on the free clock, among them the range-FFT capture at the pins
-and the collector's output register, whose load needs ``rep_ready``.
+clocked in a cycle falls from 3,513 to 1,564. The top keeps 1,124 of its
+5,629 flops on the free clock.
 
 A collector entry relies on the partition sending a beat exactly two cycles
 after its ready level, as it does (section 6.2). A partition that sent

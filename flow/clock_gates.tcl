@@ -10,6 +10,11 @@
 
 set sram_gate_cell ICGx8DC_ASAP7_75t_L
 
+# Flop gates take the tree's own flavour. The RTL's RVT gate, balanced at
+# SS against the LVT tree, stood 39 ps later than the free registers at FF,
+# which left about 1,000 hold misses on scan and port paths at the top.
+set flop_gate_cell ICGx2_ASAP7_75t_L
+
 proc sram_clock_gates {} {
     set gates {}
     foreach inst [[ord::get_db_block] getInsts] {

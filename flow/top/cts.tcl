@@ -46,7 +46,8 @@ foreach entry $memory_gates {
 
 # Placement leaves a flop gate beside its enable logic, while its registers
 # may stand by the partition pins that feed them, 150 um away. Each gate is
-# moved to the centre of its registers, so that its tree stays short.
+# moved to the centre of its registers, so that its tree stays short, and
+# takes the tree's cell flavour.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
     continue
@@ -62,6 +63,7 @@ foreach inst [$block getInsts] {
       incr loads
     }
   }
+  replace_cell [get_cells [$inst getName]] $flop_gate_cell
   $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
   $inst setPlacementStatus PLACED
 }
