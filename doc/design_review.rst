@@ -20,7 +20,11 @@ who had no part in the change. Rows 43 to 45 come from the review of the
 speed-grade plan of release 2.0 (specification, section 17), and rows 46 to
 52 from a second review by a reviewer who had no part in that change, who
 had the requirements, the specification with section 17 and the interface
-document. Rows 43 and 46 to 50 were answered with the runs at 800 ps
+document. Rows 53 to 61 come from the review of the power-recovery
+plan of release 2.1 (specification, section 18), and rows 62 to 67 from a
+second review of the design as built by a reviewer who had no part in that
+change, who had the requirements, the plan's section on release 2.1 and the
+specification and interface document with section 18. Rows 43 and 46 to 50 were answered with the runs at 800 ps
 (runs 201 to 208). Where the requirements and the design differ, the row gives the
 reason. A finding is closed when the test or
 run named for it passes. The findings are listed below.
@@ -293,6 +297,92 @@ Row  Failing case                                  Severity  Fix or reason for n
 52   The 845 ps of the product stage, taken with   low       Section 17.3 compares the stage with the      run 201
      the derate, was compared with budgets                   period less uncertainty. The split is needed
      without it (855 ps and 720 ps).                         either way.
+53   The plan took the SRAMs as 100 mW that no     high      The first lever is a clock gate in front of   make power-breakdown of
+     change moves and the standard cells as 191              each SRAM, open only in cycles with an        release 2.0 (run 222) and
+     mW. Each SRAM's Liberty view also charges               access. The goals bound the total power and,  of each later run
+     1.345 pJ on every clock edge, enabled or not            apart from it, the standard cells' power
+     (3.36 mW at 1.25 GHz), and leaks 0.13 mW, so            (section 18.2).
+     the SRAMs drew 219.5 mW of release 2.0's
+     291.5 mW and the standard cells 72.1 mW, and
+     a 10% goal on cells alone would have needed
+     40% of their power.
+54   An ICGx1 in front of an SRAM clock pin (25    high      The clock stage sizes the gate to ICGx8DC,    make clock-targets,
+     fF, Liberty characterized to 227 ps slew)               puts it where the bank's clock buffer stood   sign-off slack (bank read,
+     takes about 190 ps at SS with a 380 ps                  and hangs it on the tree net that brings the  gate enable), make
+     output slew. Insertion rises from 457 to                SRAM pin nearest the latest flop of its       layout-shares
+     about 647 ps, skew to about 250 ps, the bank            level (row 62). The enable is the macro's
+     read starts 190 ps later and each bank input            chip enable, formed from registers in the
+     needs about 80 ps more hold at FF.                      same cycle, since the write side's first
+                                                             register is the tile port's entry register
+                                                             at the pins (section 18.3).
+55   Every register but the reset synchronizers    high      A gate in front of registers with a reset     make x-after-reset,
+     resets synchronously. A stage gated by its              has the synchronized reset of its domain in   test=reset_core, reset_reg,
+     own enable gets no clock edge during a reset            its enable. Registers with a reset stay       reset_both, test=reset_idle
+     that arrives while its enable is 0, so its              ungated otherwise (section 18.4).             (run 229)
+     counters and anchors keep stale or unknown
+     values.
+56   A leaf-tree change inside the partition       medium    The top's delay chain matches the register    make clock-targets, make
+     keeps insertion, skew and tap spread within             tree to the tap arrival plus the partition's  budgets, make flat-timing
+     their limits, the spread being measured at              internal insertion in every run, and the      in both modes at SS and FF
+     the partition clock pins, while every                   budgets and flat timing are measured in all
+     ``rf_`` and ``tin_`` crossing loses hold and            four instances after every tree change.
+     every ``tout_`` crossing setup by the added
+     insertion.
+57   Isolation selects, stage enables and SRAM     medium    Assertions in the SRAM wrappers fail on an    mutant runs of both draws
+     gate enables change nothing that a port                 SRAM clock edge without its chip enable       (run 229)
+     sees, so a mutant that forces one to 1                  outside scan shift. A stage enable forced to
+     survives every locked run.                              1 changes no output, which the sign-off's
+                                                             mutant check proves before it replaces such
+                                                             a mutant.
+58   About 83% of the block goal's cut rests on    medium    The power goals are called estimates resting  table of release 2.0
+     idle-edge energy of the kit's SRAM model,               on the SRAM model. Section 18 gives the       against 2.1 by class
+     which a compiled SRAM would not charge.                 block's figure with and without the SRAM      (section 18.7)
+     Without the SRAM gates the block stays near             gates' saving, and the standard-cell goals
+     278 mW.                                                 stand apart from the model.
+59   A fixed partition outline with fewer cells    medium    The outline follows the netlist at 54%. The   floorplan checks in CI,
+     takes starting utilization below 54% and                die keeps its width and ratio, and the pins   integration notes (moved
+     fails the floorplan check.                              their sides and order.                        pins)
+60   The flag memory under repair is read once     low       Figure corrected in the plan. The workload    make power-breakdown
+     every two broadcast beats, about 45% of                 keeps the two flag memories enabled in 13.9%
+     cycles, so its gate saves about 5 mW.                   and 6.9% of its cycles (run 222).
+61   Removing cells raises the SLVT and            low       Both shares are counted again after every     make layout-shares on every
+     hold-buffer shares.                                     change.                                       run
+
+62   The clock targets were not measured again     high      Banks level with the latest flop, the top's   make clock-targets, tap
+     after the banks were moved, and the last                gated trees built before its register tree,   report (runs 226 and 227)
+     measurement failed: skew over both levels               flop gates in the tree's LVT flavour. Tap
+     101.9 ps against 100 ps in the first layout             spread, insertion, skew and SRAM pin slew
+     with flop gates.                                        are measured on the final layouts.
+63   Section 18.3 put the banks 25 ps after the    medium    Section 18.3 follows the clock stage. The     sign-off slack, section
+     latest flop while the clock stage puts them             setup at the bank inputs and at each SRAM     18.6 (run 227)
+     level with it, so every bank input gives up             gate's enable is reported at SS and the bank
+     about 25 ps of setup, the last cycle of the             inputs' hold at FF (section 18.6).
+     tile port to bank write among them, and that
+     slack was not measured.
+64   Section 18.4 said no gate stands on the       medium    Text corrected: no gate or multiplexer is on  make path-classes-lane,
+     median loop, the bank read into its register            those data paths, and their registers' gated  flat timing (run 227)
+     or the product stages, while their registers            trees are balanced against the free tree.
+     are gated, and the skew between two                     The paths are timed on the final layout.
+     separately gated trees on such a path had no
+     bound.
+65   The collector clocks a lane's entry only two  medium    The interface document and section 6.2 state  make proof-collector (fails
+     edges after its grant, which works only                 the latency as a port rule of the partition.  with the gates one cycle
+     while a partition sends exactly two cycles                                                            early), locked bench
+     after ``tout_ready``, and no document stated                                                          against the model
+     that latency. A partition that sent later
+     would corrupt ``rep_data`` with no error.
+66   Mutants of power-only logic are not caught:   medium    Both draws of both levels were run on the     run 230
+     the mutant check leaves out assertions, no              final RTL. A stage enable forced to 1
+     flop gate has a check that it stays closed              changes no output, which the mutant check
+     when idle, one proof of a window enable                 proves before it replaces such a mutant. The
+     survivor did not finish, and the partition              SRAM wrapper assertions check every bench
+     and second-draw runs on the final RTL were              run. Survivors are answered by a test or
+     missing.                                                proof or listed open.
+67   Section 18.3 rested the SRAM gates' enable    low       Section 18.6 gives the measured slack at      section 18.6 (run 227)
+     timing on a section that did not exist, and             every SRAM gate's enable, and section 18.3
+     called a bank's enable two levels of logic              names the read issue's depth.
+     where the read issue comes through about
+     six.
 ===  ============================================  ========  ============================================  ===========================
 
 Rows 1 and 2 are now carried by the frame numbers of row 10, and row 6 by the

@@ -1478,16 +1478,16 @@ cycle keeps its clock edge. The enable is formed in the cycle before the edge
 that it lets through, from the registers listed below. A bank's read issue
 comes through about six levels of the read advance logic.
 
-=================  ====================================================  ==========================
-SRAM               Chip enable                                           Registers
-=================  ====================================================  ==========================
-Bank 4t + k        write beat into slot t, or read issue from slot t     tile entry valid, fill
-                                                                         slot, read issue, read
-                                                                         slot, lane reset
-Flag memory m      chirp word write, dealer read or register access of  combiner entry and word
-                   memory m                                              state, dealer request,
-                                                                         register request
-=================  ====================================================  ==========================
+=============  ==========================================  ==============================
+SRAM           Chip enable                                 Registers
+=============  ==========================================  ==============================
+Bank 4t + k    write beat into slot t, or read issue from  tile entry valid, fill slot,
+               slot t                                      read issue, read slot, lane
+                                                           reset
+Flag memory m  chirp word write, dealer read or register   combiner entry and word state,
+               access of memory m                          dealer request, register
+                                                           request
+=============  ==========================================  ==============================
 
 The plan put a register beside each gate for its enable. The write side of
 a bank has no cycle for that, because its earliest register is the tile
