@@ -69,13 +69,6 @@ set dbu        [$block getDbUnitsPerMicron]
 set bank_gates [sram_clock_gates]
 sram_gates_off_tree $bank_gates
 
-# Flop gates take the tree's cell flavour
-foreach inst [$block getInsts] {
-    if {[string match ICG*_R [[$inst getMaster] getName]]} {
-        replace_cell [get_cells [$inst getName]] $flop_gate_cell
-    }
-}
-
 foreach entry $bank_gates {
     lassign $entry gate bank
     set x [lindex [[$bank findITerm clk] getAvgXY] 1]
