@@ -57,3 +57,33 @@ set_output_delay {*}[at_mean_arrival clk] -max [expr {325 + 20}] $partition_scan
 # changed 30 ps early, which lengthens their hold side.
 set partition_scan_inputs [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {string cat scan_in\[$chain\]}]]
 set_input_delay {*}[at_mean_arrival clk] -min -30 $partition_scan_inputs
+
+# ----------------------------------------------------------------------------
+# clk: partition outputs at their budget
+# ----------------------------------------------------------------------------
+
+# A partition keeps 240 ps of a tile output's crossing and 280 ps of the
+# other outputs', counted from the mean clock arrival at its registers,
+# which stands about 250 ps after its clk pin at SS. Its timing view gives
+# the time that it uses, about 115 ps less on tout_, so the flow left the
+# wires from u_lane2 to the collector 48 ps over the top's share (run 226).
+# The flow times these outputs late as if the partition used its whole
+# share. Only the late arc of the slow corner is set, so hold repair sees
+# the real one.
+set late_scene {}
+if {[info exists ::corners] && [llength $::corners] > 1} {
+  set late_scene [list -scene ss]
+}
+foreach lane [get_cells -filter "ref_name == ifm_lane" *] {
+  set name [get_full_name $lane]
+  foreach {ports share} {{tout_data* tout_valid tout_last} 240 {tin_ready chain_out_*} 280} {
+    foreach pin [get_pins -of_objects $lane -filter "direction == output"] {
+      set port [get_property $pin lib_pin_name]
+      foreach pattern $ports {
+        if {[string match $pattern $port]} {
+          set_assigned_delay -cell -max {*}$late_scene -from [get_pins $name/clk] -to $pin [expr {250 + $share}]
+        }
+      }
+    }
+  }
+}
