@@ -97,12 +97,13 @@ throughput-case-%:
 # Directed cases of the repair path and of resets
 # ----------------------------------------------------------------------------
 # Runs at the bin and tile ends, runs at the reach of the lookahead, rep_ready
-# held low while the flags are dense, and resets while the clock gates are
-# closed. Every case runs even after a failure, and a case passes only if its
-# log ends with BENCH PASS and its simulation ended without an error, such as
-# a failed assertion of the SRAM wrappers.
+# held low while the flags are dense, resets while the clock gates are
+# closed, and a threshold change that only a frame's first floor can show.
+# Every case runs even after a failure, and a case passes only if its log
+# ends with BENCH PASS and its simulation ended without an error, such as a
+# failed assertion of the SRAM wrappers.
 BENCH_EXTRA_DIR    := $(CHECK_DIR)/bench_extra
-BENCH_EXTRA_CASES  := edges_bins edges_reach ready_pulses reset_idle
+BENCH_EXTRA_CASES  := edges_bins edges_reach ready_pulses reset_idle threshold_first
 
 bench-extra:
 	@rm -rf $(BENCH_EXTRA_DIR)

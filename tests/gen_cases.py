@@ -1274,13 +1274,56 @@ def case_reset_idle():
 
 
 # -----------------------------------------------------------------------------
+# threshold_first
+# -----------------------------------------------------------------------------
+
+def case_threshold_first():
+    case = Case('threshold_first', 1310)
+    level = 0x900
+    samples = [level_sample(case.random, level)]
+    every_lane = interference(range(512), {0, 1, 2, 3})
+
+    # frame 0 at one level in every lane and a threshold of 0 sets the references
+    done = setup_geometry(case, 0x0101, 0x000)
+    case.rfft_frame(0x1B7, every_lane, levels=samples, wait=(REGS_DONE, done), delay=20)
+    for lane in case.block.lanes:
+        assert lane.reference.sums[0] == 512 * level and lane.reference.records == 1
+    case.tile_frame(case.random_tiles(2), hold_check=(RFFT_ENDED, 1))
+
+    # Frame 1 takes a threshold of 0x100, and chirp 0 is one gain step (0x100)
+    # louder in every lane. Its first floor is then exactly the mean plus the
+    # threshold and raises no flag, while the threshold of frame 0 would raise
+    # one. No other floor of the frame comes near a flag.
+    done = case.reg_write(model.ADDR_THRESHOLD, 0x100, wait=(RFFT_STARTED, 1), delay=100)
+    memory = next(index for index, memory in enumerate(case.block.store.memories) if memory.state == model.EMPTY)
+    first_loud = dict(every_lane)
+    first_loud[0] = (2, 2, 2, 2)
+    case.rfft_frame(0x2C8, first_loud, levels=samples, wait=(TILE_FRAMES, 1), delay=200)
+    assert case.block.store.memories[memory].words == [0] * model.WORDS
+    case.tile_frame(case.random_tiles(8), hold_check=(RFFT_ENDED, 2))
+    done = case.flag_read(memory, [0, 1], wait=(RFFT_ENDED, 2), delay=400)
+    count_read(case)
+
+    # one step less of threshold raises the flag of chirp 0 in frame 2
+    done = case.reg_write(model.ADDR_THRESHOLD, 0x0FF)
+    memory = next(index for index, memory in enumerate(case.block.store.memories) if memory.state == model.EMPTY)
+    case.rfft_frame(0x3D9, first_loud, levels=samples, wait=(REGS_DONE, done), delay=20)
+    assert case.block.store.memories[memory].words == [1] + [0] * (model.WORDS - 1)
+    case.tile_frame(case.random_tiles(8), hold_check=(RFFT_ENDED, 3))
+    case.flag_read(memory, [0, 1], wait=(RFFT_ENDED, 3), delay=400)
+    count_read(case)
+    case.params['watchdog'] = 250000
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
 CASES = [case_detect, case_repair, case_frames, case_regs, case_reset_core, case_reset_reg,
          case_reset_both, case_workload, case_lanes, case_worst_single, case_worst_double,
          case_worst_run31, case_worst_run32, case_edges_bins, case_edges_reach, case_ready_pulses,
-         case_reset_idle]
+         case_reset_idle, case_threshold_first]
 
 
 def main():
