@@ -93,12 +93,13 @@ to     = ["u_reg_port.read_data"]
 reason = "read data held in clk registers while the acknowledge level is high; the reg_clk side loads it after its synchronized acknowledge rises"
 
 # Resets while the clock gates are closed, with an access on every port in
-# the first cycle after each reset ends
+# the first cycle after each reset ends, and a threshold change between two
+# frames that only the first floor of the second frame can show
 [[extra_bench]]
 top       = "ifm_top_tb"
 files     = ["tb/ifm_top_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=reset_idle"]
+plusargs  = ["+test=reset_idle", "+test=threshold_first"]
 
 # ----------------------------------------------------------------------------
 # Power goals of release 2.1
