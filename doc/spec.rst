@@ -1592,3 +1592,66 @@ the tile stages and the collector hold their contents between beats, so the
 long lane wires behind them and their repeaters switch only with a beat
 sent to their partitions. The repair buffers on those wires stay as the
 layout placed them, since the timing of the lanes needs them.
+
+18.6 Clock trees and timing
+---------------------------
+
+Each SRAM gate and flop gate is taken into the clock stage of its level as
+follows. The partition builds its tree in one call, in which the tree
+builder balances the branches behind the flop gates against the free
+registers. The top builds the trees behind its flop gates first and its
+register tree after them, since the tree builder balances a gate by the time
+behind it only where that tree exists. Each top flop gate is first moved to
+the centre of its registers and sized to ICGx2 in the tree's LVT flavour,
+because the RTL's RVT gate, balanced at SS against LVT buffers, stood 39 ps
+late at FF. Every flop gate is then moved up the tree to the net that brings
+its registers' mean arrival nearest that of the free registers, and every
+SRAM gate to the net that brings its SRAM pin nearest the latest flop of its
+level. The top's delay chain then matches the top's registers to the
+partitions' as in release 2.0. Registers that take a top input pin stay on
+the free clock (section 18.4).
+
+The top flow times each partition output as if the partition used its whole
+share of the crossing, 240 ps for ``tout_`` and 280 ps for the rest, counted
+from the mean arrival at the partition's registers about 250 ps after its
+clock pin. The partition's timing view gives the time that it uses, about
+115 ps less on ``tout_``, and without that setting the top left the wires
+from ``u_lane2``'s tile outputs 47.6 ps over its share while flat setup met
+(run 226). Sign-off reads the mode constraints, which hold no such setting.
+
+The clock and timing figures of the layouts of run 226 are listed below,
+flat over both levels with extracted parasitics (``make clock-targets``,
+``make flat-timing``) where the table says so. The fixed paths come from the
+path class report of the partition (``make path-classes-lane``), which
+estimates wires from placement.
+
+==========================================  ==================  =============
+Figure                                      Run 226             Limit
+==========================================  ==================  =============
+Tap spread SS / FF                          6.8 / 4.9 ps        20 ps
+Insertion SS / FF, latest sink              503.8 / 309.7 ps    595 ps
+Skew SS / FF, every sink of both levels     85.4 / 47.8 ps      100 ps
+SRAM clock pin slew, worst of 34, SS        76.3 ps             227 ps
+SRAM clock pin arrival, SS                  418.4 to 477.5 ps
+SRAM gate enable setup, SS, flat            +65.0 ps            0
+Flop gate enable setup, SS, flat            +110.8 ps           0
+SRAM inputs setup SS / hold FF, flat        +74.5 / +19.2 ps    0
+Median loop, setup SS                       +74.4 ps            0
+Bank read through the 8:1 mux, setup SS     +194.9 ps           0
+Tile entry to bank write, setup SS          +140.0 ps           0
+Split repair product, setup SS              +0.9 ps             0
+Flat setup SS / hold FF                     +9.5 / +6.8 ps      0
+Least budget margin of four instances       +5.9 ps             0
+==========================================  ==================  =============
+
+Skew rose from 57.7 ps in release 2.0 to 85.4 ps at SS, because a gated
+branch carries a gate's delay that the free branches match only in part.
+The hold cells rose from 2.84% to 3.92% of the partition's cell area and
+from 2.54% to 4.90% at the top, mostly on scan paths between gated and free
+registers.
+
+The fourth lever of the plan, fewer and smaller repair buffers on the long
+top nets, was not used. The goals were met without it, and the top's wires
+to the collector needed stronger buffers, not weaker ones (run 226). Vt
+recovery was not used either, since standard cells leak 0.03 mW a partition
+at the typical corner (run 222) and no cell is SLVT.
