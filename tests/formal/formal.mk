@@ -7,9 +7,11 @@ THREADS            ?= 4
 
 PROOF_DIR          := $(BUILD)/proofs
 
-.PHONY: proofs proof-saturation proof-chain proof-collector proof-floor proof-room proof-command proof-crossing proof-rewrite
+.PHONY: proofs proof-saturation proof-chain proof-collector proof-floor proof-room proof-command proof-crossing proof-rewrite \
+        proof-window
 
-proofs: proof-saturation proof-chain proof-collector proof-floor proof-room proof-command proof-crossing proof-rewrite
+proofs: proof-saturation proof-chain proof-collector proof-floor proof-room proof-command proof-crossing proof-rewrite \
+        proof-window
 
 # ----------------------------------------------------------------------------
 # Proof runner
@@ -85,3 +87,9 @@ proof-crossing:
 # ----------------------------------------------------------------------------
 proof-rewrite:
 	$(call prove,rewrite,tests/formal/bank_rewrite.sby)
+
+# ----------------------------------------------------------------------------
+# The window outputs that the repair reads depend only on the beats read
+# ----------------------------------------------------------------------------
+proof-window:
+	$(call prove,window,tests/formal/window_reads.sby)
