@@ -101,7 +101,7 @@ figure of release 2.0, with the run that made it (see `runs/runs.csv`).
 | Throughput, worst flag patterns | <= 1,700 cycles, and 1,151 for the rate claim | 1,040 on all four patterns | `make throughput-worst`, run 217 | met |
 | Coverage | 90% lines and branches | 99.3% lines, 99.0% branches (top configuration), 99.8% and 99.1% (partition) | run 218 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 30/30 and 20/20 (top), 29/30 and 20/20 (partition) | run 218 | met |
-| Proofs | every task proved | saturation guards 18, chain fields 1, collector count 2, floor events 1, write slot room 1 (smtbmc, z3) (run 210); flag command 1, register crossing 1, bank rewrite 1 (run 221) | `make proofs`, runs 210 and 221 | met |
+| Proofs | every task proved | saturation guards 18, chain fields 1, collector count 2, floor events 1, write slot room 1 (smtbmc, z3) (run 210); flag command 1, register crossing 1, bank rewrite 1 (run 221); window reads 1 (run 230) | `make proofs`, runs 210, 221 and 230 | met |
 | No unknown control output after reset | none | none over 5,996 cycles | `make x-after-reset`, run 217 | met |
 | Scan shift through every chain | 4 per partition, 20 at the top | every chain shifts; longest 1,853 flops (top chains 16 to 18), partition chains 1,571 and 1,572 | `make scan-shift`, run 217 | met |
 | Floorplan targets, top | die 1.5:1, notch, mirrored pairs, channels <= 12 um | 1.50:1, channels 11.970 to 11.976 um | `make targets-top`, run 217 | met |
@@ -139,10 +139,12 @@ stay open, and `RELEASE.rst` lists them with the other known weaknesses:
   acknowledge of an abandoned access, are answered by proofs
   (`make proof-rewrite`, `make proof-command`, `make proof-crossing`, run
   221). No port test catches them, so the sign-off's counts do not move.
-- Since the clock gate in front of the SRAMs, a read of the slot-1 banks
-  whenever slot 0 is read (`ifm_bank_array.v:36`) survives the top's default
-  draw (29 of 30) and the partition's second draw, with no test or proof
-  (run 221). The bars are met.
+- Since the clock gate in front of the SRAMs, extra reads of a bank
+  (`ifm_bank_array.v:36`) and, since release 2.1, the window gate open on
+  every advance (`ifm_tile_read.v:157`) survive some draws of the partition.
+  `make proof-window` shows that neither changes a window output that the
+  repair reads (run 230). It stops at the tile read's outputs, and the
+  repair's read conditions are taken from its RTL.
 - The register crossing's proof holds for at least three `clk` edges in each
   `reg_clk` period and fails with two, which the specification does not
   state as a limit. The specified clocks give ten.
@@ -214,7 +216,7 @@ target creates what it needs.
 | `make handoff` | hand-off views into `build/handoff`: LEF, Liberty, GDS and their manifests, netlists, SPEF, SDC, tap report, budgets |
 | `make signoff` | every level from a clean build to GDS, the hand-off views, the sign-off command on both levels, the proofs and the own checks (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make x-after-reset throughput-worst bench-extra targets-top scan-shift layout-shares clock-targets flat-timing budgets tap-report` | the own checks one by one |
-| `make proofs` | the proofs of `tests/formal` (saturation guards of the repair stage, chain fields, the collector's beat count, floor events after reset, the write slot's room, the flag command's done, the register crossing's answers, bank words written between reads) |
+| `make proofs` | the proofs of `tests/formal` (saturation guards of the repair stage, chain fields, the collector's beat count, floor events after reset, the write slot's room, the flag command's done, the register crossing's answers, bank words written between reads, the window outputs that the repair reads) |
 | `make path-classes-lane`, `make path-classes-top` | the worst setup path of each path class of a level, with its depth and Vt mix |
 | `make unit-sizes` | each partition unit synthesized alone, with cells, registers and area |
 | `make buffer-causes` | the cells that layout added at each level, sorted by cause |
