@@ -44,17 +44,19 @@ stuck at 1
 ``ifm_repair.v:420``, ``above`` stuck at 0  top, draw 2    ``make proof-saturation`` (run 121)
 ``ifm_collector.v:203``, ``received[8]``    top, draw 2    ``make proof-collector`` (run 121)
 stuck at 0
-``ifm_regs.v:242``, ``pending_read`` stuck  top, draw 2    ``make proof-command`` (run 221)
-at 0 in ``command_over``
-``ifm_reg_port.v:145``,                     top, draw 2    ``make proof-crossing`` (run 221)
-``request_sync & ~abandoned`` stuck at 1
-``ifm_bank.v:26``, ``we`` of ``u_bank7``    lane, draw 2   ``make proof-rewrite`` (run 221)
-stuck at 1
+``ifm_regs.v:242``, ``pending_read`` stuck  top, draw 2    ``make proof-command`` (run 221), which
+at 0 in ``command_over``                                   no longer runs (section 6)
+``ifm_reg_port.v:145``,                     top, draw 2    ``make proof-crossing`` (run 221), which
+``request_sync & ~abandoned`` stuck at 1                    no longer runs (section 6)
+``ifm_bank.v:26``, ``we`` of ``u_bank7``    lane, draw 2   ``make proof-rewrite`` (run 221), which
+stuck at 1                                                 no longer runs (section 6)
 ==========================================  =============  ===========================================
 
 What the first four change is given below. The last six were seen before
-(runs 121, 221 and 223), some at lines that release 2.1 moved, and the proofs
-named there still hold them.
+(runs 121, 221 and 223), some at lines that release 2.1 moved. The collector
+proof of run 121 passes on this RTL, the saturation proof passed 12 of its 18
+tasks before a time-out, and the three proofs of run 221 no longer run, as
+section 6 describes.
 
 - ``ifm_floor.v:202``: the check mutates the logic of one register, so only
   ``compare_threshold`` changes. Its copy loads on every floor event instead
@@ -230,7 +232,18 @@ repair (``rtl/ifm_repair.v:420`` and ``:421``), as in run 229.
 6. Open items
 =============
 
-No survivor stays without a test or a proof, but two answers leave a gap:
+Three proofs of ``make proofs`` no longer run on the release 2.1 RTL, so the
+survivors they answer (``ifm_regs.v:242``, ``ifm_reg_port.v:145`` and
+``ifm_bank.v:26``) stand without a running proof. ``proof-command`` and
+``proof-crossing`` stop in elaboration, because ``ifm_regs`` and
+``ifm_reg_port`` now hold an ``ifm_clock_gate`` that their scripts do not
+read. ``proof-rewrite`` reads the gate but runs on one clock, and the bank
+wrappers' gated SRAM clocks need several. With two threads the other proofs
+pass (chain, collector, floor, room and window). ``proof-saturation`` passed
+12 of its 18 tasks on one thread before its 900 s time-out, and it was not
+run again. The proofs were not changed in this run.
+
+Two answers of this run leave a gap:
 
 - The window proof stops at the tile read's outputs. That the repair reads
   them only under the conditions of section 4 is taken from the repair's RTL

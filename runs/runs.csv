@@ -73,5 +73,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 221,2026-12-27,ifm_lane+ifm_top,bench,,,,,,,,222f7f6,proofs for the mutant survivors of the second draw: make proof-command (flag command done after its accesses) and proof-crossing (register crossing; needs 3 clk edges per reg_clk period) for the top; proof-rewrite (bank word written between reads) for the partition; mutants top seed 2 28/30 18/20 and default 29/30 20/20; lane seed 2 29/30 19/20; new survivor ifm_bank_array.v:36 open
 222,2026-12-27,ifm_lane,power,,,,,,,,a83630f,make power-breakdown on the build of run 219: 64.695 mW = SRAM Liberty 28.125 + adders 24.000 + flops 6.217 + clock gates and buffers 2.428 + repair buffers 2.092 + other 1.833 (each with its leakage); 4405 of 6288 flops behind 5 gates; banks enabled in 16.3% of cycles
 222,2026-12-27,ifm_top,power,,,,,,,,a83630f,make power-breakdown on the build of run 219: 291.534 mW = own cells 21.749 + flag memories 7.004 + adders 4.000 + 4 x 64.695; own cells: flops 9.781 + clock buffers 3.680 + repair buffers 6.258 + other 2.030; no clock gate
-230,2026-12-27,ifm_top,bench,,,,,,,,04afac0,"mutants and coverage of the release 2.1 RTL with both draws: default 30/30 20/20 before (7c23fd1) and after; seed 2 28/30 17/20 before and 28/30 18/20 after; ifm_floor.v:202 (threshold copy loaded on floor events, first floor of a frame compared with the previous threshold) caught by the new extra bench case threshold_first (1.8 s); the other four survivors answered by proof-saturation, proof-collector, proof-command and proof-crossing; lines 99.3% branches 98.9%"
-230,2026-12-27,ifm_lane,bench,,,,,,,,04afac0,"mutants and coverage of the release 2.1 RTL with both draws: default 28/30 19/20 and seed 2 29/30 19/20 before (7c23fd1) and after; ifm_tile_read.v:157 (window gate open on every advance) and ifm_bank_array.v:36 (extra reads of bank 0) answered by the new make proof-window (k-induction depth 8 in 4 min 38 s; fails at step 7 on tests/faults/window_first.patch); ifm_chain.v:85 fails make proof-chain; ifm_repair.v:418 and ifm_bank.v:26 by proof-saturation and proof-rewrite; lines 99.8% branches 99.1%"
+230,2026-12-27,ifm_top,bench,,,,,,,,04afac0,"mutants and coverage of the release 2.1 RTL with both draws: default 30/30 20/20 before (7c23fd1) and after; seed 2 28/30 17/20 before and 28/30 18/20 after; ifm_floor.v:202 (threshold copy loaded on floor events, first floor of a frame compared with the previous threshold) caught by the new extra bench case threshold_first (1.8 s); the other four answered by proof-saturation, proof-collector, proof-command and proof-crossing, of which proof-command and proof-crossing no longer elaborate on this RTL (ifm_clock_gate not read); lines 99.3% branches 98.9%"
+230,2026-12-27,ifm_lane,bench,,,,,,,,04afac0,"mutants and coverage of the release 2.1 RTL with both draws: default 28/30 19/20 and seed 2 29/30 19/20 before (7c23fd1) and after; ifm_tile_read.v:157 (window gate open on every advance) and ifm_bank_array.v:36 (extra reads of bank 0) answered by the new make proof-window (k-induction depth 8 in 4 min 38 s; fails at step 7 on tests/faults/window_first.patch); ifm_chain.v:85 fails make proof-chain; ifm_repair.v:418 and ifm_bank.v:26 by proof-saturation and proof-rewrite, of which proof-rewrite no longer runs on this RTL (gated SRAM clocks on one clock); lines 99.8% branches 99.1%"
