@@ -145,6 +145,11 @@ stay open, and `RELEASE.rst` lists them with the other known weaknesses:
   `make proof-window` shows that neither changes a window output that the
   repair reads (run 230). It stops at the tile read's outputs, and the
   repair's read conditions are taken from its RTL.
+- On the release 2.1 RTL, `make proof-command` and `make proof-crossing`
+  stop in elaboration (their scripts do not read `ifm_clock_gate`) and
+  `make proof-rewrite` needs several clocks for the gated SRAM clocks, so
+  `make proofs` fails there until the three scripts follow the gates
+  (run 230).
 - The register crossing's proof holds for at least three `clk` edges in each
   `reg_clk` period and fails with two, which the specification does not
   state as a limit. The specified clocks give ten.
