@@ -59,10 +59,15 @@ proc tree_nets_above {net root} {
     return $nets
 }
 
-# Clock pins of the registers and SRAMs below a gate, through tree buffers
+# Clock pins of the registers and SRAMs below a gate or tree buffer,
+# through tree buffers
 proc gate_sinks {gate} {
-    set sinks {}
-    set nets  [list [[$gate findITerm GCLK] getNet]]
+    set sinks  {}
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL"} {
+        set output [$gate findITerm Y]
+    }
+    set nets [list [$output getNet]]
     while {[llength $nets] > 0} {
         set net  [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -111,10 +116,13 @@ proc free_flop_arrival {clock_name} {
     return [mean_arrival $pins]
 }
 
-# The gate goes to the net, from its leaf upward, that brings the mean
-# arrival of its sinks nearest the target at the slow corner.
+# The gate or leaf buffer goes to the net, from its own upward, that brings
+# the mean arrival of its sinks nearest the target at the slow corner.
 proc gate_onto_tree {gate nets target_ps} {
     set pin   [$gate findITerm CLK]
+    if {$pin eq "NULL"} {
+        set pin [$gate findITerm A]
+    }
     set sinks [gate_sinks $gate]
     set best  ""
     set best_arrival 0.0

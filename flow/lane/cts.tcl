@@ -90,6 +90,53 @@ clock_tree_synthesis \
     -max_skew             30
 
 # ----------------------------------------------------------------------------
+# Free leaves level with the mean
+# ----------------------------------------------------------------------------
+# The tree builder balances the gated branches against the free ones on
+# estimated wires. The free branch to the tile entry register at the south
+# edge came out 45 ps later on routed wires, 51 ps after the mean arrival
+# where a register on a port path may stand 40 ps at most (run 227). Each
+# free leaf more than 15 ps late is moved up the tree toward the mean, and
+# a leaf of the tile entry register toward 25 ps before it.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set flop_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match fakeram* [get_property [$pin instance] ref_name]]} {
+        lappend flop_pins $pin
+    }
+}
+set mean [mean_arrival $flop_pins]
+puts [format "clock tree: registers at %.1f ps on the mean" $mean]
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set leaf [[$inst findITerm Y] getNet]
+    if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [lmap load [$leaf getITerms] {[[$load getInst] getMaster] getName}]
+    if {[llength [lsearch -all -glob $loads SDFH*]] == 0} {
+        continue
+    }
+    set nets   [tree_nets_above [[$inst findITerm A] getNet] $clock]
+    set sinks  [gate_sinks $inst]
+    set target $mean
+    foreach sink $sinks {
+        if {[string match u_tile_write.entry_* [get_full_name [$sink instance]]]} {
+            set target [expr {$mean - 25.0}]
+            break
+        }
+    }
+    if {[lindex $nets end] ne $clock || [mean_arrival $sinks] <= $target + 15.0} {
+        continue
+    }
+    gate_onto_tree $inst $nets $target
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Bank gates onto the register tree
 # ----------------------------------------------------------------------------
 # Each gate is driven from the tree net above the leaf buffer nearest its
