@@ -5,7 +5,9 @@
 // The register crossing is modelled by its clk side without the handshake
 // back, so a new access may start in the cycle after a done. The flag
 // memory port grants the register port in any cycle the memory is free,
-// as the combiner does, and returns any word.
+// as the combiner does, and returns any word. The access gate is modelled
+// open, and every register behind it is shown to hold in each cycle that
+// the gate is not enabled, so the gated block holds the same values.
 module flag_command (
   input wire        clk,
   input wire        rst_n,
@@ -72,6 +74,7 @@ module flag_command (
   ifm_regs u_regs (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .acc_valid     (access_valid),
     .acc_we        (access_we),
     .acc_addr      (access_addr),
@@ -219,6 +222,29 @@ module flag_command (
       if (acc_done && !access_we && access_addr == ADDR_FLAG_RDATA_HI) begin
         assert (acc_rdata == word_read[63:32]);
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Gated registers hold while the gate is closed
+  // --------------------------------------------------------------------------
+
+  wire [191:0] gated_state = {u_regs.segments, u_regs.records, u_regs.threshold,
+                              u_regs.flag_word, u_regs.flag_select,
+                              u_regs.flag_wdata_low, u_regs.flag_wdata_high,
+                              u_regs.flag_rdata, u_regs.rdata};
+
+  reg [191:0] gated_state_before;
+  reg         gate_enable_before = 1'b1;
+
+  always @(posedge clk) begin
+    gated_state_before <= gated_state;
+    gate_enable_before <= u_regs.u_access_gate.enable;
+  end
+
+  always @(*) begin
+    if (!gate_enable_before) begin
+      assert (gated_state == gated_state_before);
     end
   end
 
