@@ -8,7 +8,8 @@
 // synchronizer outputs, low for three edges at least. The core finishes an
 // access after any number of cycles. The master numbers its requests and
 // sends the number as write data, and the core answers a read with the
-// number of the access it carried out.
+// number of the access it carried out. The access gate of the clk side is
+// the cell with its latch, and scan shift is off.
 module reg_abandon (
   input wire clk,
   input wire reg_clk,
@@ -132,6 +133,7 @@ module reg_abandon (
     .reg_rdata (reg_rdata),
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .acc_valid (acc_valid),
     .acc_we    (acc_we),
     .acc_addr  (),
