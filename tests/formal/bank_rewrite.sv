@@ -7,6 +7,8 @@
 // last on the 256th, sent in any cycle with the core out of reset, and no
 // beat enters a full slot (the proof of the write slot room). The repair
 // stage may advance in any cycle. One bank word, chosen freely, is followed.
+// The clock gates are the cell with its latch, so the bank wrappers' own
+// check that an SRAM clock rises only with its chip enable is proved too.
 module bank_rewrite (
   input wire       clk,
   input wire       rst_n,
