@@ -241,7 +241,7 @@ read. ``proof-rewrite`` reads the gate but runs on one clock, and the bank
 wrappers' gated SRAM clocks need several. With two threads the other proofs
 pass (chain, collector, floor, room and window). ``proof-saturation`` passed
 12 of its 18 tasks on one thread before its 900 s time-out, and it was not
-run again. The proofs were not changed in this run.
+run again. Section 7 gives the three proofs after their change.
 
 Two answers of this run leave a gap:
 
@@ -254,3 +254,36 @@ Two answers of this run leave a gap:
   the first cycle after a partition reset). The top drops that message, and
   the chain proof fails on the mutant, but no test of the partition's own
   ports exists, because its bench is the top's.
+
+7. Proofs on the gated RTL
+==========================
+
+The three proofs of section 6 were then brought to the gates (commits
+4bb5a51, 8557e69 and 643cb96) with the RTL unchanged, and all of
+``make proofs THREADS=4`` passed at commit 643cb96 in 11 min 17 s.
+``proof-command`` models the register block's access gate open and proves
+that every register behind it holds in each cycle after the gate was not
+enabled. ``proof-crossing`` and ``proof-rewrite`` take the gate cell with
+its latch on several clocks, and ``proof-rewrite`` then also proves the bank
+wrappers' SRAM clock assertion. Each was seen to fail on its fault copy, as
+the table below gives with the time of each target in that run.
+
+====================  ==========  =================================================================
+Target                Time        Fault copy and result
+====================  ==========  =================================================================
+``proof-saturation``  7 min 28 s  none in this run (18 of 18 tasks)
+``proof-chain``       1 s         none in this run
+``proof-collector``   1 s         none in this run
+``proof-floor``       1 s         none in this run
+``proof-room``        33 s        none in this run
+``proof-command``     3 s         ``command_early_done.patch`` FAIL at step 9. An access gate enable
+                                  without the memory request FAIL at step 8 (the hold property)
+``proof-crossing``    36 s        ``abandoned_ack.patch`` FAIL at step 35
+``proof-rewrite``     5 s         ``read_empty_slot.patch`` FAIL at step 7 of the global steps.
+                                  ``bank_clock_open.patch`` FAIL on the SRAM clock assertion
+``proof-window``      2 min 29 s  none in this run
+====================  ==========  =================================================================
+
+The survivors ``ifm_regs.v:242``, ``ifm_reg_port.v:145`` and ``ifm_bank.v:26``
+are therefore answered by running proofs again. The first two are the fault
+copies of ``proof-command`` and ``proof-crossing`` (run 221).
