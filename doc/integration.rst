@@ -14,19 +14,20 @@ the middle of the block at x = 218 um. The ports, transfer rules and
 registers are given in the Dibang-IFM Interface, and the behaviour in the
 Dibang-IFM Specification.
 
-Release 2.0 hands over the partition and the top closed at a core clock of
-1.25 GHz (800 ps). The outline of its layouts (run 217) is listed below.
+Release 2.1 hands over the partition and the top closed at a core clock of
+1.25 GHz (800 ps), with the power of release 2.0 cut by the clock gates of
+section 13. The outline of its layouts (run 227) is listed below.
 Coordinates in this document are measured from the lower left corner of the
 die.
 
 ====================  ===========================================================
 Item                  Value
 ====================  ===========================================================
-Boundary              436 x 291 um rectangle, 126,876 um²
-Notch                 southeast corner, 87.20 x 72.75 um, x = 348.8 to 436 um,
-                      y = 0 to 72.75 um
-Area outside notch    120,532 um², against a goal of at most 132,500 um²
-Partitions            210 x 96.12 um each, 20,185 um² against a goal of at most
+Boundary              436 x 289 um rectangle, 126,004 um²
+Notch                 southeast corner, 87.20 x 72.25 um, x = 348.8 to 436 um,
+                      y = 0 to 72.25 um
+Area outside notch    119,704 um², against a goal of at most 132,500 um²
+Partitions            210 x 95.31 um each, 20,015 um² against a goal of at most
                       21,200 um², in mirrored pairs about the spine as in the
                       Dibang-IFM Specification, section 10
 SRAM macros           32 banks in the partitions, 2 flag memories at the top
@@ -155,19 +156,19 @@ partition, with the top registers on a tree matched to the partition
 registers. The port budgets of section 6 count from the mean clock arrival at
 the block's port registers, so the chip tree balances the ``clk`` pin against
 its port registers with the arrivals listed below. The figures come from
-the tap report that ``make tap-report`` built from the layouts of the
-partition and the top of the release build (run 219) with extracted
-parasitics, as the hand-off's tap report gives them.
+the tap report that ``make tap-report`` built from the final layouts of the
+partition and the top (run 227) with extracted parasitics, as the hand-off's
+tap report gives them.
 
 ===================================  ==========  ==========  =======
 Figure                               SS          FF          Limit
 ===================================  ==========  ==========  =======
-Earliest sink arrival                399.3 ps    244.3 ps
-Latest sink arrival, insertion       457.0 ps    297.5 ps    595 ps
-Skew over all 30,750 sinks           57.7 ps     53.2 ps     100 ps
-Mean arrival at the four taps        193.0 ps    125.7 ps
-Tap spread                           4.3 ps      3.3 ps      20 ps
-Partition tap to registers, mean     216.9 ps    130.3 ps
+Earliest sink arrival                414.7 ps    252.3 ps
+Latest sink arrival, insertion       480.0 ps    304.0 ps    595 ps
+Skew over all 30,762 sinks           65.3 ps     51.7 ps     100 ps
+Mean arrival at the four taps        196.0 ps    127.8 ps
+Tap spread                           4.5 ps      3.2 ps      20 ps
+Partition tap to registers, mean     245.2 ps    145.8 ps
 ===================================  ==========  ==========  =======
 
 The insertion delay is longer than the half period of 400 ps. A path between
@@ -350,15 +351,15 @@ The block has 20 scan chains of muxed scan flops. ``scan_in[4k+j]`` and
 ``reg_clk``. All chains shift at 100 MHz with ``scan_en`` = 1, which also
 opens the clock gates. The synchronizer flops are in no chain.
 
-The chains are listed below with their lengths in the netlists of run 217.
+The chains are listed below with their lengths in the netlists of run 227.
 Chains 16 to 18 hold 1,853 flops each and set the shift cycles of a pattern
 load.
 
 ========  ===========  ==============  ============================
 Chains    Clock        Flops           Port edge
 ========  ===========  ==============  ============================
-0 to 7    ``clk``      1,571 or 1,572  north edge
-8 to 15   ``clk``      1,571 or 1,572  south edge
+0 to 7    ``clk``      1,571 or 1,573  north edge
+8 to 15   ``clk``      1,571 or 1,573  south edge
 16 to 18  ``clk``      1,853 each      south edge
 19        ``reg_clk``  75              south edge
 ========  ===========  ==============  ============================
@@ -495,3 +496,52 @@ Release 1.2 (commit 0166f1f) was the ECO release at 941 ps. It added the
 FLAG_COUNT register and the ID 0x49464D02 to the routed top of release 1.1
 and changed nothing else at the ports. Release 2.0 keeps that register map,
 with FLAG_COUNT built from the RTL.
+
+13 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with less power, at the same clock, corners,
+derate and uncertainty, with the same function, register map and cycle
+timing at every port, and it replaces release 2.0 on the main line. Each
+SRAM is clocked only in its access cycles, and most flops behind clock gates
+(Dibang-IFM Specification, section 18). The ports, their edges, layers and
+order and the budgets of every port are those of release 2.0. The changes
+that matter to chip integration are listed below, the figures of release
+2.0 from runs 218 and 219, and those of release 2.1 from the run named.
+
+=============================  ===========================  ===========================  =======
+Item                           Release 2.0                  Release 2.1                  Run
+=============================  ===========================  ===========================  =======
+Partition outline              210 x 96.12 um               210 x 95.31 um               227
+Die                            436 x 291 um                 436 x 289 um                 227
+Notch                          87.20 x 72.75 um             87.20 x 72.25 um             227
+Area outside notch             120,532 um²                  119,704 um²                  227
+Pins                           as placed in release 2.0     same edges, layers and       227
+                                                            order, positions moved
+Partition power, one copy, TT  64.7 mW                      @@LANEPOWER                  @@R
+Block power, TT                291.5 mW                     @@BLOCKPOWER                 @@R
+IR drop, partition VDD / VSS   0.33% / 0.49%                @@LANEIR                     @@R
+IR drop, top VDD / VSS         1.45% / 1.40%                @@TOPIR                      @@R
+Insertion, SS / FF             457.0 / 297.5 ps             480.0 / 304.0 ps             227
+Skew, SS / FF                  57.7 / 53.2 ps               65.3 / 51.7 ps               227
+Tap spread, SS / FF            4.3 / 3.3 ps                 4.5 / 3.2 ps                 227
+LVT cells, partition / top     43.3% / 8.9%                 44.2% / 10.4%                227
+SLVT cells                     none                         none                         227
+=============================  ===========================  ===========================  =======
+
+The partition outline follows its netlist at 54% starting utilization, and
+release 2.1's partition has fewer cells, so it is 0.81 um lower and the die
+2 um lower. Every pin keeps its edge, layer and order. The north edge moved
+down with the die, the notch's edges with the notch, and the pins spread
+over those edges moved with them, as did the register-port pins at the
+south end of the spine. Of the top's 788 pins, 753 moved, and ``clk``,
+``rst_n``, ``scan_en`` and 32 others kept their places. The partition's pins
+follow its outline as section 3 describes.
+
+The power figures rest on the kit's SRAM model, which charges an idle clock
+edge as much as an access. The SRAM clock gates remove most of that charge,
+about 22.5 mW in each partition and 6 mW at the flag memories. A compiled
+SRAM charges far less for an idle edge, so on silicon the saving of the SRAM
+gates would be smaller, and the block without them would draw near 278 mW.
+The standard cells' own saving does not rest on that model (section 18.7 of
+the specification).
