@@ -1619,35 +1619,43 @@ clock pin. The partition's timing view gives the time that it uses, about
 from ``u_lane2``'s tile outputs 47.6 ps over its share while flat setup met
 (run 226). Sign-off reads the mode constraints, which hold no such setting.
 
-The clock and timing figures of the layouts of run 226 are listed below,
-flat over both levels with extracted parasitics (``make clock-targets``,
-``make flat-timing``) where the table says so. The fixed paths come from the
-path class report of the partition (``make path-classes-lane``), which
-estimates wires from placement.
+The clock and timing figures of the final layouts (run 227) are listed
+below, flat over both levels with extracted parasitics (``make
+clock-targets``, ``make flat-timing``) where the table says so. The fixed
+paths come from the path class report of the partition (``make
+path-classes-lane``), which estimates wires from placement.
 
 ==========================================  ==================  =============
-Figure                                      Run 226             Limit
+Figure                                      Run 227             Limit
 ==========================================  ==================  =============
-Tap spread SS / FF                          6.8 / 4.9 ps        20 ps
-Insertion SS / FF, latest sink              503.8 / 309.7 ps    595 ps
-Skew SS / FF, every sink of both levels     85.4 / 47.8 ps      100 ps
-SRAM clock pin slew, worst of 34, SS        76.3 ps             227 ps
-SRAM clock pin arrival, SS                  418.4 to 477.5 ps
-SRAM gate enable setup, SS, flat            +65.0 ps            0
-Flop gate enable setup, SS, flat            +110.8 ps           0
-SRAM inputs setup SS / hold FF, flat        +74.5 / +19.2 ps    0
-Median loop, setup SS                       +74.4 ps            0
-Bank read through the 8:1 mux, setup SS     +194.9 ps           0
-Tile entry to bank write, setup SS          +140.0 ps           0
-Split repair product, setup SS              +0.9 ps             0
-Flat setup SS / hold FF                     +9.5 / +6.8 ps      0
-Least budget margin of four instances       +5.9 ps             0
+Tap spread SS / FF                          4.5 / 3.2 ps        20 ps
+Insertion SS / FF, latest sink              480.0 / 304.0 ps    595 ps
+Skew SS / FF, every sink of both levels     65.3 / 51.7 ps      100 ps
+SRAM clock pin slew, worst of 34, SS / FF   66.8 / 52.4 ps      227 ps
+SRAM clock pin arrival, SS                  418.4 to 480.0 ps
+SRAM gate enable setup, SS, flat            +111.1 ps           0
+Flop gate enable setup, SS, flat            +103.2 ps           0
+SRAM inputs setup SS / hold FF, flat        +94.5 / +16.1 ps    0
+Median loop, setup SS                       +65.1 ps            0
+Bank read through the 8:1 mux, setup SS     +187.9 ps           0
+Tile entry to bank write, setup SS          +166.9 ps           0
+Split repair product, setup SS              +1.4 ps             0
+Flat setup SS / hold FF                     +9.9 / +9.1 ps      0
+Least budget margin of four instances       +6.4 ps             0
 ==========================================  ==================  =============
 
-Skew rose from 57.7 ps in release 2.0 to 85.4 ps at SS, because a gated
+The tree builder balances the partition's gated branches against the free
+ones on estimated wires, and on routed wires the free branch to the tile
+entry register at the south edge came out 51 ps after the mean arrival,
+where the sign-off allows a register on a port path 40 ps. The clock stage
+therefore moves every free leaf that stands more than 15 ps late up the
+tree toward the mean, and a leaf of the tile entry register toward 25 ps
+before it.
+
+Skew rose from 57.7 ps in release 2.0 to 65.3 ps at SS, because a gated
 branch carries a gate's delay that the free branches match only in part.
-The hold cells rose from 2.84% to 3.92% of the partition's cell area and
-from 2.54% to 4.90% at the top, mostly on scan paths between gated and free
+The hold cells rose from 2.84% to 3.61% of the partition's cell area and
+from 2.54% to 5.26% at the top, mostly on scan paths between gated and free
 registers.
 
 The fourth lever of the plan, fewer and smaller repair buffers on the long
