@@ -518,10 +518,10 @@ Notch                          87.20 x 72.75 um             87.20 x 72.25 um    
 Area outside notch             120,532 um²                  119,704 um²                  227
 Pins                           as placed in release 2.0     same edges, layers and       227
                                                             order, positions moved
-Partition power, one copy, TT  64.7 mW                      37.2 mW                     227
-Block power, TT                291.5 mW                     166.4 mW                    227
-IR drop, partition VDD / VSS   0.33% / 0.49%                0.24% / 0.24%              227
-IR drop, top VDD / VSS         1.45% / 1.40%                0.75% / 0.72%              227
+Partition power, one copy, TT  64.7 mW                      37.2 mW                      227
+Block power, TT                291.5 mW                     166.4 mW                     227
+IR drop, partition VDD / VSS   0.33% / 0.49%                0.24% / 0.24%                227
+IR drop, top VDD / VSS         1.45% / 1.40%                0.75% / 0.72%                227
 Insertion, SS / FF             457.0 / 297.5 ps             480.0 / 304.0 ps             227
 Skew, SS / FF                  57.7 / 53.2 ps               65.3 / 51.7 ps               227
 Tap spread, SS / FF            4.3 / 3.3 ps                 4.5 / 3.2 ps                 227
