@@ -287,6 +287,20 @@ class Netlist:
                     for net in nets:
                         self.root(net)
 
+        # A tree buffer that the clock stage left without a sink is on the
+        # clock all the same, since its input net is a tree net.
+        self.sinkless = set()
+        grown = True
+        while grown:
+            grown = False
+            for name, (cell, pins) in instances.items():
+                if name in self.clock_cells or cell_kind(library[cell]) != 'buffer':
+                    continue
+                if any(self.driver.get(net) in self.clock_cells for net in self.input_nets(name)):
+                    self.clock_cells.add(name)
+                    self.sinkless.add(name)
+                    grown = True
+
     def direction(self, cell, pin):
         return self.library[cell]['pins'].get(pin, {}).get('direction')
 
@@ -521,7 +535,7 @@ def analyse(level, build, configuration, blocks, period_ns):
     return {'level': level, 'report': report, 'classes': classes, 'units': units, 'gates': gates, 'srams': srams,
             'partitions': partitions, 'block_mw': block_mw, 'blocks': blocks, 'leakage': leakage,
             'logic_on_clock': logic_on_clock, 'duties': duties, 'library': library, 'instances': instances,
-            'rows': rows}
+            'rows': rows, 'sinkless': sorted(netlist.sinkless)}
 
 
 # -----------------------------------------------------------------------------
@@ -631,6 +645,10 @@ def write_gates(result):
     gated = sum(unit['gated'] for unit in result['units'].values())
     share = 100 * gated / flops if flops else 0.0
     print(f'Clock gating: {len(gates)} gates, {gated:,} of the level\'s {flops:,} flops behind one ({share:.1f}%).')
+    if result['sinkless']:
+        sinkless_mw = sum(sum(result['rows'][name][1:]) for name in result['sinkless'])
+        print(f'Clock buffers without a sink: {len(result["sinkless"])}, {sinkless_mw:.3f} mW '
+              f'({", ".join(result["sinkless"])}).')
     if not gates:
         print()
         return
