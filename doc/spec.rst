@@ -1663,3 +1663,74 @@ top nets, was not used. The goals were met without it, and the top's wires
 to the collector needed stronger buffers, not weaker ones (run 226). Vt
 recovery was not used either, since standard cells leak 0.03 mW a partition
 at the typical corner (run 222) and no cell is SLVT.
+
+18.7 Result
+-----------
+
+The power of release 2.1 by class is listed below beside that of release
+2.0, from the power breakdown of the sign-off runs 222 (release 2.0) and 227
+(release 2.1). Leakage is its own line.
+
+========================  ===========  ===========  ===========  ===========
+Class                     Partition    Partition    Top, own     Top, own
+                          2.0          2.1          2.0          2.1
+========================  ===========  ===========  ===========  ===========
+SRAM views                27.09 mW     4.57 mW      6.75 mW      0.71 mW
+SRAM adders               24.00 mW     24.00 mW     4.00 mW      4.00 mW
+Flops                     6.21 mW      3.22 mW      9.78 mW      4.47 mW
+Clock gates and buffers   2.43 mW      1.47 mW      3.68 mW      2.01 mW
+Repair buffers            2.09 mW      1.28 mW      6.26 mW      4.53 mW
+Other cells               1.82 mW      1.63 mW      2.03 mW      1.54 mW
+Leakage                   1.06 mW      1.06 mW      0.26 mW      0.27 mW
+Sum                       64.70 mW     37.22 mW     32.75 mW     17.53 mW
+========================  ===========  ===========  ===========  ===========
+
+The goals are met as listed below (run 227). The block counts four copies of
+the partition at the partition run's figure.
+
+=======================================  ========  ===========  ===========
+Goal                                     Bound     Release 2.0  Release 2.1
+=======================================  ========  ===========  ===========
+Power of one partition copy              46.0 mW   64.70 mW     37.22 mW
+Power of the block                       212.0 mW  291.53 mW    166.39 mW
+Standard cells of a partition            10.0 mW   12.57 mW     7.61 mW
+Standard cells of the top's own cells    18.5 mW   21.75 mW     12.56 mW
+=======================================  ========  ===========  ===========
+
+The SRAM gates saved 22.5 mW in each partition and 6.0 mW at the top, 96.1
+mW over the block, which rests on the kit's SRAM model (section 18.2).
+Without that saving the block would draw 262.5 mW. The standard cells saved
+4.96 mW in each partition and 9.19 mW at the top, 29.0 mW over the block,
+which does not rest on the SRAM model. The flop gates give most of it (flops
+6.21 to 3.22 mW in a partition and 9.78 to 4.47 mW at the top), and the
+clock buffers below them stop with them. The repair buffers on the top's
+long wires draw 1.73 mW less, because the held beat registers stop them
+switching between beats.
+
+The sizes of release 2.1 are listed below beside those of release 2.0 (runs
+217 and 219) and of release 2.1 (run 227).
+
+========================================  ===========  ===========
+Item                                      Release 2.0  Release 2.1
+========================================  ===========  ===========
+Partition cells, synthesized              34,561       33,739
+Top cells, synthesized                    15,077       12,952
+Placed cells, partition                   40,730       39,839
+Placed cells, top                         22,074       20,870
+Cell area placed, partition               5,952.5 um²  5,898.6 um²
+Cell area placed, top                     3,750.3 um²  3,540.3 um²
+Clock gates, partition and top            5 and 0      23 and 24
+Flops behind a gate, partition            4,405        5,816
+Flops behind a gate, top                  0            4,505
+Partition outline                         210 x 96.12  210 x 95.31
+Die                                       436 x 291    436 x 289
+LVT share of cells, partition and top     43.3% and    44.2% and
+                                          8.9%         10.4%
+SLVT share of cells                       0%           0%
+========================================  ===========  ===========
+
+The partition's clock stage left two tree buffers without a sink
+(``clkbuf_6_2__f_clk`` and ``clkbuf_6_3__f_clk``, 0.011 mW together), when
+it moved free leaves up the tree. The power breakdown names them. Removing
+a buffer that the moves leave without a sink belongs in the clock stage of
+the next release.
