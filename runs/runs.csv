@@ -73,5 +73,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 221,2026-12-27,ifm_lane+ifm_top,bench,,,,,,,,222f7f6,proofs for the mutant survivors of the second draw: make proof-command (flag command done after its accesses) and proof-crossing (register crossing; needs 3 clk edges per reg_clk period) for the top; proof-rewrite (bank word written between reads) for the partition; mutants top seed 2 28/30 18/20 and default 29/30 20/20; lane seed 2 29/30 19/20; new survivor ifm_bank_array.v:36 open
 222,2026-12-27,ifm_lane,power,,,,,,,,a83630f,make power-breakdown on the build of run 219: 64.695 mW = SRAM Liberty 28.125 + adders 24.000 + flops 6.217 + clock gates and buffers 2.428 + repair buffers 2.092 + other 1.833 (each with its leakage); 4405 of 6288 flops behind 5 gates; banks enabled in 16.3% of cycles
 222,2026-12-27,ifm_top,power,,,,,,,,a83630f,make power-breakdown on the build of run 219: 291.534 mW = own cells 21.749 + flag memories 7.004 + adders 4.000 + 4 x 64.695; own cells: flops 9.781 + clock buffers 3.680 + repair buffers 6.258 + other 2.030; no clock gate
+225,2026-12-27,ifm_lane,final,0.0,0.0,3.2,,0,,,66301f3,"first layout with the SRAM clock gates alone: bank pins 270 to 287 ps against a latest flop of 257 ps; 42.10 mW (64.70 in release 2.0), standard cells 12.51 mW; power check alone"
+225,2026-12-27,ifm_top,final,0.0,0.0,9.1,,0,,21942,66301f3,"first layout with the SRAM clock gates alone: flag memories at 398 and 403 ps against 404 ps; own power 26.32 mW, standard cells 21.35 mW; block 194.7 mW by hand"
+226,2026-12-27,ifm_lane,final,0.0,0.0,4.9,,0,5912.7,40051,bc90e23,"seven layouts with flop gates; one-call tree kept in the partition (two calls with LVT gates missed port setup by 16.0 and 6.3 ps); 37.25 mW, standard cells 7.65 mW"
+226,2026-12-27,ifm_top,final,0.0,0.0,8.7,,0,3557.2,21438,bc90e23,"gated trees built before the register tree, LVT flop gates, capture register on the free clock, outputs timed at their budget; skew 85.4 ps, least budget +5.9 ps, flat +9.5 / +6.8 ps; own 17.48 mW, block 166.5 mW"
+227,2026-12-27,ifm_lane,signoff,0.0,0.0,2.7,0,0,5898.6,39839,e264952,"final layouts with free leaves moved toward the mean (port skew had failed at 51 ps); SIGNOFF PASS with --record, 30 checks; setup +8.0 ps; IR 0.24% 0.24%; 37.2 mW, standard cells 7.6 mW"
+227,2026-12-27,ifm_top,signoff,0.0,0.0,6.8,0,0,3540.3,20870,e264952,"sign-off with --record: 30 checks passed, faults failed on a full disk; setup +15.5 ps; IR 0.75% 0.72%; block 166.4 mW, standard cells 12.6 mW; skew 65.3 / 51.7 ps, least budget +6.4 ps"
 230,2026-12-27,ifm_top,bench,,,,,,,,04afac0,"mutants and coverage of the release 2.1 RTL with both draws: default 30/30 20/20 before (7c23fd1) and after; seed 2 28/30 17/20 before and 28/30 18/20 after; ifm_floor.v:202 (threshold copy loaded on floor events, first floor of a frame compared with the previous threshold) caught by the new extra bench case threshold_first (1.8 s); the other four answered by proof-saturation, proof-collector, proof-command and proof-crossing, of which proof-command and proof-crossing no longer elaborate on this RTL (ifm_clock_gate not read); lines 99.3% branches 98.9%"
 230,2026-12-27,ifm_lane,bench,,,,,,,,04afac0,"mutants and coverage of the release 2.1 RTL with both draws: default 28/30 19/20 and seed 2 29/30 19/20 before (7c23fd1) and after; ifm_tile_read.v:157 (window gate open on every advance) and ifm_bank_array.v:36 (extra reads of bank 0) answered by the new make proof-window (k-induction depth 8 in 4 min 38 s; fails at step 7 on tests/faults/window_first.patch); ifm_chain.v:85 fails make proof-chain; ifm_repair.v:418 and ifm_bank.v:26 by proof-saturation and proof-rewrite, of which proof-rewrite no longer runs on this RTL (gated SRAM clocks on one clock); lines 99.8% branches 99.1%"
