@@ -158,7 +158,7 @@ beside the window. The right anchor is found from the current beat's flag
 window as the repair finds it. The repair itself is not in the proof, and
 these read conditions are taken from its RTL.
 
-The helper properties state that a slot is read only while full, that every
+The auxiliary properties state that a slot is read only while full, that every
 advance inside a slot brings a read and every read is taken by the next
 advance, and that the beats after a valid beat in its bin are valid and see
 its flag window moved by one beat. The proof passes by k-induction of depth 8

@@ -312,7 +312,7 @@ def write_hex(path, values, digits):
 
 
 # -----------------------------------------------------------------------------
-# Helpers for scenarios
+# Scenario building blocks
 # -----------------------------------------------------------------------------
 
 def setup_geometry(case, geometry=0x0101, threshold=0x080):
