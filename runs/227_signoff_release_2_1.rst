@@ -72,9 +72,10 @@ it copied the project and its build for each fault:
            space left on device
 
 Old build folders outside the project were removed, and the top's faults
-check was run again alone (``--only faults``). The records of both levels
-were written to ``runs/signoff.csv`` by these runs. The excerpt of the
-partition's run is ``runs/227_lane_signoff_excerpt.txt``.
+check was run again alone (``--only faults``), which caught all 15 faults.
+The records of both levels were written to ``runs/signoff.csv`` by these
+runs. The excerpts are ``runs/227_lane_signoff_excerpt.txt`` and
+``runs/227_top_signoff_excerpt.txt``.
 
 3. Power
 ========
