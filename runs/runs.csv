@@ -79,5 +79,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 226,2026-12-27,ifm_top,final,0.0,0.0,8.7,,0,3557.2,21438,bc90e23,"gated trees built before the register tree, LVT flop gates, capture register on the free clock, outputs timed at their budget; skew 85.4 ps, least budget +5.9 ps, flat +9.5 / +6.8 ps; own 17.48 mW, block 166.5 mW"
 227,2026-12-27,ifm_lane,signoff,0.0,0.0,2.7,0,0,5898.6,39839,e264952,"final layouts with free leaves moved toward the mean (port skew had failed at 51 ps); SIGNOFF PASS with --record, 30 checks; setup +8.0 ps; IR 0.24% 0.24%; 37.2 mW, standard cells 7.6 mW"
 227,2026-12-27,ifm_top,signoff,0.0,0.0,6.8,0,0,3540.3,20870,e264952,"sign-off with --record: 30 checks passed, faults failed on a full disk; setup +15.5 ps; IR 0.75% 0.72%; block 166.4 mW, standard cells 12.6 mW; skew 65.3 / 51.7 ps, least budget +6.4 ps"
+228,2026-12-27,ifm_lane,signoff,0.0,0.0,2.7,0,0,5898.6,39839,be1dc43,release 2.1: make signoff SIGNOFF_FLAGS=--release THREADS=8 from a fresh clone; SIGNOFF PASS (30 checks incl. record and rebuilt); setup +8.0 ps; IR 0.24% 0.24%; 37.22 mW
+228,2026-12-27,ifm_top,signoff,0.0,0.0,6.8,0,0,3540.3,20870,be1dc43,release 2.1: same make signoff; SIGNOFF PASS (31 checks incl. record); setup +15.5 ps; IR 0.75% 0.72%; block 166.39 mW; every own check and the nine proofs passed; 90.1 min on 8 threads
 230,2026-12-27,ifm_top,bench,,,,,,,,04afac0,"mutants and coverage of the release 2.1 RTL with both draws: default 30/30 20/20 before (7c23fd1) and after; seed 2 28/30 17/20 before and 28/30 18/20 after; ifm_floor.v:202 (threshold copy loaded on floor events, first floor of a frame compared with the previous threshold) caught by the new extra bench case threshold_first (1.8 s); the other four answered by proof-saturation, proof-collector, proof-command and proof-crossing, of which proof-command and proof-crossing no longer elaborate on this RTL (ifm_clock_gate not read); lines 99.3% branches 98.9%"
 230,2026-12-27,ifm_lane,bench,,,,,,,,04afac0,"mutants and coverage of the release 2.1 RTL with both draws: default 28/30 19/20 and seed 2 29/30 19/20 before (7c23fd1) and after; ifm_tile_read.v:157 (window gate open on every advance) and ifm_bank_array.v:36 (extra reads of bank 0) answered by the new make proof-window (k-induction depth 8 in 4 min 38 s; fails at step 7 on tests/faults/window_first.patch); ifm_chain.v:85 fails make proof-chain; ifm_repair.v:418 and ifm_bank.v:26 by proof-saturation and proof-rewrite, of which proof-rewrite no longer runs on this RTL (gated SRAM clocks on one clock); lines 99.8% branches 99.1%"

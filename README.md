@@ -11,168 +11,170 @@ partition `ifm_lane`, hardened once and placed four times (`u_lane0` to
 stages, the collector, the flag combiner with its two flag memories, the
 register port and the clock tree. It holds 34 SRAM macros.
 
-**Status: release 2.0, signed off.** Release 2.0 closes the function of
-release 1.2 (with the read-only register FLAG_COUNT and the ID 0x49464D02)
-at 1.25 GHz at the same corners, derate and uncertainty. A block closed at
-800 ps also serves a chip that clocks it at 941 ps, so release 2.0 replaces
-1.2. Release 2.0 is commit c68592f. `make signoff SIGNOFF_FLAGS=--release`
-from a fresh clone of that commit gave SIGNOFF PASS on both levels with the
-release bars and passed every own check and proof (run 219), after both
-levels were signed off with `--record` (run 218). The pending list in
-`signoff/pending` is empty.
-Releases 1.2 (commit 0166f1f, with its ECO stage and configuration), 1.1
-(commit a29ab15) and 1.0 (commit 5b9b6f0) rebuild from their commits.
-`RELEASE.rst` describes all four.
+**Status: release 2.1, signed off.** Release 2.1 is release 2.0 with less
+power, at the same clock, corners, derate and uncertainty and with the same
+function and cycle timing at every port. Each SRAM is clocked only in the
+cycles in which it is read or written, and most flops sit behind clock gates
+(specification, section 18). Release 2.1 is commit be1dc43. `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of that
+commit with an empty build and HOME gave SIGNOFF PASS on both levels with the
+release bars and passed every own check and the nine proofs in 90.1 minutes
+(run 228), after both levels were signed off with `--record` (run 227). Its
+databases gave the committed hand-off views exactly, and its sign-off figures
+equal run 227's. The commits after it are run records, documents and the
+power report's count of clock buffers without a sink.
+The pending list in `signoff/pending` is empty. Release 2.0 (commit c68592f),
+1.2 (commit 0166f1f, with its ECO stage and configuration), 1.1 (commit
+a29ab15) and 1.0 (commit 5b9b6f0) rebuild from their commits. `RELEASE.rst`
+describes all five.
 
 ![Top level placed, cells coloured by unit](runs/img/ifm_top_placed.png)
 
-## Release 1.2 and 2.0
+## Release 2.0 and 2.1
 
-The table compares release 1.2 (runs 011, 122 and 123, at 941 ps) with
-release 2.0 (runs 217 and 218, at 800 ps).
+The table compares release 2.0 (runs 219 and 222, its release build) with
+release 2.1 (runs 227 and 228). Power is the sign-off's figure at the typical corner on
+the testbench workload, split by `make power-breakdown`.
 
-| Figure | Release 1.2 | Release 2.0 | Runs |
+| Figure | Release 2.0 | Release 2.1 | Runs |
 |---|---|---|---|
-| Core clock | 1.0625 GHz, 941 ps | 1.25 GHz, 800 ps | |
-| Partition, synthesized cells | 31,976 | 34,561 | 011, 217 |
-| Partition, placed cells | 36,804 | 40,518 | 011, 217 |
-| Partition cell area, placed | 5,399.5 um² | 5,915.6 um² | 011, 217 |
-| Top, synthesized cells | 14,381 | 15,063 | 122, 217 |
-| Top, placed cells | 20,678 | 21,568 | 122, 217 |
-| Top cell area, placed | 3,574.0 um² | 3,689.6 um² | 122, 217 |
-| Block, placed cells | 167,894 | 183,640 | |
-| Partition outline | 210 x 92.61 um | 210 x 96.12 um | 011, 217 |
-| Die | 436 x 282 um | 436 x 291 um | 122, 217 |
-| Setup at SS, partition alone | +19.6 ps | +23.1 ps | 011, 218 |
-| Hold at FF, partition alone | +7.5 ps | +7.1 ps | 011, 218 |
-| Setup at SS, top | +74.6 ps | +47.0 ps | 122, 218 |
-| Hold at FF, top | +5.4 ps | +7.6 ps | 122, 218 |
-| Flat setup, func SS | +15.8 ps | +19.7 ps | 123, 217 |
-| Flat hold, SS / FF | +27.5 / +9.1 ps | +32.4 / +9.0 ps | 123, 217 |
-| Least port budget margin | +8.1 ps | +15.8 ps (in_min) | 123, 217 |
-| Tap spread SS / FF | 10.0 / 6.2 ps | 3.1 / 2.6 ps | 123, 217 |
-| Insertion SS / FF | 452.6 / 289.8 ps | 450.3 / 293.0 ps | 123, 217 |
-| Skew SS / FF | 57.5 / 56.6 ps | 57.2 / 61.2 ps | 123, 217 |
-| Hold buffers, partition / top | 2.71% / 2.74% | 2.80% / 1.96% | 123, 217 |
-| RVT / LVT / SLVT cells, partition | 0% SLVT | 56.7% / 43.3% / 0% | 123, 217 |
-| RVT / LVT / SLVT cells, top | 0% SLVT | 91.1% / 8.9% / 0% | 123, 217 |
-| LVT / SLVT cells, block | 0% SLVT | 39.3% / 0% | 123, 217 |
-| Power, one partition, TT | 58.1 mW | 64.7 mW | 011, 218 |
-| Power, block, TT, workload | 259.2 mW | 291.1 mW | 122, 218 |
-| IR drop VDD / VSS, partition | 0.29% / 0.36% | 0.34% / 0.46% | 011, 218 |
-| IR drop VDD / VSS, top | 1.18% / 1.13% | 1.67% / 1.75% | 122, 218 |
-| Tile cycles, locked workload | 1,150 | 1,151 | 122, bench |
-| Tile cycles, worst flag patterns | 1,040 | 1,040 | `make throughput-worst` |
-| Throughput at 1,700 cycles | 5.1 GS/s | 6.0 GS/s | specification, section 17.7 |
-| Tile port to bank write | 4 cycles | 5 cycles | specification, section 17.3 |
-| Longest scan chain | 1,716 (top chain 1) | 1,853 (top chains 16 to 18) | 123, 217 |
+| Power, one partition | 64.70 mW | 37.22 mW | 222, 228 |
+| Power, block (four partitions and the top) | 291.53 mW | 166.39 mW | 222, 228 |
+| Partition: SRAM views / adders | 27.09 / 24.00 mW | 4.57 / 24.00 mW | 222, 227 |
+| Partition: flops / clock gates and buffers | 6.21 / 2.43 mW | 3.22 / 1.47 mW | 222, 227 |
+| Partition: repair buffers / other cells / leakage | 2.09 / 1.82 / 1.06 mW | 1.28 / 1.63 / 1.06 mW | 222, 227 |
+| Partition standard cells (clock, sequential, combinational) | 12.57 mW | 7.61 mW | 222, 228 |
+| Top: SRAM views / adders | 6.75 / 4.00 mW | 0.71 / 4.00 mW | 222, 227 |
+| Top: flops / clock gates and buffers | 9.78 / 3.68 mW | 4.47 / 2.01 mW | 222, 227 |
+| Top: repair buffers / other cells / leakage | 6.26 / 2.03 / 0.26 mW | 4.53 / 1.54 / 0.27 mW | 222, 227 |
+| Top standard cells (its own cells) | 21.75 mW | 12.56 mW | 222, 228 |
+| Block without the SRAM gates' saving | | 262.5 mW | 227 |
+| Clock gates, partition / top | 5 / 0 | 23 / 24 | 227 |
+| Flops behind a gate, partition / top | 4,405 of 6,288 / 0 of 5,643 | 5,816 of 6,291 / 4,505 of 5,643 | 222, 227 |
+| Setup at SS, partition alone | +19.0 ps | +8.0 ps | 219, 228 |
+| Hold at FF, partition alone | +3.8 ps | +2.7 ps | 219, 228 |
+| Setup at SS, top | +49.4 ps | +15.5 ps | 219, 228 |
+| Hold at FF, top | +7.2 ps | +6.8 ps | 219, 228 |
+| Flat setup, func SS | +13.8 ps | +9.9 ps | 219, 228 |
+| Flat hold, SS / FF | +23.7 / +9.1 ps | +28.6 / +9.1 ps | 219, 228 |
+| Least port budget margin | +9.1 ps | +6.4 ps (in_min) | 219, 228 |
+| Tap spread SS / FF | 4.3 / 3.3 ps | 4.5 ps SS, 3.2 ps FF | 219, 228 |
+| Insertion SS / FF | 457.0 / 297.5 ps | 480.0 ps SS, 304.0 ps FF | 219, 228 |
+| Skew SS / FF | 57.7 / 53.2 ps | 65.3 ps SS, 51.7 ps FF | 219, 228 |
+| Partition cells, synthesized / placed | 34,561 / 40,730 | 33,739 / 39,839 | 217 and 219, 227 |
+| Top cells, synthesized / placed | 15,077 / 22,074 | 12,952 / 20,870 | 219, 227 |
+| Cell area placed, partition / top | 5,952.5 / 3,750.3 um² | 5,898.6 / 3,540.3 um² | 219, 227 |
+| Partition outline, die | 210 x 96.12 um, 436 x 291 um | 210 x 95.31 um, 436 x 289 um | 219, 227 |
+| RVT / LVT / SLVT cells, partition | 56.7% / 43.3% / 0% | 55.8% / 44.2% / 0% | 217, 227 |
+| RVT / LVT / SLVT cells, top | 91.1% / 8.9% / 0% | 89.6% / 10.4% / 0% | 217, 227 |
+| Hold buffers, partition / top | 2.84% / 2.54% | 3.61% partition, 5.26% top | 219, 228 |
+| Repair buffers, partition / top | 5,488 / 6,716 cells | 5,542 / 7,547 cells | 222, 227 |
+| IR drop VDD / VSS, partition | 0.33% / 0.49% | 0.24% VDD, 0.24% VSS | 219, 228 |
+| IR drop VDD / VSS, top | 1.45% / 1.40% | 0.75% VDD, 0.72% VSS | 219, 228 |
 
-The partition grew by 8% in synthesized cells at the tighter clock and by
-690 flops of the second product stage, so its outline was derived again at
-54% and the die grew by 9 um in height. Pins keep their sides and the
-block's pin order; the integration notes give the positions that moved.
+Margin was given up for power on the partition's setup (+19.0 to
++8.0 ps), the flat setup (+13.8 to +9.9 ps), the least budget margin and
+the skew (57.7 to 65.3 ps at SS), since a gated branch of the clock tree
+carries a gate's delay that the free branches match only in part, and the
+hold buffers rose with the scan paths between gated and free registers.
+About three quarters of the block's saving is the SRAM gates' (96.1 mW),
+which rests on the kit's SRAM model, which charges an idle clock edge like
+an access. On silicon that saving would be smaller. The standard cells' own
+saving is 29.0 mW over the block (specification, section 18.7).
 
 ## Targets and results
 
-The table gives each target of the specification against the measured
-figure of release 2.0, with the run that made it (see `runs/runs.csv`).
+The table gives each target against the figure of the release run, run
+228, with the check that made it (see `runs/runs.csv`).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with record | run 218 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, with record | run 218 | met |
-| Setup at SS, partition alone | slack >= 0 at 800 ps | +23.1 ps (sign-off, extracted) | run 218 | met |
-| Hold at FF, partition alone | slack >= 0 | +7.1 ps (sign-off, extracted) | run 218 | met |
-| Setup and hold, top | slack >= 0 in both modes, SS and FF | +47.0 ps setup SS, +7.6 ps hold FF (sign-off, extracted) | run 218 | met |
-| Flat setup across both levels, both modes | slack >= 0 | +19.7 ps func SS, +206.4 ps func FF, +344.8 ps shift SS, +526.5 ps shift FF | `make flat-timing`, run 217 | met |
-| Flat hold across both levels, both modes | slack >= 0 | +32.4 ps at SS, +9.0 ps at FF, in both modes | `make flat-timing`, run 217 | met |
-| Partition port budgets in all four instances | margins >= 0 | every margin of 11 port groups in both modes at SS and FF, least +15.8 ps (in_min) | `make budgets`, run 217 | met |
-| Tap arrival spread | <= 20 ps | 3.1 ps SS, 2.6 ps FF | `make clock-targets`, run 217 | met |
-| Insertion delay | <= 595 ps | 450.3 ps SS, 293.0 ps FF | `make clock-targets`, run 217 | met |
-| Skew over every sink of both levels | <= 100 ps | 57.2 ps SS, 61.2 ps FF | `make clock-targets`, run 217 | met |
-| Hold buffers | < 10% of cell area | 2.80% partition, 1.96% top | `make layout-shares`, run 217 | met |
-| SLVT cells | <= 28% at each level and over the block | 0% at both levels and over the block | `make layout-shares`, run 217 | met |
-| Static IR drop per rail, partition share | <= 0.7% | 0.34% VDD, 0.46% VSS | run 218 | met |
-| Static IR drop per rail, top share | <= 1.8% | 1.67% VDD, 1.75% VSS | run 218 | met |
-| Static IR drop per rail, top and partition | <= 2.5% | 2.01% VDD, 2.21% VSS | run 218 | met |
-| Die area, partition | <= 21,200 um² | 20,185 um² (210 x 96.12 um) | run 217, `make targets-top` | met |
-| Die area, top | <= 132,500 um² | 120,532 um² less the notch (436 x 291 um) | run 217, `make targets-top` | met |
-| Throughput, workload | <= 1,700 cycles per tile per partition | 1,151 | bench test=workload, run 218 | met |
-| Throughput, worst flag patterns | <= 1,700 cycles, and 1,151 for the rate claim | 1,040 on all four patterns | `make throughput-worst`, run 217 | met |
-| Coverage | 90% lines and branches | 99.3% lines, 99.0% branches (top configuration), 99.8% and 99.1% (partition) | run 218 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 30/30 and 20/20 (top), 29/30 and 20/20 (partition) | run 218 | met |
-| Proofs | every task proved | saturation guards 18, chain fields 1, collector count 2, floor events 1, write slot room 1 (smtbmc, z3) (run 210); flag command 1, register crossing 1, bank rewrite 1 (run 221); window reads 1 (run 230) | `make proofs`, runs 210, 221 and 230 | met |
-| No unknown control output after reset | none | none over 5,996 cycles | `make x-after-reset`, run 217 | met |
-| Scan shift through every chain | 4 per partition, 20 at the top | every chain shifts; longest 1,853 flops (top chains 16 to 18), partition chains 1,571 and 1,572 | `make scan-shift`, run 217 | met |
-| Floorplan targets, top | die 1.5:1, notch, mirrored pairs, channels <= 12 um | 1.50:1, channels 11.970 to 11.976 um | `make targets-top`, run 217 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record within 2% of run 227 | run 228 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record within 2% of run 227 | run 228 | met |
+| Setup at SS, partition alone | slack >= 0 at 800 ps | +8.0 ps (sign-off, extracted) | run 228 | met |
+| Hold at FF, partition alone | slack >= 0 | +2.7 ps (sign-off, extracted) | run 228 | met |
+| Setup and hold, top | slack >= 0 in both modes, SS and FF | +15.5 ps setup SS, +6.8 ps hold FF (sign-off, extracted) | run 228 | met |
+| Flat setup across both levels, both modes | slack >= 0 | +9.9 ps func SS, +199.6 ps func FF, +306.4 ps shift SS, +502.3 ps shift FF | `make flat-timing`, run 228 | met |
+| Flat hold across both levels, both modes | slack >= 0 | +28.6 ps at SS, +9.1 ps at FF, in both modes | `make flat-timing`, run 228 | met |
+| Partition port budgets in all four instances | margins >= 0 | every margin of 11 port groups in both modes at SS and FF, least +6.4 ps (in_min) | `make budgets`, run 228 | met |
+| Tap arrival spread | <= 20 ps | 4.5 ps SS, 3.2 ps FF | `make clock-targets`, run 228 | met |
+| Insertion delay | <= 595 ps | 480.0 ps SS, 304.0 ps FF | `make clock-targets`, run 228 | met |
+| Skew over every sink of both levels | <= 100 ps | 65.3 ps SS, 51.7 ps FF | `make clock-targets`, run 228 | met |
+| Hold buffers | < 10% of cell area | 3.61% partition, 5.26% top | `make layout-shares`, run 228 | met |
+| SLVT cells | <= 28% at each level and over the block | 0% at both levels and over the block | `make layout-shares`, run 228 | met |
+| Static IR drop per rail, partition share | <= 0.7% | 0.24% VDD, 0.24% VSS | run 228 | met |
+| Static IR drop per rail, top share | <= 1.8% | 0.75% VDD, 0.72% VSS | run 228 | met |
+| Static IR drop per rail, top and partition | <= 2.5% | 0.99% VDD, 0.96% VSS | run 228 | met |
+| Power, one partition (goal) | <= 46.0 mW | 37.22 mW | sign-off goals, run 228 | met |
+| Power, block (goal) | <= 212.0 mW | 166.39 mW | sign-off goals, run 228 | met |
+| Standard cells, partition (goal) | <= 10.0 mW | 7.61 mW | sign-off goals, run 228 | met |
+| Standard cells, top (goal) | <= 18.5 mW | 12.56 mW | sign-off goals, run 228 | met |
+| Die area, partition | <= 21,200 um² | 20,015 um² (210 x 95.31 um) | `make targets-top`, run 228 | met |
+| Die area, top | <= 132,500 um² | 119,704 um² less the notch (436 x 289 um) | `make targets-top`, run 228 | met |
+| Throughput, workload | <= 1,700 cycles per tile per partition | 1,151 | bench test=workload, run 228 | met |
+| Throughput, worst flag patterns | <= 1,700 cycles, and 1,151 for the rate claim | 1,040 on all four patterns | `make throughput-worst`, run 228 | met |
+| Coverage | 90% lines and branches | 99.3% lines, 98.9% branches (top configuration), 99.8% and 99.1% (partition) | run 228 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 30/30 and 20/20 (top), 28/30 and 19/20 (partition) | run 228 | met |
+| Proofs | every task proved | nine proofs, 27 tasks (smtbmc and abc pdr, z3) | `make proofs`, run 228 | met |
+| No unknown control output after reset | none | none over 5,996 cycles | `make x-after-reset`, run 228 | met |
+| Scan shift through every chain | 4 per partition, 20 at the top | every chain shifts; longest 1,853 flops (top chains 16 to 18), partition chains 1,571 and 1,573 | `make scan-shift`, run 228 | met |
+| Floorplan targets, top | die 1.5:1, notch, mirrored pairs, channels <= 12 um | 1.51:1, channels 11.970 to 11.990 um | `make targets-top`, run 228 | met |
 
-The static drop of each rail is given below for each level (run 218) and for
+The static drop of each rail is given below for each level (run 228) and for
 the path from the top's supply to a partition cell.
 
 | Rail | Top (share 1.8%) | Partition (share 0.7%) | Sum (limit 2.5%) |
 |---|---|---|---|
-| VDD | 1.67% | 0.34% | 2.01% |
-| VSS | 1.75% | 0.46% | 2.21% |
+| VDD | 0.75% | 0.24% | 0.99% |
+| VSS | 0.72% | 0.24% | 0.96% |
 
-CI (`.ci/run`) passed from a clean clone with an empty HOME in 13.4 minutes
-on 4 threads at commit c68592f, the release commit.
-
-`make signoff SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of commit
-c68592f with an empty build rebuilt both levels to GDS, gave SIGNOFF PASS on
-both with the release bars (records within 2% of run 218) and passed every own
-check and the five proofs in 76.8 minutes on 8 threads (run 219,
-`runs/219_release_excerpt.txt`). The tables above give the recorded layouts of
-runs 217 and 218. The release build differs slightly from them, since the
-main checkout's incremental build did not repeat a fresh one: flat setup
-+13.8 ps, hold +9.1 ps at FF, least budget margin +9.1 ps, tap spread 4.3 and
-3.3 ps, partition hold +3.8 ps, top drop 1.45% and 1.40%. The commits after
-c68592f add only run records and documents.
+CI (`.ci/run`) passed from a clean clone with an empty HOME in 14.9 minutes
+at commit 338682d, whose design, flow and checks are those of the release.
+The release run is recorded in `runs/228_release_2_1.rst` with its excerpt
+`runs/228_release_excerpt.txt`.
 
 ## Open items
 
-Every target is met and nothing is pending. These limits of what was checked
-stay open, and `RELEASE.rst` lists them with the other known weaknesses:
+Every target and goal is met and nothing is pending. These limits of what
+was checked stay open, and `RELEASE.rst` lists them with the other known
+weaknesses:
 
-- The three mutants of the second draw (`--seed 2`) that survived the bench
-  since release 1.2 with no test or proof, a bank's write enable stuck at 1,
-  the flag command's completion without its pending read and the core
-  acknowledge of an abandoned access, are answered by proofs
-  (`make proof-rewrite`, `make proof-command`, `make proof-crossing`, run
-  221). No port test catches them, so the sign-off's counts do not move.
-- Since the clock gate in front of the SRAMs, extra reads of a bank
-  (`ifm_bank_array.v:36`) and, since release 2.1, the window gate open on
-  every advance (`ifm_tile_read.v:157`) survive some draws of the partition.
-  `make proof-window` shows that neither changes a window output that the
-  repair reads (run 230). It stops at the tile read's outputs, and the
-  repair's read conditions are taken from its RTL.
-- On the release 2.1 RTL, `make proof-command` and `make proof-crossing`
-  stop in elaboration (their scripts do not read `ifm_clock_gate`) and
-  `make proof-rewrite` needs several clocks for the gated SRAM clocks, so
-  `make proofs` fails there until the three scripts follow the gates
-  (run 230).
+- The power goals and most of the saving rest on the kit's SRAM model,
+  which charges an idle clock edge like an access (specification, section
+  18.2). The standard cells' goals stand apart from it.
+- The partition's clock stage leaves two tree buffers without a sink
+  (`clkbuf_6_2__f_clk`, `clkbuf_6_3__f_clk`, 0.011 mW), from the moves of
+  late free leaves up the tree (run 227). They serve no function, and their
+  removal is left to the next release's clock stage.
+- The partition's setup margin at sign-off is +8.0 ps and its hold at FF
+  +2.7 ps, thinner than release 2.0's, and the least budget margin is
+  +6.4 ps (in_min).
+- The partition's clock stage moves the tile entry register's leaves 25 ps
+  before the mean arrival, a figure taken from the routed result of run 227
+  rather than computed, because the tree builder's estimate put that branch
+  45 ps early against routing.
+- The top flow times the partitions' outputs at their whole budget share,
+  by assigned late arcs in the flow's constraints only. Sign-off and the
+  budget check time the real arcs.
+- Mutants of the power-only logic (a gate enable forced to 1) change no
+  port. The sign-off's mutant check proves that before it replaces one, and
+  the SRAM wrappers' assertions fail on an SRAM clock edge without its chip
+  enable, but no bench checks that a flop gate stays closed when idle.
+- Survivors that no port test catches are answered by proofs only:
+  `ifm_bank_array.v:36` and `ifm_tile_read.v:157` by `make proof-window`,
+  the three of release 1.2's second draw by `make proof-rewrite`,
+  `make proof-command` and `make proof-crossing`, and the partition's
+  `ifm_chain.v:85`, which changes only a message that the top drops, by
+  `make proof-chain` (runs 221 and 230). The directed case
+  `threshold_first`, which catches `ifm_floor.v:202`, is an extra bench and
+  does not count at a release.
 - The register crossing's proof holds for at least three `clk` edges in each
   `reg_clk` period and fails with two, which the specification does not
   state as a limit. The specified clocks give ten.
-- The partition is about 38% above the first estimate of 25,000 cells
-  (34,561 synthesized), for the reasons of the specification's sections 15.6
+- The partition is about 35% above the first estimate of 25,000 cells
+  (33,739 synthesized), for the reasons of the specification's sections 15.6
   and 17.
-- The sign-off's rtl check leaves 829 of the partition's compare points and 6
-  of the top's to its random cycles (run 218). The equivalence check proves
-  both levels.
-- The partition's budgets are held by the share of each group and measured
-  on every run, because the top flow times the partitions' pins against
-  their timing views and not against the budgets. Each rebuild of the top
-  moved the hold side by a few picoseconds (runs 206 to 217); the least
-  margin of the final layouts is +15.8 ps.
 - The tile port to bank write takes 5 cycles, the limit fixed by the
   architecture, with no cycle to spare.
-- The top's static drop on VSS was 1.75% of its 1.8% share in run 218, at a
-  clock buffer in the spine beside the lower pair's south edge (1.40% in the
-  release build), and the partition's hold at FF is +3.8 ps in the release
-  build.
-- The main checkout's incremental build differed from a fresh build from the
-  partition's repair stage on, and the cause was not found. Fresh builds
-  repeat themselves, and the release is judged on one (run 219).
 - The register-port synchronizers' MTBF rests on an assumed time constant,
   since the kit gives none (specification, section 17.5).
 - The sign-off's DRC judges a sample of each level's windows, drawn by its
@@ -180,10 +182,10 @@ stay open, and `RELEASE.rst` lists them with the other known weaknesses:
 - The SRAM macros have no layout in the kit and stay empty cells in both GDS.
 - The block's wires on M2 to M5 use the 0.1 um strip inside the notch's inner
   edges, which the controller in the notch must keep clear of.
-- In the shift mode a plain OpenSTA session leaves the partition's registers
-  behind clock gates untimed, with the hand-off SDC as with the project's
+- In the shift mode a plain OpenSTA session leaves the registers behind
+  clock gates untimed, with the hand-off SDC as with the project's
   constraints, because it drops a gate's rising arc when the test enable is
-  held at 1. The sign-off times them.
+  held at 1. The sign-off times them. Release 2.1 has more such registers.
 
 ## Layout of the repository
 
@@ -254,6 +256,8 @@ The table gives each fault, what it damages and the check that catches it.
 | `lane_shift` | `u_lane2` moved 5 um down in the top's final database | `make targets-top`, channels and mirroring | `ifm_top` |
 | `next_bin_anchor` | a run that reaches the end of its bin takes the next bin's first clean sample as its right anchor (RTL patch) | `make bench-extra` | `ifm_top` |
 | `slow_repair` | the slow-time read holds back one cycle for each beat with three or more run starts (RTL patch) | `make throughput-worst` | `ifm_top` |
+| `bank_clock_open` | a bank's SRAM clock gate enabled in every cycle (RTL patch) | bench, SRAM clock assertion | `ifm_top` |
+| `flag_clock_open` | a flag memory's SRAM clock gate enabled in every cycle (RTL patch) | bench, SRAM clock assertion | `ifm_top` |
 | `lane_scan_chain` | SI of one scan flop tied low in the partition's final netlist | `make scan-shift-lane`, chain trace | `ifm_lane` |
 | `lane_scan_enable` | SE of one scan flop tied low in the partition's final netlist | `make scan-shift-lane`, shift | `ifm_lane` |
 | `slvt_cells` | one standard cell in three of the routed partition swapped to SLVT | `make layout-shares`, SLVT share | `ifm_lane` |
