@@ -15,17 +15,17 @@ register port and the clock tree. It holds 34 SRAM macros.
 power, at the same clock, corners, derate and uncertainty and with the same
 function and cycle timing at every port. Each SRAM is clocked only in the
 cycles in which it is read or written, and most flops sit behind clock gates
-(specification, section 18). Release 2.1 is commit be1dc43. `make signoff SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of that
-commit with an empty build and HOME gave SIGNOFF PASS on both levels with the
-release bars and passed every own check and the nine proofs in 90.1 minutes
-(run 228), after both levels were signed off with `--record` (run 227). Its
-databases gave the committed hand-off views exactly, and its sign-off figures
-equal run 227's. The commits after it are run records, documents and the
-power report's count of clock buffers without a sink.
-The pending list in `signoff/pending` is empty. Release 2.0 (commit c68592f),
-1.2 (commit 0166f1f, with its ECO stage and configuration), 1.1 (commit
-a29ab15) and 1.0 (commit 5b9b6f0) rebuild from their commits. `RELEASE.rst`
-describes all five.
+(specification, section 18). Release 2.1 is commit be1dc43. `make signoff
+SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of that commit with an
+empty build and HOME gave SIGNOFF PASS on both levels with the release bars
+and passed every own check and the nine proofs in 90.1 minutes (run 228),
+after both levels were signed off with `--record` (run 227). Its databases
+gave the committed hand-off views exactly, and its sign-off figures equal run
+227's. The commits after it are run records, documents and the power report's
+count of clock buffers without a sink. The pending list in `signoff/pending`
+is empty. Release 2.0 (commit c68592f), 1.2 (commit 0166f1f, with its ECO
+stage and configuration), 1.1 (commit a29ab15) and 1.0 (commit 5b9b6f0)
+rebuild from their commits. `RELEASE.rst` describes all five.
 
 ![Top level placed, cells coloured by unit](runs/img/ifm_top_placed.png)
 
