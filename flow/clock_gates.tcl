@@ -87,10 +87,10 @@ proc gate_sinks {gate} {
     return $sinks
 }
 
-proc mean_arrival {pins} {
+proc mean_arrival {pins {property arrival_max_rise}} {
     set sum 0.0
     foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        set sum [expr {$sum + [get_property $pin $property]}]
     }
     return [expr {$sum / max(1, [llength $pins])}]
 }
@@ -146,4 +146,54 @@ proc gate_onto_tree {gate nets target_ps} {
     puts [format "clock gate: %s on %s, %d sinks at %.1f ps (target %.1f ps)" \
               [$gate getName] [$best getName] [llength $sinks] $best_arrival $target_ps]
     return $best_arrival
+}
+
+# Tree buffers that drive no sink once leaves have moved up the tree. A
+# buffer whose last load was such a buffer goes in the next pass.
+proc sinkless_tree_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set input  [$inst findITerm A]
+        set output [$inst findITerm Y]
+        if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        if {[[$input getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set net [$output getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc remove_sinkless_tree_buffers {} {
+    set removed 0
+    while {[llength [set buffers [sinkless_tree_buffers]]] > 0} {
+        foreach inst $buffers {
+            set net [[$inst findITerm Y] getNet]
+            puts "clock tree: [$inst getName] drives no sink and is removed"
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+        }
+    }
+    puts "clock tree: $removed tree buffers without a sink removed"
+}
+
+# The stage stops on a tree buffer without a sink, which would only burn
+# clock power
+proc check_sinkless_tree_buffers {} {
+    set buffers [sinkless_tree_buffers]
+    if {[llength $buffers] > 0} {
+        error "clock tree: [llength $buffers] tree buffers drive no sink: [lmap inst $buffers {$inst getName}]"
+    }
+    puts "clock tree: every tree buffer drives a sink"
 }

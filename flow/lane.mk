@@ -27,9 +27,9 @@ LANE_VIEWS     := $(VT_TAGS) $(DONT_USE) $(LIBS_SS) $(MACRO_LIBS) $(CELL_LEFS) $
 LANE_SDC_FILES := $(LANE_SDC) $(LANE_MODE_SDC) $(KIT_HASH)
 
 LANE_STAGES    := $(LANE_SDC_FILES) flow/lane/read_views.tcl flow/lane/floorplan.tcl flow/lane/scan_swap.tcl \
-                  flow/lane/power_grid.tcl
+                  flow/lane/power_grid.tcl flow/spares.tcl
 LANE_PLACE     := $(LANE_SDC_FILES) flow/lane/read_views.tcl flow/lane/place.tcl flow/lane/scan_stitch.tcl flow/lane/reports.tcl \
-                  flow/scan_enable_hold.tcl
+                  flow/scan_enable_hold.tcl flow/spares.tcl
 LANE_ROUTED    := $(LANE_SDC_FILES) flow/lane/read_views.tcl flow/lane/reports.tcl flow/lane/clock_report.tcl
 LANE_CELL_GDS  := $(CELL_GDS)
 PYTHON_EXE     ?= python3
@@ -87,7 +87,7 @@ $(LANE_DIR)/4_dplace.odb: $(LANE_HASH)/dplace.sha
 # ----------------------------------------------------------------------------
 # Clock tree and repair with propagated clocks
 # ----------------------------------------------------------------------------
-$(LANE_HASH)/cts.sha: $(LANE_DIR)/4_dplace.odb $(LANE_ROUTED) flow/lane/cts.tcl flow/clock_gates.tcl FORCE
+$(LANE_HASH)/cts.sha: $(LANE_DIR)/4_dplace.odb $(LANE_ROUTED) flow/lane/cts.tcl flow/clock_gates.tcl flow/spares.tcl FORCE
 	$(call stage_hash,$(LIBS_FF) $(LANE_VIEWS))
 
 $(LANE_DIR)/5_cts.odb: $(LANE_HASH)/cts.sha

@@ -60,7 +60,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_HASH)/floorplan.sha
 # Global placement
 # ----------------------------------------------------------------------------
 $(TOP_HASH)/place.sha: $(TOP_DIR)/2_floorplan.odb $(TOP_SDC_FILES) flow/top/place.tcl flow/top/scan_stitch.tcl \
-                       $(TOP_COMMON) FORCE
+                       flow/spares.tcl $(TOP_COMMON) FORCE
 	$(call stage_hash,$(TOP_SETTINGS))
 
 $(TOP_DIR)/3_place.odb: $(TOP_HASH)/place.sha
@@ -78,7 +78,8 @@ $(TOP_DIR)/4_dplace.odb: $(TOP_HASH)/dplace.sha
 # ----------------------------------------------------------------------------
 # H-tree, register trees and repair with propagated clocks
 # ----------------------------------------------------------------------------
-$(TOP_HASH)/cts.sha: $(TOP_DIR)/4_dplace.odb flow/top/cts.tcl flow/top/htree.tcl flow/clock_gates.tcl $(TOP_ROUTED) FORCE
+$(TOP_HASH)/cts.sha: $(TOP_DIR)/4_dplace.odb flow/top/cts.tcl flow/top/htree.tcl flow/clock_gates.tcl flow/spares.tcl \
+                     $(TOP_ROUTED) FORCE
 	$(call stage_hash,$(TOP_SETTINGS))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_HASH)/cts.sha

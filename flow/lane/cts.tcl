@@ -65,6 +65,7 @@ detailed_placement
 # of its bank's channel, where the bank clock wire starts, and is hung on the
 # register tree below.
 source flow/clock_gates.tcl
+source flow/spares.tcl
 set dbu        [$block getDbUnitsPerMicron]
 set bank_gates [sram_clock_gates]
 sram_gates_off_tree $bank_gates
@@ -93,11 +94,8 @@ clock_tree_synthesis \
 # Free leaves level with the mean
 # ----------------------------------------------------------------------------
 # The tree builder balances the gated branches against the free ones on
-# estimated wires. The free branch to the tile entry register at the south
-# edge came out 45 ps later on routed wires, 51 ps after the mean arrival
-# where a register on a port path may stand 40 ps at most (run 227). Each
-# free leaf more than 15 ps late is moved up the tree toward the mean, and
-# a leaf of the tile entry register toward 25 ps before it.
+# estimated wires. Each free leaf more than 15 ps late is moved up the tree
+# toward the mean.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set flop_pins {}
@@ -108,6 +106,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set mean [mean_arrival $flop_pins]
 puts [format "clock tree: registers at %.1f ps on the mean" $mean]
+
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
         continue
@@ -122,17 +121,10 @@ foreach inst [$block getInsts] {
     }
     set nets   [tree_nets_above [[$inst findITerm A] getNet] $clock]
     set sinks  [gate_sinks $inst]
-    set target $mean
-    foreach sink $sinks {
-        if {[string match u_tile_write.entry_* [get_full_name [$sink instance]]]} {
-            set target [expr {$mean - 25.0}]
-            break
-        }
-    }
-    if {[lindex $nets end] ne $clock || [mean_arrival $sinks] <= $target + 15.0} {
+    if {[lindex $nets end] ne $clock || [mean_arrival $sinks] <= $mean + 15.0} {
         continue
     }
-    gate_onto_tree $inst $nets $target
+    gate_onto_tree $inst $nets $mean
 }
 estimate_parasitics -placement
 
@@ -203,6 +195,64 @@ foreach entry $bank_gates {
     assign_ndr -ndr bank_clock -net [get_full_name [get_nets -of_objects [get_pins [$bank getName]/clk]]]
 }
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Tile entry leaves on routed estimates
+# ----------------------------------------------------------------------------
+# The tile entry register stands at the south edge on port paths, where it
+# must stay within 40 ps of the mean at every corner. Its branch runs far
+# from the others, and the bank gates hang on the same upper nets, so it is
+# wire-heavy and later on routed wires than the placement estimate says,
+# the more so at the fast corner, where wires do not speed up. A global
+# route gives each of its leaves' lateness at both corners. A leaf more than
+# 15 ps late is moved up the tree by the shift that centres the two, a shift
+# at the fast corner being the tree's fast-to-slow ratio of the slow one.
+set entry_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set leaf [[$inst findITerm Y] getNet]
+    if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [lmap load [$leaf getITerms] {[$load getInst] getName}]
+    if {[llength [lsearch -all -glob $loads u_tile_write.entry_*]] > 0} {
+        lappend entry_leaves [list $inst [gate_sinks $inst]]
+    }
+}
+
+global_route
+estimate_parasitics -global_routing
+set slow_mean  [mean_arrival $flop_pins]
+set fast_mean  [mean_arrival $flop_pins arrival_min_rise]
+set fast_ratio [expr {$fast_mean / $slow_mean}]
+set routed {}
+foreach entry $entry_leaves {
+    lassign $entry inst sinks
+    lappend routed [list [expr {[mean_arrival $sinks] - $slow_mean}] \
+                         [expr {[mean_arrival $sinks arrival_min_rise] - $fast_mean}]]
+}
+estimate_parasitics -placement
+set mean [mean_arrival $flop_pins]
+puts [format "clock tree: fast to slow ratio %.3f on global route" $fast_ratio]
+foreach entry $entry_leaves lateness $routed {
+    lassign $entry inst sinks
+    lassign $lateness slow_late fast_late
+    set shift [expr {($slow_late + $fast_late) / (1.0 + $fast_ratio)}]
+    set placed [mean_arrival $sinks]
+    puts [format "clock tree: entry leaf %s %.1f ps (slow) and %.1f ps (fast) from the mean on global route, %.1f ps on placement, shift %.1f ps" \
+              [$inst getName] $slow_late $fast_late [expr {$placed - $mean}] $shift]
+    if {$shift > 15.0} {
+        gate_onto_tree $inst [tree_nets_above [[$inst findITerm A] getNet] $clock] [expr {$placed - $shift}]
+    }
+}
+detailed_placement
+
+# Leaf moves can leave a tree buffer without a sink. Spare flops are clock
+# sinks now and are held from here on.
+remove_sinkless_tree_buffers
+hold_spare_flops
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -227,6 +277,7 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 
+check_sinkless_tree_buffers
 estimate_parasitics -placement
 set stage 5_cts
 source flow/lane/reports.tcl

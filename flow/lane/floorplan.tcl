@@ -30,14 +30,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# Spare cells join at placement and count toward the outline
+source flow/spares.tcl
+set spare_area   [spare_area lane 12]
+set cell_area    [expr {$cell_area + $spare_area}]
 set utilization  0.54
 set row_height   0.27
 set die_width    210.0
 set core_width   [expr {$die_width - 2 * 1.08}]
 set core_rows    [expr {int(ceil(($cell_area + $bank_area) / $utilization / $core_width / $row_height - 1e-6))}]
 set die_height   [expr {$core_rows * $row_height + 2 * 1.08}]
-puts [format "outline %.2f x %.2f um, %d rows, cells %.1f um2, banks %.1f um2" \
-          $die_width $die_height $core_rows $cell_area $bank_area]
+puts [format "outline %.2f x %.2f um, %d rows, cells %.1f um2 with %.1f um2 of spares, banks %.1f um2" \
+          $die_width $die_height $core_rows $cell_area $spare_area $bank_area]
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]]

@@ -102,6 +102,10 @@ clock_tree_synthesis \
   -max_skew             25
 detailed_placement
 
+# Spare flops are clock sinks now and are held from here on
+source flow/spares.tcl
+hold_spare_flops
+
 # ----------------------------------------------------------------------------
 # Constraints again, against the built tree
 # ----------------------------------------------------------------------------

@@ -47,6 +47,42 @@ foreach {stage y0 y1} [list u_tile_stage_upper $lower_y1 $upper_y0 \
 # Chains are ordered by where the flops land, then placement is redone with
 # the chains in the netlist
 global_placement -skip_io -density 0.55
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Heavy clusters stand at the centres of the units where control changes
+# land, thin ones along the spine, the middle channel and the band. They are
+# made before the chains, which take their flops.
+source flow/spares.tcl
+lassign [lane_box u_lane0] upper_west_x0 upper_y0 upper_west_x1 upper_y1
+lassign [lane_box u_lane1] upper_east_x0 - upper_east_x1
+set core         [$block getCoreArea]
+set channel_y    [expr {($lower_y1 + $upper_y0) / 2}]
+set band_y       [expr {([$core yMin] + $lower_y0) / 2}]
+set upper_pair_y [expr {($upper_y0 + $upper_y1) / 2}]
+set lower_pair_y [expr {($lower_y0 + $lower_y1) / 2}]
+set clusters [list \
+  regs         heavy [placed_centre u_reg*] \
+  dealer       heavy [placed_centre u_tile_dealer.*] \
+  combiner     heavy [placed_centre u_flag_combiner.*] \
+  collector    heavy [placed_centre u_collector.*] \
+  rfft         thin  [placed_centre u_rfft_input.*] \
+  stage_upper  thin  [placed_centre u_tile_stage_upper.*] \
+  stage_lower  thin  [placed_centre u_tile_stage_lower.*] \
+  spine_upper  thin  [list $spine $upper_pair_y] \
+  spine_lower  thin  [list $spine $lower_pair_y] \
+  channel_west thin  [list [expr {($upper_west_x0 + $upper_west_x1) / 2}] $channel_y] \
+  channel_east thin  [list [expr {($upper_east_x0 + $upper_east_x1) / 2}] $channel_y] \
+  band_west    thin  [list [expr {($lower_x0 + $lower_x1) / 2}] $band_y]]
+set rows  [spare_rows]
+set clock [[$block findBTerm clk] getNet]
+foreach {name kind centre} $clusters {
+  spare_cluster rows $name $kind {*}$centre $clock
+}
+spare_summary
+
 source flow/top/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
