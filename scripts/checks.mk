@@ -384,3 +384,20 @@ path-classes-top:
 
 power-breakdown:
 	python3 scripts/power_breakdown.py --build $(BUILD) --period-ns $(CORE_PERIOD_NS) ifm_lane ifm_top
+
+# ----------------------------------------------------------------------------
+# Spare cells of each level
+# ----------------------------------------------------------------------------
+# Spares by kind and cluster, and for each kind the largest distance from a
+# placed cell to the nearest spare of that kind. Each level must hold at
+# least the spares that its flow makes.
+SPARE_DIR := $(BUILD)/spares
+
+.PHONY: spare-report
+
+spare-report:
+	@mkdir -p $(SPARE_DIR)
+	python3 scripts/spare_report.py --level ifm_lane --def $(LANE_DIR)/6_final.def --expect 408 \
+	  --list $(SPARE_DIR)/ifm_lane_spares.txt | tee $(SPARE_DIR)/ifm_lane.txt
+	python3 scripts/spare_report.py --level ifm_top --def $(TOP_DIR)/6_final.def --expect 328 \
+	  --list $(SPARE_DIR)/ifm_top_spares.txt | tee $(SPARE_DIR)/ifm_top.txt
