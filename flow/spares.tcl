@@ -164,14 +164,16 @@ proc spare_site {rows_name width x y} {
 # ----------------------------------------------------------------------------
 
 # A cluster's cells stand on the nearest free sites around its centre, held
-# in place. Inputs go to the cluster's tie cell and outputs stay open. Flops
+# in place. Inputs go to the cluster's tie net, driven by its own tie cell
+# (the net and the cell differ in name, as a netlist requires), and outputs
+# stay open. Flops
 # take D from the tie, their enable from scan_en and their clock from the
 # given net; the chains give them a scan input.
 proc spare_cluster {rows_name name kind x y clock} {
   upvar $rows_name rows
   set block [ord::get_db_block]
 
-  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_tie] spare_${name}_tie]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_tie] spare_${name}_tielo]
   lassign [spare_site rows [[$tie getMaster] getWidth] $x $y] left bottom orient
   $tie setOrient $orient
   $tie setLocation $left $bottom

@@ -10,6 +10,7 @@ import numpy
 
 SPARE = re.compile(r"spare_(\w+?)_([A-Z]+\w*?x\w+?)_(\d+)$")
 TIE = re.compile(r"spare_(\w+)_tie$")
+TIE_CELL = re.compile(r"spare_(\w+)_tielo$")
 FIXED_PINS = {"CLK", "SE", "SI"}
 NOT_LOGIC = ("FILLER", "TAPCELL", "DECAP", "fakeram")
 
@@ -86,7 +87,7 @@ def main():
             used = any(not TIE.match(net) for pin, net in pins.get(name, [])
                        if pin not in FIXED_PINS and pin not in ("Y", "QN"))
             spares.append((name, cluster, stem, x, y, used))
-        elif TIE.match(name):
+        elif TIE_CELL.match(name):
             continue
         elif not master.startswith(NOT_LOGIC) and "ASAP7" in master:
             cells.append((x, y))

@@ -53,8 +53,10 @@ global_placement -skip_io -density 0.55
 # ----------------------------------------------------------------------------
 
 # Heavy clusters stand at the centres of the units where control changes
-# land, thin ones along the spine, the middle channel and the band. They are
-# made before the chains, which take their flops.
+# land, thin ones along the spine, the middle channel and the band. The
+# channel's clusters stand at the outer quarter of the upper partitions,
+# clear of the tap buffers that the H-tree puts below each clock pin. They
+# are made before the chains, which take their flops.
 source flow/spares.tcl
 lassign [lane_box u_lane0] upper_west_x0 upper_y0 upper_west_x1 upper_y1
 lassign [lane_box u_lane1] upper_east_x0 - upper_east_x1
@@ -73,8 +75,8 @@ set clusters [list \
   stage_lower  thin  [placed_centre u_tile_stage_lower.*] \
   spine_upper  thin  [list $spine $upper_pair_y] \
   spine_lower  thin  [list $spine $lower_pair_y] \
-  channel_west thin  [list [expr {($upper_west_x0 + $upper_west_x1) / 2}] $channel_y] \
-  channel_east thin  [list [expr {($upper_east_x0 + $upper_east_x1) / 2}] $channel_y] \
+  channel_west thin  [list [expr {(3 * $upper_west_x0 + $upper_west_x1) / 4}] $channel_y] \
+  channel_east thin  [list [expr {($upper_east_x0 + 3 * $upper_east_x1) / 4}] $channel_y] \
   band_west    thin  [list [expr {($lower_x0 + $lower_x1) / 2}] $band_y]]
 set rows  [spare_rows]
 set clock [[$block findBTerm clk] getNet]
