@@ -16,11 +16,11 @@ HANDOFF_LANE_CHECK  := $(addprefix $(HANDOFF_DIR)/sdc_check/,ifm_lane.log ifm_la
 HANDOFF_TOP_CHECK   := $(addprefix $(HANDOFF_DIR)/sdc_check/,ifm_top.log ifm_top_shift.log)
 HANDOFF_VIEWS       := ifm_lane.lef ifm_lane_ss.lib ifm_lane_ff.lib ifm_lane_tt.lib \
                        ifm_lane.gds ifm_top.gds ifm_lane_gds_manifest.txt ifm_top_gds_manifest.txt \
-                       ifm_lane.v ifm_top.v ifm_lane.spef ifm_top.spef \
+                       ifm_lane.v ifm_top.v ifm_lane.spef ifm_top.spef ifm_lane_spares.txt \
                        $(addprefix sdc/,$(HANDOFF_SDC))
 
 # Text views kept in handoff/, each equal to its built copy
-HANDOFF_COMMIT      := ifm_lane.lef ifm_lane_ss.lib ifm_lane_ff.lib ifm_lane_gds_manifest.txt \
+HANDOFF_COMMIT      := ifm_lane.lef ifm_lane_ss.lib ifm_lane_ff.lib ifm_lane_gds_manifest.txt ifm_lane_spares.txt \
                        ifm_top_gds_manifest.txt ifm_top_tap_report.txt ifm_lane_budgets.txt
 
 .PHONY: handoff handoff-commit handoff-sdc-check
@@ -80,6 +80,12 @@ $(HANDOFF_DIR)/ifm_top.gds: $(HANDOFF_HASH)/ifm_top.sha $(HANDOFF_DIR)/ifm_lane.
 	LANE_LEF=$(HANDOFF_DIR)/ifm_lane.lef $(PYTHON_EXE) flow/top/stream.py $(TOP_DIR)/6_final.def $@ \
 	  $(TOP_CELL_GDS) $(HANDOFF_DIR)/ifm_lane.gds > $(HANDOFF_DIR)/logs/ifm_top_stream.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_DIR)/logs/ifm_top_stream.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Spare cells of each level, for later metal-only changes
+# ----------------------------------------------------------------------------
+$(HANDOFF_DIR)/ifm_lane_spares.txt: $(SPARE_DIR)/ifm_lane_spares.txt
+	cp $< $@
 
 $(HANDOFF_DIR)/%_gds_manifest.txt: $(HANDOFF_DIR)/%.gds scripts/gds_manifest.py
 	$(PYTHON_EXE) scripts/gds_manifest.py --generator 'make handoff' $< > $@.new

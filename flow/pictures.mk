@@ -14,8 +14,8 @@ TOP_UNITS      := u_rfft_input u_tile_dealer u_tile_stage_upper u_tile_stage_low
 LANE_ROUTING   := -signal M2-M5 -clock M2-M5
 TOP_ROUTING    := -signal M2-M7 -clock M6-M7
 
-PICTURES_LANE  := $(foreach kind,placed clock routed congestion,$(IMG)/ifm_lane_$(kind).png)
-PICTURES_TOP   := $(foreach kind,placed clock routed supply congestion,$(IMG)/ifm_top_$(kind).png)
+PICTURES_LANE  := $(foreach kind,placed clock routed congestion spares,$(IMG)/ifm_lane_$(kind).png)
+PICTURES_TOP   := $(foreach kind,placed clock routed supply congestion spares,$(IMG)/ifm_top_$(kind).png)
 
 .PHONY: pictures pictures-lane pictures-top picture-lane picture-routed-lane picture-clock-lane \
         picture-congestion-lane image-top image-routed-top image-supply-top image-clock-top \
@@ -84,6 +84,9 @@ $(IMG)/ifm_lane_clock.png: $(LANE_TABLE) $(LANE_DIR)/6_final.def $(PICTURE_DRAW)
 $(IMG)/ifm_lane_routed.png: $(LANE_TABLE) $(LANE_DIR)/6_final.def $(PICTURE_DRAW)
 	$(call picture_draw,layers,$<,$@,--stage 6_final --def $(LANE_DIR)/6_final.def --layers "M1 M2 M3 M4 M5" --panels)
 
+$(IMG)/ifm_lane_spares.png: $(LANE_TABLE) $(LANE_DIR)/6_final.def $(SPARE_DIR)/ifm_lane_spares.txt $(PICTURE_DRAW)
+	$(call picture_draw,spares,$<,$@,--stage 6_final --def $(LANE_DIR)/6_final.def --spares $(SPARE_DIR)/ifm_lane_spares.txt)
+
 $(IMG)/ifm_lane_congestion.png: $(LANE_TABLE) $(LANE_HEAT) $(PICTURE_DRAW)
 	$(call picture_draw,congestion,$<,$@,--stage 5_cts --heat $(LANE_HEAT) --log $(LANE_HEAT).log)
 
@@ -112,6 +115,10 @@ $(IMG)/ifm_top_routed.png: $(TOP_TABLE) $(TOP_DIR)/6_final.def $(PICTURE_DRAW)
 $(IMG)/ifm_top_supply.png: $(TOP_TABLE) $(TOP_DIR)/6_final.def $(PICTURE_DRAW)
 	$(call picture_draw,supply,$<,$@,--stage 6_final --def $(TOP_DIR)/6_final.def --layers "M8 M9" \
 	  --panels,$(LANE_LEF))
+
+$(IMG)/ifm_top_spares.png: $(TOP_TABLE) $(TOP_DIR)/6_final.def $(SPARE_DIR)/ifm_top_spares.txt $(PICTURE_DRAW)
+	$(call picture_draw,spares,$<,$@,--stage 6_final --def $(TOP_DIR)/6_final.def \
+	  --spares $(SPARE_DIR)/ifm_top_spares.txt,$(LANE_LEF))
 
 $(IMG)/ifm_top_congestion.png: $(TOP_TABLE) $(TOP_HEAT) $(PICTURE_DRAW)
 	$(call picture_draw,congestion,$<,$@,--stage 5_cts --heat $(TOP_HEAT) --log $(TOP_HEAT).log)

@@ -95,6 +95,10 @@ built     = "build/handoff/ifm_lane_ff.lib"
 committed = "handoff/ifm_lane_gds_manifest.txt"
 built     = "build/handoff/ifm_lane_gds_manifest.txt"
 
+[[rebuilt]]
+committed = "handoff/ifm_lane_spares.txt"
+built     = "build/handoff/ifm_lane_spares.txt"
+
 # ----------------------------------------------------------------------------
 # Faults the own checks must catch
 # ----------------------------------------------------------------------------

@@ -30,6 +30,9 @@ REPAIR = 0xA8A8A8
 FADED = 0xDCDCDC
 INK = 0x000000
 PIN = 0xE4001B
+SPARE_FREE = 0x1F77B4
+SPARE_USED = 0xFF7F0E
+ECO_WIRE = 0xD62728
 
 LAYER_COLOURS = {
     "M1": 0x9467BD, "M2": 0x1F77B4, "M3": 0xD62728, "M4": 0x2CA02C, "M5": 0xFF7F0E,
@@ -600,9 +603,54 @@ def draw_congestion(table, heat_path, log_path, stage, path):
     sheet.save(path)
 
 
+def draw_spares(table, layout, stage, path, spare_list):
+    sheet = Sheet(table, table.design, "spare cells")
+    faded = sheet.style(FADED, FADED)
+    for unit, box in table.cells:
+        sheet.box(faded, box)
+    sheet.macros(INK)
+
+    # Wires of the ECO's nets, which carry the eco_ prefix
+    nets = {}
+    for index in layout.layer_indexes():
+        for shape in layout.top_cell().shapes(index).each():
+            if shape.prop_id:
+                for key, value in layout.properties(shape.prop_id):
+                    if key == 1 and str(value).startswith("eco_"):
+                        nets[str(value)] = 1
+    wires = routing(layout, [f"M{level}" for level in range(1, 10)], nets=nets) if nets else {}
+    eco_layer = sheet.style(ECO_WIRE, ECO_WIRE)
+    for (name, _), polygons in wires.items():
+        for polygon in polygons:
+            sheet.top.shapes(eco_layer).insert(polygon)
+
+    free_layer = sheet.style(SPARE_FREE, SPARE_FREE)
+    used_layer = sheet.style(SPARE_USED, INK)
+    counts = {"free": 0, "used": 0}
+    with open(spare_list) as file:
+        for line in file:
+            if line.startswith("#"):
+                continue
+            name, kind, x, y, use = line.rstrip("\n").split("\t")
+            at = db.Box(round(float(x) * table.dbu), round(float(y) * table.dbu),
+                        round(float(x) * table.dbu) + 1, round(float(y) * table.dbu) + 1)
+            sheet.marker(used_layer if use == "used" else free_layer, at, 7 if use == "used" else 4)
+            counts[use] += 1
+    if not counts["free"] + counts["used"]:
+        raise ValueError(f"{spare_list}: no spare cells")
+    sheet.entry(SPARE_FREE, f"free spare  {counts['free']:,}")
+    sheet.entry(SPARE_USED, f"spare in use  {counts['used']:,}", frame=INK)
+    if nets:
+        sheet.entry(ECO_WIRE, f"ECO nets  {len(nets):,}")
+    sheet.entry(FADED, "other cells")
+    sheet.entry(None, "macro", frame=INK, width=2)
+    sheet.note([f"cells of {stage}"])
+    sheet.save(path)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Layout pictures of a level")
-    parser.add_argument("kind", choices=["units", "clock", "layers", "supply", "congestion"])
+    parser.add_argument("kind", choices=["units", "clock", "layers", "supply", "congestion", "spares"])
     parser.add_argument("table")
     parser.add_argument("picture")
     parser.add_argument("--def", dest="def_file")
@@ -612,6 +660,7 @@ def main():
     parser.add_argument("--panels", action="store_true")
     parser.add_argument("--heat")
     parser.add_argument("--log")
+    parser.add_argument("--spares")
     args = parser.parse_args()
 
     table = Table(args.table)
@@ -619,6 +668,8 @@ def main():
         draw_units(table, args.stage, args.picture)
     elif args.kind == "clock":
         draw_clock(table, read_def(args.def_file), args.stage, args.picture)
+    elif args.kind == "spares":
+        draw_spares(table, read_def(args.def_file), args.stage, args.picture, args.spares)
     elif args.kind in ("layers", "supply"):
         draw_layers(table, read_def(args.def_file), args.stage, args.picture, args.layers.split(),
                     args.kind == "supply", tuple(args.context.split()), args.panels)
