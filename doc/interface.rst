@@ -228,10 +228,15 @@ core raises an acknowledge level that crosses back through two flops, and the fr
 end takes a new request only after it has seen the core's acknowledge low
 again.
 
+The crossing needs at least three ``clk`` edges in each ``reg_clk`` period.
+Its formal proof holds with three and fails with two, so a chip that slows
+``clk`` or speeds up ``reg_clk`` must keep that ratio. The specified clocks
+give ten (8 ns against 800 ps).
+
 5 Register map
 ==============
 
-Registers are 32 bits at word addresses. Unmapped addresses (0x0B to 0xFF)
+Registers are 32 bits at word addresses. Unmapped addresses (0x0C to 0xFF)
 read 0 and ignore writes, reserved bits read 0 and writes to read-only fields
 are ignored. The map is listed below.
 
@@ -249,10 +254,12 @@ Address  Name               Access   Contents
 0x08     FLAG_RDATA_LO      RO       flag word bits 31:0 last read
 0x09     FLAG_RDATA_HI      RO       flag word bits 63:32 last read
 0x0A     FLAG_COUNT         RO       flag counts of the last completed frame
+0x0B     CONTROL            RW       repair bypass
 =======  =================  =======  =========================================
 
-Release 1.1 reads ID as 0x49464D01 and has no FLAG_COUNT, so its unmapped
-addresses start at 0x0A.
+Releases 1.2 to 2.1 read ID as 0x49464D02 and have no CONTROL, so their
+unmapped addresses start at 0x0B. Release 1.1 reads ID as 0x49464D01 and has
+no FLAG_COUNT either, so its unmapped addresses start at 0x0A.
 
 5.1 ID (0x00)
 -------------
@@ -262,7 +269,7 @@ ID holds one read-only field.
 ======  =====  ======  ==========  =========================
 Bits    Field  Access  Reset       Meaning
 ======  =====  ======  ==========  =========================
-31:0    ID     RO      0x49464D02  block identifier
+31:0    ID     RO      0x49464D03  block identifier
 ======  =====  ======  ==========  =========================
 
 5.2 GEOMETRY (0x01)
@@ -378,6 +385,30 @@ Bits    Field    Access  Reset  Meaning
 
 S is the frame's own number of segments, sampled at its start, so FLAGS is at
 most 8,192.
+
+5.10 CONTROL (0x0B)
+-------------------
+
+CONTROL turns repair off for whole frames. The dealer copies REPAIR_OFF into
+a frame copy when it decides a frame's hand-over, that is, when the frame's
+first beat is at its head and it claims the frame's COMPLETE flag memory or
+passes the frame unrepaired. Every tile of a frame whose copy is 1 is sent to
+the partitions with all flags 0, so it leaves on ``rep_`` as it came in,
+turned into slow-time order. Detection, the flag memories, their states, the
+tile counts, STATUS and FLAG_COUNT work exactly as for a repaired frame, so a
+bypassed frame frees its memory when a repaired one would and causes an
+overrun only where a repaired one would. With REPAIR_OFF at 0 the block works
+as release 2.1.
+
+======  ==========  ======  =====  ===============================================
+Bits    Field       Access  Reset  Meaning
+======  ==========  ======  =====  ===============================================
+0       REPAIR_OFF  RW      0      1 sends the frames decided from now on unrepaired
+31:1    reserved    RO      0      writes ignored
+======  ==========  ======  =====  ===============================================
+
+``rst_n`` clears REPAIR_OFF and the frame copy. ``reg_rst_n`` alone leaves
+both, since they are core registers like GEOMETRY.
 
 6 Common resources and order
 ============================
@@ -522,3 +553,43 @@ detection                                              the memory holds after th
 GEOMETRY written while a frame is detected             no effect on that frame's count
 write to FLAG_COUNT                                    ignored, the access completes normally
 =====================================================  ===========================================================
+
+6.8 Repair bypass
+-----------------
+
+The frame copy is loaded in the cycle of the hand-over decision, at least two
+cycles before the frame's first beat is sent to a partition, so it applies to
+every beat of the frame, the first included. The outcomes where CONTROL meets
+other requests are listed below.
+
+========================================================  =========================================================
+Case                                                      Outcome
+========================================================  =========================================================
+write to CONTROL whose ``reg_ack`` rises before the       applies to frame P and later frames
+first beat of frame P is taken at ``tile_``
+write to CONTROL whose ``reg_req`` rises after STATUS     applies from frame P+1 on
+has shown REPAIR_FRAME past P
+write to CONTROL between those two                        order free, so it applies from frame P or from P+1
+first beat of frame P waits for detection of frame P to   the value that CONTROL holds when detection completes and
+complete while REPAIR_OFF changes                         the memory is claimed applies. A write whose ``reg_ack``
+                                                          rises before the memory reads COMPLETE in STATUS applies
+                                                          to frame P
+first beat of a frame that overran or was cut short       the frame passes unrepaired in either case, and its copy
+                                                          is loaded as for any other frame
+bypassed frame cut short by the next ``tile_frame_start``  its memory becomes EMPTY as for a repaired frame, and the
+or ended early                                            next frame takes REPAIR_OFF as it stands at its own
+                                                          decision
+tiles after the last tile of a frame, before the next     pass unrepaired, whatever the copy holds
+``tile_frame_start``
+register-port flag write into the memory of a bypassed    stored, and read back by FLAG_CMD, but the frame's
+frame                                                     tiles still leave with all flags 0
+``rst_n`` in a bypassed frame                             CONTROL and the frame copy clear. The frame in progress is
+                                                          ended by the reset, and frames decided after it are
+                                                          repaired until REPAIR_OFF is written again
+``reg_rst_n`` alone                                       CONTROL and the frame copy keep their values, and the
+                                                          frame in progress stays bypassed
+access to CONTROL in the first cycle after ``rst_n``      carried out once the core leaves reset. A read returns 0
+rises
+access to CONTROL in the first cycle after ``reg_rst_n``  taken 2 or 3 ``reg_clk`` edges later, and a read returns
+rises                                                     the value held before the reset
+========================================================  =========================================================

@@ -455,7 +455,9 @@ Releases 1.0 to 1.2 ran ``clk`` at 1.0625 GHz (941 ps). The clocks are
 asynchronous to each other. Only the register port crosses between them, as
 levels through synchronizers (``ifm_sync``) with the address and data held
 stable beside them, three flops into ``clk`` and two into ``reg_clk``
-(section 17.5).
+(section 17.5). The crossing needs at least three ``clk`` edges in each
+``reg_clk`` period. Its formal proof (``make proof-crossing``) holds with
+three and fails with two, and the specified clocks give ten.
 
 9.2 Resets
 ----------
