@@ -39,6 +39,7 @@ $(KIT_HASH): $(KIT_FILES) $(SDC_SCRIPT) FORCE
 
 include flow/lane.mk
 -include flow/top.mk
+include flow/eco.mk
 include ci.mk
 include scripts/checks.mk
 include flow/pictures.mk
