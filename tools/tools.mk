@@ -8,6 +8,7 @@ SYNTH_TOOL   := gatesyn
 LAYOUT_TOOL  := laypnr
 SIM_TOOL     := poppy
 EQUIV_TOOL   := eqcheck
+MAP_TOOL     := yosys
 
 # ----------------------------------------------------------------------------
 # Kit views, used in place
@@ -56,6 +57,7 @@ SYNTH_VERSION  = $(eval SYNTH_VERSION := $$(call tool_version,$(SYNTH_TOOL) --ve
 LAYOUT_VERSION = $(eval LAYOUT_VERSION := $$(call tool_version,$(LAYOUT_TOOL) --version))$(LAYOUT_VERSION)
 STREAM_VERSION = $(eval STREAM_VERSION := $$(call tool_version,$(PYTHON_EXE) -c 'import klayout.db; print("klayout " + klayout.db.__version__)'))$(STREAM_VERSION)
 TOOL_VERSIONS  = $(SYNTH_VERSION) $(LAYOUT_VERSION) $(STREAM_VERSION)
+MAP_VERSION    = $(eval MAP_VERSION := $$(call tool_version,$(MAP_TOOL) -V))$(MAP_VERSION)
 
 # ----------------------------------------------------------------------------
 # synthesize: 1 top, 2 RTL files, 3 SDC, 4 output folder, 5 parameters
@@ -121,3 +123,11 @@ define equivalence
 	cd $(5) && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1 \
 	  || { tail -30 equivalence.log; exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Spare mapping of an ECO patch
+# ----------------------------------------------------------------------------
+# A command, not a recipe: the patch finder calls it between its own steps,
+# with the patch module, the Liberty of the spare cells, the mapped netlist
+# and a log as arguments.
+MAP_PATCH    := tools/map_patch.sh
