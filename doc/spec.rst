@@ -1736,3 +1736,172 @@ The partition's clock stage left two tree buffers without a sink
 it moved free leaves up the tree. The power breakdown names them. Removing
 a buffer that the moves leave without a sink belongs in the clock stage of
 the next release.
+
+19 Spare cells and a metal-only ECO (release 2.2)
+================================================
+
+Release 2.2 has two parts. Its base is release 2.1 with spare cells at both
+levels, laid out and signed off again with the same RTL, function and
+targets. On the base's routed top a metal-only ECO then adds the register
+CONTROL, and the ECO'd top with the base partition is the released design.
+The same cells stay in the same places, and only the connections on M2 to
+M5 change, so only the lower masks of the top would be made again. Release
+2.1 rebuilds from its commit.
+
+19.1 Spare cells
+----------------
+
+Spare cells are made by the placement stage of each level
+(``flow/spares.tcl``), after the first global placement and before the scan
+chains are stitched, in clusters at places that the scripts find from the
+placed cells. A cluster's cells stand on the nearest free sites around its
+centre, one site apart, and are held in place (status FIRM), so the
+timing-driven placement puts the logic around them. The mixes are listed
+below. Every spare is LVT, so that an ECO path gets the fastest cell of its
+function.
+
+===========  =======  =======  ==============================================
+Cell         Heavy    Thin     Partition
+             (top)    (top)
+===========  =======  =======  ==============================================
+INVx1        6        3        5
+INVx2        2        1        2
+BUFx2        2        1        2
+NAND2x1      8        3        6
+NAND2x2      2        1        2
+NOR2x1       8        3        6
+NOR2x2       2        1        2
+NAND3x1      2        1        1
+NOR3x1       2        1        1
+AOI21x1      2        1        2
+OAI21x1      2        1        1
+XOR2x1       2        1        2
+SDFHx1       4        1        2
+Total        44       19       34
+===========  =======  =======  ==============================================
+
+The top has four heavy clusters, at the centres of the registers of the
+register block (``u_regs`` and ``u_reg_port``), the dealer, the combiner and
+the collector, where control changes land, and eight thin ones: at the
+range-FFT capture and at each tile lane stage, in the spine at the
+mid-height of each partition pair, in the middle channel at the outer
+quarter of each upper partition (clear of the tap buffers below the clock
+pins) and in the band below ``u_lane2``. That is 304 gates and 24 flops.
+The partition has twelve clusters of 32 gates and 2 flops, one in each of
+six columns and two bands of the logic below the banks, at the centre of
+the cells that the first placement put there: 384 gates and 24 flops.
+
+Every input of a combinational spare is tied low through its cluster's tie
+cell (``spare_<cluster>_tielo`` on net ``spare_<cluster>_tie``) and its
+output stays open. The gates and tie cells are held against sizing and
+removal. Spare flops take D from the tie, their test enable from
+``scan_en`` and their clock from the level's clock net. They are left free
+until the clock tree is built, because the tree builder stops at a held
+flop, and are held after it. They join the scan chains like any flop, and
+the tree builder puts them on the nearest leaf of the free tree, so an ECO
+that uses a spare flop changes no chain and no tree. ``make spare-report``
+gives each level's spares by kind and cluster and, for each kind, the
+largest distance from a placed cell to the nearest spare of that kind
+(section 19.6).
+
+The partition outline follows its netlist at 54% with the spares counted
+(46.9 um² more cell area), which adds two rows: 210 x 95.85 um against
+210 x 95.31 um in release 2.1. The die follows the partition (section 10),
+436 x 291 um against 436 x 289 um.
+
+19.2 Clock stage of the partition
+---------------------------------
+
+Two changes to the partition's clock stage come with the base. Moving a
+free leaf up the tree can leave the buffer that drove it without a sink.
+Release 2.1 kept two such buffers (``clkbuf_6_2__f_clk`` and
+``clkbuf_6_3__f_clk``). The stage now removes every tree buffer that drives
+no sink, repeating while a removal leaves another, and stops with a message
+if one is left when it writes its database.
+
+The tile entry register stands at the south edge on the ``tin_`` port
+paths, where the sign-off allows a register 40 ps from the mean clock
+arrival at every corner. Its branch runs far from the others, and the bank
+gates hang on the same upper tree nets, so it is wire-heavy, later on
+routed wires than the placement estimate says, and later still at FF,
+where wires do not speed up. Release 2.1 moved its leaves toward a fixed
+25 ps ahead of the mean, a figure read off a routed result. The stage now
+routes the built tree globally once the bank gates hang on it, reads each
+entry leaf's lateness L_SS and L_FF from the mean at both corners, and
+moves a leaf up the tree by
+
+    shift = (L_SS + L_FF) / (1 + r)
+
+where r is the tree's ratio of mean fast to mean slow arrival, which
+centres the leaf's two latenesses about the mean, a shift at FF being r
+times the shift at SS. A leaf whose shift is under 15 ps stays.
+
+19.3 Function of the ECO
+------------------------
+
+The ECO adds CONTROL (word address 0x0B) with the field REPAIR_OFF and
+moves ID to 0x49464D03 (Dibang-IFM Interface, sections 5.10 and 6.8). The
+dealer copies REPAIR_OFF into a frame copy in the cycle of its hand-over
+decision (the claim or the pass of section 5.5), when the frame's first beat
+is at its head, and ANDs each of the two broadcast flag bits with the
+inverted copy ahead of its lane register. The first beat leaves at least two
+cycles after the decision, so the copy covers every beat of the frame. A
+frame sent with all flags 0 is turned into slow-time order and leaves
+unrepaired, while detection, the flag memories, their states and tile
+counts, STATUS and FLAG_COUNT move as for a repaired frame. A core reset
+clears CONTROL and the copy. The register-port reset leaves them.
+
+The RTL change is the patch ``eco/repair_off.patch``, which make applies to
+a copy of the sources under ``build/eco``. It adds two registers on the free
+``clk`` (``u_regs.repair_off`` and ``u_tile_dealer.frame_repair_off``), an
+OR of the new ID bit and CONTROL's read-back on read data bit 0, and the
+AND on the lane flags. The copy is synthesized with the frozen synthesis
+script for the equivalence check. The ECO's bench is the locked bench with
+the new case ``bypass`` and the regenerated ID reads of four cases. The
+bench allows twelve runs, so the second seed of ``reset_reg`` moves to the
+ECO configuration's extra bench, beside ``reset_idle`` and
+``threshold_first``.
+
+19.4 ECO method
+---------------
+
+The ECO is a sequence of make stages on the base's routed top, which make
+rebuilds from the frozen RTL and scripts, so the base itself is never
+edited by hand.
+
+1. ``make eco-src`` copies the sources under ``build/eco/src`` and applies
+   the patch, and ``make eco-synth`` synthesizes the copy's top with the
+   frozen synthesis script (``build/eco/ifm_top/1_synth.v``).
+2. ``make eco-edits`` compares the base's routed netlist with the new one
+   by function (``flow/eco/patch_map.py``). Both are simulated on 65,536
+   random patterns over the cells' Liberty functions, with registers and
+   macros cut and matched by name, ``scan_en`` held at 0 and spare cells
+   left out. Every register, macro or port input whose function changed
+   must be its base net ORed or ANDed with a new term, or the stage stops,
+   because a metal-only change cannot remove the old cone. Each new term is
+   cut at the base nets that already carry its inputs, so that only new
+   logic is built, and is mapped onto the spare functions alone (INV, BUF,
+   NAND2, NOR2, NAND3, NOR3, AOI21, OAI21, XOR2). A new register takes a
+   spare flop, which stores the inverted next state because SDFH has only
+   QN. The edit list that results is applied to the base netlist in the
+   script and must equal the new netlist at every compared pin on two
+   further pattern sets before it is written. Cells that the patch leaves
+   without a load stay in place.
+3. The layout stage reads the base's final database and takes, for each
+   patch gate in order from its inputs, the nearest free spare of its
+   function to the pins that it connects. It reconnects the spares' pins,
+   moves the changed register inputs onto the new nets and lists every net
+   whose pins changed. No cell is added, removed, moved or resized, which
+   the stage checks before it writes.
+4. The changed nets are routed on M2 to M5 in a session of their own,
+   started from the base DEF with every other net turned into fixed special
+   wiring, so the router can neither move nor reroute a held net or a tree
+   trunk. Their wiring is spliced into the base DEF, and the stage checks
+   that the wiring of every other net and of every layer above M5 with its
+   vias is that of the base.
+5. Fill, DEF, netlist and GDS of the ECO'd top follow as in the frozen
+   flow, and ``make handoff`` writes its views.
+
+The method was first run on a trial patch of two spare inverters in series
+in front of read data bit 0's register, which changes no function
+(section 19.5).
