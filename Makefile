@@ -46,6 +46,7 @@ include flow/pictures.mk
 include flow/handoff.mk
 include flow/units.mk
 include tests/formal/formal.mk
+include flow/eco_layout.mk
 
 clean:
 	rm -rf $(BUILD)/*
