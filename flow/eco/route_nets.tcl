@@ -80,10 +80,15 @@ detailed_route \
   -output_drc           $level/reports/eco_route_drc.rpt \
   -verbose              1
 
+# Violations that the route left, opens among them, and those of a check
+# over the whole layout afterwards
 drt::check_drc -output_file $level/reports/eco_route_drc_check.rpt
-set file [open $level/reports/eco_route_drc_check.rpt]
-set violations [regexp -all -nocase {violation type} [read $file]]
-close $file
+set violations 0
+foreach report {eco_route_drc.rpt eco_route_drc_check.rpt} {
+  set file [open $level/reports/$report]
+  incr violations [regexp -all -nocase {violation type} [read $file]]
+  close $file
+}
 puts "route: $violations router violations"
 if {$violations} {
   error "route: $violations router violations left"
