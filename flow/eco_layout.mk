@@ -32,7 +32,7 @@ $(ECO_LAYOUT_DIR)/%/6_final.odb: $(ECO_LAYOUT_DIR)/%/hash/layout.sha
 	  ECO_EDITS=$(@D)/edits.tsv)
 	$(call layout,flow/eco/route_nets.tcl,$(@D),6_eco_route,$(TOP_VIEWS))
 	python3 flow/eco/wiring.py splice --edit $(@D)/6_eco_edit.def --routed $(@D)/6_eco_route.def \
-	  --nets $(@D)/eco_nets.txt --tech-lef $(TECH_LEF) --out $(@D)/6_eco_splice.def
+	  --nets $(@D)/eco_nets.txt --joins $(@D)/eco_joins.txt --tech-lef $(TECH_LEF) --out $(@D)/6_eco_splice.def
 	$(call layout,flow/eco/final_eco.tcl,$(@D),6_eco_final,$(TOP_VIEWS))
 	python3 flow/eco/wiring.py check --base $(TOP_DIR)/6_final.def --final $(@D)/6_eco_final.def \
 	  --nets $(@D)/eco_nets.txt --tech-lef $(TECH_LEF) --report $(@D)/reports/eco_wiring.rpt

@@ -46,3 +46,8 @@ set stage 6_final
 source flow/top/reports.tcl
 source flow/top/tap_report.tcl
 source flow/top/drc_count.tcl
+
+# The joins and the routed nets are checked in the whole layout once more
+if {$violations} {
+  error "eco: $violations router violations in the final layout"
+}

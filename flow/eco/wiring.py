@@ -136,6 +136,48 @@ def drawn_layers(statement, vias):
     return found
 
 
+def layer_widths(tech_lef, units):
+    """Default wire width of each routing layer, in the DEF's units."""
+    widths = {}
+    layer = None
+    with open(tech_lef) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) == 2:
+                layer = words[1]
+            elif words[:1] == ["END"]:
+                layer = None
+            elif layer and words[:1] == ["WIDTH"] and layer not in widths:
+                widths[layer] = round(float(words[1]) * units)
+    return widths
+
+
+def statement_box(statement, widths, vias):
+    """Layer and box of a plain wire or patch statement; None for vias and the rest."""
+    words = statement.split()
+    if any(word in vias for word in words) or words[1] not in widths:
+        return None
+    numbers = [word for word in words[2:] if word not in ("(", ")")]
+    if "RECT" in words:
+        x, y = int(numbers[0]), int(numbers[1])
+        left, bottom, right, top = (int(value) for value in numbers[3:7])
+        return words[1], [x + left, y + bottom, x + right, y + top]
+    if len(numbers) != 4 or not all(re.fullmatch(r"-?\d+|\*", value) for value in numbers):
+        return None
+    x0, y0 = int(numbers[0]), int(numbers[1])
+    x1 = x0 if numbers[2] == "*" else int(numbers[2])
+    y1 = y0 if numbers[3] == "*" else int(numbers[3])
+    half = widths[words[1]] // 2
+    return words[1], [min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half]
+
+
+def inside(shape, layer, box):
+    if shape is None or shape[0] != layer:
+        return False
+    left, bottom, right, top = shape[1]
+    return left >= box[0] and bottom >= box[1] and right <= box[2] and top <= box[3]
+
+
 def statement_layers(statement, vias):
     words = statement.split()
     found = {words[1]}
@@ -151,15 +193,27 @@ def statement_layers(statement, vias):
 
 def splice(arguments):
     changed = read_names(arguments.nets)
+    joins = {}
+    taps = {}
+    with open(arguments.joins) as handle:
+        for line in handle.read().split("\n"):
+            if line:
+                join, name, layer, box = line.split("\t")
+                joins[name] = join
+                taps[name] = (layer, [int(value) for value in box.split()])
     _, routed_sections = read_def(arguments.routed)
-    routed = {name: net for name, net in nets_of(routed_sections).items() if name in changed}
+    routed = {name: net for name, net in nets_of(routed_sections).items() if name in changed or name in joins.values()}
     with open(arguments.edit) as handle:
         lines = handle.read().split("\n")
     start = next(index for index, line in enumerate(lines) if line.split(" ", 1)[0] == "NETS")
     end = lines.index("END NETS", start)
     _, edit_sections = read_def(arguments.edit)
     vias = via_layers(arguments.tech_lef, edit_sections)
+    units = next(int(line.split()[3]) for line in lines if line.startswith("UNITS DISTANCE MICRONS"))
+    widths = layer_widths(arguments.tech_lef, units)
 
+    # A net routed whole takes its block from the route. A joined net keeps
+    # its block and gains the wiring of its join.
     body = []
     spliced = 0
     for item in items(lines[start:end + 1]):
@@ -167,23 +221,37 @@ def splice(arguments):
         if net.name not in changed:
             body.extend(item)
             continue
-        if net.name not in routed:
-            fail(f"changed net {net.name} is not in the routed DEF")
-        new = routed[net.name]
-        if sorted(new.pins) != sorted(net.pins) or new.options != net.options:
+        source = joins.get(net.name, net.name)
+        if source not in routed:
+            fail(f"changed net {net.name} has no wiring in the routed DEF")
+        new = routed[source]
+        if source == net.name and (sorted(new.pins) != sorted(net.pins) or new.options != net.options):
             fail(f"changed net {net.name} has other pins or options in the routed DEF")
+        if not new.statements:
+            fail(f"changed net {net.name} has no wiring in the routed DEF")
         for statement in new.statements:
             layers = statement_layers(statement, vias)
             if not layers <= ROUTE_LAYERS:
                 fail(f"changed net {net.name} has wiring on {' '.join(sorted(layers - ROUTE_LAYERS))}")
-        body.extend(new.lines)
+        if source == net.name:
+            body.extend(new.lines)
+        else:
+            if not net.statements:
+                fail(f"joined net {net.name} has no wiring of its own")
+            # Shapes of the join that lie on the tapped segment repeat it
+            layer, box = taps[net.name]
+            kept = [statement for statement in new.statements
+                    if not inside(statement_box(statement, widths, vias), layer, box)]
+            body.extend(item[:-1] + [item[-1].rstrip().rstrip(";").rstrip()])
+            body.extend("      NEW " + statement.split(" ", 1)[1] for statement in kept)
+            body[-1] += " ;"
         spliced += 1
     if spliced != len(changed):
         fail(f"{spliced} of {len(changed)} changed nets found in {arguments.edit}")
 
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines[:start + 1] + body + lines[end:]))
-    print(f"eco_wiring: wiring of {spliced} changed nets spliced into {arguments.out}")
+    print(f"eco_wiring: wiring of {spliced} changed nets spliced into {arguments.out}, {len(joins)} of them joined")
 
 
 # ----------------------------------------------------------------------------
@@ -192,6 +260,8 @@ def splice(arguments):
 
 def check(arguments):
     changed = read_names(arguments.nets)
+    with open(arguments.nets) as handle:
+        extended = {line.split("\t")[0] for line in handle.read().split("\n") if "\textended" in line}
     base_header, base_sections = read_def(arguments.base)
     final_header, final_sections = read_def(arguments.final)
     vias = via_layers(arguments.tech_lef, base_sections)
@@ -208,11 +278,12 @@ def check(arguments):
             failures.append(f"section {section} is only in one DEF")
             continue
         if section == "COMPONENTS":
-            base_cells = {item_name(lines): " ".join(" ".join(lines).split()) for lines in items(base_sections[section])}
-            final_cells = {item_name(lines): " ".join(" ".join(lines).split()) for lines in items(final_sections[section])}
+            base_cells = cells(base_sections[section])
+            final_cells = cells(final_sections[section])
             added = sorted(set(final_cells) - set(base_cells))
             removed = sorted(set(base_cells) - set(final_cells))
-            altered = sorted(name for name in set(base_cells) & set(final_cells) if base_cells[name] != final_cells[name])
+            kept = set(base_cells) & set(final_cells)
+            altered = sorted(name for name in kept if base_cells[name] != final_cells[name])
             report.append(f"{'cells':<24}{len(final_cells):>10}")
             report.append(f"{'cells_added':<24}{len(added):>10}")
             report.append(f"{'cells_removed':<24}{len(removed):>10}")
@@ -254,6 +325,8 @@ def check(arguments):
         held_after = collections.Counter({key: count for key, count in after.items()
                                           if statement_layers(key, vias) & HELD_LAYERS})
         upper += sum(held_before.values())
+        if name in extended and before - after:
+            failures.append(f"joined net {name} lost some of its wiring")
         if held_before != held_after:
             failures.append(f"changed net {name} has other wiring on M6 to M9 or V5 to V8")
         for statement in (before - after) + (after - before):
@@ -262,6 +335,7 @@ def check(arguments):
 
     report.append(f"{'changed_nets':<24}{len(changed):>10}")
     report.append(f"{'nets_rerouted':<24}{rerouted:>10}")
+    report.append(f"{'joined_nets':<24}{len(extended):>10}")
     report.append(f"{'held_statements_kept':<24}{upper:>10}")
     layers = " ".join(f"{layer}:{layer_changes[layer]}" for layer in sorted(layer_changes)) or "none"
     report.append(f"{'layers_changed':<24}{layers}")
@@ -279,7 +353,11 @@ def check(arguments):
             print(f"FAIL  eco_wiring  {failure}")
         sys.exit(1)
     print(f"PASS  eco_wiring  cells, ports, supply and {len(final_nets) - len(changed)} held nets as in the base, "
-          f"{len(changed)} changed nets kept their wiring on M6 to M9")
+          f"{len(changed)} changed nets kept their wiring on M6 to M9, {len(extended)} joined nets all of theirs")
+
+
+def cells(section):
+    return {item_name(lines): " ".join(" ".join(lines).split()) for lines in items(section)}
 
 
 # A database read from DEF writes the members of a group in reverse order,
@@ -295,7 +373,7 @@ def groups(section):
 
 def read_names(path):
     with open(path) as handle:
-        return {line.strip() for line in handle if line.strip()}
+        return {line.split("\t")[0] for line in handle.read().split("\n") if line}
 
 
 # ----------------------------------------------------------------------------
@@ -309,6 +387,7 @@ splice_parser = commands.add_parser("splice")
 splice_parser.add_argument("--edit", required=True)
 splice_parser.add_argument("--routed", required=True)
 splice_parser.add_argument("--nets", required=True)
+splice_parser.add_argument("--joins", required=True)
 splice_parser.add_argument("--tech-lef", required=True)
 splice_parser.add_argument("--out", required=True)
 splice_parser.set_defaults(run=splice)
