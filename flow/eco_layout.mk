@@ -4,7 +4,7 @@
 
 ECO_LAYOUT_DIR     := $(BUILD)/eco
 ECO_LAYOUT_SCRIPTS := flow/eco/top_eco.tcl flow/eco/route_nets.tcl flow/eco/final_eco.tcl flow/eco/report_eco.tcl \
-                      flow/eco/wiring.py
+                      flow/eco/wiring.py flow/top/drc_count.tcl
 ECO_LAYOUT_KINDS   := odb def v gds
 
 # make eco-top also makes the top's timing repair stage of top.mk, which
