@@ -207,15 +207,41 @@ detailed_route \
   -verbose              1
 
 # Violations that the route left, opens among them, and those of a check
-# over the whole layout afterwards
+# over the whole layout afterwards. The pieces of a tapped segment are not
+# the final layout, so violations among held shapes alone, or between a
+# join and its own net, are left to the check of the final layout, which
+# must find none.
+set file [open $level/eco_joins.txt]
+set own  [dict create]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign [split $line "\t"] join name
+  dict set own $join $name
+}
+close $file
 drt::check_drc -output_file $level/reports/eco_route_drc_check.rpt
 set violations 0
+set deferred   0
 foreach report {eco_route_drc.rpt eco_route_drc_check.rpt} {
   set file [open $level/reports/$report]
-  incr violations [regexp -all -nocase {violation type} [read $file]]
+  set text [read $file]
   close $file
+  foreach {- sources} [regexp -all -inline -nocase {violation type:[^\n]*\n\s*srcs:([^\n]*)} $text] {
+    set nets [lsort -unique [regexp -all -inline {net:\S+} $sources]]
+    set nets [lmap net $nets {string range $net 4 end}]
+    set routed_nets [lmap net $nets {expr {[dict exists $routed $net] ? $net : [continue]}}]
+    set pair_only [expr {[llength $nets] == 2 && [llength $routed_nets] == 1 && [dict exists $own $routed_nets] &&
+                         [dict get $own $routed_nets] in $nets}]
+    if {[llength $routed_nets] && !$pair_only} {
+      incr violations
+    } else {
+      incr deferred
+    }
+  }
+  if {[regexp -all -nocase {violation type} $text] != [llength [regexp -all -inline -nocase {violation type:[^\n]*\n\s*srcs:} $text]]} {
+    error "route: $report not understood"
+  }
 }
-puts "route: $violations router violations"
+puts "route: $violations router violations, $deferred among held shapes or a join and its net"
 if {$violations} {
   error "route: $violations router violations left"
 }
