@@ -7,13 +7,11 @@ ECO_LAYOUT_SCRIPTS := flow/eco/top_eco.tcl flow/eco/route_nets.tcl flow/eco/fina
                       flow/eco/wiring.py flow/top/drc_count.tcl
 ECO_LAYOUT_KINDS   := odb def v gds
 
-# make eco-top also makes the top's timing repair stage of top.mk, which
-# has the same target name. The base's final database needs it anyway.
-.PHONY: eco-trial eco-top
+.PHONY: eco-trial eco-layout
 .PRECIOUS: $(ECO_LAYOUT_DIR)/%/hash/layout.sha $(ECO_LAYOUT_DIR)/%/hash/layout_gds.sha
 
-eco-trial: $(foreach kind,$(ECO_LAYOUT_KINDS),$(ECO_LAYOUT_DIR)/trial/6_final.$(kind))
-eco-top:   $(foreach kind,$(ECO_LAYOUT_KINDS),$(ECO_LAYOUT_DIR)/ifm_top/6_final.$(kind))
+eco-trial:  $(foreach kind,$(ECO_LAYOUT_KINDS),$(ECO_LAYOUT_DIR)/trial/6_final.$(kind))
+eco-layout: $(foreach kind,$(ECO_LAYOUT_KINDS),$(ECO_LAYOUT_DIR)/ifm_top/6_final.$(kind))
 
 # ----------------------------------------------------------------------------
 # Edits, route of the changed nets, splice and final views
