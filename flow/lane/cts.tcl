@@ -132,69 +132,78 @@ estimate_parasitics -placement
 # Bank gates onto the register tree
 # ----------------------------------------------------------------------------
 # Each gate is driven from the tree net above the leaf buffer nearest its
-# foot. Only leaves that no clock gate feeds are taken, traced back through
-# tree buffers to the clock net.
-set free_leaves {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set leaf [[$inst findITerm Y] getNet]
-    if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} {
-        continue
-    }
-    set drives_flops 0
-    foreach load [$leaf getITerms] {
-        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-            set drives_flops 1
-            break
+# foot that brings its bank level with the latest flop. Only leaves that no
+# clock gate feeds are taken, traced back through tree buffers to the clock
+# net. The gates hang twice: before the tile entry leaves move, since they
+# load the entry branch's upper nets, and after, since those moves load the
+# nets above the banks.
+proc hang_bank_gates {bank_gates clock bank_lag_ps} {
+    set free_leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set leaf [[$inst findITerm Y] getNet]
+        if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} {
+            continue
+        }
+        set drives_flops 0
+        foreach load [$leaf getITerms] {
+            if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                set drives_flops 1
+                break
+            }
+        }
+        if {!$drives_flops} {
+            continue
+        }
+        set nets [tree_nets_above [[$inst findITerm A] getNet] $clock]
+        if {[lindex $nets end] eq $clock} {
+            lappend free_leaves [list $inst $nets]
         }
     }
-    if {!$drives_flops} {
-        continue
+    puts "clock tree: [llength $free_leaves] leaf buffers without a clock gate"
+
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set flop_latest 0.0
+    foreach pin [all_registers -clock_pins] {
+        if {![string match fakeram* [get_property [$pin instance] ref_name]]} {
+            set flop_latest [expr {max($flop_latest, [get_property $pin arrival_max_rise])}]
+        }
     }
-    set parent [[$inst findITerm A] getNet]
-    set nets   [tree_nets_above $parent $clock]
-    if {[lindex $nets end] eq $clock} {
-        lappend free_leaves [list $inst $nets]
+    set bank_target [expr {$flop_latest + $bank_lag_ps}]
+    puts [format "clock tree: latest flop at %.1f ps, bank target %.1f ps" $flop_latest $bank_target]
+
+    foreach entry $bank_gates {
+        lassign $entry gate bank
+        lassign [$gate getLocation] gate_x gate_y
+        set best ""
+        set best_distance 1e12
+        foreach leaf $free_leaves {
+            lassign $leaf inst nets
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $nets
+            }
+        }
+        gate_onto_tree $gate $best $bank_target
     }
+    detailed_placement
 }
-puts "clock tree: [llength $free_leaves] leaf buffers without a clock gate"
+
+hang_bank_gates $bank_gates $clock $bank_lag_ps
 
 # The bank clock pin sits at the far end of the 42 um channel, so that wire
 # gets twice the width and spacing. The router keeps its vias to the least
 # width and draws the wire so too, which leaves the rule to the estimates.
 create_ndr -name bank_clock -width {M2:M5 *2} -spacing {M2:M5 *2}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set flop_latest 0.0
-foreach pin [all_registers -clock_pins] {
-    if {![string match fakeram* [get_property [$pin instance] ref_name]]} {
-        set flop_latest [expr {max($flop_latest, [get_property $pin arrival_max_rise])}]
-    }
-}
-set bank_target [expr {$flop_latest + $bank_lag_ps}]
-puts [format "clock tree: latest flop at %.1f ps, bank target %.1f ps" $flop_latest $bank_target]
-
 foreach entry $bank_gates {
     lassign $entry gate bank
-    lassign [$gate getLocation] gate_x gate_y
-    set best ""
-    set best_distance 1e12
-    foreach leaf $free_leaves {
-        lassign $leaf inst nets
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $nets
-        }
-    }
-    gate_onto_tree $gate $best $bank_target
     assign_ndr -ndr bank_clock -net [get_full_name [get_nets -of_objects [get_pins [$bank getName]/clk]]]
 }
-detailed_placement
 
 # ----------------------------------------------------------------------------
 # Tile entry leaves on routed estimates
@@ -204,9 +213,7 @@ detailed_placement
 # from the others, and the bank gates hang on the same upper nets, so it is
 # wire-heavy and later on routed wires than the placement estimate says,
 # the more so at the fast corner, where wires do not speed up. A global
-# route gives each of its leaves' lateness at both corners. A leaf more than
-# 15 ps late is moved up the tree by the shift that centres the two, a shift
-# at the fast corner being the tree's fast-to-slow ratio of the slow one.
+# route gives each of its leaves' lateness at both corners.
 set entry_leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -236,18 +243,102 @@ foreach entry $entry_leaves {
 estimate_parasitics -placement
 set mean [mean_arrival $flop_pins]
 puts [format "clock tree: fast to slow ratio %.3f on global route" $fast_ratio]
+
+# Each leaf goes up the tree by the least step that brings its predicted
+# lateness at both corners within 30 ps of the mean, 10 ps inside the
+# sign-off's window, or else by the step that comes nearest. Each step is
+# priced on placement estimates at the slow corner, and the fast corner
+# moves by the ratio. The least step keeps the load that the moved leaves
+# add to an upper net small, since every sink below that net slows with it.
+set entry_window 30.0
 foreach entry $entry_leaves lateness $routed {
     lassign $entry inst sinks
     lassign $lateness slow_late fast_late
-    set shift [expr {($slow_late + $fast_late) / (1.0 + $fast_ratio)}]
+    set pin    [$inst findITerm A]
+    set start  [$pin getNet]
     set placed [mean_arrival $sinks]
-    puts [format "clock tree: entry leaf %s %.1f ps (slow) and %.1f ps (fast) from the mean on global route, %.1f ps on placement, shift %.1f ps" \
-              [$inst getName] $slow_late $fast_late [expr {$placed - $mean}] $shift]
-    if {$shift > 15.0} {
-        gate_onto_tree $inst [tree_nets_above [[$inst findITerm A] getNet] $clock] [expr {$placed - $shift}]
+    set best   $start
+    set best_worst [expr {max(abs($slow_late), abs($fast_late))}]
+    set best_shift 0.0
+    if {$best_worst > $entry_window} {
+        foreach net [lrange [tree_nets_above $start $clock] 1 end] {
+            $pin disconnect
+            $pin connect $net
+            estimate_parasitics -placement
+            set shift [expr {$placed - [mean_arrival $sinks]}]
+            set worst [expr {max(abs($slow_late - $shift), abs($fast_late - $fast_ratio * $shift))}]
+            if {$worst < $best_worst} {
+                set best $net
+                set best_worst $worst
+                set best_shift $shift
+            }
+            if {$worst <= $entry_window} {
+                break
+            }
+        }
+        $pin disconnect
+        $pin connect $best
+        estimate_parasitics -placement
     }
+    puts [format "clock tree: entry leaf %s %.1f ps (slow) and %.1f ps (fast) from the mean on global route, on %s, shift %.1f ps, predicted %.1f / %.1f ps" \
+              [$inst getName] $slow_late $fast_late [$best getName] $best_shift \
+              [expr {$slow_late - $best_shift}] [expr {$fast_late - $fast_ratio * $best_shift}]]
+}
+
+# Leaves moved onto one net get a buffer of their own below it, so that the
+# net takes one load and not several. Seven leaves on one net slowed every
+# sink below it by about 50 ps, and the banks, which follow the latest flop,
+# with them (run 232). The buffer's delay is taken back from the shift.
+set moved [dict create]
+foreach entry $entry_leaves {
+    lassign $entry inst sinks
+    set net [[$inst findITerm A] getNet]
+    dict lappend moved [$net getName] $inst
+}
+set entry_buffers 0
+dict for {name leaves} $moved {
+    if {[llength $leaves] < 2} {
+        continue
+    }
+    set parent [$block findNet $name]
+    set drives_entry_only 1
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $leaves [$iterm getInst]] < 0} {
+            set drives_entry_only 0
+        }
+    }
+    if {$drives_entry_only} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_entry_$entry_buffers]
+    set branch [odb::dbNet_create $block clknet_entry_$entry_buffers]
+    $branch setSigType CLOCK
+    $buffer setLocation [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $branch
+    foreach leaf $leaves {
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $branch
+    }
+    puts "clock tree: [llength $leaves] entry leaves on $name now hang on clkbuf_entry_$entry_buffers below it"
+    incr entry_buffers
 }
 detailed_placement
+estimate_parasitics -placement
+set mean [mean_arrival $flop_pins]
+foreach entry $entry_leaves {
+    lassign $entry inst sinks
+    puts [format "clock tree: entry leaf %s at %.1f ps from the mean on placement" [$inst getName] [expr {[mean_arrival $sinks] - $mean}]]
+}
+hang_bank_gates $bank_gates $clock $bank_lag_ps
 
 # Leaf moves can leave a tree buffer without a sink. Spare flops are clock
 # sinks now and are held from here on.
