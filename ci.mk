@@ -35,6 +35,8 @@ ci-flow: ci-lane equiv-lane early-lane targets-lane early-top
 
 ci-signoff:
 	$(call signoff_run,signoff/ifm_top.toml,$(CI_DIR)/signoff_top,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
+	$(MAKE) --no-print-directory eco-src
+	$(call signoff_run,signoff/ifm_top_eco.toml,$(CI_DIR)/signoff_top_eco,--only lock$(comma)design$(comma)bench)
 
 # ----------------------------------------------------------------------------
 # Constraints before routing

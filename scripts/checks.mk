@@ -395,9 +395,40 @@ SPARE_DIR := $(BUILD)/spares
 
 .PHONY: spare-report
 
-spare-report:
+spare-report: $(SPARE_DIR)/ifm_lane_spares.txt $(SPARE_DIR)/ifm_top_spares.txt
+
+# spare_list: 1 level, 2 DEF, 3 least count
+define spare_list
 	@mkdir -p $(SPARE_DIR)
-	python3 scripts/spare_report.py --level ifm_lane --def $(LANE_DIR)/6_final.def --expect 408 \
-	  --list $(SPARE_DIR)/ifm_lane_spares.txt | tee $(SPARE_DIR)/ifm_lane.txt
-	python3 scripts/spare_report.py --level ifm_top --def $(TOP_DIR)/6_final.def --expect 328 \
-	  --list $(SPARE_DIR)/ifm_top_spares.txt | tee $(SPARE_DIR)/ifm_top.txt
+	python3 scripts/spare_report.py --level $(1) --def $(2) --expect $(3) --list $@.new | tee $(SPARE_DIR)/$(1).txt
+	mv -f $@.new $@
+endef
+
+$(SPARE_DIR)/ifm_lane_spares.txt: $(LANE_DIR)/6_final.def scripts/spare_report.py
+	$(call spare_list,ifm_lane,$<,408)
+
+$(SPARE_DIR)/ifm_top_spares.txt: $(TOP_DIR)/6_final.def scripts/spare_report.py
+	$(call spare_list,ifm_top,$<,328)
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO'd top
+# ----------------------------------------------------------------------------
+# The checks that read the top, its netlist or the RTL run again on the
+# ECO'd top and the patched copy, in a folder of their own.
+ECO_CHECK_DIR  := $(BUILD)/checks_eco
+ECO_RTL         = $(shell python3 -c 'import json; print(*json.load(open("$(ECO_DESIGN)"))["files"])')
+ECO_CHECKS     := x-after-reset throughput-worst bench-extra targets-top scan-shift-top layout-shares clock-targets \
+                  flat-timing
+
+.PHONY: eco-checks
+
+eco-checks: $(ECO_DESIGN)
+	@test -f $(ECO_TOP)/6_final.odb || { echo "FAIL  eco_checks  no ECO'd top: $(ECO_TOP)/6_final.odb"; exit 1; }
+	@failed=""; \
+	for step in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory CHECK_DIR=$(ECO_CHECK_DIR) TOP_FINAL_DB=$(ECO_TOP)/6_final.odb \
+	    TOP_CHECK_DB=$(ECO_TOP)/6_final.odb SCAN_TOP_NETLIST=$(ECO_TOP)/6_final.v \
+	    X_RESET_RTL="$(ECO_RTL)" THROUGHPUT_RTL="$(ECO_RTL)" $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  eco_checks  failed:$$failed"; exit 1; fi; \
+	echo "PASS  eco_checks  $(words $(ECO_CHECKS)) checks on the ECO'd top"

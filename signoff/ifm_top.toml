@@ -117,19 +117,10 @@ value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max    = 18.5
 
 # ----------------------------------------------------------------------------
-# Hand-off views, committed copies against make handoff
+# Hand-off views
 # ----------------------------------------------------------------------------
-[[rebuilt]]
-committed = "handoff/ifm_top_gds_manifest.txt"
-built     = "build/handoff/ifm_top_gds_manifest.txt"
-
-[[rebuilt]]
-committed = "handoff/ifm_top_tap_report.txt"
-built     = "build/handoff/ifm_top_tap_report.txt"
-
-[[rebuilt]]
-committed = "handoff/ifm_lane_budgets.txt"
-built     = "build/handoff/ifm_lane_budgets.txt"
+# The top that is handed off is the ECO'd one of release 2.2, so its views
+# are compared with their committed copies by signoff/ifm_top_eco.toml.
 
 # ----------------------------------------------------------------------------
 # Faults the own checks must catch
