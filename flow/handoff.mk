@@ -7,7 +7,9 @@ HANDOFF_HASH        := $(HANDOFF_DIR)/hash
 
 HANDOFF_LANE_INPUTS := $(foreach kind,odb def v,$(LANE_DIR)/6_final.$(kind)) \
                        $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF) $(LANE_LIB_TT)
-HANDOFF_TOP_INPUTS  := $(foreach kind,odb def v,$(TOP_DIR)/6_final.$(kind))
+# The released top is the ECO'd one of release 2.2
+HANDOFF_TOP_DIR     := $(ECO_TOP)
+HANDOFF_TOP_INPUTS  := $(foreach kind,odb def v,$(HANDOFF_TOP_DIR)/6_final.$(kind))
 
 HANDOFF_SDC         := ifm_lane.sdc ifm_lane_shift.sdc ifm_top.sdc ifm_top_shift.sdc
 HANDOFF_LANE_SDC    := $(addprefix $(HANDOFF_DIR)/sdc/,ifm_lane.sdc ifm_lane_shift.sdc)
@@ -16,16 +18,21 @@ HANDOFF_LANE_CHECK  := $(addprefix $(HANDOFF_DIR)/sdc_check/,ifm_lane.log ifm_la
 HANDOFF_TOP_CHECK   := $(addprefix $(HANDOFF_DIR)/sdc_check/,ifm_top.log ifm_top_shift.log)
 HANDOFF_VIEWS       := ifm_lane.lef ifm_lane_ss.lib ifm_lane_ff.lib ifm_lane_tt.lib \
                        ifm_lane.gds ifm_top.gds ifm_lane_gds_manifest.txt ifm_top_gds_manifest.txt \
-                       ifm_lane.v ifm_top.v ifm_lane.spef ifm_top.spef ifm_lane_spares.txt \
+                       ifm_lane.v ifm_top.v ifm_lane.spef ifm_top.spef ifm_lane_spares.txt ifm_top_spares.txt \
                        $(addprefix sdc/,$(HANDOFF_SDC))
 
 # Text views kept in handoff/, each equal to its built copy
 HANDOFF_COMMIT      := ifm_lane.lef ifm_lane_ss.lib ifm_lane_ff.lib ifm_lane_gds_manifest.txt ifm_lane_spares.txt \
-                       ifm_top_gds_manifest.txt ifm_top_tap_report.txt ifm_lane_budgets.txt
+                       ifm_top_gds_manifest.txt ifm_top_tap_report.txt ifm_lane_budgets.txt ifm_top_spares.txt
 
 .PHONY: handoff handoff-commit handoff-sdc-check
 
-handoff: tap-report budgets $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff-sdc-check
+handoff: handoff-tables $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff-sdc-check
+
+# Tap report and budgets of the released top, from its own flat sessions
+.PHONY: handoff-tables
+handoff-tables:
+	$(MAKE) --no-print-directory CHECK_DIR=$(ECO_CHECK_DIR) TOP_FINAL_DB=$(HANDOFF_TOP_DIR)/6_final.odb tap-report budgets
 
 # ----------------------------------------------------------------------------
 # Final databases by content
@@ -77,7 +84,7 @@ $(HANDOFF_DIR)/ifm_lane.gds: $(HANDOFF_HASH)/ifm_lane.sha flow/lane/stream.py
 $(HANDOFF_DIR)/ifm_top.gds: $(HANDOFF_HASH)/ifm_top.sha $(HANDOFF_DIR)/ifm_lane.gds $(HANDOFF_DIR)/ifm_lane.lef \
                             flow/top/stream.py
 	@mkdir -p $(HANDOFF_DIR)/logs
-	LANE_LEF=$(HANDOFF_DIR)/ifm_lane.lef $(PYTHON_EXE) flow/top/stream.py $(TOP_DIR)/6_final.def $@ \
+	LANE_LEF=$(HANDOFF_DIR)/ifm_lane.lef $(PYTHON_EXE) flow/top/stream.py $(HANDOFF_TOP_DIR)/6_final.def $@ \
 	  $(TOP_CELL_GDS) $(HANDOFF_DIR)/ifm_lane.gds > $(HANDOFF_DIR)/logs/ifm_top_stream.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_DIR)/logs/ifm_top_stream.log; exit 1; }
 
@@ -85,6 +92,9 @@ $(HANDOFF_DIR)/ifm_top.gds: $(HANDOFF_HASH)/ifm_top.sha $(HANDOFF_DIR)/ifm_lane.
 # Spare cells of each level, for later metal-only changes
 # ----------------------------------------------------------------------------
 $(HANDOFF_DIR)/ifm_lane_spares.txt: $(SPARE_DIR)/ifm_lane_spares.txt
+	cp $< $@
+
+$(HANDOFF_DIR)/ifm_top_spares.txt: $(SPARE_DIR)/ifm_top_eco_spares.txt
 	cp $< $@
 
 $(HANDOFF_DIR)/%_gds_manifest.txt: $(HANDOFF_DIR)/%.gds scripts/gds_manifest.py
@@ -98,7 +108,7 @@ $(HANDOFF_DIR)/ifm_lane.v: $(HANDOFF_HASH)/ifm_lane.sha
 	cp $(LANE_DIR)/6_final.v $@
 
 $(HANDOFF_DIR)/ifm_top.v: $(HANDOFF_HASH)/ifm_top.sha
-	cp $(TOP_DIR)/6_final.v $@
+	cp $(HANDOFF_TOP_DIR)/6_final.v $@
 
 # The extraction session also writes its own netlist, which stays in the
 # extraction folder. The netlists above are the final stage's.
@@ -112,7 +122,7 @@ $(HANDOFF_DIR)/ifm_lane.spef: $(HANDOFF_HASH)/ifm_lane.sha scripts/level_parasit
 $(HANDOFF_DIR)/ifm_top.spef: $(HANDOFF_HASH)/ifm_top.sha $(HANDOFF_HASH)/ifm_lane.sha scripts/level_parasitics.tcl
 	@mkdir -p $(HANDOFF_DIR)/extraction
 	$(call layout,scripts/level_parasitics.tcl,$(HANDOFF_DIR),ifm_top_parasitics, \
-	  LEVEL_DB=$(TOP_DIR)/6_final.odb LEVEL_OUT=$(HANDOFF_DIR)/extraction/ifm_top LEVEL_LIBS=$(LANE_LIB_SS))
+	  LEVEL_DB=$(HANDOFF_TOP_DIR)/6_final.odb LEVEL_OUT=$(HANDOFF_DIR)/extraction/ifm_top LEVEL_LIBS=$(LANE_LIB_SS))
 	grep -q '^extracted ' $(HANDOFF_DIR)/extraction/ifm_top.source
 	cp $(HANDOFF_DIR)/extraction/ifm_top.spef $@
 
@@ -136,7 +146,7 @@ $(HANDOFF_TOP_SDC): $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc constraints/ifm_
 	@mkdir -p $(@D)
 	rm -f $(@D)/ifm_top_common.sdc
 	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR),$*_sdc, \
-	  LEVEL=ifm_top LEVEL_DB=$(TOP_DIR)/6_final.odb SDC_IN=$< SDC_OUT=$@.new \
+	  LEVEL=ifm_top LEVEL_DB=$(HANDOFF_TOP_DIR)/6_final.odb SDC_IN=$< SDC_OUT=$@.new \
 	  LEVEL_LIBS_SS=$(LANE_LIB_SS) LEVEL_LIBS_FF=$(LANE_LIB_FF) LEVEL_LIBS_TT=$(LANE_LIB_TT))
 	mv -f $@.new $@
 

@@ -22,6 +22,7 @@ CORE_PERIOD_NS     := $(shell python3 -c 'import json; print(next(c["period_ns"]
 
 .PHONY: checks x-after-reset throughput-worst bench-extra scan-shift scan-shift-lane scan-shift-top layout-shares \
         layout-shares-one clock-targets flat-timing flat-views flat-level signoff signoff-build signoff-lane signoff-top \
+        signoff-top_eco \
         targets-top
 
 checks: x-after-reset throughput-worst bench-extra targets-top scan-shift layout-shares clock-targets flat-timing
@@ -302,8 +303,9 @@ tap-report: clock-session-ss clock-session-ff
 # applies the release bars.
 SIGNOFF_LANE_FINAL ?= final-lane
 SIGNOFF_TOP_FINAL  ?= final-top
-SIGNOFF_STEPS      := signoff-lane signoff-top proofs x-after-reset throughput-worst bench-extra targets-top \
-                      scan-shift-lane scan-shift-top layout-shares clock-targets flat-timing budgets tap-report
+SIGNOFF_STEPS      := signoff-lane signoff-top signoff-top_eco proofs x-after-reset throughput-worst bench-extra \
+                      targets-top scan-shift-lane scan-shift-top layout-shares clock-targets flat-timing \
+                      handoff-tables spare-report eco-checks
 SIGNOFF_STEP_LIMIT ?= 2h
 SIGNOFF_FLAGS      ?=
 
@@ -313,9 +315,10 @@ signoff-build:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory $(SIGNOFF_LANE_FINAL) abstract-lane
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_FINAL)
+	$(MAKE) --no-print-directory eco-trial eco-layout
 	$(MAKE) --no-print-directory handoff
 
-signoff-lane signoff-top: signoff-%:
+signoff-lane signoff-top signoff-top_eco: signoff-%:
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/ifm_$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifm_$* 2>&1 | tee $(BUILD)/signoff/ifm_$*.log
 	@tail -n 1 $(BUILD)/signoff/ifm_$*.log | grep -q '^SIGNOFF PASS'
@@ -409,6 +412,9 @@ $(SPARE_DIR)/ifm_lane_spares.txt: $(LANE_DIR)/6_final.def scripts/spare_report.p
 
 $(SPARE_DIR)/ifm_top_spares.txt: $(TOP_DIR)/6_final.def scripts/spare_report.py
 	$(call spare_list,ifm_top,$<,328)
+
+$(SPARE_DIR)/ifm_top_eco_spares.txt: $(ECO_TOP)/6_final.def scripts/spare_report.py
+	$(call spare_list,ifm_top_eco,$<,328)
 
 # ----------------------------------------------------------------------------
 # Own checks of the ECO'd top
