@@ -32,11 +32,21 @@ file mkdir $level/reports
 set paths   [open $level/reports/eco_paths.rpt w]
 set summary [open $level/reports/eco_timing.rpt w]
 puts $summary [format "%-48s %-4s %9s %9s" pin scene setup_ps hold_ps]
+# A new pin through which no path is timed, or a negative slack, stops the
+# stage, so that no view of a failing patch takes a final name
+set misses {}
 foreach pin $pins {
   foreach scene $corners {
-    set line [format "%-48s %-4s %9s %9s" $pin $scene [path_slack max $scene $pin] [path_slack min $scene $pin]]
+    set setup [path_slack max $scene $pin]
+    set hold  [path_slack min $scene $pin]
+    set line  [format "%-48s %-4s %9s %9s" $pin $scene $setup $hold]
     puts $summary $line
     puts "eco: $line"
+    foreach slack [list $setup $hold] {
+      if {$slack eq "-" || $slack < 0} {
+        lappend misses "$pin $scene"
+      }
+    }
   }
 }
 close $paths
@@ -50,4 +60,7 @@ source flow/top/drc_count.tcl
 # The joins and the routed nets are checked in the whole layout once more
 if {$violations} {
   error "eco: $violations router violations in the final layout"
+}
+if {[llength $misses] > 0} {
+  error "eco: [llength $misses] new pins miss setup or hold or have no timed path: [lrange $misses 0 9]"
 }
