@@ -557,9 +557,10 @@ write to FLAG_COUNT                                    ignored, the access compl
 6.8 Repair bypass
 -----------------
 
-The frame copy is loaded in the cycle of the hand-over decision, at least two
-cycles before the frame's first beat is sent to a partition, so it applies to
-every beat of the frame, the first included. The outcomes where CONTROL meets
+The frame copy follows REPAIR_OFF while the dealer looks up a frame's
+hand-over and keeps the value of the deciding cycle. The frame's first beat
+is sent to a partition at the edge after that cycle at the earliest, so the
+copy applies to every beat of the frame, the first included. The outcomes where CONTROL meets
 other requests are listed below.
 
 ========================================================  =========================================================

@@ -1760,30 +1760,32 @@ timing-driven placement puts the logic around them. The mixes are listed
 below. Every spare is LVT, so that an ECO path gets the fastest cell of its
 function.
 
-===========  =======  =======  ==============================================
+===========  =======  =======  ===========
 Cell         Heavy    Thin     Partition
              (top)    (top)
-===========  =======  =======  ==============================================
-INVx1        6        3        5
+===========  =======  =======  ===========
+INVx1        7        3        5
 INVx2        2        1        2
 BUFx2        2        1        2
-NAND2x1      8        3        6
+NAND2x1      6        3        6
 NAND2x2      2        1        2
-NOR2x1       8        3        6
+NOR2x1       6        3        6
 NOR2x2       2        1        2
 NAND3x1      2        1        1
 NOR3x1       2        1        1
-AOI21x1      2        1        2
-OAI21x1      2        1        1
+AOI21x1      4        1        2
+OAI21x1      3        1        1
 XOR2x1       2        1        2
 SDFHx1       4        1        2
 Total        44       19       34
-===========  =======  =======  ==============================================
+===========  =======  =======  ===========
 
 The top has four heavy clusters, at the centres of the registers of the
 register block (``u_regs`` and ``u_reg_port``), the dealer, the combiner and
-the collector, where control changes land, and eight thin ones: at the
-range-FFT capture and at each tile lane stage, in the spine at the
+the collector, where control changes land, and eight thin ones. The
+dealer's centre leaves out its four 256-bit beat and flag registers, which
+would pull it 60 um from the lane register and the hand-over state. The
+thin clusters stand at the range-FFT capture and at each tile lane stage, in the spine at the
 mid-height of each partition pair, in the middle channel at the outer
 quarter of each upper partition (clear of the tap buffers below the clock
 pins) and in the band below ``u_lane2``. That is 304 gates and 24 flops.
@@ -1826,26 +1828,38 @@ gates hang on the same upper tree nets, so it is wire-heavy, later on
 routed wires than the placement estimate says, and later still at FF,
 where wires do not speed up. Release 2.1 moved its leaves toward a fixed
 25 ps ahead of the mean, a figure read off a routed result. The stage now
-routes the built tree globally once the bank gates hang on it, reads each
-entry leaf's lateness L_SS and L_FF from the mean at both corners, and
-moves a leaf up the tree by
+works in this order:
 
-    shift = (L_SS + L_FF) / (1 + r)
+1. Free leaves more than 15 ps late are moved up the tree toward the mean,
+   and the bank gates are hung on the tree, as in release 2.1.
+2. The built tree is routed globally, and each entry leaf's lateness from
+   the mean is read at both corners (L_SS and L_FF), with r, the tree's
+   ratio of mean fast to mean slow arrival.
+3. Each entry leaf later than 30 ps at either corner goes up the tree by
+   the least step after which L_SS - s and L_FF - r·s both lie within 30
+   ps, s being the step's gain at SS on placement estimates, or else by the
+   step that comes nearest. The least step adds the least load to an upper
+   net, since every sink below that net slows with it.
+4. Leaves that moved onto one net hang on a buffer of their own below it,
+   so the net takes one load.
+5. The bank gates are hung again on the final tree.
 
-where r is the tree's ratio of mean fast to mean slow arrival, which
-centres the leaf's two latenesses about the mean, a shift at FF being r
-times the shift at SS. A leaf whose shift is under 15 ps stays.
+Run 232 gives the three attempts that led to this order and the computed
+lateness against the routed one.
 
 19.3 Function of the ECO
 ------------------------
 
 The ECO adds CONTROL (word address 0x0B) with the field REPAIR_OFF and
 moves ID to 0x49464D03 (Dibang-IFM Interface, sections 5.10 and 6.8). The
-dealer copies REPAIR_OFF into a frame copy in the cycle of its hand-over
-decision (the claim or the pass of section 5.5), when the frame's first beat
-is at its head, and ANDs each of the two broadcast flag bits with the
-inverted copy ahead of its lane register. The first beat leaves at least two
-cycles after the decision, so the copy covers every beat of the frame. A
+dealer copies REPAIR_OFF into a frame copy while it looks up the hand-over
+(state LOOKUP, with the frame's first beat at its head), so the copy holds
+the value of the deciding cycle, the claim or the pass of section 5.5. It
+ANDs each of the two broadcast flag bits with the inverted copy ahead of its
+lane register. No beat is sent in LOOKUP, and the first beat is sent at the
+edge after the decision at the earliest (two cycles or more after a claim,
+whose flag word is fetched first), so the copy covers every beat of the
+frame. A
 frame sent with all flags 0 is turned into slow-time order and leaves
 unrepaired, while detection, the flag memories, their states and tile
 counts, STATUS and FLAG_COUNT move as for a repaired frame. A core reset
@@ -1855,7 +1869,10 @@ The RTL change is the patch ``eco/repair_off.patch``, which make applies to
 a copy of the sources under ``build/eco``. It adds two registers on the free
 ``clk`` (``u_regs.repair_off`` and ``u_tile_dealer.frame_repair_off``), an
 OR of the new ID bit and CONTROL's read-back on read data bit 0, and the
-AND on the lane flags. The copy is synthesized with the frozen synthesis
+AND on the lane flags. The copy loads in every LOOKUP cycle, from the
+state register, rather than on the claim or the pass, since the pass's
+frame-started compare comes from a full adder's weak output, which a spare
+load slowed by 150 ps (design review, row 73). The copy is synthesized with the frozen synthesis
 script for the equivalence check. The ECO's bench is the locked bench with
 the new case ``bypass`` and the regenerated ID reads of four cases. The
 bench allows twelve runs, so the second seed of ``reset_reg`` moves to the

@@ -5,8 +5,8 @@
 # Cluster mixes, as master stem and count. The flops are scan flops that
 # join the chains and the clock tree like any other register.
 array set spare_mix {
-  heavy {INVx1 6 INVx2 2 BUFx2 2 NAND2x1 8 NAND2x2 2 NOR2x1 8 NOR2x2 2 NAND3x1 2 NOR3x1 2
-         AOI21x1 2 OAI21x1 2 XOR2x1 2 SDFHx1 4}
+  heavy {INVx1 7 INVx2 2 BUFx2 2 NAND2x1 6 NAND2x2 2 NOR2x1 6 NOR2x2 2 NAND3x1 2 NOR3x1 2
+         AOI21x1 4 OAI21x1 3 XOR2x1 2 SDFHx1 4}
   thin  {INVx1 3 INVx2 1 BUFx2 1 NAND2x1 3 NAND2x2 1 NOR2x1 3 NOR2x2 1 NAND3x1 1 NOR3x1 1
          AOI21x1 1 OAI21x1 1 XOR2x1 1 SDFHx1 1}
   lane  {INVx1 5 INVx2 2 BUFx2 2 NAND2x1 6 NAND2x2 2 NOR2x1 6 NOR2x2 2 NAND3x1 1 NOR3x1 1
@@ -34,13 +34,21 @@ proc spare_area {kind clusters} {
   return [expr {$area * $clusters}]
 }
 
-# Centre of the placed cells whose names match a pattern, in database units
-proc placed_centre {pattern} {
+# Centre of the placed cells whose names match a pattern and none of the
+# excluded ones, in database units
+proc placed_centre {pattern {exclude {}}} {
   set sum_x 0
   set sum_y 0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match $pattern [$inst getName]] || ![$inst isPlaced]} continue
+    set excluded 0
+    foreach other $exclude {
+      if {[string match $other [$inst getName]]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} continue
     lassign [$inst getLocation] x y
     incr sum_x $x
     incr sum_y $y

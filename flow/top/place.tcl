@@ -54,6 +54,9 @@ global_placement -skip_io -density 0.55
 
 # Heavy clusters stand at the centres of the units where control changes
 # land, thin ones along the spine, the middle channel and the band. The
+# dealer's centre leaves out its four 256-bit beat and flag registers, which
+# pulled it 60 um from the lane register and the hand-over state that an
+# ECO there touches (run 233). The
 # channel's clusters stand at the outer quarter of the upper partitions,
 # clear of the tap buffers that the H-tree puts below each clock pin. They
 # are made before the chains, which take their flops.
@@ -67,7 +70,7 @@ set upper_pair_y [expr {($upper_y0 + $upper_y1) / 2}]
 set lower_pair_y [expr {($lower_y0 + $lower_y1) / 2}]
 set clusters [list \
   regs         heavy [placed_centre u_reg*] \
-  dealer       heavy [placed_centre u_tile_dealer.*] \
+  dealer       heavy [placed_centre u_tile_dealer.* {*_data* u_tile_dealer.g_flag*}] \
   combiner     heavy [placed_centre u_flag_combiner.*] \
   collector    heavy [placed_centre u_collector.*] \
   rfft         thin  [placed_centre u_rfft_input.*] \
