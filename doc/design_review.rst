@@ -24,7 +24,12 @@ document. Rows 53 to 61 come from the review of the power-recovery
 plan of release 2.1 (specification, section 18), and rows 62 to 67 from a
 second review of the design as built by a reviewer who had no part in that
 change, who had the requirements, the plan's section on release 2.1 and the
-specification and interface document with section 18. Rows 43 and 46 to 50 were answered with the runs at 800 ps
+specification and interface document with section 18. Rows 68 to 72 come
+from the review of the spare-cell and metal-only ECO plan of release 2.2
+(specification, section 19), and rows 73 to 77 from a review of the design
+as built by a reviewer who had no part in that change, who had the
+requirements, the plan's section on release 2.2 and the specification and
+interface document with section 19, and who stopped at five faults. Rows 43 and 46 to 50 were answered with the runs at 800 ps
 (runs 201 to 208). Where the requirements and the design differ, the row gives the
 reason. A finding is closed when the test or
 run named for it passes. The findings are listed below.
@@ -383,6 +388,81 @@ Row  Failing case                                  Severity  Fix or reason for n
      called a bank's enable two levels of logic              names the read issue's depth.
      where the read issue comes through about
      six.
+
+68   Release 1.2's ECO held every untouched net    high      The changed nets are routed on M2 to M5 in a  frozen check of ifm_top_eco
+     and routed on M2 to M7, and still rerouted              session of their own from the base DEF, with  (V5 to Pad), nets rerouted
+     1,067 nets against about 600 changed, since             every other net turned into fixed special     against 300, tap report of
+     the router moves held neighbours and tree               wiring, and their wiring is spliced into the  the ECO'd top (runs 234 to
+     trunks. The 2.2 change sits at the foot of              base. The stage compares every held net and   236)
+     the spine, where the H-tree trunk rises on              every layer above M5 with the base and stops
+     M7 and the register tree's upper levels run             on a difference. The method was run first on
+     on M6 and M7, so one moved neighbour fails              a two-gate trial patch (section 19.5).
+     the frozen upper layers and a moved trunk
+     shifts the taps.
+69   A first beat is sent when send and            medium    The copy is loaded while the dealer looks up  ECO bench, test=bypass
+     head_frame_start are both 1, and the lane               the hand-over and keeps the deciding cycle's  (chirps 0 and 1 flagged,
+     register loads its flags on that edge. A                value. The first beat is sent at the next     REPAIR_OFF toggled both
+     frame copy loaded on that edge gates beat 0             edge at the earliest. The interface document  ways), against the model
+     with the previous frame's value, so chirps 0            gives the frame from which a write applies
+     and 1 of a bypassed frame are repaired, or a            (section 6.8).
+     repaired frame loses them.
+70   Release 1.2's method rebuilds the cone of     high      The ECO is additive. Old cones stay, an OR    frozen figures of
+     every changed register input and removes the            joins read data bit 0 and an AND with the     ifm_top_eco (cells added,
+     old cells, against a goal of no cell                    inverted frame copy each lane flag bit, each  removed, moved and resized
+     removed, and synthesis over the whole                   new term is cut at the base nets that carry   0), its equivalence check
+     library maps an 8-bit decode to three- and              its inputs and mapped onto the spare          (run 236)
+     four-input gates that the spares lack.                  functions alone, and cells left without a
+                                                             load stay in place.
+71   From two-input spares the change takes about  medium    Heavy clusters of 40 gates and 4 flops        placed and routed timing of
+     33 gates and two flops. With thin, even                 (NAND3, NOR3, AOI21, OAI21 and x2 drives      the patch (runs 234 and
+     clusters the register block draws on spares             among them) at the register block, dealer,    235), sign-off slack of the
+     70 to 100 um away, and three such hops with             combiner and collector, 328 spares with 24    ECO'd top (run 236)
+     four local gates give about 850 ps at SS                flops at the top. The patch is mapped and
+     against 735 ps usable, with no sizing or                timed on the routed base before the base is
+     buffering allowed.                                      signed off, and the ECO stage stops on a new
+                                                             pin that misses setup or hold.
+72   Held spare flops stop the tree builder, and   low       Spares are made after the first global        scan shift through every
+     the chains are stitched after the first                 placement and before stitching, and spare     chain, clock targets,
+     global placement, so spares made later or               flops stay free until the tree is built and   floorplan check,
+     held earlier are missing from the chains or             are held after it. The plan says M2 to M5     integration notes section
+     the tree. Signals route from M2. A bypassed             and that a bypassed frame overruns only       14
+     frame overruns wherever a repaired one                  where a repaired one would. Moved pins and
+     would. A partition's spares add a row or                die figures are listed in the integration
+     two, so the die and the notch pins move.                notes.
+
+73   The copy's load enable (claim or pass) needs  high      The copy loads in every LOOKUP cycle from     ECO bench (test=bypass),
+     the pass's frame-started compare, whose only            the state register and keeps the deciding     new paths' slack in the ECO
+     base net is a full adder's weak output. A               cycle's value. No beat is sent in LOOKUP, so  stage (run 235)
+     spare gate on it 23 um away takes its delay             every port sees the same frames.
+     from 61 to 215 ps, and setup at SS of the
+     dealer's hand-over state goes from +77.7 to
+     -124.8 ps. A pass sends flags 0 either way,
+     so the pass term buys nothing at the ports.
+74   The AND on the lane flags lands 72 ps into a  high      The dealer's cluster stands at the centre of  new paths' slack in the ECO
+     path that had 55 ps, because the dealer's               its control registers, leaving out the four   stage and sign-off of the
+     cluster stood at the centre of all its                  256-bit beat and flag registers, and heavy    ECO'd top (runs 235 and
+     registers, 60 um from the lane register, and            clusters hold four AOI21 and three OAI21.     236)
+     the register block's cluster held two AOI21             The spare choice keeps a patch output's
+     where the patch needed four, so one gate                gates near its target register.
+     went to a cluster 50 um away. Setup at SS of
+     lane_flags was -18.0 ps.
+75   The ECO stage printed the new paths' slack    medium    The stage stops on a new pin that misses      runs 234 and 235
+     but did not judge it, so it named the views             setup or hold at SS or FF, or that has no
+     of a failing patch as final, and the plan's             timed path. The patch was mapped, laid out
+     mapping and timing on the placed base before            and timed on the routed base before the base
+     the base sign-off had no run.                           was signed off.
+76   The integration notes still gave release      medium    Integration notes section 14 gives the        integration notes section
+     2.1's partition (210 x 95.31 um), die (436 x            release 2.2 figures with their runs, the      14
+     289 um) and notch (87.2 x 72.25 um), and                register map change, the clock condition of
+     nothing on the spare lists, the new ID and              the register crossing, the spare lists and
+     CONTROL, or the moved pins.                             the moved pins.
+77   Specification 19.2 still gave the first       low       Texts corrected, the missing sections         specification section 19,
+     shift rule of the entry leaves, sections                written, and the spare list committed with    rebuilt check of
+     19.5 and 19.6 were cited but missing, the               the hand-off views.                           ifm_top_eco (run 236)
+     text said the first beat leaves two cycles
+     after a pass, and the ECO configuration
+     compared a spare list that was not
+     committed.
 ===  ============================================  ========  ============================================  ===========================
 
 Rows 1 and 2 are now carried by the frame numbers of row 10, and row 6 by the

@@ -560,8 +560,8 @@ write to FLAG_COUNT                                    ignored, the access compl
 The frame copy follows REPAIR_OFF while the dealer looks up a frame's
 hand-over and keeps the value of the deciding cycle. The frame's first beat
 is sent to a partition at the edge after that cycle at the earliest, so the
-copy applies to every beat of the frame, the first included. The outcomes where CONTROL meets
-other requests are listed below.
+copy applies to every beat of the frame, the first included. The outcomes
+where CONTROL meets other requests are listed below.
 
 ========================================================  =========================================================
 Case                                                      Outcome
@@ -577,8 +577,8 @@ complete while REPAIR_OFF changes                         the memory is claimed 
                                                           to frame P
 first beat of a frame that overran or was cut short       the frame passes unrepaired in either case, and its copy
                                                           is loaded as for any other frame
-bypassed frame cut short by the next ``tile_frame_start``  its memory becomes EMPTY as for a repaired frame, and the
-or ended early                                            next frame takes REPAIR_OFF as it stands at its own
+bypassed frame cut short by the next                      its memory becomes EMPTY as for a repaired frame, and the
+``tile_frame_start``, or ended early                      next frame takes REPAIR_OFF as it stands at its own
                                                           decision
 tiles after the last tile of a frame, before the next     pass unrepaired, whatever the copy holds
 ``tile_frame_start``

@@ -1738,7 +1738,7 @@ a buffer that the moves leave without a sink belongs in the clock stage of
 the next release.
 
 19 Spare cells and a metal-only ECO (release 2.2)
-================================================
+=================================================
 
 Release 2.2 has two parts. Its base is release 2.1 with spare cells at both
 levels, laid out and signed off again with the same RTL, function and
