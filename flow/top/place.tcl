@@ -58,8 +58,11 @@ global_placement -skip_io -density 0.55
 # pulled it 60 um from the lane register and the hand-over state that an
 # ECO there touches (run 233). The
 # channel's clusters stand at the outer quarter of the upper partitions,
-# clear of the tap buffers that the H-tree puts below each clock pin. They
-# are made before the chains, which take their flops.
+# clear of the tap buffers that the H-tree puts below each clock pin. A
+# thin cluster at the collector's output registers covers the repaired
+# output pins along the notch, which stood 161 um from the nearest spare
+# with one in the lower spine instead (run 233). They are made before the
+# chains, which take their flops.
 source flow/spares.tcl
 lassign [lane_box u_lane0] upper_west_x0 upper_y0 upper_west_x1 upper_y1
 lassign [lane_box u_lane1] upper_east_x0 - upper_east_x1
@@ -67,7 +70,6 @@ set core         [$block getCoreArea]
 set channel_y    [expr {($lower_y1 + $upper_y0) / 2}]
 set band_y       [expr {([$core yMin] + $lower_y0) / 2}]
 set upper_pair_y [expr {($upper_y0 + $upper_y1) / 2}]
-set lower_pair_y [expr {($lower_y0 + $lower_y1) / 2}]
 set clusters [list \
   regs         heavy [placed_centre u_reg*] \
   dealer       heavy [placed_centre u_tile_dealer.* {*_data* u_tile_dealer.g_flag*}] \
@@ -77,7 +79,7 @@ set clusters [list \
   stage_upper  thin  [placed_centre u_tile_stage_upper.*] \
   stage_lower  thin  [placed_centre u_tile_stage_lower.*] \
   spine_upper  thin  [list $spine $upper_pair_y] \
-  spine_lower  thin  [list $spine $lower_pair_y] \
+  notch        thin  [placed_centre u_collector.output_*] \
   channel_west thin  [list [expr {(3 * $upper_west_x0 + $upper_west_x1) / 4}] $channel_y] \
   channel_east thin  [list [expr {($upper_east_x0 + 3 * $upper_east_x1) / 4}] $channel_y] \
   band_west    thin  [list [expr {($lower_x0 + $lower_x1) / 2}] $band_y]]
