@@ -11,6 +11,7 @@ ECO_DESIGN      := $(ECO_DIR)/design.json
 ECO_NETLIST     := $(ECO_TOP)/1_synth.v
 ECO_TOP_RTL     := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_BASE        := $(TOP_DIR)/6_final.v
+ECO_BASE_DEF    := $(TOP_DIR)/6_final.def
 ECO_EDITS       := $(ECO_TOP)/edits.tsv
 ECO_TRIAL_EDITS := $(ECO_TRIAL)/edits.tsv
 ECO_LIBERTY     := $(LIBS_SS) $(MACRO_LIBS) $(LANE_LIB_SS)
@@ -64,15 +65,16 @@ $(ECO_NETLIST): $(ECO_TOP)/hash/synth.sha
 # Edit list: the routed base against the new netlist
 # ----------------------------------------------------------------------------
 # The base is the frozen top's final netlist with its spares, which make
-# rebuilds from the frozen RTL and scripts. The patch is mapped onto the
+# rebuilds from the frozen RTL and scripts, and its DEF gives the places
+# that choose among base nets of one function. The patch is mapped onto the
 # spare functions.
-$(ECO_TOP)/hash/edits.sha: $(ECO_NETLIST) $(ECO_BASE) $(LANE_LIB_SS) $(KIT_HASH) flow/eco/patch_map.py \
-                           $(MAP_PATCH) FORCE
+$(ECO_TOP)/hash/edits.sha: $(ECO_NETLIST) $(ECO_BASE) $(ECO_BASE_DEF) $(LANE_LIB_SS) $(KIT_HASH) \
+                           flow/eco/patch_map.py $(MAP_PATCH) FORCE
 	$(call stage_hash,$(ECO_LIBERTY) $(MAP_VERSION))
 
 $(ECO_EDITS): $(ECO_TOP)/hash/edits.sha
 	@mkdir -p $(ECO_TOP)/logs
-	python3 flow/eco/patch_map.py --base $(ECO_BASE) --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
+	python3 flow/eco/patch_map.py --base $(ECO_BASE) --def $(ECO_BASE_DEF) --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
 	  --hold scan_en=0 --mapper $(MAP_PATCH) --work $(ECO_TOP)/patch --edits $@ \
 	  > $(ECO_TOP)/logs/edits.log 2>&1 || { cat $(ECO_TOP)/logs/edits.log; exit 1; }
 	@cat $(ECO_TOP)/logs/edits.log
