@@ -227,7 +227,8 @@ def splice(arguments):
         new = routed[source]
         if source == net.name and (sorted(new.pins) != sorted(net.pins) or new.options != net.options):
             fail(f"changed net {net.name} has other pins or options in the routed DEF")
-        if not new.statements:
+        # A net left with its driver alone has nothing to route
+        if not new.statements and len(new.pins) > 1:
             fail(f"changed net {net.name} has no wiring in the routed DEF")
         for statement in new.statements:
             layers = statement_layers(statement, vias)
