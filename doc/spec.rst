@@ -1898,15 +1898,28 @@ edited by hand.
    because a metal-only change cannot remove the old cone. Each new term is
    cut at the base nets that already carry its inputs, so that only new
    logic is built, and is mapped onto the spare functions alone (INV, BUF,
-   NAND2, NOR2, NAND3, NOR3, AOI21, OAI21, XOR2). A new register takes a
-   spare flop, which stores the inverted next state because SDFH has only
-   QN. The edit list that results is applied to the base netlist in the
-   script and must equal the new netlist at every compared pin on two
-   further pattern sets before it is written. Cells that the patch leaves
-   without a load stay in place.
-3. The layout stage reads the base's final database and takes, for each
-   patch gate in order from its inputs, the nearest free spare of its
-   function to the pins that it connects. It reconnects the spares' pins,
+   NAND2, NOR2, NAND3, NOR3, AOI21, OAI21, XOR2). Where several base nets
+   carry one function, the patch taps a register or gate output nearest
+   the register that the patch output feeds, in the base DEF, and never the
+   weak output of an XOR or an adder while another one carries it. A
+   function that only such an output carries is cut further up, at the
+   gates that the base already drives from it. Where a change is by one cut
+   net and the old net feeds the changed pin alone, the patch takes the old
+   net's gate over its inputs, which saves that gate's delay on what was
+   the end of a base path. A new register takes a spare flop, which stores
+   the inverted next state because SDFH has only QN. The edit list that
+   results is applied to the base netlist in the script and must equal the
+   new netlist at every compared pin on two further pattern sets before it
+   is written. Cells that the patch leaves without a load stay in place.
+3. The layout stage reads the base's final database and gives each patch
+   output a cluster of spares: the one nearest the register that it
+   changes, or for a new register the one nearest its loads and sources,
+   each the nearest with room for all the output's gates. Outputs whose
+   inputs arrive latest in the base choose first. A new register takes a
+   spare flop of its cluster whose clock arrives no earlier than the mean
+   of the top's registers. Each gate then takes, in order from its inputs,
+   the nearest free spare of its function in its output's cluster to the
+   pins that it connects. The stage reconnects the spares' pins,
    moves the changed register inputs onto the new nets and lists every net
    whose pins changed. No cell is added, removed, moved or resized, which
    the stage checks before it writes.
