@@ -52,11 +52,10 @@ def read_def(path):
     if not section:
         fail(f"{path}: no NETS section")
     pins = {}
-    for statement in section.group(2).split("\n- ")[0:]:
+    for statement in re.split(r"\n\s*- ", "\n" + section.group(2)):
         statement = statement.strip()
         if not statement:
             continue
-        statement = statement.lstrip("- ")
         net = statement.split()[0].replace("\\", "")
         head = statement.split("+")[0]
         for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head):
