@@ -122,3 +122,19 @@ $(IMG)/ifm_top_spares.png: $(TOP_TABLE) $(TOP_DIR)/6_final.def $(SPARE_DIR)/ifm_
 
 $(IMG)/ifm_top_congestion.png: $(TOP_TABLE) $(TOP_HEAT) $(PICTURE_DRAW)
 	$(call picture_draw,congestion,$<,$@,--stage 5_cts --heat $(TOP_HEAT) --log $(TOP_HEAT).log)
+
+# ----------------------------------------------------------------------------
+# ECO'd top: spares free and in use, and the ECO's wires
+# ----------------------------------------------------------------------------
+ECO_TABLE      := $(PICTURE_DIR)/ifm_top_eco/6_final.tab
+
+.PHONY: picture-eco
+
+picture-eco: $(IMG)/ifm_top_eco.png
+
+$(ECO_TABLE): $(ECO_TOP)/6_final.def $(LANE_LEF) flow/pictures/extract.tcl
+	$(call picture_table,$<,$@,$(TOP_UNITS),$(LANE_LEF))
+
+$(IMG)/ifm_top_eco.png: $(ECO_TABLE) $(ECO_TOP)/6_final.def $(SPARE_DIR)/ifm_top_eco_spares.txt $(PICTURE_DRAW)
+	$(call picture_draw,spares,$<,$@,--stage "the ECO" --def $(ECO_TOP)/6_final.def \
+	  --spares $(SPARE_DIR)/ifm_top_eco_spares.txt,$(LANE_LEF))

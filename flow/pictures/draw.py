@@ -625,7 +625,7 @@ def draw_spares(table, layout, stage, path, spare_list):
             sheet.top.shapes(eco_layer).insert(polygon)
 
     free_layer = sheet.style(SPARE_FREE, SPARE_FREE)
-    used_layer = sheet.style(SPARE_USED, INK)
+    used_layer = sheet.style(SPARE_USED, SPARE_USED)
     counts = {"free": 0, "used": 0}
     with open(spare_list) as file:
         for line in file:
@@ -639,7 +639,7 @@ def draw_spares(table, layout, stage, path, spare_list):
     if not counts["free"] + counts["used"]:
         raise ValueError(f"{spare_list}: no spare cells")
     sheet.entry(SPARE_FREE, f"free spare  {counts['free']:,}")
-    sheet.entry(SPARE_USED, f"spare in use  {counts['used']:,}", frame=INK)
+    sheet.entry(SPARE_USED, f"spare in use  {counts['used']:,}")
     if nets:
         sheet.entry(ECO_WIRE, f"ECO nets  {len(nets):,}")
     sheet.entry(FADED, "other cells")
