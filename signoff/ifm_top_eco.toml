@@ -112,9 +112,11 @@ plusargs  = ["+test=reset_idle", "+test=threshold_first", "+test=reset_reg +seed
 # ----------------------------------------------------------------------------
 # The ECO may only connect spare cells on M2 to M5. Every cell keeps its
 # master and place, fill included, the clock tree its cells and sinks, and
-# every layer above M5 with the vias that touch it its wiring.
+# every layer above M5 with the vias that touch it its wiring. The start is
+# the base's DEF, since the sign-off's reader does not take the flow's
+# newer database schema (0.139 against 0.129).
 [frozen]
-start  = "build/ifm_top/6_final.odb"
+start  = "build/ifm_top/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "metal-only change: the same cells in the same places, new connections on M2 to M5 only"

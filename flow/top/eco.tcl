@@ -24,6 +24,26 @@ puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" [worst_slack -max
 # The stage runs whole even with nothing to mend, so that the final stage
 # always reads its database
 global_route -start_incremental
+
+# The flow prices the wires from the partitions' outputs from placement. On
+# extracted wires four tout_ nets of u_lane0 and u_lane2 passed the flow's
+# slew limit (339 ps on u_lane0's tout_data[8], over the sign-off's 320 ps,
+# run 233). Each partition output whose slew passes the limit gets a buffer
+# beside its pin. A full design repair here buffered 3,139 nets.
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set slew_buffers {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  if {![string match u_lane*/* $pin] || [get_property [get_pins $pin] direction] ne "output"} continue
+  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lappend slew_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net \
+                          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                          -buffer_name slew_buffer -net_name slew_net]
+  puts "eco: buffer on $net for the slew at $pin"
+}
+detailed_placement
 repair_timing -setup -repair_tns 100
 
 # Restructuring can take a port's buffer into a gate (rep_ready into the
