@@ -303,9 +303,9 @@ tap-report: clock-session-ss clock-session-ff
 # applies the release bars.
 SIGNOFF_LANE_FINAL ?= final-lane
 SIGNOFF_TOP_FINAL  ?= final-top
-SIGNOFF_STEPS      := signoff-lane signoff-top signoff-top_eco proofs x-after-reset throughput-worst bench-extra \
-                      targets-top scan-shift-lane scan-shift-top layout-shares clock-targets flat-timing \
-                      handoff-tables spare-report eco-checks
+SIGNOFF_RUNS       := signoff-lane signoff-top signoff-top_eco
+SIGNOFF_STEPS      := proofs x-after-reset throughput-worst bench-extra targets-top scan-shift-lane scan-shift-top \
+                      layout-shares clock-targets flat-timing handoff-tables spare-report eco-checks
 SIGNOFF_STEP_LIMIT ?= 2h
 SIGNOFF_FLAGS      ?=
 
@@ -323,9 +323,22 @@ signoff-lane signoff-top signoff-top_eco: signoff-%:
 	signoff run signoff/ifm_$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifm_$* 2>&1 | tee $(BUILD)/signoff/ifm_$*.log
 	@tail -n 1 $(BUILD)/signoff/ifm_$*.log | grep -q '^SIGNOFF PASS'
 
+# The three sign-off runs go side by side, each with a third of the threads,
+# and the own checks follow one after another.
+SIGNOFF_RUN_THREADS = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+
 signoff:
 	$(MAKE) --no-print-directory signoff-build
 	@failed=""; \
+	for step in $(SIGNOFF_RUNS); do \
+	  ( timeout $(SIGNOFF_STEP_LIMIT) $(MAKE) --no-print-directory THREADS=$(SIGNOFF_RUN_THREADS) $$step \
+	      > $(BUILD)/$$step.out 2>&1; echo $$? > $(BUILD)/$$step.rc ) & \
+	done; \
+	wait; \
+	for step in $(SIGNOFF_RUNS); do \
+	  cat $(BUILD)/$$step.out; \
+	  test "$$(cat $(BUILD)/$$step.rc 2>/dev/null)" = 0 || failed="$$failed $$step"; \
+	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	  timeout $(SIGNOFF_STEP_LIMIT) $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
