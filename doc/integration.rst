@@ -14,20 +14,21 @@ the middle of the block at x = 218 um. The ports, transfer rules and
 registers are given in the Dibang-IFM Interface, and the behaviour in the
 Dibang-IFM Specification.
 
-Release 2.1 hands over the partition and the top closed at a core clock of
-1.25 GHz (800 ps), with the power of release 2.0 cut by the clock gates of
-section 13. The outline of its layouts (run 227) is listed below.
+Release 2.2 hands over the partition and the top closed at a core clock of
+1.25 GHz (800 ps), with spare cells at both levels and the CONTROL register
+added to the top by a metal-only ECO (section 14). The outline of its
+layouts (run 233) is listed below.
 Coordinates in this document are measured from the lower left corner of the
 die.
 
 ====================  ===========================================================
 Item                  Value
 ====================  ===========================================================
-Boundary              436 x 289 um rectangle, 126,004 um²
-Notch                 southeast corner, 87.20 x 72.25 um, x = 348.8 to 436 um,
-                      y = 0 to 72.25 um
-Area outside notch    119,704 um², against a goal of at most 132,500 um²
-Partitions            210 x 95.31 um each, 20,015 um² against a goal of at most
+Boundary              436 x 291 um rectangle, 126,876 um²
+Notch                 southeast corner, 87.20 x 72.75 um, x = 348.8 to 436 um,
+                      y = 0 to 72.75 um
+Area outside notch    120,532 um², against a goal of at most 132,500 um²
+Partitions            210 x 95.85 um each, 20,128 um² against a goal of at most
                       21,200 um², in mirrored pairs about the spine as in the
                       Dibang-IFM Specification, section 10
 SRAM macros           32 banks in the partitions, 2 flag memories at the top
@@ -43,8 +44,8 @@ M8 and M9 supply straps and their pins stop 0.5 um short of the notch.
 2 Hand-off views
 ================
 
-``make handoff`` builds the views from the final databases of the partition
-and of the top. The views are listed below.
+``make handoff`` builds the views from the final database of the partition
+and from the ECO'd top of release 2.2. The views are listed below.
 
 ===========================  =========  ========================================  =========
 View                         Level      Contents                                  Committed
@@ -65,6 +66,8 @@ Tap report                   block      clock arrival at the four partition     
                                         taps and at every sink, SS and FF
 Budget table                 partition  port budgets of the partition with the    yes
                                         margins in all four instances
+Spare list                   both       each spare cell's instance, kind, place   yes
+                                        and use (free or used by the ECO)
 ===========================  =========  ========================================  =========
 
 The committed text views are kept in the repository, and the sign-off compares
@@ -351,16 +354,16 @@ The block has 20 scan chains of muxed scan flops. ``scan_in[4k+j]`` and
 ``reg_clk``. All chains shift at 100 MHz with ``scan_en`` = 1, which also
 opens the clock gates. The synchronizer flops are in no chain.
 
-The chains are listed below with their lengths in the netlists of run 227.
-Chains 16 to 18 hold 1,853 flops each and set the shift cycles of a pattern
-load.
+The chains are listed below with their lengths in the netlists of run 233,
+spare flops included. Chains 16 to 18 hold 1,861 flops each and set the
+shift cycles of a pattern load.
 
 ========  ===========  ==============  ============================
 Chains    Clock        Flops           Port edge
 ========  ===========  ==============  ============================
-0 to 7    ``clk``      1,571 or 1,573  north edge
-8 to 15   ``clk``      1,571 or 1,573  south edge
-16 to 18  ``clk``      1,853 each      south edge
+0 to 7    ``clk``      1,577 or 1,579  north edge
+8 to 15   ``clk``      1,577 or 1,579  south edge
+16 to 18  ``clk``      1,861 each      south edge
 19        ``reg_clk``  75              south edge
 ========  ===========  ==============  ============================
 
@@ -545,3 +548,65 @@ SRAM charges far less for an idle edge, so on silicon the saving of the SRAM
 gates would be smaller, and the block without them would draw near 278 mW.
 The standard cells' own saving does not rest on that model (section 18.7 of
 the specification).
+
+14 Release 2.2
+==============
+
+Release 2.2 is release 2.1 with spare cells at both levels and the CONTROL
+register added to the top by a metal-only ECO (Dibang-IFM Specification,
+section 19). The clock, corners, derate and uncertainty, the ports and the
+cycle timing of every port are those of release 2.1. The register map gains
+CONTROL at 0x0B, and ID reads 0x49464D03 (Dibang-IFM Interface, sections
+5.1 and 5.10). With REPAIR_OFF at 0 the block behaves as release 2.1.
+
+The register crossing needs at least three ``clk`` edges in each
+``reg_clk`` period, which the specified clocks meet with ten (8 ns against
+800 ps). A chip that slows ``clk`` or speeds up ``reg_clk`` must keep that
+ratio (Dibang-IFM Interface, section 4).
+
+The changes that matter to chip integration are listed below, the figures
+of release 2.1 from run 227 and those of release 2.2 from the run named.
+
+=============================  ===========================  ===========================  =======
+Item                           Release 2.1                  Release 2.2                  Run
+=============================  ===========================  ===========================  =======
+Partition outline              210 x 95.31 um               210 x 95.85 um               233
+Die                            436 x 289 um                 436 x 291 um                 233
+Notch                          87.20 x 72.25 um             87.20 x 72.75 um             233
+Area outside notch             119,704 um²                  120,532 um²                  233
+Spare cells, partition / top   none                         408 / 328 (24 flops each)    233
+Spares used by the ECO         none                         23 gates and 2 flops, top    235
+Partition power, one copy, TT  37.2 mW                      37.2 mW                      233
+Block power, TT                166.4 mW                     166.3 mW                     236
+IR drop, partition VDD / VSS   0.24% / 0.24%                0.27% / 0.25%                233
+IR drop, top VDD / VSS         0.75% / 0.72%                0.82% / 0.72%                236
+Insertion, SS / FF             480.0 / 304.0 ps             483.2 / 313.9 ps             236
+Skew, SS / FF                  65.3 / 51.7 ps               71.4 / 64.0 ps               236
+Tap spread, SS / FF            4.5 / 3.2 ps                 5.2 / 3.6 ps                 236
+SLVT cells                     none                         none                         236
+=============================  ===========================  ===========================  =======
+
+The partition outline follows its netlist at 54% starting utilization with
+the spares counted, so it is 0.54 um taller than release 2.1's, and the die
+2 um taller. The notch's height follows the die. Every pin keeps its edge
+and layer. Of the partition's 629 pins 506 moved: 426 along the south edge,
+where the pins follow the cells they serve, and 80 on the spine-facing edge,
+which grew with the outline. Of the top's 788 pins 753 moved, along the
+north edge, the notch's edges and the south end of the spine, and the order
+along the north and south edges changed where the pins follow the placed
+cells, as it can with any change of placement. ``clk``, ``rst_n``,
+``scan_en`` and 32 others kept their places. The hand-off LEF and DEF give
+every position.
+
+The spare lists (``handoff/ifm_lane_spares.txt`` and
+``handoff/ifm_top_spares.txt``) give each spare's instance, kind, place and
+use for later metal-only changes. The top's list marks the 25 spares that
+the ECO uses. A partition holds 384 gates and 24 scan flops in twelve
+clusters over its logic, and the top 304 gates and 24 flops in twelve
+clusters, four of them of 44 cells at the register block, the dealer, the
+combiner and the collector. Spare flops sit in the scan chains and on the
+free clock tree with D tied low, so the chains are longer by their count
+(section 9), and an ECO that uses one changes neither a chain nor the tree.
+The ECO changed only connections on M2 to M5 of the top. Every cell keeps
+its place and master, and every layer above M5 with its vias is that of the
+base, so only the lower masks of the top differ from the base.
