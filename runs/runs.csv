@@ -83,3 +83,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 228,2026-12-27,ifm_top,signoff,0.0,0.0,6.8,0,0,3540.3,20870,be1dc43,release 2.1: same make signoff; SIGNOFF PASS (31 checks incl. record); setup +15.5 ps; IR 0.75% 0.72%; block 166.39 mW; every own check and the nine proofs passed; 90.1 min on 8 threads
 230,2026-12-27,ifm_top,bench,,,,,,,,04afac0,"mutants and coverage of the release 2.1 RTL with both draws: default 30/30 20/20 before (7c23fd1) and after; seed 2 28/30 17/20 before and 28/30 18/20 after; ifm_floor.v:202 (threshold copy loaded on floor events, first floor of a frame compared with the previous threshold) caught by the new extra bench case threshold_first (1.8 s); the other four answered by proof-saturation, proof-collector, proof-command and proof-crossing, of which proof-command and proof-crossing no longer elaborate on this RTL (ifm_clock_gate not read); lines 99.3% branches 98.9%"
 230,2026-12-27,ifm_lane,bench,,,,,,,,04afac0,"mutants and coverage of the release 2.1 RTL with both draws: default 28/30 19/20 and seed 2 29/30 19/20 before (7c23fd1) and after; ifm_tile_read.v:157 (window gate open on every advance) and ifm_bank_array.v:36 (extra reads of bank 0) answered by the new make proof-window (k-induction depth 8 in 4 min 38 s; fails at step 7 on tests/faults/window_first.patch); ifm_chain.v:85 fails make proof-chain; ifm_repair.v:418 and ifm_bank.v:26 by proof-saturation and proof-rewrite, of which proof-rewrite no longer runs on this RTL (gated SRAM clocks on one clock); lines 99.8% branches 99.1%"
+231,2026-12-27,ifm_lane,final,-21.2,-2087.0,-1.3,0,0,6031.9,41204,584a1b3,"first partition with 408 spares (outline 210 x 95.85 um); tin_ entry paths 21.2 ps short with six hold buffers each, entry leaf 83 ps after the mean at FF once the bank gates loaded its branch; sinkless-buffer check stops on release 2.1's partition (clkbuf_6_2__f_clk, clkbuf_6_3__f_clk)"
+231,2026-12-27,ifm_top,cts,,,,,,,,584a1b3,"first top with 328 spares: clock stage stopped at its placement check, tap buffers of u_lane0 and u_lane1 on the middle channel's clusters; tie cells named as their nets stopped the partition's sign-off from reading final.v"
+232,2026-12-27,ifm_lane,final,0.0,0.0,1.4,0,0,,,53f6a1a,"tile entry leaves from a global route after the bank gates hang: centring shift gave flat skew 122.1 ps, least step 98.0 ps, least step under an own buffer with the banks hung again 73.0 / 59.5 ps (SS / FF); flat setup +9.6 ps, least budget margin +1.7 ps"
+233,2026-12-27,ifm_lane,signoff,0.0,0.0,3.2,0,0,5944.0,40248,456d444,"2.2 base partition: SIGNOFF PASS (30 checks) with record; setup +16.0 ps; IR 0.27% 0.25%; 37.20 mW (standard cells 7.60)"
+233,2026-12-27,ifm_top,signoff,0.0,0.0,6.3,0,0,3588.6,21194,2a6414f,"2.2 base top: first run failed electrical (tout_data[8] slew 338.8 ps over 320 ps), four partition outputs then buffered in the routed repair stage; SIGNOFF PASS (30 checks, faults 15 of 15) with record; setup +53.7 ps; IR 0.82% 0.72%; block 166.33 mW; flat skew 71.4 / 64.0 ps, least budget +12.9 ps"
+234,2026-12-27,ifm_top,eco_trial,0.0,0.0,9.0,0,0,3588.2,21190,143e3aa,"trial patch: two spare inverters in front of u_regs.rdata[0] D; 4 nets rerouted on M2 to M4, nothing above M5 changed, 0 router violations; rdata[0] setup at SS +144.5 to +98.3 ps"
+235,2026-12-27,ifm_top,eco,0.0,0.0,9.0,0,0,3588.6,21194,2a6414f,"CONTROL.REPAIR_OFF on spares: 23 gates and 2 flops of the regs and combiner clusters, 50 nets rerouted, 0 cells added, removed, moved or resized; worst new path +9.9 ps (lane_flags[1]) after -115.6 and -19.0 ps in the first two attempts"
+236,2026-12-27,ifm_top_eco,signoff,0.0,0.0,6.3,0,0,3588.6,21194,2a6414f,"ECO'd top: first run's frozen check could not read the base database (schema 0.139 > 0.129), start moved to the base DEF; SIGNOFF PASS (31 checks, frozen 16 of 16, nets_rerouted 50) with record; setup +23.9 ps; 166.34 mW; make eco-checks passed 8 checks"
