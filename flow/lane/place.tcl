@@ -56,6 +56,10 @@ for {set band 0} {$band < $bands} {incr band} {
 }
 spare_summary
 
+# The spares join the supply nets now, since the grid's global connection
+# ran before they existed
+global_connect
+
 source flow/lane/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------

@@ -90,6 +90,10 @@ foreach {name kind centre} $clusters {
 }
 spare_summary
 
+# The spares join the supply nets now, since the grid's global connection
+# ran before they existed
+global_connect
+
 source flow/top/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
