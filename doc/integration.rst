@@ -159,19 +159,19 @@ partition, with the top registers on a tree matched to the partition
 registers. The port budgets of section 6 count from the mean clock arrival at
 the block's port registers, so the chip tree balances the ``clk`` pin against
 its port registers with the arrivals listed below. The figures come from
-the tap report that ``make tap-report`` built from the final layouts of the
-partition and the top (run 227) with extracted parasitics, as the hand-off's
-tap report gives them.
+the tap report that ``make handoff`` built from the final partition and the
+ECO'd top of release 2.2 (commit 5a8f37f) with extracted parasitics, as the
+hand-off's tap report gives them.
 
 ===================================  ==========  ==========  =======
 Figure                               SS          FF          Limit
 ===================================  ==========  ==========  =======
-Earliest sink arrival                414.7 ps    252.3 ps
-Latest sink arrival, insertion       480.0 ps    304.0 ps    595 ps
-Skew over all 30,762 sinks           65.3 ps     51.7 ps     100 ps
-Mean arrival at the four taps        196.0 ps    127.8 ps
-Tap spread                           4.5 ps      3.2 ps      20 ps
-Partition tap to registers, mean     245.2 ps    145.8 ps
+Earliest sink arrival                405.8 ps    239.6 ps
+Latest sink arrival, insertion       481.2 ps    312.5 ps    595 ps
+Skew over all 30,882 sinks           75.4 ps     72.9 ps     100 ps
+Mean arrival at the four taps        194.3 ps    126.7 ps
+Tap spread                           7.5 ps      5.1 ps      20 ps
+Partition tap to registers, mean     238.6 ps    142.2 ps
 ===================================  ==========  ==========  =======
 
 The insertion delay is longer than the half period of 400 ps. A path between
