@@ -323,19 +323,22 @@ signoff-lane signoff-top signoff-top_eco: signoff-%:
 	signoff run signoff/ifm_$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifm_$* 2>&1 | tee $(BUILD)/signoff/ifm_$*.log
 	@tail -n 1 $(BUILD)/signoff/ifm_$*.log | grep -q '^SIGNOFF PASS'
 
-# The three sign-off runs go side by side, each with a third of the threads,
-# and the own checks follow one after another.
-SIGNOFF_RUN_THREADS = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+# The partition's run goes first, because the top's runs count its power and
+# judge its GDS by that run's report (run 237 ran all three side by side and
+# the tops failed levels). The two tops then go side by side, each with half
+# the threads, and the own checks follow one after another.
+SIGNOFF_RUN_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 signoff:
 	$(MAKE) --no-print-directory signoff-build
 	@failed=""; \
-	for step in $(SIGNOFF_RUNS); do \
+	timeout $(SIGNOFF_STEP_LIMIT) $(MAKE) --no-print-directory signoff-lane || failed="$$failed signoff-lane"; \
+	for step in $(filter-out signoff-lane,$(SIGNOFF_RUNS)); do \
 	  ( timeout $(SIGNOFF_STEP_LIMIT) $(MAKE) --no-print-directory THREADS=$(SIGNOFF_RUN_THREADS) $$step \
 	      > $(BUILD)/$$step.out 2>&1; echo $$? > $(BUILD)/$$step.rc ) & \
 	done; \
 	wait; \
-	for step in $(SIGNOFF_RUNS); do \
+	for step in $(filter-out signoff-lane,$(SIGNOFF_RUNS)); do \
 	  cat $(BUILD)/$$step.out; \
 	  test "$$(cat $(BUILD)/$$step.rc 2>/dev/null)" = 0 || failed="$$failed $$step"; \
 	done; \
