@@ -321,10 +321,9 @@ the four copies with the partition run's power. The figures are listed below.
 =====================  ========  ==================================
 Level                  Power     Run
 =====================  ========  ==================================
-ifm_lane, one copy     64.7 mW   partition sign-off, run 218
-ifm_top, own share     32.3 mW   top sign-off, run 218, less four
-                                 partition copies
-Block                  291.1 mW  top sign-off, run 218
+ifm_lane, one copy     37.2 mW   partition sign-off, run 237
+ifm_top, own share     17.3 mW   ECO'd top's sign-off, run 237
+Block                  166.1 mW  own share and four partition copies
 =====================  ========  ==================================
 
 The top's own share holds its logic, its clock tree and the two flag memories.
@@ -340,9 +339,9 @@ figures of the sign-off command's ir check are listed below.
 =====================  =======  =======  =======  =======================================
 Level                  VDD      VSS      Limit    Run
 =====================  =======  =======  =======  =======================================
-ifm_lane               0.34%    0.46%    0.7%     partition sign-off, run 218
-ifm_top                1.67%    1.75%    1.8%     top sign-off, run 218
-Both levels            2.01%    2.21%    2.5%     sum of the two runs
+ifm_lane               0.27%    0.25%    0.7%     partition sign-off, run 237
+ifm_top                0.77%    0.73%    1.8%     ECO'd top's sign-off, run 237
+Both levels            1.04%    0.98%    2.5%     sum of the two
 =====================  =======  =======  =======  =======================================
 
 9 Scan
@@ -575,14 +574,14 @@ Die                            436 x 289 um                 436 x 291 um        
 Notch                          87.20 x 72.25 um             87.20 x 72.75 um             233
 Area outside notch             119,704 um²                  120,532 um²                  233
 Spare cells, partition / top   none                         408 / 328 (24 flops each)    233
-Spares used by the ECO         none                         23 gates and 2 flops, top    235
-Partition power, one copy, TT  37.2 mW                      37.2 mW                      233
-Block power, TT                166.4 mW                     166.3 mW                     236
-IR drop, partition VDD / VSS   0.24% / 0.24%                0.27% / 0.25%                233
-IR drop, top VDD / VSS         0.75% / 0.72%                0.82% / 0.72%                236
-Insertion, SS / FF             480.0 / 304.0 ps             483.2 / 313.9 ps             236
-Skew, SS / FF                  65.3 / 51.7 ps               71.4 / 64.0 ps               236
-Tap spread, SS / FF            4.5 / 3.2 ps                 5.2 / 3.6 ps                 236
+Spares used by the ECO         none                         21 gates and 2 flops, top    237
+Partition power, one copy, TT  37.2 mW                      37.2 mW                      237
+Block power, TT                166.4 mW                     166.1 mW                     237
+IR drop, partition VDD / VSS   0.24% / 0.24%                0.27% / 0.25%                237
+IR drop, top VDD / VSS         0.75% / 0.72%                0.77% / 0.73%                237
+Insertion, SS / FF             480.0 / 304.0 ps             481.2 / 312.5 ps             237
+Skew, SS / FF                  65.3 / 51.7 ps               75.4 / 72.9 ps               237
+Tap spread, SS / FF            4.5 / 3.2 ps                 7.5 / 5.1 ps                 237
 SLVT cells                     none                         none                         236
 =============================  ===========================  ===========================  =======
 
@@ -600,8 +599,8 @@ every position.
 
 The spare lists (``handoff/ifm_lane_spares.txt`` and
 ``handoff/ifm_top_spares.txt``) give each spare's instance, kind, place and
-use for later metal-only changes. The top's list marks the 25 spares that
-the ECO uses. A partition holds 384 gates and 24 scan flops in twelve
+use for later metal-only changes. The top's list marks the spares that
+the ECO uses (23). A partition holds 384 gates and 24 scan flops in twelve
 clusters over its logic, and the top 304 gates and 24 flops in twelve
 clusters, four of them of 44 cells at the register block, the dealer, the
 combiner and the collector. Spare flops sit in the scan chains and on the

@@ -1950,63 +1950,60 @@ the patch finder chooses strong drivers near the target among the base nets
 of one function, the layout stage keeps a patch output's gates in one
 cluster, and where a change is by one cut net and the old net feeds only the
 changed pin, the patch rebuilds that pin's last old gate, which stays in
-place without a load. The patch that was signed off uses 23 gates and 2
-flops of the register block's and the combiner's clusters, reroutes 50 nets
-and leaves the worst new path +9.9 ps at SS.
+place without a load. On the layouts of release 2.2, whose placement
+stages connect the spares' supply pins as they make them (run 237), the
+patch uses 21 gates and 2 flops (17 regs, 5 dealer, 1 combiner), reroutes 49
+nets and leaves the worst new path +8.5 ps at SS on the flow's estimate
+and +19.4 ps at sign-off.
 
-The change costs the following spares: INV 5, NAND2 6, NOR2 3, NOR3 1,
-AOI21 7, OAI21 1 and 2 flops. The plan's estimate of about 33 two-input
+The change costs the following spares: INV 6, NAND2 3, NOR2 2, NOR3 3, AOI21 6, OAI21 1, FLOP 2. The plan's estimate of about 33 two-input
 gates is lower here because AOI21, NOR3 and the rebuilt last gates each do
 the work of two or three two-input gates.
 
 19.6 Result
 -----------
 
-The figures of release 2.1 (runs 227 and 228), the 2.2 base (run 233) and
-the ECO'd top (run 236) are listed below. Flat figures come from ``make
-clock-targets flat-timing`` on the base and ``make eco-checks`` on the
-ECO'd top.
+The figures of release 2.1 (runs 227 and 228), the 2.2 base and the ECO'd
+top (both from the release run, run 237) are listed below. Flat figures
+come from ``make clock-targets flat-timing`` on the base and ``make
+eco-checks`` on the ECO'd top.
 
 ================================  =============  ===============  ===============
 Figure                            Release 2.1    2.2 base         2.2 ECO'd top
 ================================  =============  ===============  ===============
-Spare cells, partition / top      none           408 / 328        25 in use
+Spare cells, partition / top      none           408 / 328        23 in use
 Spare cell area, partition / top  none           46.9 / 39.8 um²  46.9 / 39.8 um²
-Placed cells, partition           39,839         40,248           40,248
-Placed cells, top                 20,870         21,194           21,194
-Cell area placed, partition       5,898.6 um²    5,944.0 um²      5,944.0 um²
-Cell area placed, top             3,540.3 um²    3,588.6 um²      3,588.6 um²
+Placed cells, partition           39,839         40,267           40,267
+Placed cells, top                 20,870         20,696           20,696
+Cell area placed, partition       5,898.6 um²    5,943.1 um²      5,943.1 um²
+Cell area placed, top             3,540.3 um²    3,546.6 um²      3,546.6 um²
 Partition outline                 210 x 95.31    210 x 95.85      210 x 95.85
 Die                               436 x 289      436 x 291        436 x 291
-Setup SS / hold FF, partition     +8.0 / +2.7    +16.0 / +3.2     +16.0 / +3.2
-Setup SS / hold FF, top           +15.5 / +6.8   +53.7 / +6.3     +23.9 / +6.3
-Flat setup SS / hold FF           +9.9 / +9.1    +9.6 / +9.0      +9.6 / +9.0
-Least budget margin               +6.4           +12.9            +12.7
-Tap spread SS / FF                4.5 / 3.2      5.2 / 3.6        5.2 / 3.6
-Insertion SS / FF                 480.0 / 304.0  483.2 / 313.9    483.2 / 313.9
-Skew SS / FF                      65.3 / 51.7    71.4 / 64.0      71.4 / 64.0
-Hold buffers, partition / top     3.61% / 5.26%  3.28% / 3.69%    3.28% / 3.69%
-LVT cells, partition / top        44.2% / 10.4%  47.2% / 9.4%     47.2% / 9.4%
+Setup SS / hold FF, partition     +8.0 / +2.7    +16.4 / +1.9     +16.4 / +1.9
+Setup SS / hold FF, top           +15.5 / +6.8   +41.2 / +8.0     +19.4 / +7.8
+Flat setup SS / hold FF           +9.9 / +9.1    +10.8 / +9.1     +8.5 / +9.0
+Least budget margin               +6.4           +6.7             +6.2
+Tap spread SS / FF                4.5 / 3.2      7.5 / 5.1        7.5 / 5.1
+Insertion SS / FF                 480.0 / 304.0  481.2 / 312.5    481.2 / 312.5
+Skew SS / FF                      65.3 / 51.7    75.4 / 72.9      75.4 / 72.9
+Hold buffers, partition / top     3.61% / 5.26%  3.25% / 3.63%    3.25% / 3.63%
+LVT cells, partition / top        44.2% / 10.4%  45.8% / 7.9%     45.8% / 7.9%
 SLVT cells                        0%             0%               0%
-Power, partition                  37.22 mW       37.20 mW         37.20 mW
-Power, block                      166.39 mW      166.33 mW        166.34 mW
-Standard cells, partition         7.61 mW        7.60 mW          7.60 mW
-Standard cells, top               12.56 mW       12.56 mW         12.56 mW
-Spare flops, clock power a level  none           0.038 mW         0.038 mW
+Power, partition                  37.22 mW       37.19 mW         37.19 mW
+Power, block                      166.39 mW      166.10 mW        166.10 mW
+Standard cells, partition         7.61 mW        7.58 mW          7.58 mW
+Standard cells, top               12.56 mW       12.38 mW         12.38 mW
 Drop VDD / VSS, partition         0.24% / 0.24%  0.27% / 0.25%    0.27% / 0.25%
-Drop VDD / VSS, top               0.75% / 0.72%  0.82% / 0.72%    0.82% / 0.72%
+Drop VDD / VSS, top               0.75% / 0.72%  0.77% / 0.73%    0.77% / 0.73%
 ================================  =============  ===============  ===============
 
 Times are in ps where the unit is not given. The spares cost 0.8% of the
 partition's cell area and 1.1% of the top's, and their 24 flops a level
-draw 0.038 mW of clock power. Their leakage is within the standard cells'
-0.026 mW (partition) and 0.007 mW (top) at the typical corner, and the
-block's power did not rise measurably (166.39 to 166.33 mW). The margins
-moved as follows. The partition's setup rose from +8.0 to +16.0 ps and the
-least budget margin from +6.4 to +12.9 ps with the entry leaves' new clock
-step, the skew rose by 6.1 ps at SS and 12.3 ps at FF (the entry leaves
-stand earlier and the banks follow the latest flop), and the flat setup
-fell by 0.3 ps. The ECO took the top's own setup from +53.7 to +23.9 ps,
-its worst path now the lane flags' (+9.9 ps on the flow's estimate, +23.9
-ps at sign-off), and changed no clock figure. The top's VDD drop rose from
-0.75% to 0.82% of its 1.8% share.
+draw 0.038 mW of clock power (run 233). Their leakage is within the
+standard cells' 0.026 mW (partition) and 0.007 mW (top) at the typical
+corner, and the block's power did not rise measurably. The partition's
+setup and the least budget margin moved with the entry leaves' new clock
+step and the placement around the spares, and the skew rose at both
+corners, because the entry leaves stand earlier and the banks follow the
+latest flop. The ECO took the top's own setup to +19.4 ps, its
+worst path now the lane flags' AND, and changed no clock figure.

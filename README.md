@@ -11,181 +11,185 @@ partition `ifm_lane`, hardened once and placed four times (`u_lane0` to
 stages, the collector, the flag combiner with its two flag memories, the
 register port and the clock tree. It holds 34 SRAM macros.
 
-**Status: release 2.1, signed off.** Release 2.1 is release 2.0 with less
-power, at the same clock, corners, derate and uncertainty and with the same
-function and cycle timing at every port. Each SRAM is clocked only in the
-cycles in which it is read or written, and most flops sit behind clock gates
-(specification, section 18). Release 2.1 is commit be1dc43. `make signoff
-SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of that commit with an
-empty build and HOME gave SIGNOFF PASS on both levels with the release bars
-and passed every own check and the nine proofs in 90.1 minutes (run 228),
-after both levels were signed off with `--record` (run 227). Its databases
-gave the committed hand-off views exactly, and its sign-off figures equal run
-227's. The commits after it are run records, documents and the power report's
-count of clock buffers without a sink. The pending list in `signoff/pending`
-is empty. Release 2.0 (commit c68592f), 1.2 (commit 0166f1f, with its ECO
-stage and configuration), 1.1 (commit a29ab15) and 1.0 (commit 5b9b6f0)
-rebuild from their commits. `RELEASE.rst` describes all five.
+**Status: release 2.2, not signed off by its release run.** Release 2.2
+is release 2.1 with spare cells at both levels and the register CONTROL
+(repair bypass) added to the top by a metal-only ECO: the same cells in the
+same places, new connections on M2 to M5 only (specification, section 19).
+Its base is release 2.1's RTL laid out with 408 spares in the partition and
+328 at the top. The ECO on the base's routed top used 21 spare gates and 2
+spare flops and rerouted 49 nets, with no cell added, removed, moved or
+resized and every layer above M5 unchanged. The ECO'd top with the base
+partition is the released design, at commit 5a8f37f.
 
-![Top level placed, cells coloured by unit](runs/img/ifm_top_placed.png)
+The release run (`make signoff SIGNOFF_FLAGS=--release THREADS=12` from a
+fresh clone of 5a8f37f with an empty build and HOME, run 237) gave SIGNOFF
+PASS on the partition (30 checks). The base top and the ECO'd top passed 28
+and 29 checks each, every design and layout check among them, and failed
+`levels` and `record`: that `make signoff` ran the three configurations side
+by side, so the tops found no finished run of the partition, and counted the
+block's power without the four partition copies (17.34 mW against 166.34
+mW recorded). The design is not at fault, and the three configurations had
+each given SIGNOFF PASS with `--record` on the layouts before the last flow
+change (runs 233 and 236). `make signoff` now runs the partition first
+(commit 2ec4cd2); the release run must be repeated with it. The fresh
+build's databases, DEF and GDS of both levels and of the ECO'd top are equal
+byte for byte to the incremental build of the same commit, whose own checks
+(on the base and on the ECO'd top) all passed. The pending list is empty.
+Release 2.1 (commit be1dc43), 2.0 (commit c68592f), 1.2 (commit 0166f1f),
+1.1 (commit a29ab15) and 1.0 (commit 5b9b6f0) rebuild from their commits.
+`RELEASE.rst` describes all six.
 
-## Release 2.0 and 2.1
+![Top level after the ECO, spares free and in use](runs/img/ifm_top_eco.png)
 
-The table compares release 2.0 (runs 219 and 222, its release build) with
-release 2.1 (runs 227 and 228). Power is the sign-off's figure at the typical corner on
-the testbench workload, split by `make power-breakdown`.
+## Release 2.1 against release 2.2
 
-| Figure | Release 2.0 | Release 2.1 | Runs |
+The table compares release 2.1 (runs 227 and 228) with the 2.2 base and the
+ECO'd top, all figures of 2.2 from the release run (run 237). Power is the
+sign-off's figure at the typical corner on the testbench workload. Flat
+figures come from `make clock-targets flat-timing` on the base and `make
+eco-checks` on the ECO'd top.
+
+| Figure | Release 2.1 | 2.2 base | 2.2 ECO'd top |
 |---|---|---|---|
-| Power, one partition | 64.70 mW | 37.22 mW | 222, 228 |
-| Power, block (four partitions and the top) | 291.53 mW | 166.39 mW | 222, 228 |
-| Partition: SRAM views / adders | 27.09 / 24.00 mW | 4.57 / 24.00 mW | 222, 227 |
-| Partition: flops / clock gates and buffers | 6.21 / 2.43 mW | 3.22 / 1.47 mW | 222, 227 |
-| Partition: repair buffers / other cells / leakage | 2.09 / 1.82 / 1.06 mW | 1.28 / 1.63 / 1.06 mW | 222, 227 |
-| Partition standard cells (clock, sequential, combinational) | 12.57 mW | 7.61 mW | 222, 228 |
-| Top: SRAM views / adders | 6.75 / 4.00 mW | 0.71 / 4.00 mW | 222, 227 |
-| Top: flops / clock gates and buffers | 9.78 / 3.68 mW | 4.47 / 2.01 mW | 222, 227 |
-| Top: repair buffers / other cells / leakage | 6.26 / 2.03 / 0.26 mW | 4.53 / 1.54 / 0.27 mW | 222, 227 |
-| Top standard cells (its own cells) | 21.75 mW | 12.56 mW | 222, 228 |
-| Block without the SRAM gates' saving | | 262.5 mW | 227 |
-| Clock gates, partition / top | 5 / 0 | 23 / 24 | 227 |
-| Flops behind a gate, partition / top | 4,405 of 6,288 / 0 of 5,643 | 5,816 of 6,291 / 4,505 of 5,643 | 222, 227 |
-| Setup at SS, partition alone | +19.0 ps | +8.0 ps | 219, 228 |
-| Hold at FF, partition alone | +3.8 ps | +2.7 ps | 219, 228 |
-| Setup at SS, top | +49.4 ps | +15.5 ps | 219, 228 |
-| Hold at FF, top | +7.2 ps | +6.8 ps | 219, 228 |
-| Flat setup, func SS | +13.8 ps | +9.9 ps | 219, 228 |
-| Flat hold, SS / FF | +23.7 / +9.1 ps | +28.6 / +9.1 ps | 219, 228 |
-| Least port budget margin | +9.1 ps | +6.4 ps (in_min) | 219, 228 |
-| Tap spread SS / FF | 4.3 / 3.3 ps | 4.5 ps SS, 3.2 ps FF | 219, 228 |
-| Insertion SS / FF | 457.0 / 297.5 ps | 480.0 ps SS, 304.0 ps FF | 219, 228 |
-| Skew SS / FF | 57.7 / 53.2 ps | 65.3 ps SS, 51.7 ps FF | 219, 228 |
-| Partition cells, synthesized / placed | 34,561 / 40,730 | 33,739 / 39,839 | 217 and 219, 227 |
-| Top cells, synthesized / placed | 15,077 / 22,074 | 12,952 / 20,870 | 219, 227 |
-| Cell area placed, partition / top | 5,952.5 / 3,750.3 um² | 5,898.6 / 3,540.3 um² | 219, 227 |
-| Partition outline, die | 210 x 96.12 um, 436 x 291 um | 210 x 95.31 um, 436 x 289 um | 219, 227 |
-| RVT / LVT / SLVT cells, partition | 56.7% / 43.3% / 0% | 55.8% / 44.2% / 0% | 217, 227 |
-| RVT / LVT / SLVT cells, top | 91.1% / 8.9% / 0% | 89.6% / 10.4% / 0% | 217, 227 |
-| Hold buffers, partition / top | 2.84% / 2.54% | 3.61% partition, 5.26% top | 219, 228 |
-| Repair buffers, partition / top | 5,488 / 6,716 cells | 5,542 / 7,547 cells | 222, 227 |
-| IR drop VDD / VSS, partition | 0.33% / 0.49% | 0.24% VDD, 0.24% VSS | 219, 228 |
-| IR drop VDD / VSS, top | 1.45% / 1.40% | 0.75% VDD, 0.72% VSS | 219, 228 |
+| Spare cells, partition / top | none | 408 / 328 | 408 / 328, 23 in use |
+| Placed cells, partition / top | 39,839 / 20,870 | 40,267 / 20,696 | 40,267 / 20,696 |
+| Cell area placed, partition / top | 5,898.6 / 3,540.3 um² | 5,943.1 / 3,546.6 um² | 5,943.1 / 3,546.6 um² |
+| Partition outline, die | 210 x 95.31 um, 436 x 289 um | 210 x 95.85 um, 436 x 291 um | same as base |
+| Setup at SS / hold at FF, partition alone | +8.0 / +2.7 ps | +16.4 / +1.9 ps | same as base |
+| Setup at SS / hold at FF, top alone | +15.5 / +6.8 ps | +41.2 / +8.0 ps | +19.4 / +7.8 ps |
+| Flat setup, func SS | +9.9 ps | +10.8 ps | +8.5 ps |
+| Flat hold, SS / FF | +28.6 / +9.1 ps | +14.1 / +9.1 ps | +13.6 / +9.0 ps |
+| Least port budget margin | +6.4 ps | +6.7 ps | +6.2 ps |
+| Tap spread SS / FF | 4.5 / 3.2 ps | 7.5 / 5.1 ps | 7.5 / 5.1 ps |
+| Insertion SS / FF | 480.0 / 304.0 ps | 481.2 / 312.5 ps | 481.2 / 312.5 ps |
+| Skew SS / FF | 65.3 / 51.7 ps | 75.4 / 72.9 ps | 75.4 / 72.9 ps |
+| Hold buffers, partition / top | 3.61% / 5.26% | 3.25% / 3.63% | 3.25% / 3.63% |
+| LVT cells, partition / top | 44.2% / 10.4% | 45.8% / 7.9% | 45.8% / 7.9% |
+| SLVT cells | 0% | 0% | 0% |
+| Power, one partition | 37.22 mW | 37.19 mW | same as base |
+| Power, block | 166.39 mW | 166.10 mW | 166.10 mW |
+| Standard cells, partition / top | 7.61 / 12.56 mW | 7.58 / 12.38 mW | 7.58 / 12.38 mW |
+| IR drop VDD / VSS, partition | 0.24% / 0.24% | 0.27% / 0.25% | same as base |
+| IR drop VDD / VSS, top | 0.75% / 0.72% | 0.77% / 0.73% | 0.77% / 0.73% |
 
-Margin was given up for power on the partition's setup (+19.0 to
-+8.0 ps), the flat setup (+13.8 to +9.9 ps), the least budget margin and
-the skew (57.7 to 65.3 ps at SS), since a gated branch of the clock tree
-carries a gate's delay that the free branches match only in part, and the
-hold buffers rose with the scan paths between gated and free registers.
-About three quarters of the block's saving is the SRAM gates' (96.1 mW),
-which rests on the kit's SRAM model, which charges an idle clock edge like
-an access. On silicon that saving would be smaller. The standard cells' own
-saving is 29.0 mW over the block (specification, section 18.7).
+The spares cost 0.8% of the partition's cell area and 1.1% of the top's,
+and the block's power did not rise measurably. The ECO's worst new path is
+the dealer's lane flags (+19.4 ps at sign-off), and the ECO
+changed no clock figure. Margins against release 2.1 are discussed in the
+specification, section 19.6.
 
 ## Targets and results
 
 The table gives each target against the figure of the release run, run
-228, with the check that made it (see `runs/runs.csv`).
+237, on the partition and on the ECO'd top, the released design, and the
+own checks of the incremental build of the same commit (equal layouts).
+Block power is the top's own power plus four partition copies at the
+partition run's figure, since the tops' runs counted none (run 237).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record within 2% of run 227 | run 228 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record within 2% of run 227 | run 228 | met |
-| Setup at SS, partition alone | slack >= 0 at 800 ps | +8.0 ps (sign-off, extracted) | run 228 | met |
-| Hold at FF, partition alone | slack >= 0 | +2.7 ps (sign-off, extracted) | run 228 | met |
-| Setup and hold, top | slack >= 0 in both modes, SS and FF | +15.5 ps setup SS, +6.8 ps hold FF (sign-off, extracted) | run 228 | met |
-| Flat setup across both levels, both modes | slack >= 0 | +9.9 ps func SS, +199.6 ps func FF, +306.4 ps shift SS, +502.3 ps shift FF | `make flat-timing`, run 228 | met |
-| Flat hold across both levels, both modes | slack >= 0 | +28.6 ps at SS, +9.1 ps at FF, in both modes | `make flat-timing`, run 228 | met |
-| Partition port budgets in all four instances | margins >= 0 | every margin of 11 port groups in both modes at SS and FF, least +6.4 ps (in_min) | `make budgets`, run 228 | met |
-| Tap arrival spread | <= 20 ps | 4.5 ps SS, 3.2 ps FF | `make clock-targets`, run 228 | met |
-| Insertion delay | <= 595 ps | 480.0 ps SS, 304.0 ps FF | `make clock-targets`, run 228 | met |
-| Skew over every sink of both levels | <= 100 ps | 65.3 ps SS, 51.7 ps FF | `make clock-targets`, run 228 | met |
-| Hold buffers | < 10% of cell area | 3.61% partition, 5.26% top | `make layout-shares`, run 228 | met |
-| SLVT cells | <= 28% at each level and over the block | 0% at both levels and over the block | `make layout-shares`, run 228 | met |
-| Static IR drop per rail, partition share | <= 0.7% | 0.24% VDD, 0.24% VSS | run 228 | met |
-| Static IR drop per rail, top share | <= 1.8% | 0.75% VDD, 0.72% VSS | run 228 | met |
-| Static IR drop per rail, top and partition | <= 2.5% | 0.99% VDD, 0.96% VSS | run 228 | met |
-| Power, one partition (goal) | <= 46.0 mW | 37.22 mW | sign-off goals, run 228 | met |
-| Power, block (goal) | <= 212.0 mW | 166.39 mW | sign-off goals, run 228 | met |
-| Standard cells, partition (goal) | <= 10.0 mW | 7.61 mW | sign-off goals, run 228 | met |
-| Standard cells, top (goal) | <= 18.5 mW | 12.56 mW | sign-off goals, run 228 | met |
-| Die area, partition | <= 21,200 um² | 20,015 um² (210 x 95.31 um) | `make targets-top`, run 228 | met |
-| Die area, top | <= 132,500 um² | 119,704 um² less the notch (436 x 289 um) | `make targets-top`, run 228 | met |
-| Throughput, workload | <= 1,700 cycles per tile per partition | 1,151 | bench test=workload, run 228 | met |
-| Throughput, worst flag patterns | <= 1,700 cycles, and 1,151 for the rate claim | 1,040 on all four patterns | `make throughput-worst`, run 228 | met |
-| Coverage | 90% lines and branches | 99.3% lines, 98.9% branches (top configuration), 99.8% and 99.1% (partition) | run 228 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 30/30 and 20/20 (top), 28/30 and 19/20 (partition) | run 228 | met |
-| Proofs | every task proved | nine proofs, 27 tasks (smtbmc and abc pdr, z3) | `make proofs`, run 228 | met |
-| No unknown control output after reset | none | none over 5,996 cycles | `make x-after-reset`, run 228 | met |
-| Scan shift through every chain | 4 per partition, 20 at the top | every chain shifts; longest 1,853 flops (top chains 16 to 18), partition chains 1,571 and 1,573 | `make scan-shift`, run 228 | met |
-| Floorplan targets, top | die 1.5:1, notch, mirrored pairs, channels <= 12 um | 1.51:1, channels 11.970 to 11.990 um | `make targets-top`, run 228 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record within 2% of run 233 | run 237 | met |
+| Base top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed (faults 15 of 15 among them), levels and record failed on the run order; PASS with record in run 233 | run 237 | not met |
+| ECO'd top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 passed (frozen, equivalence and goals among them), levels and record failed on the run order; PASS with record in run 236 | run 237 | not met |
+| ECO: cells added, removed, moved, resized (goal) | 0 each | 0, 0, 0, 0 | run 237 | met |
+| ECO: nets rerouted (goal) | <= 300 | 49 | run 237 | met |
+| ECO: layers above M5 and their vias | unchanged | V5 to Pad, pins, pin order, outline, base layers and clock tree unchanged | run 237 | met |
+| Setup at SS, partition alone | slack >= 0 at 800 ps | +16.4 ps (sign-off, extracted) | run 237 | met |
+| Hold at FF, partition alone | slack >= 0 | +1.9 ps (sign-off, extracted) | run 237 | met |
+| Setup and hold, ECO'd top | slack >= 0 in both modes, SS and FF | +19.4 ps setup SS, +7.8 ps hold FF (sign-off, extracted) | run 237 | met |
+| Flat setup across both levels, both modes | slack >= 0 | +8.5 ps func SS, +203.5 ps func FF, +324.3 ps shift SS, +512.8 ps shift FF | run 237 | met |
+| Flat hold across both levels, both modes | slack >= 0 | +13.6 ps at SS, +9.0 ps at FF, in both modes | run 237 | met |
+| Partition port budgets in all four instances | margins >= 0 | every margin of 11 port groups in both modes at SS and FF, least +6.2 ps (in_min) | run 237 | met |
+| Tap arrival spread | <= 20 ps | 7.5 ps SS, 5.1 ps FF | run 237 | met |
+| Insertion delay | <= 595 ps | 481.2 ps SS, 312.5 ps FF | run 237 | met |
+| Skew over every sink of both levels | <= 100 ps | 75.4 ps SS, 72.9 ps FF | run 237 | met |
+| Hold buffers | < 10% of cell area | 3.25% partition, 3.63% top | run 237 | met |
+| SLVT cells | <= 28% at each level and over the block | 0% at both levels and over the block | run 237 | met |
+| Static IR drop per rail, partition share | <= 0.7% | 0.27% VDD, 0.25% VSS | run 237 | met |
+| Static IR drop per rail, top share | <= 1.8% | 0.77% VDD, 0.73% VSS | run 237 | met |
+| Static IR drop per rail, top and partition | <= 2.5% | 1.03% VDD, 0.98% VSS | run 237 | met |
+| Power, one partition (goal) | <= 46.0 mW | 37.19 mW | run 237 | met |
+| Power, block (goal) | <= 212.0 mW | 166.10 mW | run 237 | met |
+| Standard cells, partition (goal) | <= 10.0 mW | 7.58 mW | run 237 | met |
+| Standard cells, top (goal) | <= 18.5 mW | 12.38 mW | run 237 | met |
+| Die area, partition | <= 21,200 um² | 20,128 um² (210 x 95.85 um) | run 237 | met |
+| Die area, top | <= 132,500 um² | 120,532 um² less the notch (436 x 291 um) | run 237 | met |
+| Throughput, workload | <= 1,700 cycles per tile per partition | 1,151 (ECO bench) | run 237 | met |
+| Throughput, worst flag patterns | <= 1,700 cycles, and 1,151 for the rate claim | 1,040 on all four patterns, on the patched RTL | run 237 | met |
+| Directed repair cases | pass | edges_bins, edges_reach, ready_pulses, reset_idle, threshold_first, on the patched RTL | run 237 | met |
+| Coverage | 90% lines and branches | 99.3% lines, 99.0% branches (ECO'd top), 99.8% and 99.1% (partition) | run 237 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 30/30 and 20/20 (ECO'd top), 28/30 and 19/20 (partition) | run 237 | met |
+| Proofs | every task proved | nine proofs, 27 tasks (smtbmc and abc pdr, z3) | run 237 | met |
+| No unknown control output after reset | none | none over 5,996 cycles, on the patched RTL | run 237 | met |
+| Scan shift through every chain, spare flops included | 4 per partition, 20 at the top | every chain shifts; longest 1,861 flops (top chains 16 to 18) | run 237 | met |
+| Floorplan targets, top | die 1.5:1, notch, mirrored pairs, channels <= 12 um | met (436 x 291 um, notch 87.20 x 72.75 um) | run 237 | met |
 
-The static drop of each rail is given below for each level (run 228) and for
+The static drop of each rail is given below for each level (run 237) and for
 the path from the top's supply to a partition cell.
 
 | Rail | Top (share 1.8%) | Partition (share 0.7%) | Sum (limit 2.5%) |
 |---|---|---|---|
-| VDD | 0.75% | 0.24% | 0.99% |
-| VSS | 0.72% | 0.24% | 0.96% |
+| VDD | 0.77% | 0.27% | 1.03% |
+| VSS | 0.73% | 0.25% | 0.98% |
 
-CI (`.ci/run`) passed from a clean clone with an empty HOME in 14.9 minutes
-at commit 338682d, whose design, flow and checks are those of the release.
-The release run is recorded in `runs/228_release_2_1.rst` with its excerpt
-`runs/228_release_excerpt.txt`.
+CI (`.ci/run`) passed from a clean clone with an empty HOME in 14.3 minutes
+at commit 5a8f37f, the release commit. The release run is recorded in `runs/237_release_2_2.rst`
+with its excerpt `runs/237_release_excerpt.txt`.
 
 ## Open items
 
-Every target and goal is met and nothing is pending. These limits of what
-was checked stay open, and `RELEASE.rst` lists them with the other known
-weaknesses:
+Every target and goal is met on the layouts of 5a8f37f, but the release
+run did not sign the tops off (above), and the release run must be repeated
+with `make signoff` as it now stands. These limits of what was checked stay
+open, and `RELEASE.rst` lists them with the other known weaknesses:
 
+- The ECO's patch finder checks its edits against the new netlist on random
+  patterns only (65,536 patterns, of which 95 reach the read data change,
+  and two further sets). The sign-off's equivalence check of the ECO'd
+  netlist against the patched RTL is the proof (run 236).
+- The ECO's worst new path, the lane flags' AND, has +19.4 ps at
+  sign-off (+8.5 ps on the flow's estimate), and the metal-only method can
+  neither size nor buffer it. A later ECO on the same cone has little room.
+- The ECO drew 17 spares from the register block's cluster, 5 from the
+  dealer's and 1 from the combiner's. The farthest placed cell of the top
+  stands 117 um from a spare of each kind (east end of the repaired output
+  pins), and a partition's 34 um.
+- The order of the top's pins along the north and south edges and of the
+  partition's along the south edge changed from release 2.1, because pin
+  placement follows the placed cells (integration notes, section 14).
+- The tile entry leaves' step is computed from a global route, and on the
+  layouts of run 232 the routed lateness of the moved leaves came within 12
+  ps of the prediction, while two leaves that stayed or took one step came
+  out 20 to 66 ps earlier than predicted. The sign-off's port-register check
+  holds every entry register within 40 ps of the mean at every corner.
+- The bench allows twelve runs, so the second seed of `reset_reg` runs in
+  the ECO configuration's extra bench, which does not count at a release,
+  beside `reset_idle` and `threshold_first`.
 - The power goals and most of the saving rest on the kit's SRAM model,
   which charges an idle clock edge like an access (specification, section
   18.2). The standard cells' goals stand apart from it.
-- The partition's clock stage leaves two tree buffers without a sink
-  (`clkbuf_6_2__f_clk`, `clkbuf_6_3__f_clk`, 0.011 mW), from the moves of
-  late free leaves up the tree (run 227). They serve no function, and their
-  removal is left to the next release's clock stage.
-- The partition's setup margin at sign-off is +8.0 ps and its hold at FF
-  +2.7 ps, thinner than release 2.0's, and the least budget margin is
-  +6.4 ps (in_min).
-- The partition's clock stage moves the tile entry register's leaves 25 ps
-  before the mean arrival, a figure taken from the routed result of run 227
-  rather than computed, because the tree builder's estimate put that branch
-  45 ps early against routing.
-- The top flow times the partitions' outputs at their whole budget share,
-  by assigned late arcs in the flow's constraints only. Sign-off and the
-  budget check time the real arcs.
-- Mutants of the power-only logic (a gate enable forced to 1) change no
-  port. The sign-off's mutant check proves that before it replaces one, and
-  the SRAM wrappers' assertions fail on an SRAM clock edge without its chip
+- Mutants of power-only logic (a gate enable forced to 1) change no port.
+  The sign-off's mutant check proves that before it replaces one, and the
+  SRAM wrappers' assertions fail on an SRAM clock edge without its chip
   enable, but no bench checks that a flop gate stays closed when idle.
-- Survivors that no port test catches are answered by proofs only:
-  `ifm_bank_array.v:36` and `ifm_tile_read.v:157` by `make proof-window`,
-  the three of release 1.2's second draw by `make proof-rewrite`,
-  `make proof-command` and `make proof-crossing`, and the partition's
-  `ifm_chain.v:85`, which changes only a message that the top drops, by
-  `make proof-chain` (runs 221 and 230). The directed case
-  `threshold_first`, which catches `ifm_floor.v:202`, is an extra bench and
-  does not count at a release.
-- The register crossing's proof holds for at least three `clk` edges in each
-  `reg_clk` period and fails with two, which the specification does not
-  state as a limit. The specified clocks give ten.
+- Survivors that no port test catches are answered by proofs only, as in
+  release 2.1 (runs 221 and 230).
 - The partition is about 35% above the first estimate of 25,000 cells
-  (33,739 synthesized), for the reasons of the specification's sections 15.6
-  and 17.
+  (33,739 synthesized), for the reasons of the specification's sections
+  15.6 and 17.
 - The tile port to bank write takes 5 cycles, the limit fixed by the
   architecture, with no cycle to spare.
 - The register-port synchronizers' MTBF rests on an assumed time constant,
   since the kit gives none (specification, section 17.5).
 - The sign-off's DRC judges a sample of each level's windows, drawn by its
   seed, so part of the final layout has not been judged by it.
-- The SRAM macros have no layout in the kit and stay empty cells in both GDS.
-- The block's wires on M2 to M5 use the 0.1 um strip inside the notch's inner
-  edges, which the controller in the notch must keep clear of.
+- The SRAM macros have no layout in the kit and stay empty cells in both
+  GDS.
+- The block's wires on M2 to M5 use the 0.1 um strip inside the notch's
+  inner edges, which the controller in the notch must keep clear of.
 - In the shift mode a plain OpenSTA session leaves the registers behind
   clock gates untimed, with the hand-off SDC as with the project's
-  constraints, because it drops a gate's rising arc when the test enable is
-  held at 1. The sign-off times them. Release 2.1 has more such registers.
+  constraints. The sign-off times them.
 
 ## Layout of the repository
 
@@ -196,11 +200,12 @@ weaknesses:
 | `model/` | bit-exact reference model |
 | `doc/` | specification, interface, design review and integration notes |
 | `constraints/` | SDC by level and mode, and the flow's own SDC per level |
-| `flow/` | layout stages of both levels (floorplan, grid, scan, placement, clock tree, routing, ECO, final), pictures and hand-off |
+| `flow/` | layout stages of both levels (floorplan, grid, scan, spare cells, placement, clock tree, routing, timing repair, final), the metal-only ECO stages (`flow/eco/`), pictures and hand-off |
+| `eco/` | the release 2.2 change as one patch of the RTL, model, cases and design file, applied by make to a copy |
 | `tools/` | everything that names the tools: make include, synthesis script, versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks, the path class report and the budget and tap reports |
-| `handoff/` | committed text views of the hand-off (LEF, Liberty, GDS manifests, tap report, budgets) |
+| `handoff/` | committed text views of the hand-off (LEF, Liberty, GDS manifests, tap report, budgets, spare lists) |
 | `runs/` | run table, run records, pictures and report excerpts |
 
 ## Tools needed
@@ -218,10 +223,14 @@ target creates what it needs.
 | Command | Does |
 |---|---|
 | `.ci/run` | the test command: `make ci` from an empty build with an empty HOME |
-| `make ci` | bench, coverage and mutants; partition flow through global placement with its checks; equivalence of that netlist with the RTL; early sign-off of both levels; floorplan and scan target check |
+| `make ci` | bench, coverage and mutants; the ECO's patched bench; partition flow through global placement with its checks; equivalence of that netlist with the RTL; early sign-off of both levels; floorplan and scan target check |
 | `make final-lane`, `make final-top` | each level from RTL to GDS (about 8 minutes for both on 8 threads) |
-| `make handoff` | hand-off views into `build/handoff`: LEF, Liberty, GDS and their manifests, netlists, SPEF, SDC, tap report, budgets |
-| `make signoff` | every level from a clean build to GDS, the hand-off views, the sign-off command on both levels, the proofs and the own checks (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | hand-off views into `build/handoff`, of the partition and the ECO'd top: LEF, Liberty, GDS and their manifests, netlists, SPEF, SDC, tap report, budgets, spare lists |
+| `make signoff` | both levels of the base from a clean build to GDS, the trial and the ECO on the base's top, the hand-off views, the sign-off command on the partition, the base top and the ECO'd top side by side, the proofs and the own checks on the base and on the ECO'd top (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make eco-src eco-synth eco-edits` | the patched copy of the sources, its synthesis with the frozen script, and the edit list that maps the change onto spare cells |
+| `make eco-trial`, `make eco-layout` | the trial patch and the ECO on the base's routed top, with the changed nets routed on M2 to M5 and spliced into the base |
+| `make eco-checks` | the own checks again on the ECO'd top and the patched RTL |
+| `make spare-report` | each level's spares by kind and cluster, their use and each kind's reach |
 | `make x-after-reset throughput-worst bench-extra targets-top scan-shift layout-shares clock-targets flat-timing budgets tap-report` | the own checks one by one |
 | `make proofs` | the proofs of `tests/formal` (saturation guards of the repair stage, chain fields, the collector's beat count, floor events after reset, the write slot's room, the flag command's done, the register crossing's answers, bank words written between reads, the window outputs that the repair reads) |
 | `make path-classes-lane`, `make path-classes-top` | the worst setup path of each path class of a level, with its depth and Vt mix |
@@ -229,7 +238,7 @@ target creates what it needs.
 | `make buffer-causes` | the cells that layout added at each level, sorted by cause |
 | `make power-breakdown` | each level's sign-off power by class, unit, clock gate and SRAM, with the gates' and SRAMs' enable duties (run 222), read from the build that `BUILD` names without writing to it |
 | `make handoff-sdc-check` | the hand-off SDC read in a plain OpenSTA session (part of `make handoff`) |
-| `make pictures` | the layout pictures in `runs/img` |
+| `make pictures`, `make picture-eco` | the layout pictures in `runs/img`, and the ECO'd top with its spares |
 
 ## Faults
 
