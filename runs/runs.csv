@@ -92,5 +92,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 235,2026-12-27,ifm_top,eco,0.0,0.0,9.0,0,0,3588.6,21194,2a6414f,"CONTROL.REPAIR_OFF on spares: 23 gates and 2 flops of the regs and combiner clusters, 50 nets rerouted, 0 cells added, removed, moved or resized; worst new path +9.9 ps (lane_flags[1]) after -115.6 and -19.0 ps in the first two attempts"
 236,2026-12-27,ifm_top_eco,signoff,0.0,0.0,6.3,0,0,3588.6,21194,2a6414f,"ECO'd top: first run's frozen check could not read the base database (schema 0.139 > 0.129), start moved to the base DEF; SIGNOFF PASS (31 checks, frozen 16 of 16, nets_rerouted 50) with record; setup +23.9 ps; 166.34 mW; make eco-checks passed 8 checks"
 237,2026-12-27,ifm_lane,signoff,0.0,0.0,1.9,0,0,5943.1,40267,5a8f37f,"release 2.2: make signoff SIGNOFF_FLAGS=--release THREADS=12 from a fresh clone; SIGNOFF PASS; setup +16.4 ps; IR 0.27% / 0.25%; 37.19 mW"
-237,2026-12-27,ifm_top,signoff,0.0,0.0,8.0,0,0,3546.6,20696,5a8f37f,"release 2.2 base top: same make signoff; SIGNOFF FAIL; setup +41.2 ps; IR 0.77% / 0.73%; block 166.10 mW"
-237,2026-12-27,ifm_top_eco,signoff,0.0,0.0,7.8,0,0,3546.6,20696,5a8f37f,"release 2.2 ECO'd top: same make signoff; SIGNOFF FAIL; setup +19.4 ps; 49 nets rerouted; block 166.10 mW; unfinished min for the whole run; CI passed at 5a8f37f in 14.3 min; fresh build equal to the incremental one byte for byte"
+237,2026-12-27,ifm_top,signoff,0.0,0.0,8.0,0,0,3546.6,20696,5a8f37f,"release 2.2 base top: same make signoff; SIGNOFF FAIL on levels and record only (run beside the partition, block power without its copies), 28 passed; setup +41.2 ps; IR 0.77% / 0.73%; block 166.10 mW (own share and four partition copies)"
+237,2026-12-27,ifm_top_eco,signoff,0.0,0.0,7.8,0,0,3546.6,20696,5a8f37f,"release 2.2 ECO'd top: same make signoff; SIGNOFF FAIL on levels and record only (same cause), 29 passed; setup +19.4 ps; 49 nets rerouted; block 166.10 mW (own share and four partition copies); own checks still running when recorded; CI passed at 5a8f37f in 14.3 min; fresh build equal to the incremental one byte for byte"
