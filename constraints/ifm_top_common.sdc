@@ -14,9 +14,13 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The flag memories have a typical view only
+# The flag memories have a typical view only, so they get the banks' twice
+# derate. Their setup and hold times both grow by it (50 ps of hold becomes
+# 55 ps).
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -119,6 +119,27 @@ foreach instance $instances {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM inputs
+# ----------------------------------------------------------------------------
+# Their checks carry the derate of the typical-only views, so the margins at
+# the banks and the flag memories are given apart.
+foreach master {fakeram_256x64 fakeram7_128x64} {
+    set macros [get_cells -hierarchical -filter "ref_name == $master"]
+    set pins [get_pins -of_objects $macros -filter "direction == input"]
+    foreach {delay name} {max setup min hold} {
+        set worst [worst_path $delay -to $pins]
+        if {![llength $worst]} {
+            verdict 0 ${name}_sram "no timed path to the pins of $master"
+            continue
+        }
+        lassign $worst slack start end
+        verdict [expr {$slack >= 0}] ${name}_sram \
+            [format "%7.1f ps worst at the pins of %d %s, $mode at $corner (%s to %s)" $slack [llength $macros] \
+                 $master $start $end]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Flag chain and tile lanes across the spine
 # ----------------------------------------------------------------------------
 # The chain order is read from the timed paths out of each partition's chain

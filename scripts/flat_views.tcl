@@ -54,6 +54,14 @@ set sdc [dict get {func constraints/ifm_top.sdc shift constraints/ifm_top_shift.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# The top's SDC derates only its own flag memories. The banks inside the
+# partitions take the derate of the partition's SDC here, delays and checks.
+set banks [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_delay 0.90 $banks
+set_timing_derate -late  -cell_delay 1.10 $banks
+set_timing_derate -early -cell_check 1.10 $banks
+set_timing_derate -late  -cell_check 1.10 $banks
 puts "INFO  session       mode $mode, corner $corner, $sdc"
 
 # Clock reconvergence pessimism removal
