@@ -62,9 +62,9 @@ holds in all four instances. The partition keeps 280 ps from pin to register
 or register to pin unless the table below gives less, and the budgets count
 from the mean clock arrival at the port registers.
 
-=======================  =====  ===  =======  =======  ============================================
+=======================  =====  ===  =======  =======  ====================================================
 Port                     Width  Dir  Clock    Budget   Meaning
-=======================  =====  ===  =======  =======  ============================================
+=======================  =====  ===  =======  =======  ====================================================
 ``clk``                  1      in                     clock, tap at the middle of the south edge
 ``rst_n``                1      in   ``clk``  240 ps   synchronized core reset from a top flop
 ``scan_en``              1      in   ``clk``  240 ps   scan enable, constant in each mode
@@ -81,9 +81,9 @@ Port                     Width  Dir  Clock    Budget   Meaning
 ``chain_out_valid``      1      out  ``clk``  280 ps   chain message valid
 ``chain_out_first``      1      out  ``clk``  280 ps   frame-start marker
 ``chain_out_flags``      16     out  ``clk``  280 ps   chirp flags or geometry
-``cfg_segments``         5      in   ``clk``  280 ps   S, sampled at each frame start
-``cfg_records``          7      in   ``clk``  280 ps   R, sampled at each frame start
-``cfg_threshold``        12     in   ``clk``  280 ps   T, sampled at each frame start
+``cfg_segments``         5      in   ``clk``  280 ps   S, sampled 5 cycles after each frame-start sample
+``cfg_records``          7      in   ``clk``  280 ps   R, sampled 5 cycles after each frame-start sample
+``cfg_threshold``        12     in   ``clk``  280 ps   T, sampled 5 cycles after each frame-start sample
 ``tin_data``             256    in   ``clk``  280 ps   tile beat from the broadcast lane
 ``tin_flags``            2      in   ``clk``  280 ps   flags of the beat's two chirps
 ``tin_valid``            1      in   ``clk``  280 ps   beat for this partition
@@ -93,7 +93,7 @@ Port                     Width  Dir  Clock    Budget   Meaning
 ``tout_valid``           1      out  ``clk``  240 ps   repaired beat valid
 ``tout_last``            1      out  ``clk``  240 ps   beat 255 of a tile
 ``tout_ready``           1      in   ``clk``  280 ps   collector may take beats
-=======================  =====  ===  =======  =======  ============================================
+=======================  =====  ===  =======  =======  ====================================================
 
 The partition registers ``tout_ready`` and sends from that copy, so a
 repaired beat leaves on ``tout_`` exactly two cycles after a cycle in which
@@ -227,6 +227,9 @@ domain. The request crosses as a level through a three-flop synchronizer, the
 core raises an acknowledge level that crosses back through two flops, and the front
 end takes a new request only after it has seen the core's acknowledge low
 again.
+
+``reg_clk`` may stop while no access is in flight, that is with ``reg_req``
+and ``reg_ack`` low.
 
 The crossing needs at least three ``clk`` edges in each ``reg_clk`` period.
 Its formal proof holds with three and fails with two, so a chip that slows
@@ -371,8 +374,8 @@ flag memory became COMPLETE. It counts the flags that arrived through the flag
 chain for that frame's 512 chirps, after the four partitions' flags were
 combined. Flags that the register port writes into a flag memory are not
 counted. The fields take their new values in the same ``clk`` cycle in which
-the memory's state in STATUS becomes COMPLETE, and hold them until the next
-frame completes. The first frame after a core reset has no frame reference,
+the memory's state in STATUS becomes COMPLETE (section 6.2), and hold them
+until the next frame completes. The first frame after a core reset has no frame reference,
 so it has no flags and completes with FLAG_COUNT at 0, the reset value.
 
 ======  =======  ======  =====  =============================================================
@@ -435,8 +438,9 @@ write to a word of a DETECTING memory that     lost when detection reaches that 
 detection has not reached yet
 write to a COMPLETE memory                     used when that frame is repaired
 write to the REPAIRING memory                  used by the flag fetches after the write. Which tile
-                                               sees it first is free, because the dealer fetches
-                                               ahead of the beats
+                                               sees it first is free, because the dealer reads the
+                                               word of a tile's beats 2k and 2k+1 up to 6 beats
+                                               before beat 2k is sent to its partition
 write to an EMPTY memory                       kept until a frame in that memory fills the word
 read of the word that detection is filling     the word as last written, with the bits of chirps
                                                not yet decided at 0
@@ -453,8 +457,12 @@ memory out of EMPTY or DETECTING and only the dealer moves it out of COMPLETE
 or REPAIRING. The two therefore do not move the same memory in the same cycle.
 The dealer releases a memory when it sends the last beat of the frame's last
 tile to its partition, and the combiner sees the release from the next cycle
-on. While a first beat waits, ``tile_ready`` falls once the two entry
-registers of the dealer are full. The outcomes at the ports are listed below.
+on. While a first beat waits at the dealer's head, the dealer takes at most
+one more beat. A memory's state in STATUS becomes DETECTING in the 21st
+``clk`` cycle after the cycle in which ``rfft_frame_start`` is taken, and
+COMPLETE in the 21st cycle after the one in which the last sample of chirp
+511 is taken (bin 64·S-1 of record R-1). The outcomes at the ports are listed
+below.
 
 =========================================================  ==================================================
 Case                                                       Outcome
@@ -472,6 +480,10 @@ beat of the last tile under repair is taken at ``tile_``   released memory or ov
 until the first beat of that tile leaves on ``rep_``
 ``tile_frame_start`` before the last tile of the frame     the old frame ends, its memory becomes EMPTY
 under repair
+``rfft_frame_start`` taken from 64 cycles before a         order free, so the new frame either takes the
+``tile_frame_start`` that ends a frame early is taken at   freed memory or overruns
+``tile_`` until the first beat of that tile leaves on
+``rep_``
 tiles after the last tile of a frame, before the next      pass unrepaired
 ``tile_frame_start``
 =========================================================  ==================================================

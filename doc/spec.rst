@@ -107,8 +107,9 @@ the first sample of a record whatever ``rf_record_start`` says.
 ``rf_record_start`` marks the first sample of each record. Because the stream
 has no ready signal, detection takes one sample per cycle without stalling.
 
-The lane samples ``cfg_segments``, ``cfg_records`` and ``cfg_threshold`` with
-the frame-start sample and holds them for the frame. After a reset it ignores
+The lane samples ``cfg_segments``, ``cfg_records`` and ``cfg_threshold`` five
+cycles after the frame-start sample, when that sample reaches the floor
+stage, and holds them for the frame. After a reset it ignores
 samples until the first frame start.
 
 The record index advances on each record start that is not a frame start.
@@ -184,7 +185,8 @@ record (record R-1) ends. A record ends after the compare of segment S-1, or
 at the record start that cuts it short. When the cut record was the chirp's
 last, that record start begins record 0 of the next chirp. A frame start
 discards a partly received chirp without a decision. Test frames use complete
-records, and the cut-short rules exist for robustness.
+records. The cut-short rules hold while every chirp spans at least 64
+samples. With shorter chirps the flags are undefined.
 
 4 Flag chain
 ============
@@ -306,7 +308,8 @@ tile. When such a beat reaches the dealer, it does the following, in order:
    overran or was cut short), the frame passes unrepaired without waiting.
    If frame P has not been started, the beat is held until detection starts
    it, and step 2 is repeated.
-4. P is incremented when the frame's first beat is taken.
+4. P is incremented when the frame's first beat is sent to its partition,
+   after the claim or the pass.
 
 During repair each tile takes its flags from the REPAIRING memory. When the
 tile count reaches the limit the memory becomes EMPTY, and further tiles up to
@@ -394,7 +397,8 @@ L ≤ 31, right anchor only  x[e] (the run starts at chirp 0)
 clean chirp                unchanged
 =========================  ============================================
 
-The interpolation is exact in fixed point::
+The interpolation is computed in fixed point as below, within 14 LSB of the
+exactly rounded x[a] + d·k/n, because Rn is a rounded 16-bit reciprocal::
 
     d  = x[e] - x[a]                          17-bit signed
     n  = L + 1
