@@ -37,6 +37,7 @@ ci-signoff:
 	$(call signoff_run,signoff/ifm_top.toml,$(CI_DIR)/signoff_top,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage)
 	$(MAKE) --no-print-directory eco-src
 	$(call signoff_run,signoff/ifm_top_eco.toml,$(CI_DIR)/signoff_top_eco,--only lock$(comma)design$(comma)bench)
+	$(MAKE) --no-print-directory CHECK_DIR=$(CI_DIR)/checks power-up
 
 # ----------------------------------------------------------------------------
 # Constraints before routing

@@ -52,6 +52,45 @@ x-after-reset:
 	@grep -q '^PASS  x_after_reset' $(CHECK_DIR)/x_after_reset/sim.log
 
 # ----------------------------------------------------------------------------
+# Register reset values after a power-up with both resets
+# ----------------------------------------------------------------------------
+# The front end starts held at a write of each kind below, the rest of the
+# top unknown, and every register must read its reset value. The bench is
+# part of the ECO's patch, so it runs on the patched copy.
+POWER_UP_CASES := control threshold geometry flag_read
+POWER_UP_DIR   := $(CHECK_DIR)/power_up
+
+.PHONY: power-up
+
+power-up: $(ECO_DESIGN)
+	@rm -rf $(POWER_UP_DIR)
+	@for name in $(POWER_UP_CASES); do \
+	  $(MAKE) --no-print-directory power-up-case-$$name || touch $(POWER_UP_DIR)/$$name/error; \
+	done
+	@failed=""; \
+	for name in $(POWER_UP_CASES); do \
+	  log=$(POWER_UP_DIR)/$$name/sim.log; \
+	  if [ ! -e $(POWER_UP_DIR)/$$name/error ] && grep -q "^PASS  power_up $$name:" $$log 2>/dev/null; then \
+	    grep '^PASS  power_up' $$log; \
+	  else \
+	    echo "FAIL  power_up  $$name  $$(grep -m 1 '^FAIL' $$log 2>/dev/null || echo 'no PASS line')"; \
+	    failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -z "$$failed" ]; then \
+	  echo "PASS  power_up  $(words $(POWER_UP_CASES)) cases"; \
+	else \
+	  echo "FAIL  power_up  failed:$$failed"; exit 1; \
+	fi
+
+power-up-case-%: $(ECO_DESIGN)
+	@mkdir -p $(POWER_UP_DIR)/$*
+	@printf '%s\n' $(ECO_RTL) $(ECO_SRC)/tb/models/fakeram_256x64.v $(ECO_SRC)/tb/models/fakeram7_128x64.v \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ECO_SRC)/tests/power_up_tb.v +power_up=$* \
+	  > $(POWER_UP_DIR)/$*/files.f
+	$(call simulate,$(POWER_UP_DIR)/$*/files.f,power_up_tb,1,$(POWER_UP_DIR)/$*/sim.log)
+
+# ----------------------------------------------------------------------------
 # Worst-case throughput
 # ----------------------------------------------------------------------------
 # Each case fills every segment of the repaired frame with runs of one length
@@ -439,8 +478,8 @@ $(SPARE_DIR)/ifm_top_eco_spares.txt: $(ECO_TOP)/6_final.def scripts/spare_report
 # ECO'd top and the patched copy, in a folder of their own.
 ECO_CHECK_DIR  := $(BUILD)/checks_eco
 ECO_RTL         = $(shell python3 -c 'import json; print(*json.load(open("$(ECO_DESIGN)"))["files"])')
-ECO_CHECKS     := x-after-reset throughput-worst bench-extra targets-top scan-shift-top layout-shares clock-targets \
-                  flat-timing
+ECO_CHECKS     := x-after-reset power-up throughput-worst bench-extra targets-top scan-shift-top layout-shares \
+                  clock-targets flat-timing
 
 .PHONY: eco-checks
 

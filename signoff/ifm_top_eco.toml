@@ -78,6 +78,16 @@ to     = ["u_reg_reset_sync.u_sync.g_stage[*].u_flop"]
 modes  = ["func"]
 reason = "asynchronous register-port reset pin into its two-stage synchronizer"
 
+# The core's copy of the register-port reset pin, in three spare flops from
+# spare_regs_SDFHx1_1
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["spare_regs_SDFHx1_1"]
+stages = 3
+modes  = ["func"]
+reason = "asynchronous register-port reset pin into the core's three-stage synchronizer, which holds off register accesses while the pin is low"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_port.request", "u_reg_port.core_ack"]
