@@ -478,8 +478,8 @@ $(SPARE_DIR)/ifm_top_eco_spares.txt: $(ECO_TOP)/6_final.def scripts/spare_report
 # ECO'd top and the patched copy, in a folder of their own.
 ECO_CHECK_DIR  := $(BUILD)/checks_eco
 ECO_RTL         = $(shell python3 -c 'import json; print(*json.load(open("$(ECO_DESIGN)"))["files"])')
-ECO_CHECKS     := x-after-reset power-up throughput-worst bench-extra targets-top scan-shift-top layout-shares \
-                  clock-targets flat-timing
+ECO_CHECKS     := x-after-reset power-up proof-crossing-eco throughput-worst bench-extra targets-top scan-shift-top \
+                  layout-shares clock-targets flat-timing
 
 .PHONY: eco-checks
 

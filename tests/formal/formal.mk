@@ -8,7 +8,7 @@ THREADS            ?= 4
 PROOF_DIR          := $(BUILD)/proofs
 
 .PHONY: proofs proof-saturation proof-chain proof-collector proof-floor proof-room proof-command proof-crossing proof-rewrite \
-        proof-window
+        proof-window proof-crossing-eco
 
 proofs: proof-saturation proof-chain proof-collector proof-floor proof-room proof-command proof-crossing proof-rewrite \
         proof-window
@@ -81,6 +81,14 @@ proof-command:
 # ----------------------------------------------------------------------------
 proof-crossing:
 	$(call prove,crossing,tests/formal/reg_abandon.sby)
+
+# The same on the ECO's patched copy, whose core holds off accesses while
+# reg_rst_n is low. The copy's proof file names the copy's sources.
+proof-crossing-eco: $(ECO_DESIGN)
+	@mkdir -p $(PROOF_DIR)
+	sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' -e 's#^tests/formal/#$(ECO_SRC)/tests/formal/#' \
+	  $(ECO_SRC)/tests/formal/reg_abandon.sby > $(PROOF_DIR)/reg_abandon_eco.sby
+	$(call prove,crossing_eco,$(PROOF_DIR)/reg_abandon_eco.sby)
 
 # ----------------------------------------------------------------------------
 # Every bank word is written again between two reads
