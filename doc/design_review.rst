@@ -29,7 +29,13 @@ from the review of the spare-cell and metal-only ECO plan of release 2.2
 (specification, section 19), and rows 73 to 77 from a review of the design
 as built by a reviewer who had no part in that change, who had the
 requirements, the plan's section on release 2.2 and the specification and
-interface document with section 19, and who stopped at five faults. Rows 43 and 46 to 50 were answered with the runs at 800 ps
+interface document with section 19, and who stopped at five faults. Rows
+78 to 80 come from a review of the register port's power-up mend in the
+ECO (specification, sections 9.2 and 19.3) by a reviewer who had no part
+in it, who had the patched RTL, the patch, the interface's sections 4 and
+6.6, the specification's section 9.2, the integration notes' section 5 and
+the constraints, and who worked the reset orders in simulation of the RTL
+and of the ECO'd netlist. Rows 43 and 46 to 50 were answered with the runs at 800 ps
 (runs 201 to 208). Where the requirements and the design differ, the row gives the
 reason. A finding is closed when the test or
 run named for it passes. The findings are listed below.
@@ -463,6 +469,27 @@ Row  Failing case                                  Severity  Fix or reason for n
      after a pass, and the ECO configuration
      compared a spare list that was not
      committed.
+78   Both resets at power-up, apart, with rst_n    high      No logic can mend it: after rst_n alone the   make power-up, orders
+     first: rst_n low from 0 to 3.5 ns, reg_rst_n            core must carry out a request that the front  together, reg_first and
+     low from 20 to 60 ns, the front end holding             end holds, and it cannot tell that request    reg_late
+     a write of 1 to CONTROL. The hold-off is 0              from a power-up value. The power-up order is
+     while the pin is high, so the core starts               a rule of the block, stated in the
+     the held write at 6.0 ns, and CONTROL reads             specification (9.2), the interface (6.6) and
+     1 after both resets (RTL and ECO'd netlist).            the integration notes (5).
+79   The first rule (reg_rst_n asserted before     medium    reg_rst_n must be asserted at least 3 clk     make power-up, order
+     rst_n is released) has no margin: with                  cycles (2.4 ns) before rst_n is released,     reg_late (3 cycles, no pin skew)
+     reg_rst_n falling 0.1 ns before rst_n rises             which covers 800 ps between the pins' paths
+     and 300 ps on its path to the new first                 and one cycle of a metastable first stage.
+     stage, within the 800 ps bound, that stage
+     takes the pin one edge late, the hold-off is
+     still 0 at the core's first edge, and the
+     held write is carried out.
+80   The specification said that the front end's   low       Count corrected. The mend does not depend on  specification section 9.2
+     reset clears the request 2 or 3 reg_clk                 it, since reg_rst_n stays low for at least 4
+     edges after reg_rst_n falls. The request                edges.
+     flop reads the synchronizer's output of the
+     edge before, so it is the third or fourth
+     edge.
 ===  ============================================  ========  ============================================  ===========================
 
 Rows 1 and 2 are now carried by the frame numbers of row 10, and row 6 by the

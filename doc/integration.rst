@@ -183,14 +183,18 @@ propagated tree.
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
 Both are active low and may be asserted and released at any time, together or
-apart, because each passes through a synchronizer of its own. The rules for
-the SoC are listed below.
+apart, because each passes through a synchronizer of its own. At power-up
+``reg_rst_n`` must be asserted at least 3 ``clk`` cycles before ``rst_n`` is
+released, so that the core takes no request that the register port's front
+end holds from power-up. The rules for the SoC are listed below.
 
 =====================================  ===========================================================
 Rule                                   Value
 =====================================  ===========================================================
 Pulse length                           at least 4 cycles of the reset's clock, with that clock
                                        running (3.2 ns for ``rst_n``, 32 ns for ``reg_rst_n``)
+Order at power-up                      ``reg_rst_n`` asserted at least 3 ``clk`` cycles (2.4 ns)
+                                       before ``rst_n`` is released
 Pin to first synchronizer stage        at most 800 ps, not checked for hold
 First ``rfft_frame_start`` after       at least 8 ``clk`` cycles (6.4 ns) after ``rst_n`` rises
 ``rst_n``

@@ -530,6 +530,9 @@ Case                                  Outcome
                                       register then holds the written value, not its reset value.
 both resets during an access          the access may or may not be carried out, and the master
                                       must repeat it
+power-up, ``reg_rst_n`` asserted 3    no access is carried out, whatever the front end held from
+``clk`` cycles or more before         power-up, and every register holds its reset value until
+``rst_n`` is released                 the master writes it
 ``reg_rst_n`` alone                   core registers, STATUS and the flag memories keep their values
 access in the first cycle after       taken once the front end leaves reset, 2 or 3 ``reg_clk``
 ``reg_rst_n`` rises                   edges later, and completed normally

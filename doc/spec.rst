@@ -478,6 +478,21 @@ while the logic behind it is in reset. The top passes the synchronized core
 reset to each partition from a flop, and the partition registers it once on
 entry and gates ``tin_ready``, ``tout_valid`` and ``chain_out_valid`` with it.
 
+The front end's request and access fields have no reset of their own but
+the request's, so after power-up they can hold the values of an access that
+nobody made until the synchronized ``reg_clk`` reset clears the request, at
+the third or fourth ``reg_clk`` edge after ``reg_rst_n`` falls. The core's
+reset ends sooner. The core therefore takes ``reg_rst_n`` through a
+three-stage ``clk`` synchronizer of its own (``u_reg_reset_core_sync``) and
+starts no access while the pin is low. At power-up ``reg_rst_n`` must be
+asserted at least 3 ``clk`` cycles (2.4 ns) before ``rst_n`` is released,
+which covers 800 ps between the two pins' paths to their first stages and
+one cycle of a metastable first stage. The block then leaves both resets
+with every register at its reset value and no access carried out. A core
+that leaves its reset before the hold-off has risen can take the held
+request and carry it out, because after ``rst_n`` alone it must carry out a
+request that the front end holds, and no logic can tell the two apart.
+
 Each reset must be held for at least 4 cycles of its own clock, with that
 clock running. A pulse of that length is sampled low at no fewer than three
 edges of the synchronizer, and a register is cleared by one synchronous edge.
@@ -1883,6 +1898,24 @@ bench allows twelve runs, so the second seed of ``reset_reg`` moves to the
 ECO configuration's extra bench, beside ``reset_idle`` and
 ``threshold_first``.
 
+The ECO also mends the register port at power-up (section 9.2). In the
+base, the core can leave its reset while the front end still holds a
+request from power-up, and it then carries out the access that the
+request's fields describe. The patch adds the synchronizer
+``u_reg_reset_core_sync`` (three registers on the free ``clk``) and an AND
+of its inverted output on the core's access start. Its stages take spare
+scan flops, which stay in their chains, unlike the plain flops of the other
+synchronizers. The access fields still
+load on the request alone, because only a started access reads them, so
+their register inputs stay as in the base. The bench ``tests/power_up_tb.v``,
+part of the patch, sets the front end to a held write (of 1 to CONTROL, of
+0xFFF to THRESHOLD, of 0x604 to GEOMETRY, or of a FLAG_CMD read) before both
+resets at their minimum lengths, leaves the rest of the top unknown and
+reads every register (``make power-up``). It applies the resets together,
+with ``reg_rst_n`` first and over before ``rst_n``, and with ``reg_rst_n``
+asserted 3 cycles before ``rst_n`` is released. It reaches inside the top, which
+the sign-off's bench may not, so it runs as an own check.
+
 19.4 ECO method
 ---------------
 
@@ -1910,7 +1943,9 @@ edited by hand.
    gates that the base already drives from it. Where a change is by one cut
    net and the old net feeds the changed pin alone, the patch takes the old
    net's gate over its inputs, which saves that gate's delay on what was
-   the end of a base path. A new register takes a spare flop, which stores
+   the end of a base path. Buffers between that gate and the pin (a hold
+   buffer or a repeater) are passed through, so their delay leaves the path
+   as well. A new register takes a spare flop, which stores
    the inverted next state because SDFH has only QN. The edit list that
    results is applied to the base netlist in the script and must equal the
    new netlist at every compared pin on two further pattern sets before it
@@ -1918,7 +1953,9 @@ edited by hand.
 3. The layout stage reads the base's final database and gives each patch
    output a cluster of spares: the one nearest the register that it
    changes, or for a new register the one nearest its loads and sources,
-   each the nearest with room for all the output's gates. Outputs whose
+   each the nearest with room for all the output's gates. A new register
+   whose loads and sources are all new registers (a middle synchronizer
+   stage) takes the places of its neighbours along the chain. Outputs whose
    inputs arrive latest in the base choose first. A new register takes a
    spare flop of its cluster whose clock arrives no earlier than the mean
    of the top's registers. Each gate then takes, in order from its inputs,

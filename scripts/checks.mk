@@ -55,22 +55,26 @@ x-after-reset:
 # Register reset values after a power-up with both resets
 # ----------------------------------------------------------------------------
 # The front end starts held at a write of each kind below, the rest of the
-# top unknown, and every register must read its reset value. The bench is
-# part of the ECO's patch, so it runs on the patched copy.
-POWER_UP_CASES := control threshold geometry flag_read
-POWER_UP_DIR   := $(CHECK_DIR)/power_up
+# top unknown, and every register must read its reset value after both
+# resets in each order that the power-up rule allows. The bench is part of
+# the ECO's patch, so it runs on the patched copy.
+POWER_UP_CASES  := control threshold geometry flag_read
+POWER_UP_ORDERS := together reg_first reg_late
+POWER_UP_RUNS   := $(foreach order,$(POWER_UP_ORDERS),$(addsuffix .$(order),$(POWER_UP_CASES)))
+POWER_UP_DIR    := $(CHECK_DIR)/power_up
 
 .PHONY: power-up
 
 power-up: $(ECO_DESIGN)
 	@rm -rf $(POWER_UP_DIR)
-	@for name in $(POWER_UP_CASES); do \
+	@for name in $(POWER_UP_RUNS); do \
 	  $(MAKE) --no-print-directory power-up-case-$$name || touch $(POWER_UP_DIR)/$$name/error; \
 	done
 	@failed=""; \
-	for name in $(POWER_UP_CASES); do \
+	for name in $(POWER_UP_RUNS); do \
 	  log=$(POWER_UP_DIR)/$$name/sim.log; \
-	  if [ ! -e $(POWER_UP_DIR)/$$name/error ] && grep -q "^PASS  power_up $$name:" $$log 2>/dev/null; then \
+	  words="$$(echo $$name | tr . ' ')"; \
+	  if [ ! -e $(POWER_UP_DIR)/$$name/error ] && grep -q "^PASS  power_up $$words:" $$log 2>/dev/null; then \
 	    grep '^PASS  power_up' $$log; \
 	  else \
 	    echo "FAIL  power_up  $$name  $$(grep -m 1 '^FAIL' $$log 2>/dev/null || echo 'no PASS line')"; \
@@ -78,7 +82,7 @@ power-up: $(ECO_DESIGN)
 	  fi; \
 	done; \
 	if [ -z "$$failed" ]; then \
-	  echo "PASS  power_up  $(words $(POWER_UP_CASES)) cases"; \
+	  echo "PASS  power_up  $(words $(POWER_UP_RUNS)) runs"; \
 	else \
 	  echo "FAIL  power_up  failed:$$failed"; exit 1; \
 	fi
@@ -86,8 +90,8 @@ power-up: $(ECO_DESIGN)
 power-up-case-%: $(ECO_DESIGN)
 	@mkdir -p $(POWER_UP_DIR)/$*
 	@printf '%s\n' $(ECO_RTL) $(ECO_SRC)/tb/models/fakeram_256x64.v $(ECO_SRC)/tb/models/fakeram7_128x64.v \
-	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ECO_SRC)/tests/power_up_tb.v +power_up=$* \
-	  > $(POWER_UP_DIR)/$*/files.f
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ECO_SRC)/tests/power_up_tb.v \
+	  +power_up=$(basename $*) +order=$(subst .,,$(suffix $*)) > $(POWER_UP_DIR)/$*/files.f
 	$(call simulate,$(POWER_UP_DIR)/$*/files.f,power_up_tb,1,$(POWER_UP_DIR)/$*/sim.log)
 
 # ----------------------------------------------------------------------------
