@@ -477,8 +477,8 @@ Row  Failing case                                  Severity  Fix or reason for n
      the held write at 6.0 ns, and CONTROL reads             specification (9.2), the interface (6.6) and
      1 after both resets (RTL and ECO'd netlist).            the integration notes (5).
 79   The first rule (reg_rst_n asserted before     medium    reg_rst_n must be asserted at least 3 clk     make power-up, order
-     rst_n is released) has no margin: with                  cycles (2.4 ns) before rst_n is released,     reg_late (3 cycles, no pin skew)
-     reg_rst_n falling 0.1 ns before rst_n rises             which covers 800 ps between the pins' paths
+     rst_n is released) has no margin: with                  cycles (2.4 ns) before rst_n is released,     reg_late (3 cycles, without
+     reg_rst_n falling 0.1 ns before rst_n rises             which covers 800 ps between the pins' paths   pin skew)
      and 300 ps on its path to the new first                 and one cycle of a metastable first stage.
      stage, within the 800 ps bound, that stage
      takes the pin one edge late, the hold-off is
