@@ -94,3 +94,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 237,2026-12-27,ifm_lane,signoff,0.0,0.0,1.9,0,0,5943.1,40267,5a8f37f,"release 2.2: make signoff SIGNOFF_FLAGS=--release THREADS=12 from a fresh clone; SIGNOFF PASS; setup +16.4 ps; IR 0.27% / 0.25%; 37.19 mW"
 237,2026-12-27,ifm_top,signoff,0.0,0.0,8.0,0,0,3546.6,20696,5a8f37f,"release 2.2 base top: same make signoff; SIGNOFF FAIL on levels and record only (run beside the partition, block power without its copies), 28 passed; setup +41.2 ps; IR 0.77% / 0.73%; block 166.10 mW (own share and four partition copies)"
 237,2026-12-27,ifm_top_eco,signoff,0.0,0.0,7.8,0,0,3546.6,20696,5a8f37f,"release 2.2 ECO'd top: same make signoff; SIGNOFF FAIL on levels and record only (same cause), 29 passed; setup +19.4 ps; 49 nets rerouted; block 166.10 mW (own share and four partition copies); own checks still running when recorded; CI passed at 5a8f37f in 14.3 min; fresh build equal to the incremental one byte for byte"
+238,2026-12-27,ifm_top,final,0.0,0.0,9.0,0,0,3578.2,21236,f6d28fc,"base top laid out again with the flag memories' checks derated (-cell_check 1.10); flow worst setup +28.5 ps; flat hold at FF +22.3 ps at the flag memory pins, +10.7 ps at the bank pins, +9.0 ps overall; hold buffers 4.42% (shift paths of the re-stitched chains)"
+238,2026-12-27,ifm_top,eco,0.0,0.0,13.9,0,0,3578.2,21236,574361d,"CONTROL and the register-port power-up mend on spares: 29 gates and 5 flops (regs 31, combiner 3), 69 nets rerouted, no cell added, removed, moved or resized; stopped first on a synchronizer stage with no placed neighbour, then lane_flags[1] -26.8 ps behind a hold buffer; worst new path +16.0 ps after both fixes"
+238,2026-12-27,ifm_lane,signoff,0.0,0.0,1.9,0,0,5943.1,40267,203c3b9,"make signoff SIGNOFF_FLAGS=--record THREADS=14 in a fresh clone; SIGNOFF PASS (29 checks); setup +16.4 ps; IR 0.27% / 0.25%; 37.19 mW; layout equal to release 2.2's"
+238,2026-12-27,ifm_top,signoff,0.0,0.0,5.2,0,0,3578.2,21236,203c3b9,"same run; SIGNOFF PASS (29 checks, faults among them); setup +37.2 ps; IR 0.75% / 0.72%; block 166.30 mW"
+238,2026-12-27,ifm_top_eco,signoff,0.0,0.0,5.2,0,0,3578.2,21236,203c3b9,"same run; SIGNOFF PASS (30 checks, frozen 16 of 16, nets_rerouted 69); setup +26.3 ps (lane_flags[1]); mutants 29/30 and 20/20, the survivor caught by the crossing proof; block 166.30 mW; fresh build equal to the incremental one byte for byte"
