@@ -160,17 +160,17 @@ registers. The port budgets of section 6 count from the mean clock arrival at
 the block's port registers, so the chip tree balances the ``clk`` pin against
 its port registers with the arrivals listed below. The figures come from
 the tap report that ``make handoff`` built from the final partition and the
-ECO'd top of release 2.2 (commit 5a8f37f) with extracted parasitics, as the
+ECO'd top of release 2.2 (commit 7454556) with extracted parasitics, as the
 hand-off's tap report gives them.
 
 ===================================  ==========  ==========  =======
 Figure                               SS          FF          Limit
 ===================================  ==========  ==========  =======
-Earliest sink arrival                405.8 ps    239.6 ps
-Latest sink arrival, insertion       481.2 ps    312.5 ps    595 ps
-Skew over all 30,882 sinks           75.4 ps     72.9 ps     100 ps
-Mean arrival at the four taps        194.3 ps    126.7 ps
-Tap spread                           7.5 ps      5.1 ps      20 ps
+Earliest sink arrival                409.6 ps    249.9 ps
+Latest sink arrival, insertion       483.8 ps    314.2 ps    595 ps
+Skew over all 30,882 sinks           74.1 ps     64.3 ps     100 ps
+Mean arrival at the four taps        197.2 ps    128.7 ps
+Tap spread                           6.3 ps      4.1 ps      20 ps
 Partition tap to registers, mean     238.6 ps    142.2 ps
 ===================================  ==========  ==========  =======
 
@@ -325,9 +325,9 @@ the four copies with the partition run's power. The figures are listed below.
 =====================  ========  ==================================
 Level                  Power     Run
 =====================  ========  ==================================
-ifm_lane, one copy     37.2 mW   partition sign-off, run 237
-ifm_top, own share     17.3 mW   ECO'd top's sign-off, run 237
-Block                  166.1 mW  own share and four partition copies
+ifm_lane, one copy     37.2 mW   partition sign-off, run 239
+ifm_top, own share     17.5 mW   ECO'd top's sign-off, run 239
+Block                  166.3 mW  own share and four partition copies
 =====================  ========  ==================================
 
 The top's own share holds its logic, its clock tree and the two flag memories.
@@ -343,9 +343,9 @@ figures of the sign-off command's ir check are listed below.
 =====================  =======  =======  =======  =======================================
 Level                  VDD      VSS      Limit    Run
 =====================  =======  =======  =======  =======================================
-ifm_lane               0.27%    0.25%    0.7%     partition sign-off, run 237
-ifm_top                0.77%    0.73%    1.8%     ECO'd top's sign-off, run 237
-Both levels            1.04%    0.98%    2.5%     sum of the two
+ifm_lane               0.27%    0.25%    0.7%     partition sign-off, run 239
+ifm_top                0.75%    0.72%    1.8%     ECO'd top's sign-off, run 239
+Both levels            1.02%    0.97%    2.5%     sum of the two
 =====================  =======  =======  =======  =======================================
 
 9 Scan
@@ -355,7 +355,9 @@ The block has 20 scan chains of muxed scan flops. ``scan_in[4k+j]`` and
 ``scan_out[4k+j]`` carry chain j of partition k (k and j from 0 to 3). Chains
 16 to 18 hold the top flops on ``clk`` and chain 19 the top flops on
 ``reg_clk``. All chains shift at 100 MHz with ``scan_en`` = 1, which also
-opens the clock gates. The synchronizer flops are in no chain.
+opens the clock gates. The synchronizer flops are in no chain, except the
+three stages of the core's copy of ``reg_rst_n``, which the ECO built from
+spare scan flops (Dibang-IFM Specification, section 19.3).
 
 The chains are listed below with their lengths in the netlists of run 233,
 spare flops included. Chains 16 to 18 hold 1,861 flops each and set the
@@ -424,9 +426,12 @@ PASS with 30 and 31 checks (run 218). The top's static drop on VSS is 1.75%
 of its 1.8% share.
 
 The banks and flag memories have typical-only views. Their timing carries a
-10% derate at each corner, and every figure across them is an estimate. That
-covers bank reads and writes, flag memory accesses, hold at the SRAM pins and
-the partition Liberty arcs that pass through a bank. Their layout is missing
+10% derate at each corner, on cell delays and on setup and hold checks, and
+every figure across them is an estimate. That covers bank reads and writes,
+flag memory accesses, hold at the SRAM pins and the partition Liberty arcs
+that pass through a bank. Flat timing of release 2.2 gives the least hold at
+the bank pins as +10.7 ps and at the flag memory pins as +22.3 ps at FF (run
+239). Their layout is missing
 from the GDS, as section 2 states.
 
 12 Release 2.0
@@ -555,12 +560,16 @@ the specification).
 14 Release 2.2
 ==============
 
-Release 2.2 is release 2.1 with spare cells at both levels and the CONTROL
-register added to the top by a metal-only ECO (Dibang-IFM Specification,
-section 19). The clock, corners, derate and uncertainty, the ports and the
-cycle timing of every port are those of release 2.1. The register map gains
+Release 2.2 is release 2.1 with spare cells at both levels, the CONTROL
+register and the register port's power-up mend added to the top by a
+metal-only ECO (Dibang-IFM Specification, section 19). The clock, corners
+and uncertainty, the ports and the cycle timing of every port are those of
+release 2.1, and the flag memories' setup and hold checks now carry the
+typical-only derate as the banks' do (section 11). The register map gains
 CONTROL at 0x0B, and ID reads 0x49464D03 (Dibang-IFM Interface, sections
-5.1 and 5.10). With REPAIR_OFF at 0 the block behaves as release 2.1.
+5.1 and 5.10). With REPAIR_OFF at 0 the block behaves as release 2.1,
+except that at power-up ``reg_rst_n`` must be asserted at least 3 ``clk``
+cycles before ``rst_n`` is released (section 5).
 
 The register crossing needs at least three ``clk`` edges in each
 ``reg_clk`` period, which the specified clocks meet with ten (8 ns against
@@ -578,15 +587,18 @@ Die                            436 x 289 um                 436 x 291 um        
 Notch                          87.20 x 72.25 um             87.20 x 72.75 um             233
 Area outside notch             119,704 um²                  120,532 um²                  233
 Spare cells, partition / top   none                         408 / 328 (24 flops each)    233
-Spares used by the ECO         none                         21 gates and 2 flops, top    237
-Partition power, one copy, TT  37.2 mW                      37.2 mW                      237
-Block power, TT                166.4 mW                     166.1 mW                     237
-IR drop, partition VDD / VSS   0.24% / 0.24%                0.27% / 0.25%                237
-IR drop, top VDD / VSS         0.75% / 0.72%                0.77% / 0.73%                237
-Insertion, SS / FF             480.0 / 304.0 ps             481.2 / 312.5 ps             237
-Skew, SS / FF                  65.3 / 51.7 ps               75.4 / 72.9 ps               237
-Tap spread, SS / FF            4.5 / 3.2 ps                 7.5 / 5.1 ps                 237
-SLVT cells                     none                         none                         236
+Spares used by the ECO         none                         29 gates and 5 flops, top    239
+Partition power, one copy, TT  37.2 mW                      37.2 mW                      239
+Block power, TT                166.4 mW                     166.3 mW                     239
+IR drop, partition VDD / VSS   0.24% / 0.24%                0.27% / 0.25%                239
+IR drop, top VDD / VSS         0.75% / 0.72%                0.75% / 0.72%                239
+Insertion, SS / FF             480.0 / 304.0 ps             483.8 / 314.2 ps             239
+Skew, SS / FF                  65.3 / 51.7 ps               74.1 / 64.3 ps               239
+Tap spread, SS / FF            4.5 / 3.2 ps                 6.3 / 4.1 ps                 239
+SLVT cells                     none                         none                         239
+Power-up order of the resets   either first                 ``reg_rst_n`` 3 ``clk``      238
+                                                            cycles before ``rst_n`` is
+                                                            released
 =============================  ===========================  ===========================  =======
 
 The partition outline follows its netlist at 54% starting utilization with
@@ -604,7 +616,7 @@ every position.
 The spare lists (``handoff/ifm_lane_spares.txt`` and
 ``handoff/ifm_top_spares.txt``) give each spare's instance, kind, place and
 use for later metal-only changes. The top's list marks the spares that
-the ECO uses (23). A partition holds 384 gates and 24 scan flops in twelve
+the ECO uses (34). A partition holds 384 gates and 24 scan flops in twelve
 clusters over its logic, and the top 304 gates and 24 flops in twelve
 clusters, four of them of 44 cells at the register block, the dealer, the
 combiner and the collector. Spare flops sit in the scan chains and on the

@@ -1982,69 +1982,68 @@ in front of read data bit 0's register, which changes no function
 
 The trial patch of two spare inverters in front of read data bit 0's
 register took the two nearest inverters of the register block's cluster and
-rerouted four nets on M2 to M4, with no wire above M5 changed (run 234).
-The real patch then needed three attempts (run 235). Loading the frame copy
-on the claim or the pass tapped the full adder that compares frame numbers
-for the pass and left setup 115.6 ps short, and an inverter and a NOR2 on
-each lane flag left it 19.0 ps short. The copy now loads through LOOKUP,
-the patch finder chooses strong drivers near the target among the base nets
-of one function, the layout stage keeps a patch output's gates in one
-cluster, and where a change is by one cut net and the old net feeds only the
-changed pin, the patch rebuilds that pin's last old gate, which stays in
-place without a load. On the layouts of release 2.2, whose placement
-stages connect the spares' supply pins as they make them (run 237), the
-patch uses 21 gates and 2 flops (17 regs, 5 dealer, 1 combiner), reroutes 49
-nets and leaves the worst new path +8.5 ps at SS on the flow's estimate
-and +19.4 ps at sign-off.
+rerouted four nets on M2 to M4, with no wire above M5 changed (run 234). On
+the release layouts the patch uses 29 gates and 5 flops (31 of them from
+the register block's cluster, 3 from the combiner's) and reroutes 69 nets.
+Its worst new path, lane flag 1's NOR3 over the base gate's inputs and the
+frame copy, has +16.0 ps at SS on the flow's estimate and +26.3 ps at
+sign-off (run 238). Runs 235 and 238 record the attempts that led to the
+method of section 19.4.
 
-The change costs the following spares: INV 6, NAND2 3, NOR2 2, NOR3 3, AOI21 6, OAI21 1, FLOP 2. The plan's estimate of about 33 two-input
-gates is lower here because AOI21, NOR3 and the rebuilt last gates each do
-the work of two or three two-input gates.
+The change costs the following spares: INV 8, NAND2 6, NOR2 3, NAND3 2, NOR3
+2, AOI21 5, OAI21 3, FLOP 5. The plan's estimate of about 33 two-input
+gates for the CONTROL register alone is lower here because AOI21, NOR3 and
+the rebuilt last gates each do the work of two or three two-input gates.
 
 19.6 Result
 -----------
 
 The figures of release 2.1 (runs 227 and 228), the 2.2 base and the ECO'd
-top (both from the release run, run 237) are listed below. Flat figures
-come from ``make clock-targets flat-timing`` on the base and ``make
-eco-checks`` on the ECO'd top.
+top (both from the sign-off runs of run 238, equal in the release run, run
+239) are listed below. Flat figures come from ``make clock-targets
+flat-timing`` on the base and ``make eco-checks`` on the ECO'd top, with
+the SRAMs' checks derated.
 
 ================================  =============  ===============  ===============
 Figure                            Release 2.1    2.2 base         2.2 ECO'd top
 ================================  =============  ===============  ===============
-Spare cells, partition / top      none           408 / 328        23 in use
+Spare cells, partition / top      none           408 / 328        34 in use
 Spare cell area, partition / top  none           46.9 / 39.8 um²  46.9 / 39.8 um²
 Placed cells, partition           39,839         40,267           40,267
-Placed cells, top                 20,870         20,696           20,696
+Placed cells, top                 20,870         21,236           21,236
 Cell area placed, partition       5,898.6 um²    5,943.1 um²      5,943.1 um²
-Cell area placed, top             3,540.3 um²    3,546.6 um²      3,546.6 um²
+Cell area placed, top             3,540.3 um²    3,578.2 um²      3,578.2 um²
 Partition outline                 210 x 95.31    210 x 95.85      210 x 95.85
 Die                               436 x 289      436 x 291        436 x 291
 Setup SS / hold FF, partition     +8.0 / +2.7    +16.4 / +1.9     +16.4 / +1.9
-Setup SS / hold FF, top           +15.5 / +6.8   +41.2 / +8.0     +19.4 / +7.8
-Flat setup SS / hold FF           +9.9 / +9.1    +10.8 / +9.1     +8.5 / +9.0
-Least budget margin               +6.4           +6.7             +6.2
-Tap spread SS / FF                4.5 / 3.2      7.5 / 5.1        7.5 / 5.1
-Insertion SS / FF                 480.0 / 304.0  481.2 / 312.5    481.2 / 312.5
-Skew SS / FF                      65.3 / 51.7    75.4 / 72.9      75.4 / 72.9
-Hold buffers, partition / top     3.61% / 5.26%  3.25% / 3.63%    3.25% / 3.63%
-LVT cells, partition / top        44.2% / 10.4%  45.8% / 7.9%     45.8% / 7.9%
+Setup SS / hold FF, top           +15.5 / +6.8   +37.2 / +5.2     +26.3 / +5.2
+Flat setup SS / hold FF           +9.9 / +9.1    +10.8 / +9.0     +10.8 / +9.0
+Flat hold FF, bank / flag pins    -              +10.7 / +22.3    +10.7 / +22.3
+Least budget margin               +6.4           +6.2             +6.0
+Tap spread SS / FF                4.5 / 3.2      6.3 / 4.1        6.3 / 4.1
+Insertion SS / FF                 480.0 / 304.0  483.8 / 314.2    483.8 / 314.2
+Skew SS / FF                      65.3 / 51.7    74.1 / 64.3      74.1 / 64.3
+Hold buffers, partition / top     3.61% / 5.26%  3.25% / 4.42%    3.25% / 4.42%
+LVT cells, partition / top        44.2% / 10.4%  45.8% / 10.1%    45.8% / 10.1%
 SLVT cells                        0%             0%               0%
 Power, partition                  37.22 mW       37.19 mW         37.19 mW
-Power, block                      166.39 mW      166.10 mW        166.10 mW
+Power, block                      166.39 mW      166.30 mW        166.30 mW
 Standard cells, partition         7.61 mW        7.58 mW          7.58 mW
-Standard cells, top               12.56 mW       12.38 mW         12.38 mW
+Standard cells, top               12.56 mW       12.57 mW         12.57 mW
 Drop VDD / VSS, partition         0.24% / 0.24%  0.27% / 0.25%    0.27% / 0.25%
-Drop VDD / VSS, top               0.75% / 0.72%  0.77% / 0.73%    0.77% / 0.73%
+Drop VDD / VSS, top               0.75% / 0.72%  0.75% / 0.72%    0.75% / 0.72%
 ================================  =============  ===============  ===============
 
-Times are in ps where the unit is not given. The spares cost 0.8% of the
-partition's cell area and 1.1% of the top's, and their 24 flops a level
-draw 0.038 mW of clock power (run 233). Their leakage is within the
+Times are in ps where the unit is not given. Release 2.1's flat figures did
+not derate the SRAMs' checks and gave no SRAM pin figure. The spares cost
+0.8% of the partition's cell area and 1.1% of the top's, and their 24 flops
+a level draw 0.038 mW of clock power (run 233). Their leakage is within the
 standard cells' 0.026 mW (partition) and 0.007 mW (top) at the typical
 corner, and the block's power did not rise measurably. The partition's
 setup and the least budget margin moved with the entry leaves' new clock
 step and the placement around the spares, and the skew rose at both
 corners, because the entry leaves stand earlier and the banks follow the
-latest flop. The ECO took the top's own setup to +19.4 ps, its
-worst path now the lane flags' AND, and changed no clock figure.
+latest flop. The top's placement follows the flag memories' derated setup
+checks, and its scan chains follow the placement, so the hold buffers on
+shift paths rose (run 238). The ECO took the top's own setup to +26.3 ps,
+its worst path now lane flag 1's NOR3, and changed no clock figure.

@@ -99,3 +99,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,comm
 238,2026-12-27,ifm_lane,signoff,0.0,0.0,1.9,0,0,5943.1,40267,203c3b9,"make signoff SIGNOFF_FLAGS=--record THREADS=14 in a fresh clone; SIGNOFF PASS (29 checks); setup +16.4 ps; IR 0.27% / 0.25%; 37.19 mW; layout equal to release 2.2's"
 238,2026-12-27,ifm_top,signoff,0.0,0.0,5.2,0,0,3578.2,21236,203c3b9,"same run; SIGNOFF PASS (29 checks, faults among them); setup +37.2 ps; IR 0.75% / 0.72%; block 166.30 mW"
 238,2026-12-27,ifm_top_eco,signoff,0.0,0.0,5.2,0,0,3578.2,21236,203c3b9,"same run; SIGNOFF PASS (30 checks, frozen 16 of 16, nets_rerouted 69); setup +26.3 ps (lane_flags[1]); mutants 29/30 and 20/20, the survivor caught by the crossing proof; block 166.30 mW; fresh build equal to the incremental one byte for byte"
+239,2026-12-28,ifm_lane,signoff,0.0,0.0,1.9,0,0,5943.1,40267,7454556,"release 2.2: make signoff SIGNOFF_FLAGS=--release THREADS=12 from a fresh clone with an empty HOME; SIGNOFF PASS (30 checks, record within 2% of run 238); setup +16.4 ps; IR 0.27% / 0.25%; 37.19 mW"
+239,2026-12-28,ifm_top,signoff,0.0,0.0,5.2,0,0,3578.2,21236,7454556,"release 2.2 base top: same run; SIGNOFF PASS (30 checks, faults 15 of 15); setup +37.2 ps; IR 0.75% / 0.72%; block 166.30 mW"
+239,2026-12-28,ifm_top_eco,signoff,0.0,0.0,5.2,0,0,3578.2,21236,7454556,"release 2.2 ECO'd top: same run; SIGNOFF PASS (31 checks, frozen 16 of 16, 69 nets rerouted); setup +26.3 ps; block 166.30 mW; own checks all passed (power-up 12 runs, crossing proof on the patched RTL); fresh build equal to the incremental one byte for byte"

@@ -11,149 +11,164 @@ partition `ifm_lane`, hardened once and placed four times (`u_lane0` to
 stages, the collector, the flag combiner with its two flag memories, the
 register port and the clock tree. It holds 34 SRAM macros.
 
-**Status: release 2.2, not signed off by its release run.** Release 2.2
-is release 2.1 with spare cells at both levels and the register CONTROL
-(repair bypass) added to the top by a metal-only ECO: the same cells in the
-same places, new connections on M2 to M5 only (specification, section 19).
-Its base is release 2.1's RTL laid out with 408 spares in the partition and
-328 at the top. The ECO on the base's routed top used 21 spare gates and 2
-spare flops and rerouted 49 nets, with no cell added, removed, moved or
-resized and every layer above M5 unchanged. The ECO'd top with the base
-partition is the released design, at commit 5a8f37f.
+**Status: release 2.2, signed off by its release run (run 239).** Release 2.2 is release 2.1 with spare cells
+at both levels and two changes made to the top by a metal-only ECO: the
+register CONTROL (repair bypass) and a mend of the register port, whose
+core no longer carries out at power-up an access that the front end holds
+from power-up (specification, sections 9.2 and 19). The same cells stay in
+the same places, with new connections on M2 to M5 only. Its base is release
+2.1's RTL laid out with 408 spares in the partition and 328 at the top, the
+top with the flag memories' setup and hold checks derated as the banks'
+are. The ECO on the base's routed top used 29 spare gates and 5 spare flops
+and rerouted 69 nets, with no cell added, removed, moved or resized and
+every layer above M5 unchanged. The ECO'd top with the base partition is
+the released design, at commit 7454556.
 
 The release run (`make signoff SIGNOFF_FLAGS=--release THREADS=12` from a
-fresh clone of 5a8f37f with an empty build and HOME, run 237) gave SIGNOFF
-PASS on the partition (30 checks). The base top and the ECO'd top passed 28
-and 29 checks each, every design and layout check among them, and failed
-`levels` and `record`: that `make signoff` ran the three configurations side
-by side, so the tops found no finished run of the partition, and counted the
-block's power without the four partition copies (17.34 mW against 166.34
-mW recorded). The design is not at fault, and the three configurations had
-each given SIGNOFF PASS with `--record` on the layouts before the last flow
-change (runs 233 and 236). `make signoff` now runs the partition first
-(commit 2ec4cd2); the release run must be repeated with it. The fresh
-build's databases, DEF and GDS of both levels and of the ECO'd top are equal
-byte for byte to the incremental build of the same commit, whose own checks
-(on the base and on the ECO'd top) all passed. The pending list is empty.
-Release 2.1 (commit be1dc43), 2.0 (commit c68592f), 1.2 (commit 0166f1f),
-1.1 (commit a29ab15) and 1.0 (commit 5b9b6f0) rebuild from their commits.
-`RELEASE.rst` describes all six.
+fresh clone of 7454556 with an empty build and HOME, run 239) gave SIGNOFF
+PASS on the partition (30 checks), the base top (30, its faults among
+them) and the ECO'd top (31, the frozen check and the ECO's goals among
+them), and every own check passed. Its build equals the incremental build
+of the same commit byte for byte. The pending list is empty. At power-up `reg_rst_n` must be
+asserted at least 3 `clk` cycles before `rst_n` is released (integration
+notes, section 5). Release 2.1 (commit be1dc43), 2.0 (commit c68592f), 1.2
+(commit 0166f1f), 1.1 (commit a29ab15) and 1.0 (commit 5b9b6f0) rebuild
+from their commits. `RELEASE.rst` describes all six.
 
 ![Top level after the ECO, spares free and in use](runs/img/ifm_top_eco.png)
 
 ## Release 2.1 against release 2.2
 
 The table compares release 2.1 (runs 227 and 228) with the 2.2 base and the
-ECO'd top, all figures of 2.2 from the release run (run 237). Power is the
-sign-off's figure at the typical corner on the testbench workload. Flat
-figures come from `make clock-targets flat-timing` on the base and `make
-eco-checks` on the ECO'd top.
+ECO'd top, all figures of 2.2 from the sign-off runs of run 238 and the own
+checks of the same layouts. Power is the sign-off's figure at the typical
+corner on the testbench workload. Flat figures come from `make
+clock-targets flat-timing` on the base and `make eco-checks` on the ECO'd
+top, with the SRAMs' checks derated in both.
 
 | Figure | Release 2.1 | 2.2 base | 2.2 ECO'd top |
 |---|---|---|---|
-| Spare cells, partition / top | none | 408 / 328 | 408 / 328, 23 in use |
-| Placed cells, partition / top | 39,839 / 20,870 | 40,267 / 20,696 | 40,267 / 20,696 |
-| Cell area placed, partition / top | 5,898.6 / 3,540.3 um² | 5,943.1 / 3,546.6 um² | 5,943.1 / 3,546.6 um² |
+| Spare cells, partition / top | none | 408 / 328 | 408 / 328, 34 in use |
+| Placed cells, partition / top | 39,839 / 20,870 | 40,267 / 21,236 | 40,267 / 21,236 |
+| Cell area placed, partition / top | 5,898.6 / 3,540.3 um² | 5,943.1 / 3,578.2 um² | 5,943.1 / 3,578.2 um² |
 | Partition outline, die | 210 x 95.31 um, 436 x 289 um | 210 x 95.85 um, 436 x 291 um | same as base |
 | Setup at SS / hold at FF, partition alone | +8.0 / +2.7 ps | +16.4 / +1.9 ps | same as base |
-| Setup at SS / hold at FF, top alone | +15.5 / +6.8 ps | +41.2 / +8.0 ps | +19.4 / +7.8 ps |
-| Flat setup, func SS | +9.9 ps | +10.8 ps | +8.5 ps |
-| Flat hold, SS / FF | +28.6 / +9.1 ps | +14.1 / +9.1 ps | +13.6 / +9.0 ps |
-| Least port budget margin | +6.4 ps | +6.7 ps | +6.2 ps |
-| Tap spread SS / FF | 4.5 / 3.2 ps | 7.5 / 5.1 ps | 7.5 / 5.1 ps |
-| Insertion SS / FF | 480.0 / 304.0 ps | 481.2 / 312.5 ps | 481.2 / 312.5 ps |
-| Skew SS / FF | 65.3 / 51.7 ps | 75.4 / 72.9 ps | 75.4 / 72.9 ps |
-| Hold buffers, partition / top | 3.61% / 5.26% | 3.25% / 3.63% | 3.25% / 3.63% |
-| LVT cells, partition / top | 44.2% / 10.4% | 45.8% / 7.9% | 45.8% / 7.9% |
+| Setup at SS / hold at FF, top alone | +15.5 / +6.8 ps | +37.2 / +5.2 ps | +26.3 / +5.2 ps |
+| Flat setup, func SS | +9.9 ps | +10.8 ps | +10.8 ps |
+| Flat hold, SS / FF | +28.6 / +9.1 ps | +16.1 / +9.0 ps | +15.8 / +9.0 ps |
+| Flat hold at FF, bank / flag memory pins | not given apart | +10.7 / +22.3 ps | +10.7 / +22.3 ps |
+| Least port budget margin | +6.4 ps | +6.2 ps | +6.0 ps |
+| Tap spread SS / FF | 4.5 / 3.2 ps | 6.3 / 4.1 ps | 6.3 / 4.1 ps |
+| Insertion SS / FF | 480.0 / 304.0 ps | 483.8 / 314.2 ps | 483.8 / 314.2 ps |
+| Skew SS / FF | 65.3 / 51.7 ps | 74.1 / 64.3 ps | 74.1 / 64.3 ps |
+| Hold buffers, partition / top | 3.61% / 5.26% | 3.25% / 4.42% | 3.25% / 4.42% |
+| LVT cells, partition / top | 44.2% / 10.4% | 45.8% / 10.1% | 45.8% / 10.1% |
 | SLVT cells | 0% | 0% | 0% |
 | Power, one partition | 37.22 mW | 37.19 mW | same as base |
-| Power, block | 166.39 mW | 166.10 mW | 166.10 mW |
-| Standard cells, partition / top | 7.61 / 12.56 mW | 7.58 / 12.38 mW | 7.58 / 12.38 mW |
+| Power, block | 166.39 mW | 166.30 mW | 166.30 mW |
+| Standard cells, partition / top | 7.61 / 12.56 mW | 7.58 / 12.57 mW | 7.58 / 12.57 mW |
 | IR drop VDD / VSS, partition | 0.24% / 0.24% | 0.27% / 0.25% | same as base |
-| IR drop VDD / VSS, top | 0.75% / 0.72% | 0.77% / 0.73% | 0.77% / 0.73% |
+| IR drop VDD / VSS, top | 0.75% / 0.72% | 0.75% / 0.72% | 0.75% / 0.72% |
 
 The spares cost 0.8% of the partition's cell area and 1.1% of the top's,
 and the block's power did not rise measurably. The ECO's worst new path is
-the dealer's lane flags (+19.4 ps at sign-off), and the ECO
-changed no clock figure. Margins against release 2.1 are discussed in the
+the dealer's lane flag 1 (+26.3 ps at sign-off, the top's worst path), and
+the ECO changed no clock figure. The top's hold buffers rose from 3.63% in
+the 2.2 layout before the derate to 4.42%, in the shift paths between scan
+chain neighbours, because the derate moved the placement and the chains
+follow it (run 238). Margins against release 2.1 are discussed in the
 specification, section 19.6.
 
 ## Targets and results
 
 The table gives each target against the figure of the release run, run
-237, on the partition and on the ECO'd top, the released design, and the
-own checks of the incremental build of the same commit (equal layouts).
-Block power is the top's own power plus four partition copies at the
-partition run's figure, since the tops' runs counted none (run 237).
+239, on the partition and on the ECO'd top, the released design, with the
+own checks that the same run made. Block power is the top's own power plus
+four partition copies at the partition run's figure.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record within 2% of run 233 | run 237 | met |
-| Base top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed (faults 15 of 15 among them), levels and record failed on the run order; PASS with record in run 233 | run 237 | not met |
-| ECO'd top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 passed (frozen, equivalence and goals among them), levels and record failed on the run order; PASS with record in run 236 | run 237 | not met |
-| ECO: cells added, removed, moved, resized (goal) | 0 each | 0, 0, 0, 0 | run 237 | met |
-| ECO: nets rerouted (goal) | <= 300 | 49 | run 237 | met |
-| ECO: layers above M5 and their vias | unchanged | V5 to Pad, pins, pin order, outline, base layers and clock tree unchanged | run 237 | met |
-| Setup at SS, partition alone | slack >= 0 at 800 ps | +16.4 ps (sign-off, extracted) | run 237 | met |
-| Hold at FF, partition alone | slack >= 0 | +1.9 ps (sign-off, extracted) | run 237 | met |
-| Setup and hold, ECO'd top | slack >= 0 in both modes, SS and FF | +19.4 ps setup SS, +7.8 ps hold FF (sign-off, extracted) | run 237 | met |
-| Flat setup across both levels, both modes | slack >= 0 | +8.5 ps func SS, +203.5 ps func FF, +324.3 ps shift SS, +512.8 ps shift FF | run 237 | met |
-| Flat hold across both levels, both modes | slack >= 0 | +13.6 ps at SS, +9.0 ps at FF, in both modes | run 237 | met |
-| Partition port budgets in all four instances | margins >= 0 | every margin of 11 port groups in both modes at SS and FF, least +6.2 ps (in_min) | run 237 | met |
-| Tap arrival spread | <= 20 ps | 7.5 ps SS, 5.1 ps FF | run 237 | met |
-| Insertion delay | <= 595 ps | 481.2 ps SS, 312.5 ps FF | run 237 | met |
-| Skew over every sink of both levels | <= 100 ps | 75.4 ps SS, 72.9 ps FF | run 237 | met |
-| Hold buffers | < 10% of cell area | 3.25% partition, 3.63% top | run 237 | met |
-| SLVT cells | <= 28% at each level and over the block | 0% at both levels and over the block | run 237 | met |
-| Static IR drop per rail, partition share | <= 0.7% | 0.27% VDD, 0.25% VSS | run 237 | met |
-| Static IR drop per rail, top share | <= 1.8% | 0.77% VDD, 0.73% VSS | run 237 | met |
-| Static IR drop per rail, top and partition | <= 2.5% | 1.03% VDD, 0.98% VSS | run 237 | met |
-| Power, one partition (goal) | <= 46.0 mW | 37.19 mW | run 237 | met |
-| Power, block (goal) | <= 212.0 mW | 166.10 mW | run 237 | met |
-| Standard cells, partition (goal) | <= 10.0 mW | 7.58 mW | run 237 | met |
-| Standard cells, top (goal) | <= 18.5 mW | 12.38 mW | run 237 | met |
-| Die area, partition | <= 21,200 um² | 20,128 um² (210 x 95.85 um) | run 237 | met |
-| Die area, top | <= 132,500 um² | 120,532 um² less the notch (436 x 291 um) | run 237 | met |
-| Throughput, workload | <= 1,700 cycles per tile per partition | 1,151 (ECO bench) | run 237 | met |
-| Throughput, worst flag patterns | <= 1,700 cycles, and 1,151 for the rate claim | 1,040 on all four patterns, on the patched RTL | run 237 | met |
-| Directed repair cases | pass | edges_bins, edges_reach, ready_pulses, reset_idle, threshold_first, on the patched RTL | run 237 | met |
-| Coverage | 90% lines and branches | 99.3% lines, 99.0% branches (ECO'd top), 99.8% and 99.1% (partition) | run 237 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 30/30 and 20/20 (ECO'd top), 28/30 and 19/20 (partition) | run 237 | met |
-| Proofs | every task proved | nine proofs, 27 tasks (smtbmc and abc pdr, z3) | run 237 | met |
-| No unknown control output after reset | none | none over 5,996 cycles, on the patched RTL | run 237 | met |
-| Scan shift through every chain, spare flops included | 4 per partition, 20 at the top | every chain shifts; longest 1,861 flops (top chains 16 to 18) | run 237 | met |
-| Floorplan targets, top | die 1.5:1, notch, mirrored pairs, channels <= 12 um | met (436 x 291 um, notch 87.20 x 72.75 um) | run 237 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record within 2% of run 238 | run 239 | met |
+| Base top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 15 of 15 among them | run 239 | met |
+| ECO'd top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, frozen 16 of 16, equivalence with the patched RTL and the ECO's goals among them | run 239 | met |
+| ECO: cells added, removed, moved, resized (goal) | 0 each | 0, 0, 0, 0 | run 239 | met |
+| ECO: nets rerouted (goal) | <= 300 | 69 | run 239 | met |
+| ECO: layers above M5 and their vias | unchanged | V5 to Pad, pins, pin order, outline, base layers and clock tree unchanged | run 239 | met |
+| Setup at SS, partition alone | slack >= 0 at 800 ps | +16.4 ps (sign-off, extracted) | run 239 | met |
+| Hold at FF, partition alone | slack >= 0 | +1.9 ps (sign-off, extracted) | run 239 | met |
+| Setup and hold, ECO'd top | slack >= 0 in both modes, SS and FF | +26.3 ps setup SS, +5.2 ps hold FF (sign-off, extracted) | run 239 | met |
+| Flat setup across both levels, both modes | slack >= 0 | +10.8 ps func SS, +207.6 ps func FF, +318.5 ps shift SS, +509.0 ps shift FF | run 239 | met |
+| Flat hold across both levels, both modes | slack >= 0 | +15.8 ps at SS, +9.0 ps at FF, in both modes | run 239 | met |
+| Flat hold at the SRAM pins, derated checks | slack >= 0 | banks +10.7 ps, flag memories +22.3 ps at FF; +98.6 and +111.2 ps at SS | run 239 | met |
+| Partition port budgets in all four instances | margins >= 0 | every margin of 11 port groups in both modes at SS and FF, least +6.0 ps (in_min) | run 239 | met |
+| Tap arrival spread | <= 20 ps | 6.3 ps SS, 4.1 ps FF | run 239 | met |
+| Insertion delay | <= 595 ps | 483.8 ps SS, 314.2 ps FF | run 239 | met |
+| Skew over every sink of both levels | <= 100 ps | 74.1 ps SS, 64.3 ps FF | run 239 | met |
+| Hold buffers | < 10% of cell area | 3.25% partition, 4.42% top | run 239 | met |
+| SLVT cells | <= 28% at each level and over the block | 0% at both levels and over the block | run 239 | met |
+| Static IR drop per rail, partition share | <= 0.7% | 0.27% VDD, 0.25% VSS | run 239 | met |
+| Static IR drop per rail, top share | <= 1.8% | 0.75% VDD, 0.72% VSS | run 239 | met |
+| Static IR drop per rail, top and partition | <= 2.5% | 1.02% VDD, 0.97% VSS | run 239 | met |
+| Power, one partition (goal) | <= 46.0 mW | 37.19 mW | run 239 | met |
+| Power, block (goal) | <= 212.0 mW | 166.30 mW | run 239 | met |
+| Standard cells, partition (goal) | <= 10.0 mW | 7.58 mW | run 239 | met |
+| Standard cells, top (goal) | <= 18.5 mW | 12.57 mW | run 239 | met |
+| Die area, partition | <= 21,200 um² | 20,128 um² (210 x 95.85 um) | run 239 | met |
+| Die area, top | <= 132,500 um² | 120,532 um² less the notch (436 x 291 um) | run 239 | met |
+| Throughput, workload | <= 1,700 cycles per tile per partition | 1,151 (ECO bench) | run 239 | met |
+| Throughput, worst flag patterns | <= 1,700 cycles, and 1,151 for the rate claim | 1,040 on all four patterns, on the patched RTL | run 239 | met |
+| Directed repair cases | pass | edges_bins, edges_reach, ready_pulses, reset_idle, threshold_first, on the patched RTL | run 239 | met |
+| Register reset values after power-up | every register at its reset value, no access started | 12 of 12: four held writes, resets together, `reg_rst_n` first, `reg_rst_n` 3 cycles before `rst_n` is released | run 239 | met |
+| Coverage | 90% lines and branches | 99.3% lines, 99.0% branches (ECO'd top), 99.8% and 99.1% (partition) | run 239 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29/30 and 20/20 (ECO'd top), 28/30 and 19/20 (partition); the ECO'd top's survivor is caught by the crossing proof | run 239 | met |
+| Proofs | every task proved | ten proofs, 28 tasks (smtbmc and abc pdr, z3), the crossing proof also on the patched RTL | run 239 | met |
+| No unknown control output after reset | none | none over 5,996 cycles, on the patched RTL | run 239 | met |
+| Scan shift through every chain, spare flops included | 4 per partition, 20 at the top | every chain shifts; longest 1,861 flops (top chains 16 to 18) | run 239 | met |
+| Floorplan targets, top | die 1.5:1, notch, mirrored pairs, channels <= 12 um | met (436 x 291 um, notch 87.20 x 72.75 um) | run 239 | met |
 
-The static drop of each rail is given below for each level (run 237) and for
+The static drop of each rail is given below for each level (run 239) and for
 the path from the top's supply to a partition cell.
 
 | Rail | Top (share 1.8%) | Partition (share 0.7%) | Sum (limit 2.5%) |
 |---|---|---|---|
-| VDD | 0.77% | 0.27% | 1.03% |
-| VSS | 0.73% | 0.25% | 0.98% |
+| VDD | 0.75% | 0.27% | 1.02% |
+| VSS | 0.72% | 0.25% | 0.97% |
 
-CI (`.ci/run`) passed from a clean clone with an empty HOME in 14.3 minutes
-at commit 5a8f37f, the release commit. The release run is recorded in `runs/237_release_2_2.rst`
-with its excerpt `runs/237_release_excerpt.txt`.
+@CI@ The release run is recorded in `runs/239_release_2_2.rst` with its
+excerpt `runs/239_release_excerpt.txt`, and the change in
+`runs/238_derate_power_up.rst`.
 
 ## Open items
 
-Every target and goal is met on the layouts of 5a8f37f, but the release
-run did not sign the tops off (above), and the release run must be repeated
-with `make signoff` as it now stands. These limits of what was checked stay
-open, and `RELEASE.rst` lists them with the other known weaknesses:
+These limits of what was checked stay open, and `RELEASE.rst` lists them
+with the other known weaknesses:
 
+- The power-up mend holds only if `reg_rst_n` is asserted at least 3 `clk`
+  cycles before `rst_n` is released. After `rst_n` alone the core must
+  carry out a request that the front end holds, so no logic can tell a
+  request held from power-up from a real one when the core's reset ends
+  first (design review, rows 78 and 79). The power-up bench runs on RTL
+  with the kit's flop models, without delays, and reaches inside the top,
+  so it is an own check and not part of the sign-off's bench.
 - The ECO's patch finder checks its edits against the new netlist on random
-  patterns only (65,536 patterns, of which 95 reach the read data change,
-  and two further sets). The sign-off's equivalence check of the ECO'd
-  netlist against the patched RTL is the proof (run 236).
-- The ECO's worst new path, the lane flags' AND, has +19.4 ps at
-  sign-off (+8.5 ps on the flow's estimate), and the metal-only method can
-  neither size nor buffer it. A later ECO on the same cone has little room.
-- The ECO drew 17 spares from the register block's cluster, 5 from the
-  dealer's and 1 from the combiner's. The farthest placed cell of the top
-  stands 117 um from a spare of each kind (east end of the repaired output
-  pins), and a partition's 34 um.
+  patterns only (65,536 patterns and two further sets). The sign-off's
+  equivalence check of the ECO'd netlist against the patched RTL is the
+  proof (run 238).
+- The ECO's worst new path, lane flag 1's NOR3, has +26.3 ps at sign-off
+  (+16.0 ps on the flow's estimate), and the metal-only method can neither
+  size nor buffer it. A later ECO on the same cone has little room.
+- The ECO drew 31 spares from the register block's cluster, its four flops
+  among them, and 3 from the combiner's, so a later change at the register
+  block finds 13 gates and no flop there and draws on the combiner's
+  cluster, about 20 um away. The farthest placed cell of the top stands 114
+  um from a spare of each kind (east end of the repaired output pins), and a
+  partition's 34 um.
+- One mutant of the ECO'd top survives its bench: `busy & acc_done`
+  inverted in the logic of `core_ack` alone, which acknowledges an access
+  early and shows at the ports only when an access outlasts the
+  acknowledge's two `reg_clk` stages. The crossing proof, whose core takes
+  any number of cycles, fails on it and passes on the patched RTL (`make
+  proof-crossing-eco`).
 - The order of the top's pins along the north and south edges and of the
   partition's along the south edge changed from release 2.1, because pin
   placement follows the placed cells (integration notes, section 14).
@@ -229,7 +244,9 @@ target creates what it needs.
 | `make signoff` | both levels of the base from a clean build to GDS, the trial and the ECO on the base's top, the hand-off views, the sign-off command on the partition, the base top and the ECO'd top side by side, the proofs and the own checks on the base and on the ECO'd top (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make eco-src eco-synth eco-edits` | the patched copy of the sources, its synthesis with the frozen script, and the edit list that maps the change onto spare cells |
 | `make eco-trial`, `make eco-layout` | the trial patch and the ECO on the base's routed top, with the changed nets routed on M2 to M5 and spliced into the base |
-| `make eco-checks` | the own checks again on the ECO'd top and the patched RTL |
+| `make eco-checks` | the own checks again on the ECO'd top and the patched RTL, with the power-up bench and the crossing proof on the patched RTL |
+| `make power-up` | the patched RTL from a front end held at a write before both resets, in three reset orders, every register read (12 runs) |
+| `make proof-crossing-eco` | the register crossing's proof on the patched RTL, with the core's hold-off as a free input |
 | `make spare-report` | each level's spares by kind and cluster, their use and each kind's reach |
 | `make x-after-reset throughput-worst bench-extra targets-top scan-shift layout-shares clock-targets flat-timing budgets tap-report` | the own checks one by one |
 | `make proofs` | the proofs of `tests/formal` (saturation guards of the repair stage, chain fields, the collector's beat count, floor events after reset, the write slot's room, the flag command's done, the register crossing's answers, bank words written between reads, the window outputs that the repair reads) |
