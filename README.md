@@ -11,29 +11,29 @@ partition `ifm_lane`, hardened once and placed four times (`u_lane0` to
 stages, the collector, the flag combiner with its two flag memories, the
 register port and the clock tree. It holds 34 SRAM macros.
 
-**Status: release 2.2, signed off by its release run (run 239).** Release 2.2 is release 2.1 with spare cells
-at both levels and two changes made to the top by a metal-only ECO: the
-register CONTROL (repair bypass) and a mend of the register port, whose
-core no longer carries out at power-up an access that the front end holds
-from power-up (specification, sections 9.2 and 19). The same cells stay in
-the same places, with new connections on M2 to M5 only. Its base is release
-2.1's RTL laid out with 408 spares in the partition and 328 at the top, the
-top with the flag memories' setup and hold checks derated as the banks'
-are. The ECO on the base's routed top used 29 spare gates and 5 spare flops
-and rerouted 69 nets, with no cell added, removed, moved or resized and
-every layer above M5 unchanged. The ECO'd top with the base partition is
-the released design, at commit 7454556.
+**Status: release 2.2, signed off by its release run (run 239).** Release
+2.2 is release 2.1 with spare cells at both levels and two changes made to
+the top by a metal-only ECO: the register CONTROL (repair bypass) and a mend
+of the register port, whose core no longer carries out at power-up an access
+that the front end holds from power-up (specification, sections 9.2 and 19).
+The same cells stay in the same places, with new connections on M2 to M5
+only. Its base is release 2.1's RTL laid out with 408 spares in the
+partition and 328 at the top, the top with the flag memories' setup and hold
+checks derated as the banks' are. The ECO on the base's routed top used 29
+spare gates and 5 spare flops and rerouted 69 nets, with no cell added,
+removed, moved or resized and every layer above M5 unchanged. The ECO'd top
+with the base partition is the released design, at commit 7454556.
 
 The release run (`make signoff SIGNOFF_FLAGS=--release THREADS=12` from a
 fresh clone of 7454556 with an empty build and HOME, run 239) gave SIGNOFF
-PASS on the partition (30 checks), the base top (30, its faults among
-them) and the ECO'd top (31, the frozen check and the ECO's goals among
-them), and every own check passed. Its build equals the incremental build
-of the same commit byte for byte. The pending list is empty. At power-up `reg_rst_n` must be
-asserted at least 3 `clk` cycles before `rst_n` is released (integration
-notes, section 5). Release 2.1 (commit be1dc43), 2.0 (commit c68592f), 1.2
-(commit 0166f1f), 1.1 (commit a29ab15) and 1.0 (commit 5b9b6f0) rebuild
-from their commits. `RELEASE.rst` describes all six.
+PASS on the partition (30 checks), the base top (30, its faults among them)
+and the ECO'd top (31, the frozen check and the ECO's goals among them), and
+every own check passed. Its build equals the incremental build of the same
+commit byte for byte. The pending list is empty. At power-up `reg_rst_n`
+must be asserted at least 3 `clk` cycles before `rst_n` is released
+(integration notes, section 5). Release 2.1 (commit be1dc43), 2.0 (commit
+c68592f), 1.2 (commit 0166f1f), 1.1 (commit a29ab15) and 1.0 (commit
+5b9b6f0) rebuild from their commits. `RELEASE.rst` describes all six.
 
 ![Top level after the ECO, spares free and in use](runs/img/ifm_top_eco.png)
 
@@ -134,7 +134,9 @@ the path from the top's supply to a partition cell.
 | VDD | 0.75% | 0.27% | 1.02% |
 | VSS | 0.72% | 0.25% | 0.97% |
 
-@CI@ The release run is recorded in `runs/239_release_2_2.rst` with its
+CI (`.ci/run`) passed from a clean clone with an empty HOME in 11.3
+minutes at commit a9e6e54, the power-up bench's twelve runs among its
+checks. The release run is recorded in `runs/239_release_2_2.rst` with its
 excerpt `runs/239_release_excerpt.txt`, and the change in
 `runs/238_derate_power_up.rst`.
 
@@ -238,10 +240,10 @@ target creates what it needs.
 | Command | Does |
 |---|---|
 | `.ci/run` | the test command: `make ci` from an empty build with an empty HOME |
-| `make ci` | bench, coverage and mutants; the ECO's patched bench; partition flow through global placement with its checks; equivalence of that netlist with the RTL; early sign-off of both levels; floorplan and scan target check |
+| `make ci` | bench, coverage and mutants; the ECO's patched bench and its power-up bench; partition flow through global placement with its checks; equivalence of that netlist with the RTL; early sign-off of both levels; floorplan and scan target check |
 | `make final-lane`, `make final-top` | each level from RTL to GDS (about 8 minutes for both on 8 threads) |
 | `make handoff` | hand-off views into `build/handoff`, of the partition and the ECO'd top: LEF, Liberty, GDS and their manifests, netlists, SPEF, SDC, tap report, budgets, spare lists |
-| `make signoff` | both levels of the base from a clean build to GDS, the trial and the ECO on the base's top, the hand-off views, the sign-off command on the partition, the base top and the ECO'd top side by side, the proofs and the own checks on the base and on the ECO'd top (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | both levels of the base from a clean build to GDS, the trial and the ECO on the base's top, the hand-off views, the sign-off command on the partition and then on the base top and the ECO'd top side by side, the proofs and the own checks on the base and on the ECO'd top (outside CI); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make eco-src eco-synth eco-edits` | the patched copy of the sources, its synthesis with the frozen script, and the edit list that maps the change onto spare cells |
 | `make eco-trial`, `make eco-layout` | the trial patch and the ECO on the base's routed top, with the changed nets routed on M2 to M5 and spliced into the base |
 | `make eco-checks` | the own checks again on the ECO'd top and the patched RTL, with the power-up bench and the crossing proof on the patched RTL |
